@@ -452,7 +452,9 @@ The VLAN-to-group map holds 4,096 tags of 16 bits in two ``cbt_ram_256x128``. VL
 Notifications
 -------------
 
-The notification FIFO holds 64 words and is drained on ``nt_valid`` and ``nt_ready``.
+The notification FIFO holds 64 words and is drained on ``nt_valid`` and ``nt_ready``. ``nt_valid`` and ``nt_data`` come from flops and hold until a cycle in which ``nt_valid`` and ``nt_ready`` are both high, and the next word can follow in the very next cycle.
+
+``nt_ready`` is the one LRN input that is not captured by a port register, because that would allow only one word every two cycles. It drives the load enable of the output register and of the two-word buffer in front of it, a few gates within its 333 ps input budget. The read of the FIFO macro is decided from flops alone.
 
 .. list-table::
    :header-rows: 1

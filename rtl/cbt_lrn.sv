@@ -101,13 +101,14 @@ module cbt_lrn
   assign scan_out = '0;
 
   // INPUT PORT REGISTERS
-  // Every input is captured by a flop with no logic in front of it. These
-  // flops have no reset because the top drives its outputs low in reset.
+  // Every input but nt_ready is captured by a flop with no logic in front of it.
+  // These flops have no reset because the top drives its outputs low in reset.
+  // nt_ready goes straight to the notification output register, because a port
+  // register on it would halve the rate of the port.
   logic                    lk_valid_q;
   logic [43:0]             lk_src_key_q;
   logic [43:0]             lk_dst_key_q;
   logic                    age_tick_q;
-  logic                    nt_ready_q;
   logic                    sn_valid_q;
   logic [3:0]              rb_valid_q;
   logic [3:0]              rb_done_q;
@@ -135,7 +136,6 @@ module cbt_lrn
     lk_src_key_q <= lk_src_key;
     lk_dst_key_q <= lk_dst_key;
     age_tick_q <= age_tick;
-    nt_ready_q <= nt_ready;
     sn_valid_q <= sn_valid;
     rb_valid_q <= rb_valid;
     rb_done_q <= rb_done;
@@ -284,7 +284,7 @@ module cbt_lrn
     .push_word (nt_word),
     .room      (nt_room),
     .nt_valid  (nt_valid),
-    .nt_ready_q(nt_ready_q),
+    .nt_ready  (nt_ready),
     .nt_data   (nt_data)
   );
 

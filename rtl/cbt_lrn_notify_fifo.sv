@@ -11,7 +11,7 @@ module cbt_lrn_notify_fifo (
 
   // NOTIFICATION PORT
   output logic        nt_valid,
-  input  logic        nt_ready_q,
+  input  logic        nt_ready,
   output logic [63:0] nt_data
 );
 
@@ -67,47 +67,91 @@ module cbt_lrn_notify_fifo (
     .read_data   (read_word)
   );
 
-  // OUTPUT HANDSHAKE
-  // nt_ready is seen one cycle late through its port register, so a word is
-  // shown for one cycle with nt_valid and then held back for one cycle until
-  // it is known whether it was taken. A word that was not taken is shown
-  // again, and a word that was taken is never shown twice.
-  logic       output_full;
-  logic       check;
-  logic       taken;
+  // OUTPUT STAGE
+  // nt_ready comes straight from the pin and steers only the load of the output
+  // register and the two-word buffer in front of it. The read decision uses flops
+  // alone, so it counts every word that could still need a place: the output word,
+  // the buffered words and a read in flight. Three places keep the port at full rate.
+  logic       load;
+  logic       from_buffer;
+  logic       next_valid;
+  logic       take_buffer;
+  logic       fill_buffer;
   logic       read_pending;
+  logic [1:0] buffered;
+  logic       buffer_write_slot;
+  logic       buffer_read_slot;
+  logic [2:0] in_flight;
   logic [6:0] stored;
 
-  assign taken = check & nt_ready_q;
-  assign read_enable = (stored != 7'd0) & ~read_pending & (~output_full | taken);
+  assign load = !nt_valid || nt_ready;
+  assign from_buffer = buffered != 2'd0;
+  assign next_valid = from_buffer || read_pending;
+  assign take_buffer = load && from_buffer;
+  assign fill_buffer = read_pending && !(load && !from_buffer);
+
+  assign in_flight = 3'(nt_valid) + 3'(buffered) + 3'(read_pending);
+  assign read_enable = stored != 7'd0 && in_flight < 3'd3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      output_full <= 1'b0;
       nt_valid <= 1'b0;
-      check <= 1'b0;
       read_pending <= 1'b0;
+      buffered <= '0;
+      buffer_write_slot <= 1'b0;
+      buffer_read_slot <= 1'b0;
     end else begin
-      check <= nt_valid;
       read_pending <= read_enable;
-      if (read_pending) begin
-        output_full <= 1'b1;
-        nt_valid <= 1'b1;
-      end else if (taken) begin
-        output_full <= 1'b0;
-        nt_valid <= 1'b0;
-      end else begin
-        nt_valid <= check & output_full;
+      if (load) begin
+        nt_valid <= next_valid;
+      end
+      buffered <= buffered + 2'(fill_buffer) - 2'(take_buffer);
+      if (fill_buffer) begin
+        buffer_write_slot <= !buffer_write_slot;
+      end
+      if (take_buffer) begin
+        buffer_read_slot <= !buffer_read_slot;
       end
     end
   end
 
-  logic [3:0] output_clk;
+  // Buffer
+  logic [63:0] buffer_word [2];
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
+    logic       fill_here;
+    logic [3:0] buffer_clk;
+
+    assign fill_here = fill_buffer && buffer_write_slot == 1'(slot);
+
+    for (genvar g = 0; g < 4; g++) begin : g_slice
+      cbt_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (fill_here | rst),
+        .test_enable(scan_en),
+        .gated_clk  (buffer_clk[g])
+      );
+
+      logic [15:0] slice_q;
+
+      always_ff @(posedge buffer_clk[g]) begin
+        slice_q <= read_word[g*16 +: 16];
+      end
+
+      assign buffer_word[slot][g*16 +: 16] = slice_q;
+    end
+  end
+
+  // Output register
+  logic [63:0] output_next;
+  logic [3:0]  output_clk;
+
+  assign output_next = from_buffer ? buffer_word[buffer_read_slot] : read_word;
 
   for (genvar g = 0; g < 4; g++) begin : g_output
     cbt_clock_gate u_gate (
       .clk        (clk),
-      .enable     (read_pending | rst),
+      .enable     ((load && next_valid) | rst),
       .test_enable(scan_en),
       .gated_clk  (output_clk[g])
     );
@@ -115,10 +159,22 @@ module cbt_lrn_notify_fifo (
     logic [15:0] slice_q;
 
     always_ff @(posedge output_clk[g]) begin
-      slice_q <= read_word[g*16 +: 16];
+      slice_q <= output_next[g*16 +: 16];
     end
 
     assign nt_data[g*16 +: 16] = slice_q;
+  end
+
+  // Room is returned one cycle after the transfer, which keeps nt_ready off the
+  // room counter.
+  logic taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= nt_valid && nt_ready;
+    end
   end
 
   // POINTERS, COUNT AND ROOM
@@ -177,7 +233,7 @@ module cbt_lrn_notify_fifo (
     end
   end
 
-  // Room counts every word from its push until it is taken at the port.
+  // Room counts every word from its push until the cycle after its transfer.
   always_ff @(posedge room_clk) begin
     if (rst) begin
       room <= 7'(DEPTH);

@@ -267,9 +267,7 @@ module cbt_lrn_seq
   logic [6:0]           recent_pushes;
   logic [6:0]           room_next;
   logic [6:0]           room_left;
-  logic                 room_one_q;
   logic                 room_two_q;
-  logic                 room_one;
   logic                 room_two;
   logic                 report_any;
   logic [1:0]           report_way;
@@ -288,17 +286,14 @@ module cbt_lrn_seq
   // cycle holds off every start for one more cycle.
   assign recent_pushes = 7'(nt_push) + 7'(push_history[0]) + 7'(push_history[1]);
   assign room_next = (nt_room > recent_pushes) ? nt_room - recent_pushes : 7'd0;
-  assign room_one = room_one_q && !nt_push;
   assign room_two = room_two_q && !nt_push;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       room_left <= '0;
-      room_one_q <= 1'b0;
       room_two_q <= 1'b0;
     end else begin
       room_left <= room_next;
-      room_one_q <= room_next >= 7'd1;
       room_two_q <= room_next >= 7'd2;
     end
   end
@@ -325,11 +320,11 @@ module cbt_lrn_seq
     end
   end
 
-  assign take_report = settled && room_one && report_any;
-  assign take_expired = settled && room_one && !report_any && expired_any;
+  assign take_report = settled && room_two && report_any;
+  assign take_expired = settled && room_two && !report_any && expired_any;
   assign take_cpu = settled && !take_report && !take_expired && cpu_pending;
   assign take_event = settled && room_two && !report_any && !expired_any && !cpu_pending && ev_valid && ev_pop_history == '0;
-  assign take_retry = settled && room_one && !report_any && !expired_any && !cpu_pending && !ev_valid && ev_fifo_empty && ev_pop_history == '0 && oldest_found;
+  assign take_retry = settled && room_two && !report_any && !expired_any && !cpu_pending && !ev_valid && ev_fifo_empty && ev_pop_history == '0 && oldest_found;
 
   // STASH SLOT VIEW
   // One slot multiplexer serves the retry, the stash age-out and the CPU read.
@@ -403,9 +398,19 @@ module cbt_lrn_seq
   );
 
   // UPDATE BUS PAYLOAD
-  logic issue;
+  // A victim that was hit while it moved is written with age 3. Its stash hit bit
+  // holds the hit returned by its probe and every lookup hit since.
+  logic   issue;
+  entry_t issue_entry;
 
   assign issue = state == S_ISSUE;
+
+  always_comb begin
+    issue_entry = current;
+    if (current_in_stash && slot_hit[current_slot]) begin
+      issue_entry.age = 2'd3;
+    end
+  end
 
   cbt_lrn_seq_bank #(
     .WIDTH(3 + 2 + INDEX_BITS + DATA_BITS + CHECK_BITS + 2)
@@ -413,7 +418,7 @@ module cbt_lrn_seq
     .clk    (clk),
     .scan_en(scan_en),
     .enable (reset || issue),
-    .d      ({command, target_way, target_index, current, cpu_check_q, cpu_copy_q}),
+    .d      ({command, target_way, target_index, issue_entry, cpu_check_q, cpu_copy_q}),
     .q      ({up_op, up_way, up_index, up_data, up_check, up_copy})
   );
 
@@ -551,9 +556,14 @@ module cbt_lrn_seq
         // LOAD THE CHOSEN WORK
         S_START: begin
           if (choice[CHOICE_REPORT]) begin
-            operation <= ao_kind[target_way] ? OP_UNCORRECTABLE : OP_AGE_OUT;
+            if (ao_kind[target_way]) begin
+              operation <= OP_UNCORRECTABLE;
+              command <= UP_INVALIDATE;
+            end else begin
+              operation <= OP_AGE_OUT;
+              command <= UP_AGE_DELETE;
+            end
             from_cpu <= 1'b0;
-            command <= ao_kind[target_way] ? UP_INVALIDATE : UP_AGE_DELETE;
             target_index <= ao_index[target_way*INDEX_BITS +: INDEX_BITS];
             current <= '0;
             current.key <= ao_key[target_way*KEY_BITS +: KEY_BITS];
@@ -590,7 +600,11 @@ module cbt_lrn_seq
                 end
               end
               CPU_INSERT, CPU_DELETE: begin
-                operation <= (cpu_op_q == CPU_INSERT) ? OP_INSERT : OP_DELETE;
+                if (cpu_op_q == CPU_INSERT) begin
+                  operation <= OP_INSERT;
+                end else begin
+                  operation <= OP_DELETE;
+                end
                 current_new <= cpu_op_q == CPU_INSERT;
                 if (cpu_op_q == CPU_INSERT) begin
                   current.age <= 2'd3;
@@ -635,7 +649,11 @@ module cbt_lrn_seq
         // UPDATE BUS
         S_ISSUE: begin
           probe_got <= '0;
-          state <= (command == UP_PROBE) ? S_PROBE_WAIT : S_RESP_WAIT;
+          if (command == UP_PROBE) begin
+            state <= S_PROBE_WAIT;
+          end else begin
+            state <= S_RESP_WAIT;
+          end
         end
 
         S_PROBE_WAIT: begin
@@ -673,7 +691,11 @@ module cbt_lrn_seq
           stash_changed <= search_tag_ap != {current.ap, current.tag};
           dbe_left <= probe_dbe;
           dbe_seen <= dbe_seen || probe_dbe != '0;
-          state <= (probe_dbe != '0) ? S_DBE : S_DECIDE;
+          if (probe_dbe != '0) begin
+            state <= S_DBE;
+          end else begin
+            state <= S_DECIDE;
+          end
         end
 
         // Every double error of a probe is counted, and queued while credit lasts.
