@@ -1,0 +1,48 @@
+# OUTLINE
+# The die follows from the partitions: two WAYs on each side of the spine, the LRN at the north
+# end of the spine and the hub south of it, with plain channels between them.
+set target_utilization 0.85      ;# partitions counted as macros; the outline follows them
+set growth_allowance 1.15
+set core_margin 2.16
+set edge_margin 10.0             ;# die edge to partition, room for the port buffers
+set partition_channel 10.0
+set min_hub_height 40.0         ;# south end of the spine under the LRN
+
+# PARTITIONS
+set partition_places {
+  u_way0 R0   west  north
+  u_way1 MX   west  south
+  u_way2 MY   east  north
+  u_way3 R180 east  south
+  u_lrn  R0   spine north
+}
+set macro_halo 1.0
+
+# PINS
+set pin_edges {* north lk_* south clk south rst_n south pt_in_* west pt_out_* east}
+set pin_span {south {0.0 0.5} north {0.15 0.85}}
+set pin_layer M6
+set pin_layer_vertical M7
+set pin_order {apb_* scan_en test_mode scan_in scan_out sn_valid sn_ready sn_meta sn_header
+  nt_valid nt_ready nt_data pt_in_side pt_in_data pt_out_side pt_out_data
+  lk_req_valid lk_req_src_key lk_req_dst_key lk_rsp_* clk rst_n}
+
+# POWER
+set pdn_top_layer M9
+set pdn_strap_pitch 5.4
+set pdn_top_pitch 25.0
+
+# SCAN
+# Chains 0 to 13 run inside the partitions from port to port. The top stitches its own flops.
+set scan_chains {clk {14} apb_pclk {15}}
+set scan_partitions {u_way0 {0 1 2} u_way1 {3 4 5} u_way2 {6 7 8} u_way3 {9 10 11} u_lrn {12 13}}
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set routing_adjustment 0.25
+
+# PLACEMENT
+set place_density 0.55
+set max_fanout 24
+set legalize_displacement {60 100}

@@ -1,0 +1,183 @@
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def snap_down(value, grid):
+    return (value // grid) * grid
+
+
+def add_blockage(block, x1, y1, x2, y2):
+    if x2 > x1 and y2 > y1:
+        odb.dbBlockage_create(block, x1, y1, x2, y2)
+
+
+level = os.environ["LEVEL"]
+build = os.environ["BUILD_DIR"]
+flow_dir = os.path.dirname(os.path.abspath(__file__))
+
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{build}/2_1_floorplan.odb")
+design.evalTclString(f"source {flow_dir}/levels/{level}.tcl")
+
+
+def setting(name):
+    return design.evalTclString(f"set {name}")
+
+
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+core = block.getCoreArea()
+site = block.getRows()[0].getSite()
+site_width = site.getWidth()
+
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+if not macros:
+    print("MACROS none in this level")
+    design.writeDb(f"{build}/2_2_macros.odb")
+    sys.exit(0)
+
+halo = int(round(float(setting("macro_halo")) * dbu))
+track_grid = int(round(2.16 * dbu))  # rows (0.27) and M4 tracks (0.048) agree every 2.16 um
+
+# Keep-outs leave four sites free at each row end beside a macro, because the end caps that the
+# tap step puts there must stay on legal sites.
+end_cap_room = int(round(0.216 * dbu))
+
+
+def place_row():
+    hold_room = int(round(float(setting("hold_buffer_room")) * dbu))
+    master_name = setting("macro_master")
+    row_macros = sorted((m for m in macros if m.getMaster().getName() == master_name),
+                        key=lambda m: natural_key(m.getName()))
+    copy_a = [m for m in row_macros if re.search(setting("macro_copy_a"), m.getName())]
+    copy_b = [m for m in row_macros if re.search(setting("macro_copy_b"), m.getName())]
+    pairs = int(setting("macro_pairs"))
+    per_copy = pairs
+
+    # Copies are told apart by instance name. Without a match the first half in name order is copy A.
+    if len(copy_a) != per_copy or len(copy_b) != per_copy or set(copy_a) & set(copy_b):
+        print(f"MACROS copy names did not match, taking name order for {len(row_macros)} macros")
+        copy_a = row_macros[:per_copy]
+        copy_b = row_macros[per_copy:]
+    if len(row_macros) != 2 * pairs or len(copy_a) != per_copy or len(copy_b) != per_copy:
+        print(f"MACROS expected {2 * pairs} {master_name}, found {len(row_macros)}")
+        sys.exit(1)
+
+    # MACRO ROW
+    # Each pair is an MY macro (pins east) and an R0 macro (pins west) facing one channel.
+    channel = int(round(float(setting("macro_pin_channel")) * dbu))
+    pair_gap = int(round(float(setting("macro_pair_gap")) * dbu))
+
+    master = row_macros[0].getMaster()
+    width = master.getWidth()
+    height = master.getHeight()
+    y = snap_down(core.yMax() - height, track_grid)
+    x = core.xMin()
+    order = copy_a + copy_b
+
+    for pair in range(pairs):
+        west, east = order[2 * pair], order[2 * pair + 1]
+        west_x = core.xMin() + snap_down(x - core.xMin(), site_width)
+        east_x = core.xMin() + snap_down(west_x + width + channel - core.xMin(), site_width)
+
+        west.setOrient("MY")
+        west.setLocation(west_x, y)
+        west.setPlacementStatus("FIRM")
+        east.setOrient("R0")
+        east.setLocation(east_x, y)
+        east.setPlacementStatus("FIRM")
+
+        # KEEP-OUTS IN THE PIN CHANNEL
+        # The strips beside the pin edges are kept apart from the middle of the channel, so that
+        # the clock tree stage can release them to the hold buffers of the macro inputs.
+        channel_x1 = west_x + width + halo + end_cap_room
+        channel_x2 = east_x - halo - end_cap_room
+        add_blockage(block, channel_x1, y, channel_x1 + hold_room, y + height)
+        add_blockage(block, channel_x2 - hold_room, y, channel_x2, y + height)
+        add_blockage(block, channel_x1 + hold_room, y, channel_x2 - hold_room, y + height)
+
+        print(f"MACROS pair {pair}: {west.getName()} MY at {west_x / dbu:.3f} {y / dbu:.3f}, "
+              f"{east.getName()} R0 at {east_x / dbu:.3f} {y / dbu:.3f}")
+        x = east_x + width + pair_gap
+
+
+def place_columns():
+    hold_room = int(round(float(setting("hold_buffer_room")) * dbu))
+    # Macros against the west edge are mirrored so that their pins face east, into the core.
+    rules = design.evalTclString("join $macro_columns \\n").split("\n")
+    spacing = int(round(float(setting("macro_spacing")) * dbu))
+    top = core.yMax() - int(round(float(setting("macro_north_offset")) * dbu))
+    cursor = {"west": top, "east": top}
+    for pattern, side in zip(rules[0::2], rules[1::2]):
+        matches = sorted((m for m in macros if re.search(pattern, m.getName())),
+                         key=lambda m: natural_key(m.getName()))
+        if not matches:
+            print(f"MACROS no macro matches {pattern}")
+            sys.exit(1)
+        for inst in matches:
+            width = inst.getMaster().getWidth()
+            height = inst.getMaster().getHeight()
+            y = snap_down(cursor[side] - height, track_grid)
+            if side == "west":
+                x = core.xMin()
+                inst.setOrient("MY")
+                pin_edge = x + width
+                add_blockage(block, pin_edge + halo + end_cap_room, y, pin_edge + halo + end_cap_room + hold_room, y + height)
+            else:
+                x = core.xMin() + snap_down(core.xMax() - width - core.xMin(), site_width)
+                inst.setOrient("R0")
+                pin_edge = x
+                add_blockage(block, pin_edge - halo - end_cap_room - hold_room, y, pin_edge - halo - end_cap_room, y + height)
+            inst.setLocation(x, y)
+            inst.setPlacementStatus("FIRM")
+            cursor[side] = y - spacing
+            print(f"MACROS {inst.getName()} {inst.getOrient()} at {x / dbu:.3f} {y / dbu:.3f} on the {side} edge")
+
+
+def place_partitions():
+    # WAYs fill the west and east columns, the LRN the north end of the spine between them.
+    spec = design.evalTclString("join $partition_places \\n").split("\n")
+    edge = int(round(float(setting("edge_margin")) * dbu))
+    channel = int(round(float(setting("partition_channel")) * dbu))
+    places = list(zip(spec[0::4], spec[1::4], spec[2::4], spec[3::4]))
+    widths = {column: block.findInst(name).getMaster().getWidth() for name, _, column, _ in places}
+    for name, orient, column, row in places:
+        inst = block.findInst(name)
+        width = inst.getMaster().getWidth()
+        height = inst.getMaster().getHeight()
+        x = {"west": die.xMin() + edge,
+             "spine": die.xMin() + edge + widths["west"] + channel,
+             "east": die.xMax() - edge - width}[column]
+        y = die.yMax() - edge - height if row == "north" else die.yMin() + edge
+        x = core.xMin() + snap_down(x - core.xMin(), site_width)
+        y = core.yMin() + snap_down(y - core.yMin(), track_grid)
+        design.evalTclString(f"place_macro -macro_name {{{name}}} -location {{{x / dbu} {y / dbu}}} "
+                             f"-orientation {orient}")
+        inst.setPlacementStatus("FIRM")
+        box = inst.getBBox()
+        print(f"MACROS {name} {inst.getOrient()} at {box.xMin() / dbu:.3f} {box.yMin() / dbu:.3f}")
+
+
+die = block.getDieArea()
+if design.evalTclString("info exists macro_pairs") == "1":
+    place_row()
+elif design.evalTclString("info exists partition_places") == "1":
+    place_partitions()
+else:
+    place_columns()
+
+for inst in macros:
+    if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+        print(f"MACROS {inst.getName()} ({inst.getMaster().getName()}) has no place in this level")
+        sys.exit(1)
+
+design.writeDb(f"{build}/2_2_macros.odb")

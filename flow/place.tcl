@@ -1,0 +1,84 @@
+source [file dirname [info script]]/platform.tcl
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set stage $::env(STAGE)
+source [file dirname [info script]]/levels/$level.tcl
+
+if {$stage eq "gpl"} {
+  read_db $build/2_floorplan.odb
+} else {
+  read_db $build/3_2_scan.odb
+}
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+# LAYERS
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* SDFL* ICGx*DC*}
+
+# GLOBAL PLACEMENT
+if {$stage eq "gpl"} {
+  set started [clock seconds]
+  global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+  # Timing-driven placement keeps its buffers wherever it put them, pin channels included, so the
+  # result is legalized before scan stitching and the floorplan check read it. A buffer between
+  # two macros may have to move the height of a macro to reach a row.
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement -max_displacement $legalize_displacement
+  set_placement_padding -global -left 0 -right 0
+  puts "GPL took [expr {[clock seconds] - $started}] s"
+  write_db $build/3_1_gpl.odb
+  exit
+}
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+buffer_ports
+
+# The test inputs are freed for the electrical repair alone, so that the scan enable and test mode
+# nets get a buffer tree. Timing is then judged with the functional case analysis again.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_max_fanout $max_fanout [current_design]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $legalize_displacement
+set_placement_padding -global -left 0 -right 0
+optimize_mirroring
+check_placement -verbose
+
+# TIMING AT SS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 2 -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# UTILIZATION
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+puts "PLACE utilization [format %.1f [expr {100.0 * $used / $core_area}]]% of [format %.1f [expr {$core_area / $dbu / $dbu}]] um2 core"
+
+write_db $build/3_place.odb
+write_def $build/3_place.def
+
+# CONGESTION
+# A few rip-up rounds are enough for an estimate, and keep the stage short when it overflows.
+global_route -verbose -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $build/3_place_congestion.rpt
