@@ -25,6 +25,7 @@ module cbt_apb_bridge (
   logic ack_sync;
   logic core_ready_sync;
   logic pending;
+  logic error_q;
 
   // SYNCHRONIZERS
   cbt_sync #(
@@ -47,6 +48,16 @@ module cbt_apb_bridge (
   // The phases follow from apb_psel and the registered apb_pready alone, so
   // apb_penable is not read.
   assign pending = apb_psel && !apb_pready;
+
+  // ERROR FLAG
+  // ack_error gets its own hold flop with only an enable before it, because its wire
+  // from the core is long. The core sets it together with ack, so it has settled by
+  // the last cycle in which ack_sync is still low, and it is frozen from then on.
+  always_ff @(posedge apb_pclk) begin
+    if (!ack_sync) begin
+      error_q <= ack_error;
+    end
+  end
 
   // HANDSHAKE AND COMPLETION
   // A new request waits for the acknowledge of the last one to fall. After a reset of
@@ -76,7 +87,7 @@ module cbt_apb_bridge (
         end else if (ack_sync) begin
           req <= 1'b0;
           apb_pready <= 1'b1;
-          apb_pslverr <= ack_error;
+          apb_pslverr <= error_q;
           apb_prdata <= ack_rdata;
         end
       end

@@ -139,6 +139,7 @@ module cbt_lrn_seq
   logic                   current_new;         // current is the learned key itself
   logic                   current_in_stash;
   logic [SLOT_BITS-1:0]   current_slot;
+  logic [STASH_SLOTS-1:0] view_select;         // current_slot, one-hot
   logic [SLOT_BITS-1:0]   victim_slot;
   logic [3:0]             moves;
   logic [1:0]             walk_way;            // first victim way of the next walk
@@ -327,10 +328,21 @@ module cbt_lrn_seq
   assign take_retry = settled && room_two && !report_any && !expired_any && !cpu_pending && !ev_valid && ev_fifo_empty && ev_pop_history == '0 && oldest_found;
 
   // STASH SLOT VIEW
-  // One slot multiplexer serves the retry, the stash age-out and the CPU read.
+  // One slot multiplexer serves the retry, the stash age-out and the CPU read. It is
+  // selected by a one-hot copy of current_slot, loaded wherever current_slot is,
+  // because a binary select must fan out to every bit of all eight slots.
   entry_t               view_entry;
 
-  assign view_entry = slot_data[current_slot*DATA_BITS +: DATA_BITS];
+  function automatic logic [STASH_SLOTS-1:0] slot_onehot(input logic [SLOT_BITS-1:0] slot);
+    return STASH_SLOTS'(1) << slot;
+  endfunction
+
+  always_comb begin
+    view_entry = '0;
+    for (int slot = 0; slot < STASH_SLOTS; slot++) begin
+      view_entry = view_entry | ({DATA_BITS{view_select[slot]}} & slot_data[slot*DATA_BITS +: DATA_BITS]);
+    end
+  end
 
   // PROBE DECISIONS
   logic            use_search;
@@ -434,6 +446,7 @@ module cbt_lrn_seq
       current_new <= 1'b0;
       current_in_stash <= 1'b0;
       current_slot <= '0;
+      view_select <= slot_onehot('0);
       victim_slot <= '0;
       moves <= '0;
       walk_way <= '0;
@@ -543,10 +556,13 @@ module cbt_lrn_seq
           target_way <= report_way;
           if (take_retry) begin
             current_slot <= oldest_slot;
+            view_select <= slot_onehot(oldest_slot);
           end else if (take_expired) begin
             current_slot <= expired_slot;
+            view_select <= slot_onehot(expired_slot);
           end else begin
             current_slot <= cpu_index_q[SLOT_BITS-1:0];
+            view_select <= slot_onehot(cpu_index_q[SLOT_BITS-1:0]);
           end
           if (take_report || take_expired || take_cpu || take_event || take_retry) begin
             state <= S_START;
@@ -823,6 +839,7 @@ module cbt_lrn_seq
               if (!placing) begin
                 current <= victim_data;
                 current_slot <= victim_slot;
+                view_select <= slot_onehot(victim_slot);
                 current_in_stash <= 1'b1;
                 current_new <= 1'b0;
                 moves <= moves + 4'd1;

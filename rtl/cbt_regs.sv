@@ -71,6 +71,7 @@ module cbt_regs (
   logic         req_sync;
   logic         armed;
   logic         access;
+  logic         respond;             // access one cycle later
   logic         capture;
   logic [44:0]  request_next;
   logic [44:0]  request_q;
@@ -80,6 +81,8 @@ module cbt_regs (
   logic         write_strobe;
   logic [31:0]  read_value;
   logic         read_error;
+  logic [31:0]  read_value_q;
+  logic         read_error_q;
 
   logic [31:0]  counter [COUNTERS];
   logic [3:0]   counter_increment [COUNTERS];
@@ -121,20 +124,24 @@ module cbt_regs (
   end
 
   assign core_ready = armed;
-  assign capture = armed && req_sync && !access && !ack;
+  assign capture = armed && req_sync && !access && !respond && !ack;
 
+  // The answer leaves one cycle after the access, so that the read multiplexer and
+  // the wire to the bridge each get a cycle. The handshake has cycles to spare.
   always_ff @(posedge clk) begin
     if (reset) begin
       access <= 1'b0;
+      respond <= 1'b0;
     end else begin
       access <= capture;
+      respond <= access;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ack <= 1'b0;
-    end else if (access) begin
+    end else if (respond) begin
       ack <= 1'b1;
     end else if (!req_sync) begin
       ack <= 1'b0;
@@ -200,8 +207,15 @@ module cbt_regs (
   // ack after the bridge has seen it high.
   always_ff @(posedge clk) begin
     if (access) begin
-      ack_rdata <= access_write ? 32'd0 : read_value;
-      ack_error <= read_error;
+      read_value_q <= access_write ? 32'd0 : read_value;
+      read_error_q <= read_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (respond) begin
+      ack_rdata <= read_value_q;
+      ack_error <= read_error_q;
     end
   end
 
@@ -233,8 +247,9 @@ module cbt_regs (
   end
 
   // COUNTERS
-  // Order follows the address map from 0x010. The sum saturates at all ones. A
-  // write in the same cycle as an event clears the counter and loses the event.
+  // Order follows the address map from 0x010. Each counter saturates at all ones.
+  // The increment is registered beside its counter, and a write in the cycle in
+  // which it is added clears the counter and loses it.
   always_comb begin
     counter_increment[0] = lookup_sbe_count;
     counter_increment[1] = lookup_dbe_count;
@@ -248,18 +263,50 @@ module cbt_regs (
   end
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    logic [32:0] sum;
+    logic [3:0]  increment_q;
+    logic [15:0] low_q;
+    logic [15:0] high_q;
+    logic [15:0] high_next_q;    // high_q + 1, one cycle behind
+    logic        high_full_q;    // high_q all ones, one cycle behind
+    logic [16:0] low_sum;
 
     assign counter_clear[i] = write_strobe && access_addr == ADDR_COUNTER_FIRST + 12'(4 * i);
-    assign sum = {1'b0, counter[i]} + {29'd0, counter_increment[i]};
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        increment_q <= '0;
+      end else begin
+        increment_q <= counter_increment[i];
+      end
+    end
+
+    // The upper half takes its increment and all-ones flag from registers that lag
+    // high_q by one cycle. That is safe because the lower half cannot carry in the
+    // cycle after high_q changes: it then holds at most 14, and increments are at
+    // most 15.
+    assign low_sum = {1'b0, low_q} + {13'd0, increment_q};
 
     always_ff @(posedge clk) begin
       if (reset || counter_clear[i]) begin
-        counter[i] <= '0;
+        low_q <= '0;
+        high_q <= '0;
+      end else if (low_sum[16] && high_full_q) begin
+        low_q <= '1;
+        high_q <= '1;
       end else begin
-        counter[i] <= sum[31:0] | {32{sum[32]}};
+        low_q <= low_sum[15:0];
+        if (low_sum[16]) begin
+          high_q <= high_next_q;
+        end
       end
     end
+
+    always_ff @(posedge clk) begin
+      high_next_q <= high_q + 16'd1;
+      high_full_q <= high_q == 16'hFFFF;
+    end
+
+    assign counter[i] = {high_q, low_q};
   end
 
   // TABLE COMMAND START
