@@ -109,10 +109,10 @@ module cbt_way
   logic [7:0]                           dst_addr;
   logic [MACROS_PER_COPY*WORD_BITS-1:0] rdata_a;
   logic [MACROS_PER_COPY*WORD_BITS-1:0] rdata_b;
-  logic [INDEX_BITS-1:0]                src_flag_index;
-  logic [INDEX_BITS-1:0]                dst_flag_index;
-  logic                                 src_flag_valid;
-  logic                                 dst_flag_valid;
+  logic [INDEX_BITS-5:0]                src_flag_group;
+  logic [INDEX_BITS-5:0]                dst_flag_group;
+  logic [15:0]                          src_flag_valid;
+  logic [15:0]                          dst_flag_valid;
   logic                                 src_hit_set;
   logic                                 dst_hit_set;
   logic [INDEX_BITS-1:0]                src_hit_index;
@@ -136,7 +136,7 @@ module cbt_way
     .macro_use    (src_use),
     .macro_addr   (src_addr),
     .read_data    (rdata_a),
-    .flag_index   (src_flag_index),
+    .flag_group   (src_flag_group),
     .flag_valid   (src_flag_valid),
     .kill         (kill),
     .kill_written (event_set_valid),
@@ -159,7 +159,7 @@ module cbt_way
     .macro_use    (dst_use),
     .macro_addr   (dst_addr),
     .read_data    (rdata_b),
-    .flag_index   (dst_flag_index),
+    .flag_group   (dst_flag_group),
     .flag_valid   (dst_flag_valid),
     .kill         (kill),
     .kill_written (event_set_valid),
@@ -176,13 +176,15 @@ module cbt_way
   // COMMANDS AND AGING
   logic [MACROS_PER_COPY-1:0] update_ce_a;
   logic [MACROS_PER_COPY-1:0] update_we_a;
+  logic [7:0]                 update_addr_a;
+  logic [WORD_BITS-1:0]       update_wdata_a;
   logic [MACROS_PER_COPY-1:0] update_ce_b;
   logic [MACROS_PER_COPY-1:0] update_we_b;
-  logic [7:0]                 update_addr;
-  logic [WORD_BITS-1:0]       update_wdata;
-  logic [INDEX_BITS-1:0]      update_flag_index;
-  logic                       update_flag_valid;
-  logic                       update_flag_hit;
+  logic [7:0]                 update_addr_b;
+  logic [WORD_BITS-1:0]       update_wdata_b;
+  logic [INDEX_BITS-5:0]      update_flag_group;
+  logic [15:0]                update_flag_valid;
+  logic [15:0]                update_flag_hit;
 
   cbt_way_command u_command (
     .clk              (clk),
@@ -201,13 +203,15 @@ module cbt_way
     .dst_use          (dst_use),
     .ce_a             (update_ce_a),
     .we_a             (update_we_a),
+    .addr_a           (update_addr_a),
+    .wdata_a          (update_wdata_a),
     .ce_b             (update_ce_b),
     .we_b             (update_we_b),
-    .addr             (update_addr),
-    .wdata            (update_wdata),
+    .addr_b           (update_addr_b),
+    .wdata_b          (update_wdata_b),
     .rdata_a          (rdata_a),
     .rdata_b          (rdata_b),
-    .flag_index       (update_flag_index),
+    .flag_group       (update_flag_group),
     .flag_valid       (update_flag_valid),
     .flag_hit         (update_flag_hit),
     .src_hit_set      (src_hit_set),
@@ -248,47 +252,53 @@ module cbt_way
     .event_set_valid  (event_set_valid),
     .event_clear_valid(event_clear_valid),
     .event_clear_hit  (event_clear_hit),
-    .src_read_index   (src_flag_index),
+    .src_read_group   (src_flag_group),
     .src_read_valid   (src_flag_valid),
-    .dst_read_index   (dst_flag_index),
+    .dst_read_group   (dst_flag_group),
     .dst_read_valid   (dst_flag_valid),
-    .update_read_index(update_flag_index),
+    .update_read_group(update_flag_group),
     .update_read_valid(update_flag_valid),
     .update_read_hit  (update_flag_hit)
   );
 
   // MACROS
-  // Copy A (source lookups) is macros 0 to 3, copy B (destination lookups) macros 4 to 7.
+  // Copy A (source lookups) is the first half of the macros, copy B (destination
+  // lookups) the second. A lookup takes its macro over from the command registers, and
+  // a write to both copies is held off when a lookup takes the macro in either copy.
   for (genvar k = 0; k < MACROS_PER_COPY; k++) begin : copy_a
     logic       ce;
+    logic       we;
     logic [7:0] addr;
 
     assign ce = src_use[k] || update_ce_a[k];
-    assign addr = src_use[k] ? src_addr : update_addr;
+    assign we = update_we_a[k] && !src_use[k] && !(update_we_b[k] && dst_use[k]);
+    assign addr = src_use[k] ? src_addr : update_addr_a;
 
     cbt_ram_256x128 u_ram (
       .clk  (clk),
       .ce   (ce),
-      .we   (update_we_a[k]),
+      .we   (we),
       .addr (addr),
-      .wdata(update_wdata),
+      .wdata(update_wdata_a),
       .rdata(rdata_a[k * WORD_BITS +: WORD_BITS])
     );
   end
 
   for (genvar k = 0; k < MACROS_PER_COPY; k++) begin : copy_b
     logic       ce;
+    logic       we;
     logic [7:0] addr;
 
     assign ce = dst_use[k] || update_ce_b[k];
-    assign addr = dst_use[k] ? dst_addr : update_addr;
+    assign we = update_we_b[k] && !dst_use[k] && !(update_we_a[k] && src_use[k]);
+    assign addr = dst_use[k] ? dst_addr : update_addr_b;
 
     cbt_ram_256x128 u_ram (
       .clk  (clk),
       .ce   (ce),
-      .we   (update_we_b[k]),
+      .we   (we),
       .addr (addr),
-      .wdata(update_wdata),
+      .wdata(update_wdata_b),
       .rdata(rdata_b[k * WORD_BITS +: WORD_BITS])
     );
   end

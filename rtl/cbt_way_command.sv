@@ -22,17 +22,19 @@ module cbt_way_command
   input  logic [MACROS_PER_COPY-1:0]           dst_use,
   output logic [MACROS_PER_COPY-1:0]           ce_a,
   output logic [MACROS_PER_COPY-1:0]           we_a,
+  output logic [7:0]                           addr_a,
+  output logic [WORD_BITS-1:0]                 wdata_a,
   output logic [MACROS_PER_COPY-1:0]           ce_b,
   output logic [MACROS_PER_COPY-1:0]           we_b,
-  output logic [7:0]                           addr,
-  output logic [WORD_BITS-1:0]                 wdata,
+  output logic [7:0]                           addr_b,
+  output logic [WORD_BITS-1:0]                 wdata_b,
   input  logic [MACROS_PER_COPY*WORD_BITS-1:0] rdata_a,
   input  logic [MACROS_PER_COPY*WORD_BITS-1:0] rdata_b,
 
   // FLAGS
-  output logic [INDEX_BITS-1:0]                flag_index,
-  input  logic                                 flag_valid,
-  input  logic                                 flag_hit,
+  output logic [INDEX_BITS-5:0]                flag_group,
+  input  logic [15:0]                          flag_valid,
+  input  logic [15:0]                          flag_hit,
   input  logic                                 src_hit_set,
   input  logic [INDEX_BITS-1:0]                src_hit_index,
   input  logic                                 dst_hit_set,
@@ -144,6 +146,9 @@ module cbt_way_command
   logic [DATA_BITS-1:0]  s4_data;
   logic                  s4_sbe;
   logic                  s4_dbe;
+  logic [15:0]           s4_valid_group;
+  logic [15:0]           s4_hit_group;
+  logic                  s4_hit_forward;
   logic                  s4_entry_valid;
   logic                  s4_entry_hit;
   logic [DATA_BITS-1:0]  decoded_data;
@@ -200,6 +205,18 @@ module cbt_way_command
   logic [WORD_BITS-1:0]  request_word;
   logic [MACRO_BITS-1:0] request_macro;
 
+  logic                  port_valid;
+  logic                  port_write;
+  logic                  port_aging;
+  logic                  port_second;
+  logic [INDEX_BITS-1:0] port_index;
+  logic [1:0]            port_copy;
+  logic [SLOT_BITS-1:0]  port_slot;
+  logic [MACRO_BITS-1:0] port_macro;
+  logic                  load;
+  logic                  load_aging;
+  logic                  port_done;
+
   logic                  free_a;
   logic                  free_b;
   logic                  read_go_a;
@@ -243,7 +260,7 @@ module cbt_way_command
   assign command_reads = !command_writes && command_op != UP_INVALIDATE;
   assign age_write_turn = command_state == COMMAND_IDLE && (!command_busy || slot_conflict != '0);
   assign age_read_turn = command_state == COMMAND_IDLE && !command_busy;
-  assign age_in_flight = 4'(s1_valid && s1_aging) + 4'(s2_valid && s2_aging) + 4'(s3_valid && s3_aging) + 4'(s4_valid && s4_aging);
+  assign age_in_flight = 4'(port_valid && port_aging && !port_write) + 4'(s1_valid && s1_aging) + 4'(s2_valid && s2_aging) + 4'(s3_valid && s3_aging) + 4'(s4_valid && s4_aging);
   assign age_write_request = age_write_turn && slot_valid[slot_select] && !written;
 
   // Grants are only known late in the cycle, so they are counted from the registers of
@@ -293,31 +310,73 @@ module cbt_way_command
     end
   end
 
-  // MACRO GRANT
-  // Lookups own a macro in every cycle that they address it. The request is fixed from
-  // registers, so only the grant waits for the lookup hash.
+  // MACRO PORT REGISTERS
+  // A request is registered once per copy beside the macros and held there until a
+  // lookup leaves its macro free. Only the lookup multiplexer stands between these
+  // registers and the macro pins. An age write gives the port up to a waiting command,
+  // and a flush of the sweep withdraws an age read.
   assign request_macro = request_index[INDEX_BITS-1:8];
-  assign free_a = !src_use[request_macro];
-  assign free_b = !dst_use[request_macro];
-  assign read_go_a = want_read && request_copy[0] && free_a;
-  assign read_go_b = want_read && request_copy[1] && free_b && !read_go_a;
-  assign write_go = want_write && (!request_copy[0] || free_a) && (!request_copy[1] || free_b);
-  assign issue = read_go_a || read_go_b;
+  assign load_aging = age_write_first || age_read_selected;
+  assign load = !port_valid && (want_read || want_write) && !(age_flush && age_read_selected);
 
-  // A read enables the macro in every copy it may use and keeps the copy that no lookup
-  // took, so the macro enables wait for no lookup. A write enable waits for the lookups
-  // of both copies, because both copies are written in the same cycle.
-  always_comb begin
-    for (int k = 0; k < MACROS_PER_COPY; k++) begin
-      ce_a[k] = request_macro == MACRO_BITS'(k) && (want_read || want_write) && request_copy[0];
-      we_a[k] = request_macro == MACRO_BITS'(k) && want_write && request_copy[0] && !src_use[k] && (!request_copy[1] || !dst_use[k]);
-      ce_b[k] = request_macro == MACRO_BITS'(k) && (want_read || want_write) && request_copy[1];
-      we_b[k] = request_macro == MACRO_BITS'(k) && want_write && request_copy[1] && !dst_use[k] && (!request_copy[0] || !src_use[k]);
+  always_ff @(posedge clk) begin
+    if (load) begin
+      port_write <= want_write;
+      port_aging <= load_aging;
+      port_second <= request_second;
+      port_index <= request_index;
+      port_copy <= request_copy;
+      port_slot <= slot_select;
     end
   end
 
-  assign addr = request_index[7:0];
-  assign wdata = request_word;
+  always_ff @(posedge clk) begin
+    if (load && request_copy[0]) begin
+      addr_a <= request_index[7:0];
+      wdata_a <= request_word;
+    end
+    if (load && request_copy[1]) begin
+      addr_b <= request_index[7:0];
+      wdata_b <= request_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_valid <= 1'b0;
+      ce_a <= '0;
+      we_a <= '0;
+      ce_b <= '0;
+      we_b <= '0;
+    end else if (load) begin
+      port_valid <= 1'b1;
+      for (int k = 0; k < MACROS_PER_COPY; k++) begin
+        ce_a[k] <= request_macro == MACRO_BITS'(k) && request_copy[0];
+        we_a[k] <= request_macro == MACRO_BITS'(k) && request_copy[0] && want_write;
+        ce_b[k] <= request_macro == MACRO_BITS'(k) && request_copy[1];
+        we_b[k] <= request_macro == MACRO_BITS'(k) && request_copy[1] && want_write;
+      end
+    end else if (port_done) begin
+      port_valid <= 1'b0;
+      ce_a <= '0;
+      we_a <= '0;
+      ce_b <= '0;
+      we_b <= '0;
+    end
+  end
+
+  // MACRO GRANT
+  // Lookups own a macro in every cycle that they address it. A read takes the copy that
+  // no lookup took, and a write needs its macro free in every copy it writes. The
+  // macro pins apply the same rule in cbt_way.
+  assign port_macro = port_index[INDEX_BITS-1:8];
+  assign free_a = !src_use[port_macro];
+  assign free_b = !dst_use[port_macro];
+  assign read_go_a = port_valid && !port_write && port_copy[0] && free_a;
+  assign read_go_b = port_valid && !port_write && port_copy[1] && free_b && !read_go_a;
+  assign write_go = port_valid && port_write && (!port_copy[0] || free_a) && (!port_copy[1] || free_b);
+  assign issue = read_go_a || read_go_b;
+  assign port_done = issue || write_go || port_aging && (port_write ? command_busy : age_flush);
 
   // READ PIPELINE
   // Stage 1 holds the read in the macro, stage 2 the selected word, stage 3 the
@@ -334,7 +393,7 @@ module cbt_way_command
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
     end else begin
-      s1_valid <= issue && !(age_flush && age_read_selected);
+      s1_valid <= issue && !(age_flush && port_aging);
       s2_valid <= s1_valid && !(age_flush && s1_aging);
       s3_valid <= s2_valid && !(age_flush && s2_aging);
       s4_valid <= s3_valid && !(age_flush && s3_aging);
@@ -342,10 +401,10 @@ module cbt_way_command
   end
 
   always_ff @(posedge clk) begin
-    s1_aging <= age_read_selected;
-    s1_index <= request_index;
+    s1_aging <= port_aging;
+    s1_index <= port_index;
     s1_copy <= read_go_b;
-    s1_second <= request_second;
+    s1_second <= port_second;
 
     s2_aging <= s1_aging;
     s2_index <= s1_index;
@@ -371,8 +430,9 @@ module cbt_way_command
     s4_data <= decoded_data;
     s4_sbe <= decoded_sbe;
     s4_dbe <= decoded_dbe;
-    s4_entry_valid <= flag_valid;
-    s4_entry_hit <= flag_hit || src_hit_set && src_hit_index == s3_index || dst_hit_set && dst_hit_index == s3_index;
+    s4_valid_group <= flag_valid;
+    s4_hit_group <= flag_hit;
+    s4_hit_forward <= src_hit_set && src_hit_index == s3_index || dst_hit_set && dst_hit_index == s3_index;
   end
 
   cbt_secded_decode u_decode (
@@ -383,7 +443,11 @@ module cbt_way_command
     .dbe (decoded_dbe)
   );
 
-  assign flag_index = s3_index;
+  // The flag group is read in stage 3 and its bit is picked in stage 4, to keep the
+  // wide multiplexer of the flag array out of one cycle.
+  assign flag_group = s3_index[INDEX_BITS-1:4];
+  assign s4_entry_valid = s4_valid_group[s4_index[3:0]];
+  assign s4_entry_hit = s4_hit_group[s4_index[3:0]] || s4_hit_forward;
   assign s4_entry = entry_t'(s4_data);
   assign hit_now = s4_entry_hit || src_hit_set && src_hit_index == s4_index || dst_hit_set && dst_hit_index == s4_index;
 
@@ -439,7 +503,7 @@ module cbt_way_command
           end
         end
         COMMAND_WRITE: begin
-          if (written) begin
+          if (written && !written_aging) begin
             command_state <= COMMAND_FINISH;
           end
         end
@@ -604,7 +668,7 @@ module cbt_way_command
     if (reset) begin
       age_write_blocked <= 1'b0;
     end else begin
-      age_write_blocked <= age_write_first && !write_go;
+      age_write_blocked <= port_valid && port_write && port_aging && !write_go;
     end
   end
 
@@ -617,8 +681,8 @@ module cbt_way_command
   end
 
   always_ff @(posedge clk) begin
-    written_aging <= age_write_first;
-    written_slot <= slot_select;
+    written_aging <= port_aging;
+    written_slot <= port_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -646,7 +710,7 @@ module cbt_way_command
         event_enable <= 1'b1;
         event_clear_valid <= 1'b1;
       end
-      if (command_state == COMMAND_WRITE && written) begin
+      if (command_state == COMMAND_WRITE && written && !written_aging) begin
         event_enable <= 1'b1;
         event_set_valid <= 1'b1;
         event_clear_hit <= 1'b1;

@@ -20,18 +20,19 @@ module cbt_way_flags
   input  logic                  event_clear_hit,
 
   // READ PORTS
-  input  logic [INDEX_BITS-1:0] src_read_index,
-  output logic                  src_read_valid,
-  input  logic [INDEX_BITS-1:0] dst_read_index,
-  output logic                  dst_read_valid,
-  input  logic [INDEX_BITS-1:0] update_read_index,
-  output logic                  update_read_valid,
-  output logic                  update_read_hit
+  input  logic [INDEX_BITS-5:0] src_read_group,
+  output logic [15:0]           src_read_valid,
+  input  logic [INDEX_BITS-5:0] dst_read_group,
+  output logic [15:0]           dst_read_valid,
+  input  logic [INDEX_BITS-5:0] update_read_group,
+  output logic [15:0]           update_read_valid,
+  output logic [15:0]           update_read_hit
 );
 
   localparam int GROUP_SIZE = 16;
   localparam int GROUPS = WAY_ENTRIES / GROUP_SIZE;
   localparam int ROW_BITS = INDEX_BITS - 4;
+  localparam int ROWS = 2 ** ROW_BITS;
 
   logic [WAY_ENTRIES-1:0] valid_bits;
   logic [WAY_ENTRIES-1:0] hit_bits;
@@ -124,9 +125,26 @@ module cbt_way_flags
   end
 
   // READ PORTS
-  assign src_read_valid = valid_bits[src_read_index];
-  assign dst_read_valid = valid_bits[dst_read_index];
-  assign update_read_valid = valid_bits[update_read_index];
-  assign update_read_hit = hit_bits[update_read_index];
+  // Each port reads a whole group of 16, and the reader picks the bit a cycle later.
+  // Rows past the last group exist only where WAY_ENTRIES is not a power of two, and
+  // no folded index reaches them.
+  logic [GROUP_SIZE-1:0] valid_rows [ROWS];
+  logic [GROUP_SIZE-1:0] hit_rows [ROWS];
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      valid_rows[r] = '0;
+      hit_rows[r] = '0;
+      if (r < GROUPS) begin
+        valid_rows[r] = valid_bits[r * GROUP_SIZE +: GROUP_SIZE];
+        hit_rows[r] = hit_bits[r * GROUP_SIZE +: GROUP_SIZE];
+      end
+    end
+  end
+
+  assign src_read_valid = valid_rows[src_read_group];
+  assign dst_read_valid = valid_rows[dst_read_group];
+  assign update_read_valid = valid_rows[update_read_group];
+  assign update_read_hit = hit_rows[update_read_group];
 
 endmodule

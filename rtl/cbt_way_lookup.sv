@@ -14,8 +14,8 @@ module cbt_way_lookup
   input  logic [MACROS_PER_COPY*WORD_BITS-1:0] read_data,
 
   // FLAGS
-  output logic [INDEX_BITS-1:0]                flag_index,
-  input  logic                                 flag_valid,
+  output logic [INDEX_BITS-5:0]                flag_group,
+  input  logic [15:0]                          flag_valid,
   input  logic                                 kill,
   input  logic                                 kill_written,
   input  logic [INDEX_BITS-1:0]                kill_index,
@@ -44,7 +44,7 @@ module cbt_way_lookup
   logic                  valid3;
   logic [KEY_BITS-1:0]   key3;
   logic [INDEX_BITS-1:0] index3;
-  logic                  entry3;
+  logic [15:0]           group3;
   logic                  keep3;
   logic [WORD_BITS-1:0]  word3;
 
@@ -92,7 +92,7 @@ module cbt_way_lookup
   end
 
   // CYCLE 3: MACRO READ AND SELECT
-  assign flag_index = index2;
+  assign flag_group = index2[INDEX_BITS-1:4];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -105,7 +105,7 @@ module cbt_way_lookup
   always_ff @(posedge clk) begin
     key3 <= key2;
     index3 <= index2;
-    entry3 <= flag_valid;
+    group3 <= flag_valid;
     keep3 <= !(kill && !kill_written && kill_index == index2);
     word3 <= read_data[macro2 * WORD_BITS +: WORD_BITS];
   end
@@ -130,7 +130,7 @@ module cbt_way_lookup
   always_ff @(posedge clk) begin
     key4 <= key3;
     index4 <= index3;
-    entry4 <= entry3;
+    entry4 <= group3[index3[3:0]];
     keep4 <= keep3 && !(kill && kill_index == index3);
   end
 
