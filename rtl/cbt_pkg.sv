@@ -2,7 +2,7 @@
 package cbt_pkg;
 
   // SIZES
-  parameter int WAY_ENTRIES = 1024;
+  parameter int WAY_ENTRIES = 512;
   parameter int INDEX_BITS = $clog2(WAY_ENTRIES);
   parameter int WAYS = 4;
   parameter int KEY_BITS = 44;
