@@ -268,7 +268,12 @@ module cbt_regs (
     logic [15:0] high_q;
     logic [15:0] high_next_q;    // high_q + 1, one cycle behind
     logic        high_full_q;    // high_q all ones, one cycle behind
-    logic [16:0] low_sum;
+    logic        low_upper_full_q;  // low_q[15:4] all ones
+    logic [4:0]  nibble_sum;
+    logic        nibble_carry;
+    logic        low_carry;
+    logic [15:0] low_next;
+    logic        low_upper_full_next;
 
     assign counter_clear[i] = write_strobe && access_addr == ADDR_COUNTER_FIRST + 12'(4 * i);
 
@@ -280,22 +285,32 @@ module cbt_regs (
       end
     end
 
+    // The carry out of the lower half is the carry of its low four bits, taken only
+    // when the registered flag says that bits 4 to 15 are all ones. The flag is formed
+    // again from low_q in every cycle rather than held.
+    assign nibble_sum = {1'b0, low_q[3:0]} + {1'b0, increment_q};
+    assign nibble_carry = nibble_sum[4];
+    assign low_carry = nibble_carry && low_upper_full_q;
+    assign low_next = {low_q[15:4] + {11'd0, nibble_carry}, nibble_sum[3:0]};
+    assign low_upper_full_next = nibble_carry ? low_q[15:4] == 12'hFFE : low_q[15:4] == 12'hFFF;
+
     // The upper half takes its increment and all-ones flag from registers that lag
     // high_q by one cycle. That is safe because the lower half cannot carry in the
     // cycle after high_q changes: it then holds at most 14, and increments are at
     // most 15.
-    assign low_sum = {1'b0, low_q} + {13'd0, increment_q};
-
     always_ff @(posedge clk) begin
       if (reset || counter_clear[i]) begin
         low_q <= '0;
         high_q <= '0;
-      end else if (low_sum[16] && high_full_q) begin
+        low_upper_full_q <= 1'b0;
+      end else if (low_carry && high_full_q) begin
         low_q <= '1;
         high_q <= '1;
+        low_upper_full_q <= 1'b1;
       end else begin
-        low_q <= low_sum[15:0];
-        if (low_sum[16]) begin
+        low_q <= low_next;
+        low_upper_full_q <= low_upper_full_next;
+        if (low_carry) begin
           high_q <= high_next_q;
         end
       end

@@ -5,6 +5,7 @@ module cbt_secded_decode
   input  logic                 clk,
   input  logic [WORD_BITS-1:0] word,
   output logic [DATA_BITS-1:0] data,
+  output logic [DATA_BITS-1:0] flip,   // data bit corrected
   output logic                 sbe,
   output logic                 dbe
 );
@@ -39,9 +40,11 @@ module cbt_secded_decode
   // An odd parity error whose syndrome names a check position leaves the data as stored.
   always_comb begin
     for (int j = 0; j < DATA_BITS; j++) begin
-      data[j] = data_q[j] ^ (parity_q && syndrome_q == code_position(j));
+      flip[j] = parity_q && syndrome_q == code_position(j);
     end
   end
+
+  assign data = data_q ^ flip;
 
   assign sbe = parity_q;
   assign dbe = !parity_q && syndrome_q != 7'd0;

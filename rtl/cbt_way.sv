@@ -61,6 +61,8 @@ module cbt_way
   // RESET
   logic rst_q_n;
   logic reset;
+  logic flags_reset_q;
+  logic flags_reset;
 
   always_ff @(posedge clk) begin
     rst_q_n <= rst_n;
@@ -68,11 +70,19 @@ module cbt_way
 
   assign reset = !(rst_q_n || test_mode);
 
+  // The flag array has its own reset register, stored inverted so that synthesis does
+  // not merge it with rst_q_n. That splits the reset fanout in two.
+  always_ff @(posedge clk) begin
+    flags_reset_q <= !rst_n;
+  end
+
+  assign flags_reset = flags_reset_q && !test_mode;
+
   // Scan chains are stitched by the flow.
   assign scan_out = '0;
 
   // INPUT PORT REGISTERS
-  logic [1:0]            way_id_q;
+  logic [WAYS-1:0]       way_select_q;
   logic                  lk_valid_q;
   logic [KEY_BITS-1:0]   lk_src_key_q;
   logic [KEY_BITS-1:0]   lk_dst_key_q;
@@ -87,7 +97,7 @@ module cbt_way
   logic [1:0]            up_copy_q;
 
   always_ff @(posedge clk) begin
-    way_id_q <= way_id;
+    way_select_q <= WAYS'(1) << way_id;
     lk_valid_q <= lk_valid;
     lk_src_key_q <= lk_src_key;
     lk_dst_key_q <= lk_dst_key;
@@ -130,7 +140,7 @@ module cbt_way
   cbt_way_lookup u_lookup_src (
     .clk          (clk),
     .reset        (reset),
-    .way          (way_id_q),
+    .way_select   (way_select_q),
     .valid        (lk_valid_q),
     .key          (lk_src_key_q),
     .macro_use    (src_use),
@@ -153,7 +163,7 @@ module cbt_way
   cbt_way_lookup u_lookup_dst (
     .clk          (clk),
     .reset        (reset),
-    .way          (way_id_q),
+    .way_select   (way_select_q),
     .valid        (lk_valid_q),
     .key          (lk_dst_key_q),
     .macro_use    (dst_use),
@@ -182,14 +192,14 @@ module cbt_way
   logic [MACROS_PER_COPY-1:0] update_we_b;
   logic [7:0]                 update_addr_b;
   logic [WORD_BITS-1:0]       update_wdata_b;
-  logic [INDEX_BITS-5:0]      update_flag_group;
+  logic [2**(INDEX_BITS-4)-1:0] update_flag_row;
   logic [15:0]                update_flag_valid;
   logic [15:0]                update_flag_hit;
 
   cbt_way_command u_command (
     .clk              (clk),
     .reset            (reset),
-    .way              (way_id_q),
+    .way_select       (way_select_q),
     .up_valid         (up_valid_q),
     .up_op            (up_op_q),
     .up_way           (up_way_q),
@@ -211,7 +221,7 @@ module cbt_way
     .wdata_b          (update_wdata_b),
     .rdata_a          (rdata_a),
     .rdata_b          (rdata_b),
-    .flag_group       (update_flag_group),
+    .flag_row         (update_flag_row),
     .flag_valid       (update_flag_valid),
     .flag_hit         (update_flag_hit),
     .src_hit_set      (src_hit_set),
@@ -241,7 +251,7 @@ module cbt_way
   // VALID AND HIT BITS
   cbt_way_flags u_flags (
     .clk              (clk),
-    .reset            (reset),
+    .reset            (flags_reset),
     .scan_en          (scan_en),
     .src_set          (src_hit_set),
     .src_set_index    (src_hit_index),
@@ -256,7 +266,7 @@ module cbt_way
     .src_read_valid   (src_flag_valid),
     .dst_read_group   (dst_flag_group),
     .dst_read_valid   (dst_flag_valid),
-    .update_read_group(update_flag_group),
+    .update_read_row  (update_flag_row),
     .update_read_valid(update_flag_valid),
     .update_read_hit  (update_flag_hit)
   );

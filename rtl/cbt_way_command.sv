@@ -4,7 +4,7 @@ module cbt_way_command
 (
   input  logic                                 clk,
   input  logic                                 reset,
-  input  logic [1:0]                           way,
+  input  logic [WAYS-1:0]                      way_select,
 
   // UPDATE BUS AND TICK
   input  logic                                 up_valid,
@@ -32,7 +32,7 @@ module cbt_way_command
   input  logic [MACROS_PER_COPY*WORD_BITS-1:0] rdata_b,
 
   // FLAGS
-  output logic [INDEX_BITS-5:0]                flag_group,
+  output logic [2**(INDEX_BITS-4)-1:0]         flag_row,        // one-hot
   input  logic [15:0]                          flag_valid,
   input  logic [15:0]                          flag_hit,
   input  logic                                 src_hit_set,
@@ -67,6 +67,7 @@ module cbt_way_command
   localparam int SWEEP_BITS = INDEX_BITS + 1;
   localparam int AGE_SLOTS = 5;
   localparam int SLOT_BITS = $clog2(AGE_SLOTS);
+  localparam int FLAG_ROWS = 2 ** (INDEX_BITS - 4);
   localparam logic [SWEEP_BITS-1:0] SWEEP_END = SWEEP_BITS'(WAY_ENTRIES);
 
   typedef enum logic [2:0] {
@@ -80,6 +81,7 @@ module cbt_way_command
   // COMMAND HOLD
   command_state_t        command_state;
   logic                  command_busy;
+  logic                  command_idle;
   up_op_t                command_op;
   logic [INDEX_BITS-1:0] command_index;
   logic [KEY_BITS-1:0]   command_key;
@@ -105,6 +107,8 @@ module cbt_way_command
   logic [1:0]            age_retry_copy;
   logic [AGE_SLOTS-1:0]  slot_valid;
   logic [AGE_SLOTS-1:0]  slot_valid_next;
+  logic [AGE_SLOTS-1:0]  slot_fill;      // the free slot with the lowest number
+  logic [AGE_SLOTS-1:0]  slot_fill_next;
   logic [INDEX_BITS-1:0] slot_index [AGE_SLOTS];
   logic [WORD_BITS-1:0]  slot_word [AGE_SLOTS];
   logic                  age_decide;
@@ -116,7 +120,10 @@ module cbt_way_command
   logic                  sweep_done;
   logic                  sweep_start;
   logic                  slot_push;
-  entry_t                age_entry;
+  entry_t                refresh_entry;
+  entry_t                decrement_entry;
+  logic [WORD_BITS-1:0]  refresh_word;
+  logic [WORD_BITS-1:0]  decrement_word;
   logic [CHECK_BITS-1:0] age_base_check;
 
   // READ PIPELINE
@@ -158,18 +165,22 @@ module cbt_way_command
 
   // COMMAND ACCEPT
   cbt_way_hash u_hash (
-    .way  (way),
-    .key  (up_key),
-    .index(key_index),
+    .way_select (way_select),
+    .key        (up_key),
+    .index      (key_index),
     /* verilator lint_off PINCONNECTEMPTY */
-    .macro()
+    .macro      ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
-  assign accept = !reset && up_valid && (up_op == UP_PROBE || up_way == way) && up_op != 3'd7 && !command_busy;
+  assign accept = !reset && up_valid && (up_op == UP_PROBE || way_select[up_way]) && up_op != 3'd7 && !command_busy;
 
+  // The command registers follow the update bus while no command is held, so their
+  // wide enable comes from a register and not from the late accept decision. That
+  // register (command_idle) is the complement of command_busy, kept apart to split
+  // the fanout.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (command_idle) begin
       command_op <= up_op_t'(up_op);
       command_key <= up_key;
       if (up_op == UP_RAW_WRITE) begin
@@ -184,6 +195,8 @@ module cbt_way_command
   // PORT REQUEST
   logic [AGE_SLOTS-1:0]  slot_conflict;
   logic [SLOT_BITS-1:0]  slot_select;
+  logic [AGE_SLOTS-1:0]  slot_pick;      // slot_select, one-hot
+  logic [WORD_BITS-1:0]  slot_pick_word;
   logic [SLOT_BITS-1:0]  free_slot;
   logic [3:0]            slots_used;
   logic                  age_write_blocked;
@@ -217,6 +230,11 @@ module cbt_way_command
   logic                  load_aging;
   logic                  port_done;
 
+  logic [MACROS_PER_COPY-1:0] port_ce_a;
+  logic [MACROS_PER_COPY-1:0] port_we_a;
+  logic [MACROS_PER_COPY-1:0] port_ce_b;
+  logic [MACROS_PER_COPY-1:0] port_we_b;
+
   logic                  free_a;
   logic                  free_b;
   logic                  read_go_a;
@@ -235,7 +253,7 @@ module cbt_way_command
   // registered and looks at the slots as they will be in the next cycle. No slot is
   // filled in the cycle that accepts a command, because the sweep yields in that cycle.
   assign accept_index = up_op == UP_PROBE || up_op == UP_DELETE || up_op == UP_AGE_DELETE ? key_index : up_index;
-  assign conflict_index = accept ? accept_index : command_index;
+  assign conflict_index = command_busy ? command_index : accept_index;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < AGE_SLOTS; s++) begin
@@ -292,7 +310,6 @@ module cbt_way_command
     request_index = command_index;
     request_copy = command_copy;
     request_second = command_copy != 2'b11;
-    request_word = command_word;
     if (command_state == COMMAND_READ || command_start && command_reads) begin
       want_read = !command_issued;
     end else if (command_state == COMMAND_WRITE || command_start && command_writes) begin
@@ -301,7 +318,6 @@ module cbt_way_command
       want_write = 1'b1;
       request_index = slot_index[slot_select];
       request_copy = 2'b11;
-      request_word = slot_word[slot_select];
     end else if (age_read_request) begin
       want_read = 1'b1;
       request_index = age_issue_now[INDEX_BITS-1:0];
@@ -310,6 +326,17 @@ module cbt_way_command
     end
   end
 
+  // The write word is picked by registers alone, because the choice between a command
+  // and an age write is made too late for the wide word multiplexer.
+  always_comb begin
+    slot_pick_word = '0;
+    for (int s = 0; s < AGE_SLOTS; s++) begin
+      slot_pick_word = slot_pick_word | {WORD_BITS{slot_pick[s]}} & slot_word[s];
+    end
+  end
+
+  assign request_word = command_state == COMMAND_WRITE || command_start ? command_word : slot_pick_word;
+
   // MACRO PORT REGISTERS
   // A request is registered once per copy beside the macros and held there until a
   // lookup leaves its macro free. Only the lookup multiplexer stands between these
@@ -317,10 +344,13 @@ module cbt_way_command
   // and a flush of the sweep withdraws an age read.
   assign request_macro = request_index[INDEX_BITS-1:8];
   assign load_aging = age_write_first || age_read_selected;
-  assign load = !port_valid && (want_read || want_write) && !(age_flush && age_read_selected);
+  assign load = (want_read || want_write) && !(age_flush && age_read_selected);
 
+  // The port registers follow the request in every cycle that the port is free, so
+  // only port_valid waits for the late grant and request decisions. The macro enables
+  // are gated with port_valid on their way out.
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (!port_valid) begin
       port_write <= want_write;
       port_aging <= load_aging;
       port_second <= request_second;
@@ -330,12 +360,14 @@ module cbt_way_command
     end
   end
 
+  // Each copy reloads its own registers whenever the port leaves that copy alone. The
+  // enables differ on purpose, so synthesis keeps one register set beside each copy.
   always_ff @(posedge clk) begin
-    if (load && request_copy[0]) begin
+    if (!(port_valid && port_copy[0])) begin
       addr_a <= request_index[7:0];
       wdata_a <= request_word;
     end
-    if (load && request_copy[1]) begin
+    if (!(port_valid && port_copy[1])) begin
       addr_b <= request_index[7:0];
       wdata_b <= request_word;
     end
@@ -344,26 +376,33 @@ module cbt_way_command
   always_ff @(posedge clk) begin
     if (reset) begin
       port_valid <= 1'b0;
-      ce_a <= '0;
-      we_a <= '0;
-      ce_b <= '0;
-      we_b <= '0;
-    end else if (load) begin
-      port_valid <= 1'b1;
-      for (int k = 0; k < MACROS_PER_COPY; k++) begin
-        ce_a[k] <= request_macro == MACRO_BITS'(k) && request_copy[0];
-        we_a[k] <= request_macro == MACRO_BITS'(k) && request_copy[0] && want_write;
-        ce_b[k] <= request_macro == MACRO_BITS'(k) && request_copy[1];
-        we_b[k] <= request_macro == MACRO_BITS'(k) && request_copy[1] && want_write;
-      end
+    end else if (!port_valid) begin
+      port_valid <= load;
     end else if (port_done) begin
       port_valid <= 1'b0;
-      ce_a <= '0;
-      we_a <= '0;
-      ce_b <= '0;
-      we_b <= '0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_ce_a <= '0;
+      port_we_a <= '0;
+      port_ce_b <= '0;
+      port_we_b <= '0;
+    end else if (!port_valid) begin
+      for (int k = 0; k < MACROS_PER_COPY; k++) begin
+        port_ce_a[k] <= request_macro == MACRO_BITS'(k) && request_copy[0];
+        port_we_a[k] <= request_macro == MACRO_BITS'(k) && request_copy[0] && want_write;
+        port_ce_b[k] <= request_macro == MACRO_BITS'(k) && request_copy[1];
+        port_we_b[k] <= request_macro == MACRO_BITS'(k) && request_copy[1] && want_write;
+      end
+    end
+  end
+
+  assign ce_a = port_ce_a & {MACROS_PER_COPY{port_valid}};
+  assign we_a = port_we_a & {MACROS_PER_COPY{port_valid}};
+  assign ce_b = port_ce_b & {MACROS_PER_COPY{port_valid}};
+  assign we_b = port_we_b & {MACROS_PER_COPY{port_valid}};
 
   // MACRO GRANT
   // Lookups own a macro in every cycle that they address it. A read takes the copy that
@@ -439,13 +478,20 @@ module cbt_way_command
     .clk (clk),
     .word(s2_word),
     .data(decoded_data),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .flip(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .sbe (decoded_sbe),
     .dbe (decoded_dbe)
   );
 
   // The flag group is read in stage 3 and its bit is picked in stage 4, to keep the
-  // wide multiplexer of the flag array out of one cycle.
-  assign flag_group = s3_index[INDEX_BITS-1:4];
+  // wide multiplexer of the flag array out of one cycle. The group is selected by a
+  // one-hot row register beside s3_index.
+  always_ff @(posedge clk) begin
+    flag_row <= FLAG_ROWS'(1) << s2_index[INDEX_BITS-1:4];
+  end
+
   assign s4_entry_valid = s4_valid_group[s4_index[3:0]];
   assign s4_entry_hit = s4_hit_group[s4_index[3:0]] || s4_hit_forward;
   assign s4_entry = entry_t'(s4_data);
@@ -478,9 +524,11 @@ module cbt_way_command
     if (reset) begin
       command_state <= COMMAND_IDLE;
       command_busy <= 1'b0;
+      command_idle <= 1'b1;
     end else begin
       if (accept) begin
         command_busy <= 1'b1;
+        command_idle <= 1'b0;
       end
       case (command_state)
         COMMAND_IDLE: begin
@@ -499,7 +547,11 @@ module cbt_way_command
         end
         COMMAND_WAIT: begin
           if (command_result) begin
-            command_state <= command_retry ? COMMAND_READ : COMMAND_FINISH;
+            if (command_retry) begin
+              command_state <= COMMAND_READ;
+            end else begin
+              command_state <= COMMAND_FINISH;
+            end
           end
         end
         COMMAND_WRITE: begin
@@ -510,13 +562,14 @@ module cbt_way_command
         default: begin
           command_state <= COMMAND_IDLE;
           command_busy <= 1'b0;
+          command_idle <= 1'b1;
         end
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (command_idle) begin
       command_copy <= up_op == UP_RAW_WRITE ? up_copy : 2'b11;
     end else if (command_result && command_retry) begin
       command_copy <= s4_copy ? 2'b01 : 2'b10;
@@ -542,13 +595,18 @@ module cbt_way_command
   assign slot_push = age_decide && (age_refresh || age_decrement);
 
   // The check bits are linear in the data, so those of the entry with age zero are
-  // formed early and only the two new age bits are added after the hit decision.
+  // formed early. Both new words are built from registers and the hit decision only
+  // picks one of them.
   always_comb begin
-    age_entry = s4_entry;
-    age_entry.age = age_refresh ? 2'd3 : s4_entry.age - 2'd1;
+    refresh_entry = s4_entry;
+    refresh_entry.age = 2'd3;
+    decrement_entry = s4_entry;
+    decrement_entry.age = s4_entry.age - 2'd1;
   end
 
   assign age_base_check = secded_check({2'b00, s4_data[AGE_LSB-1:0]});
+  assign refresh_word = {age_base_check ^ secded_check({2'd3, {AGE_LSB{1'b0}}}), refresh_entry};
+  assign decrement_word = {age_base_check ^ secded_check({decrement_entry.age, {AGE_LSB{1'b0}}}), decrement_entry};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -662,6 +720,7 @@ module cbt_way_command
   always_ff @(posedge clk) begin
     slot_valid <= slot_valid_next;
     slot_select <= slot_first;
+    slot_pick <= AGE_SLOTS'(1) << slot_first;
   end
 
   always_ff @(posedge clk) begin
@@ -685,11 +744,28 @@ module cbt_way_command
     written_slot <= port_slot;
   end
 
+  // The free slot takes the stage 4 entry in every cycle, pushed or not, so its enable
+  // does not wait for the aging decision. A slot that is not pushed stays invalid.
+  // The fill slot is kept one-hot in registers, because the slot word enables are wide.
+  always_comb begin
+    slot_fill_next = '0;
+    for (int s = AGE_SLOTS - 1; s >= 0; s--) begin
+      if (!slot_valid_next[s]) begin
+        slot_fill_next = '0;
+        slot_fill_next[s] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_fill <= slot_fill_next;
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < AGE_SLOTS; s++) begin
-      if (slot_push && free_slot == SLOT_BITS'(s)) begin
+      if (slot_fill[s]) begin
         slot_index[s] <= s4_index;
-        slot_word[s] <= {age_base_check ^ secded_check({age_entry.age, {AGE_LSB{1'b0}}}), age_entry};
+        slot_word[s] <= hit_now ? refresh_word : decrement_word;
       end
     end
   end
@@ -780,16 +856,25 @@ module cbt_way_command
   always_ff @(posedge clk) begin
     if (reset) begin
       ao_valid <= 1'b0;
+    end else if (age_decide && (age_uncorrectable || age_out)) begin
+      ao_valid <= 1'b1;
+    end else if (report_answer && report_acknowledged) begin
+      ao_valid <= 1'b0;
+    end
+  end
+
+  // The report fields follow stage 4 until a report is raised and are held while it
+  // is pending, so their enable does not wait for the aging decision. They are only
+  // defined while ao_valid is asserted.
+  always_ff @(posedge clk) begin
+    if (reset) begin
       ao_kind <= 1'b0;
       ao_index <= '0;
       ao_key <= '0;
-    end else if (age_decide && (age_uncorrectable || age_out)) begin
-      ao_valid <= 1'b1;
+    end else if (!ao_valid) begin
       ao_kind <= age_uncorrectable;
       ao_index <= s4_index;
       ao_key <= age_uncorrectable ? '0 : s4_entry.key;
-    end else if (report_answer && report_acknowledged) begin
-      ao_valid <= 1'b0;
     end
   end
 

@@ -24,7 +24,7 @@ module cbt_way_flags
   output logic [15:0]           src_read_valid,
   input  logic [INDEX_BITS-5:0] dst_read_group,
   output logic [15:0]           dst_read_valid,
-  input  logic [INDEX_BITS-5:0] update_read_group,
+  input  logic [2**(INDEX_BITS-4)-1:0] update_read_row,  // one-hot
   output logic [15:0]           update_read_valid,
   output logic [15:0]           update_read_hit
 );
@@ -144,7 +144,13 @@ module cbt_way_flags
 
   assign src_read_valid = valid_rows[src_read_group];
   assign dst_read_valid = valid_rows[dst_read_group];
-  assign update_read_valid = valid_rows[update_read_group];
-  assign update_read_hit = hit_rows[update_read_group];
+  always_comb begin
+    update_read_valid = '0;
+    update_read_hit = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      update_read_valid = update_read_valid | {GROUP_SIZE{update_read_row[r]}} & valid_rows[r];
+      update_read_hit = update_read_hit | {GROUP_SIZE{update_read_row[r]}} & hit_rows[r];
+    end
+  end
 
 endmodule

@@ -4,7 +4,7 @@ module cbt_way_lookup
 (
   input  logic                                 clk,
   input  logic                                 reset,
-  input  logic [1:0]                           way,
+  input  logic [WAYS-1:0]                      way_select,
   input  logic                                 valid,
   input  logic [KEY_BITS-1:0]                  key,
 
@@ -49,7 +49,7 @@ module cbt_way_lookup
   logic [WORD_BITS-1:0]  word3;
 
   logic                  valid4;
-  logic [KEY_BITS-1:0]   key4;
+  logic [KEY_BITS-1:0]   key_diff4;    // key against the stored key before correction
   logic [INDEX_BITS-1:0] index4;
   logic                  entry4;
   logic                  keep4;
@@ -57,6 +57,7 @@ module cbt_way_lookup
   // Age and MAC are decoded but not used by a lookup.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [DATA_BITS-1:0]  data5;
+  logic [DATA_BITS-1:0]  flip5;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                  sbe5;
   logic                  dbe5;
@@ -66,10 +67,10 @@ module cbt_way_lookup
 
   // CYCLE 2: HASH AND MACRO SELECT
   cbt_way_hash u_hash (
-    .way  (way),
-    .key  (key),
-    .index(index),
-    .macro(macro_select)
+    .way_select (way_select),
+    .key        (key),
+    .index      (index),
+    .macro      (macro_select)
   );
 
   assign macro = index[INDEX_BITS-1:8];
@@ -115,6 +116,7 @@ module cbt_way_lookup
     .clk (clk),
     .word(word3),
     .data(data5),
+    .flip(flip5),
     .sbe (sbe5),
     .dbe (dbe5)
   );
@@ -128,14 +130,16 @@ module cbt_way_lookup
   end
 
   always_ff @(posedge clk) begin
-    key4 <= key3;
+    key_diff4 <= key3 ^ word3[KEY_LSB +: KEY_BITS];
     index4 <= index3;
     entry4 <= group3[index3[3:0]];
     keep4 <= keep3 && !(kill && kill_index == index3);
   end
 
   // CYCLE 5: CORRECT, COMPARE, OUTPUT REGISTER
-  assign found5 = valid4 && entry4 && !dbe5 && data5[KEY_LSB +: KEY_BITS] == key4;
+  // The key is compared with the correction vector rather than the corrected key, to
+  // save one XOR level after the syndrome.
+  assign found5 = valid4 && entry4 && !dbe5 && key_diff4 == flip5[KEY_LSB +: KEY_BITS];
 
   always_ff @(posedge clk) begin
     if (reset) begin
