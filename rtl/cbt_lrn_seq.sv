@@ -718,7 +718,7 @@ module cbt_lrn_seq
         S_DBE: begin
           if (dbe_left != '0) begin
             dbe_left[dbe_way] <= 1'b0;
-            ev_uncorrectable <= 1'b1;
+            ev_uncorrectable <= !from_cpu;
             if (notify_error) begin
               nt_push <= 1'b1;
               nt_word <= note(NT_UNCORRECTABLE, 1'b0, dbe_way, 11'(probe_index[dbe_way]), '0);
@@ -740,7 +740,7 @@ module cbt_lrn_seq
             stash_update <= 1'b1;
             stash_slot <= search_slot;
             if (stash_changed) begin
-              ev_moved <= 1'b1;
+              ev_moved <= !from_cpu;
               nt_push <= !from_cpu;
               nt_word <= note(NT_MOVED, 1'b1, 2'd0, 11'(search_slot), current.key);
             end
@@ -776,7 +776,7 @@ module cbt_lrn_seq
             end
             state <= S_IDLE;
           end else if (!current_in_stash && !walk_room) begin
-            ev_insert_failed <= 1'b1;
+            ev_insert_failed <= !from_cpu;
             nt_push <= !from_cpu;
             nt_word <= note(NT_INSERT_FAILED, 1'b0, 2'd0, 11'd0, current.key);
             if (from_cpu) begin
@@ -823,12 +823,12 @@ module cbt_lrn_seq
                 stash_slot <= current_slot;
               end
               if (current_new && !(placing && roaming)) begin
-                ev_learned <= 1'b1;
+                ev_learned <= !from_cpu;
                 nt_push <= !from_cpu;
                 nt_word <= note(NT_LEARNED, 1'b0, target_way, 11'(target_index), current.key);
               end
               if (current_new && placing && roaming && probe_changed[target_way]) begin
-                ev_moved <= 1'b1;
+                ev_moved <= !from_cpu;
                 nt_push <= !from_cpu;
                 nt_word <= note(NT_MOVED, 1'b0, target_way, 11'(target_index), current.key);
               end
@@ -850,7 +850,7 @@ module cbt_lrn_seq
             end
             OP_AGE_OUT: begin
               if (resp_dbe) begin
-                ev_uncorrectable <= 1'b1;
+                ev_uncorrectable <= !from_cpu;
                 nt_push <= 1'b1;
                 nt_word <= note(NT_UNCORRECTABLE, 1'b0, target_way, 11'(resp_index), '0);
               end else if (resp_done) begin
@@ -860,7 +860,7 @@ module cbt_lrn_seq
               end
             end
             OP_UNCORRECTABLE: begin
-              ev_uncorrectable <= 1'b1;
+              ev_uncorrectable <= !from_cpu;
               nt_push <= 1'b1;
               nt_word <= note(NT_UNCORRECTABLE, 1'b0, target_way, 11'(target_index), '0);
             end
@@ -871,12 +871,12 @@ module cbt_lrn_seq
               cpu_rcheck <= resp_check;
               cpu_rvalid <= resp_done;
               cpu_rhit <= resp_hit;
-              ev_uncorrectable <= resp_dbe;
+              ev_uncorrectable <= resp_dbe && !from_cpu;
             end
             OP_DELETE: begin
               cpu_done <= 1'b1;
               cpu_status <= resp_done ? CPU_OK : (resp_dbe ? CPU_UNCORRECTABLE : CPU_NOT_FOUND);
-              ev_uncorrectable <= resp_dbe;
+              ev_uncorrectable <= resp_dbe && !from_cpu;
             end
             default: begin
               cpu_done <= 1'b1;
