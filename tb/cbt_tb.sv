@@ -1,0 +1,2623 @@
+module cbt_tb;
+  import cbt_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_AGE_INTERVAL = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_CNT_LOOKUP_SBE = 12'h010;
+  localparam logic [11:0] REG_CNT_LOOKUP_DBE = 12'h014;
+  localparam logic [11:0] REG_CNT_LEARNED = 12'h018;
+  localparam logic [11:0] REG_CNT_INSERT_FAILED = 12'h01C;
+  localparam logic [11:0] REG_CNT_AGED = 12'h020;
+  localparam logic [11:0] REG_CNT_UNCORRECTABLE = 12'h024;
+  localparam logic [11:0] REG_CNT_SN_MALFORMED = 12'h028;
+  localparam logic [11:0] REG_CNT_SN_TRUNCATED = 12'h02C;
+  localparam logic [11:0] REG_CNT_MOVED = 12'h030;
+  localparam logic [11:0] REG_TBL_CMD = 12'h040;
+  localparam logic [11:0] REG_TBL_STATUS = 12'h044;
+  localparam logic [11:0] REG_TBL_CHECK = 12'h048;
+  localparam logic [11:0] REG_TBL_DATA0 = 12'h050;
+
+  localparam logic [31:0] ID_VALUE = 32'hCB70_0001;
+  localparam logic [31:0] AGE_INTERVAL_RESET = 32'd1_200_000_000;
+  localparam int MIN_INTERVAL = 4096;
+  localparam int TABLE_CAPACITY = WAYS * WAY_ENTRIES;
+
+  // The core reset passes two synchronizer flops, the partition's reset register and the output flop
+  // before the ports show it, so outputs are judged from the fifth cycle of a reset on.
+  localparam int RESET_ENTRY_CYCLES = 4;
+
+  // KEY SPACES
+  localparam logic [11:0] ABSENT_VLAN = 12'hABC;
+  localparam logic [11:0] WORK_VLANS[8] = '{12'h101, 12'h102, 12'h203, 12'h304, 12'h405, 12'h506, 12'h607, 12'h708};
+  localparam logic [11:0] FRAME_VLANS[3] = '{12'h00A, 12'h3C5, 12'hF01};
+
+  // CLOCKS
+  logic clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  real period_ns = 0.833;
+  int period_ps;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    forever begin
+      clk = 1'b1;
+      #((period_ps / 2) * 1ps);
+      clk = 1'b0;
+      #((period_ps - period_ps / 2) * 1ps);
+    end
+  end
+
+  // APB clock runs asynchronously, with a phase that is no multiple of the core period
+  initial begin
+    #3.3ns;
+    forever begin
+      apb_pclk = 1'b1;
+      #5ns;
+      apb_pclk = 1'b0;
+      #5ns;
+    end
+  end
+
+  // DESIGN
+  logic rst_n = 1'b0;
+  logic apb_presetn = 1'b0;
+  logic lk_req_valid = 1'b0;
+  logic [43:0] lk_req_src_key = '0;
+  logic [43:0] lk_req_dst_key = '0;
+  logic lk_rsp_valid;
+  logic lk_rsp_src_hit;
+  logic lk_rsp_dst_hit;
+  logic [15:0] lk_rsp_src_tag;
+  logic [15:0] lk_rsp_dst_tag;
+  logic [9:0] lk_rsp_src_ap;
+  logic [9:0] lk_rsp_dst_ap;
+  logic [511:0] pt_in_data = '0;
+  logic [63:0] pt_in_side = '0;
+  logic [511:0] pt_out_data;
+  logic [63:0] pt_out_side;
+  logic sn_valid = 1'b0;
+  logic sn_ready;
+  logic [511:0] sn_header = '0;
+  logic [15:0] sn_meta = '0;
+  logic nt_valid;
+  logic nt_ready = 1'b0;
+  logic [63:0] nt_data;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  cbt dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lk_req_valid(lk_req_valid),
+    .lk_req_src_key(lk_req_src_key),
+    .lk_req_dst_key(lk_req_dst_key),
+    .lk_rsp_valid(lk_rsp_valid),
+    .lk_rsp_src_hit(lk_rsp_src_hit),
+    .lk_rsp_dst_hit(lk_rsp_dst_hit),
+    .lk_rsp_src_tag(lk_rsp_src_tag),
+    .lk_rsp_dst_tag(lk_rsp_dst_tag),
+    .lk_rsp_src_ap(lk_rsp_src_ap),
+    .lk_rsp_dst_ap(lk_rsp_dst_ap),
+    .pt_in_data(pt_in_data),
+    .pt_in_side(pt_in_side),
+    .pt_out_data(pt_out_data),
+    .pt_out_side(pt_out_side),
+    .sn_valid(sn_valid),
+    .sn_ready(sn_ready),
+    .sn_header(sn_header),
+    .sn_meta(sn_meta),
+    .nt_valid(nt_valid),
+    .nt_ready(nt_ready),
+    .nt_data(nt_data),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // ERRORS
+  int errors = 0;
+  string test_name = "";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 60) begin
+      $display("cycle %0d MISMATCH %s", cycle, message);
+    end
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d mismatches", test_name, errors);
+    end
+    $finish;
+  endfunction
+
+  // WATCHDOG
+  longint watchdog_cycles = 200_000;
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
+      finish_run();
+    end
+  end
+
+  // SCOREBOARD
+  typedef struct {
+    bit present;
+    logic [15:0] tag;
+    logic [9:0] ap;
+    bit alt_valid;
+    logic [15:0] alt_tag;
+    logic [9:0] alt_ap;
+    bit miss_ok;
+    bit expect_new;
+    bit expect_moved;
+    bit src_miss;
+    bit dst_miss;
+    longint refreshed;
+    longint refresh_event;
+    longint race_until;
+    bit seen_missing;
+    longint missing_since;
+    longint retired;
+    bit in_stash;
+    logic [1:0] way;
+    logic [10:0] index;
+  } binding_t;
+
+  binding_t bindings[logic [43:0]];
+  int occupancy = 0;
+
+  typedef struct {
+    logic [3:0] kind;
+    bit in_stash;
+    logic [1:0] way;
+    logic [10:0] index;
+    logic [43:0] key;
+    longint cycle;
+  } note_t;
+
+  note_t notes[$];
+  int note_count[8];
+  note_t uncorrectable_expected[$];
+
+  bit aging_on = 1'b0;
+  longint aging_since = 0;
+  longint age_interval = AGE_INTERVAL_RESET;
+  logic [15:0] map_tag[logic [11:0]];
+
+  function automatic logic [15:0] tag_of(logic [11:0] vlan);
+    return {vlan[3:0], ~vlan} ^ 16'h2B4D;
+  endfunction
+
+  function automatic binding_t fresh_binding();
+    binding_t b;
+    b = '{default: 0};
+    b.retired = -1;
+    return b;
+  endfunction
+
+  function automatic bit ageable(binding_t b, longint at);
+    if (at < b.race_until) begin
+      return 1'b1;
+    end
+    return aging_on && (at - b.refreshed > (5 * age_interval) / 2);
+  endfunction
+
+  // new key or roam offered to the learner
+  function automatic void offer(logic [43:0] key, logic [15:0] tag, logic [9:0] ap);
+    binding_t b;
+    b = bindings.exists(key) ? bindings[key] : fresh_binding();
+    if (b.expect_new || b.expect_moved) begin
+      fail($sformatf("bench offers key %h twice before its notification", key));
+    end
+    if (!b.present) begin
+      b.expect_new = 1'b1;
+      b.alt_valid = 1'b1;
+      b.alt_tag = tag;
+      b.alt_ap = ap;
+    end else if (b.tag != tag || b.ap != ap) begin
+      b.expect_moved = 1'b1;
+      b.alt_valid = 1'b1;
+      b.alt_tag = tag;
+      b.alt_ap = ap;
+    end
+    bindings[key] = b;
+  endfunction
+
+  function automatic void make_present(logic [43:0] key, logic [15:0] tag, logic [9:0] ap, int age);
+    binding_t b;
+    b = bindings.exists(key) ? bindings[key] : fresh_binding();
+    if (!b.present) begin
+      occupancy++;
+    end
+    b.present = 1'b1;
+    b.tag = tag;
+    b.ap = ap;
+    b.alt_valid = 1'b0;
+    b.miss_ok = 1'b0;
+    b.seen_missing = 1'b0;
+    b.refreshed = cycle - longint'(3 - age) * age_interval;
+    b.refresh_event = cycle;
+    bindings[key] = b;
+  endfunction
+
+  function automatic void make_absent(logic [43:0] key);
+    binding_t b;
+    if (!bindings.exists(key)) begin
+      return;
+    end
+    b = bindings[key];
+    if (b.present) begin
+      occupancy--;
+    end
+    b.present = 1'b0;
+    b.alt_valid = 1'b0;
+    b.miss_ok = 1'b0;
+    b.expect_new = 1'b0;
+    b.expect_moved = 1'b0;
+    b.src_miss = 1'b0;
+    b.dst_miss = 1'b0;
+    b.seen_missing = 1'b0;
+    bindings[key] = b;
+  endfunction
+
+  // workload hooks
+  bit keep_learned = 1'b0;
+  logic [43:0] lookup_pool[$];
+  longint learned_times[$];
+  longint retired_sum = 0;
+  int retired_count = 0;
+
+  function automatic void check_location(note_t n, string what);
+    if (n.in_stash) begin
+      if (n.index >= STASH_SLOTS) begin
+        fail($sformatf("%s of %h names stash slot %0d", what, n.key, n.index));
+      end
+    end else if (n.index != 11'(cbt_index(n.way, n.key))) begin
+      fail($sformatf("%s of %h names way %0d index %0d, hash gives %0d", what, n.key, n.way, n.index,
+                     cbt_index(n.way, n.key)));
+    end
+  endfunction
+
+  function automatic void take_note(logic [63:0] word);
+    note_t n;
+    binding_t b;
+    bit known;
+    n.kind = word[63:60];
+    n.in_stash = word[59];
+    n.way = word[58:57];
+    n.index = word[56:46];
+    n.key = word[43:0];
+    n.cycle = cycle;
+    if (word[45:44] != 2'b00) begin
+      fail($sformatf("notification %h has bits 45:44 set", word));
+    end
+    notes.push_back(n);
+    if (n.kind < 8) begin
+      note_count[n.kind]++;
+    end
+    known = bindings.exists(n.key);
+    b = known ? bindings[n.key] : fresh_binding();
+
+    case (n.kind)
+      NT_LEARNED: begin
+        if (!b.expect_new) begin
+          fail($sformatf("LEARNED for key %h that was not offered as new", n.key));
+          return;
+        end
+        check_location(n, "LEARNED");
+        b.expect_new = 1'b0;
+        bindings[n.key] = b;
+        make_present(n.key, b.alt_tag, b.alt_ap, 3);
+        b = bindings[n.key];
+        b.in_stash = n.in_stash;
+        b.way = n.way;
+        b.index = n.index;
+        bindings[n.key] = b;
+        learned_times.push_back(cycle);
+        if (keep_learned) begin
+          lookup_pool.push_back(n.key);
+        end
+      end
+      NT_MOVED: begin
+        if (!b.expect_moved || !b.present) begin
+          fail($sformatf("MOVED for key %h with no roam offered", n.key));
+          return;
+        end
+        check_location(n, "MOVED");
+        b.expect_moved = 1'b0;
+        b.tag = b.alt_tag;
+        b.ap = b.alt_ap;
+        b.alt_valid = 1'b0;
+        b.in_stash = n.in_stash;
+        b.way = n.way;
+        b.index = n.index;
+        b.refreshed = cycle;
+        b.refresh_event = cycle;
+        bindings[n.key] = b;
+      end
+      NT_AGED_OUT: begin
+        if (!b.present) begin
+          fail($sformatf("AGED_OUT for key %h that is not in the table", n.key));
+          return;
+        end
+        check_location(n, "AGED_OUT");
+        if (!aging_on && cycle - aging_since > 4 * MIN_INTERVAL) begin
+          fail($sformatf("AGED_OUT for key %h with aging disabled", n.key));
+        end
+        if (aging_on && b.refresh_event >= aging_since && cycle - b.refreshed < (5 * age_interval) / 2) begin
+          fail($sformatf("AGED_OUT for key %h only %0d cycles after it was refreshed", n.key, cycle - b.refreshed));
+        end
+        if (b.retired >= 0) begin
+          retired_sum += cycle - b.retired;
+          retired_count++;
+        end
+        make_absent(n.key);
+      end
+      NT_INSERT_FAILED: begin
+        if (!b.expect_new) begin
+          fail($sformatf("INSERT_FAILED for key %h that was not offered as new", n.key));
+          return;
+        end
+        b.expect_new = 1'b0;
+        b.alt_valid = 1'b0;
+        bindings[n.key] = b;
+      end
+      NT_UNCORRECTABLE: begin
+        int found;
+        found = -1;
+        if (n.key != '0) begin
+          fail($sformatf("UNCORRECTABLE carries key %h", n.key));
+        end
+        foreach (uncorrectable_expected[i]) begin
+          if (found < 0 && uncorrectable_expected[i].way == n.way && uncorrectable_expected[i].index == n.index
+              && uncorrectable_expected[i].in_stash == n.in_stash) begin
+            found = i;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("unexpected UNCORRECTABLE way %0d index %0d", n.way, n.index));
+        end else begin
+          make_absent(uncorrectable_expected[found].key);
+          uncorrectable_expected.delete(found);
+        end
+      end
+      default: fail($sformatf("notification %h has unknown type %0d", word, n.kind));
+    endcase
+  endfunction
+
+  // LOOKUP EXPECTATIONS
+  typedef struct {
+    bit miss_ok;
+    bit first_ok;
+    logic [25:0] first;
+    bit second_ok;
+    logic [25:0] second;
+  } allow_t;
+
+  function automatic allow_t allowed(logic [43:0] key, bit dst, longint at);
+    allow_t a;
+    binding_t b;
+    a = '{default: 0};
+    if (!bindings.exists(key)) begin
+      a.miss_ok = 1'b1;
+      return a;
+    end
+    b = bindings[key];
+    if (b.present && (dst ? b.dst_miss : b.src_miss)) begin
+      a.miss_ok = 1'b1;
+      return a;
+    end
+    a.miss_ok = !b.present || b.miss_ok || ageable(b, at);
+    a.first_ok = b.present;
+    a.first = {b.tag, b.ap};
+    a.second_ok = b.alt_valid;
+    a.second = {b.alt_tag, b.alt_ap};
+    return a;
+  endfunction
+
+  function automatic bit permits(allow_t a, bit hit, logic [25:0] value);
+    if (!hit) begin
+      return a.miss_ok;
+    end
+    return (a.first_ok && a.first == value) || (a.second_ok && a.second == value);
+  endfunction
+
+  typedef struct {
+    bit valid;
+    longint cycle;
+    logic [43:0] src;
+    logic [43:0] dst;
+    bit droppable;
+    allow_t src_allow;
+    allow_t dst_allow;
+  } request_t;
+
+  request_t requests[64];
+  int latency = 0;
+  longint lookups_checked = 0;
+  longint lookup_hits = 0;
+
+  function automatic void judge(request_t r, bit dst, bit hit, logic [15:0] tag, logic [9:0] ap);
+    logic [43:0] key;
+    allow_t now;
+    binding_t b;
+    key = dst ? r.dst : r.src;
+    now = allowed(key, dst, r.cycle);
+    if (!permits(dst ? r.dst_allow : r.src_allow, hit, {tag, ap}) && !permits(now, hit, {tag, ap})) begin
+      fail($sformatf("%s lookup of %h requested in cycle %0d: hit %0d tag %h ap %h, expected %s",
+                     dst ? "dst" : "src", key, r.cycle, hit, tag, ap,
+                     now.first_ok ? $sformatf("tag %h ap %h", now.first[25:10], now.first[9:0]) : "miss"));
+      return;
+    end
+    if (!bindings.exists(key)) begin
+      return;
+    end
+    b = bindings[key];
+    if (hit) begin
+      lookup_hits++;
+      if (b.seen_missing && r.cycle > b.missing_since + 16) begin
+        fail($sformatf("key %h hits in cycle %0d after it missed in cycle %0d", key, r.cycle, b.missing_since));
+      end
+      if (ageable(b, r.cycle)) begin
+        b.race_until = r.cycle + 64;
+      end
+      if (r.cycle > b.refreshed) begin
+        b.refreshed = r.cycle;
+        b.refresh_event = r.cycle;
+      end
+    end else if (b.present && (dst ? r.dst_allow.first_ok : r.src_allow.first_ok) && !b.miss_ok
+                 && !(dst ? b.dst_miss : b.src_miss) && !b.seen_missing && ageable(b, r.cycle)) begin
+      b.seen_missing = 1'b1;
+      b.missing_since = r.cycle;
+    end
+    bindings[key] = b;
+  endfunction
+
+  // CORE CLOCK DRIVERS
+  bit lookup_on = 1'b0;
+  bit lookup_full = 1'b0;
+  int absent_every = 8;
+  int pool_next = 0;
+  bit single_shot = 1'b0;
+  logic [43:0] single_src;
+  logic [43:0] single_dst;
+  longint single_cycle = -1;
+  bit droppable_window = 1'b0;
+  bit checker_on = 1'b0;
+  bit in_core_reset = 1'b0;
+  longint core_reset_cycle = 0;
+
+  function automatic logic [43:0] absent_key();
+    return {ABSENT_VLAN, $urandom()};
+  endfunction
+
+  function automatic logic [43:0] pick_key();
+    logic [43:0] key;
+    if (lookup_pool.size() == 0 || (absent_every > 0 && $urandom_range(absent_every - 1) == 0)) begin
+      return absent_key();
+    end
+    if (pool_next >= lookup_pool.size()) begin
+      pool_next = 0;
+    end
+    key = lookup_pool[pool_next];
+    pool_next++;
+    return key;
+  endfunction
+
+  // snoop
+  typedef struct {
+    logic [511:0] header;
+    logic [15:0] meta;
+    bit build;             // header still to be made from the fields below
+    int kind;
+    logic [43:0] key;
+    logic [47:0] mac;
+    logic [9:0] ap;
+    int ihl;
+  } frame_t;
+
+  frame_t frame_queue[$];
+  longint frames_sent = 0;
+  int snoop_gap_percent = 0;
+  bit sn_ready_seen = 1'b0;
+
+  // notifications
+  int nt_ready_percent = 100;
+
+  // pass-through
+  logic [575:0] pt_history[4];
+  longint pt_checked = 0;
+  longint pt_start = -1;
+
+  always @(posedge clk) begin
+    request_t r;
+    cycle <= cycle + 1;
+
+    // lookups
+    r = '{default: 0};
+    r.cycle = cycle + 1;
+    if (single_shot) begin
+      r.valid = 1'b1;
+      r.src = single_src;
+      r.dst = single_dst;
+      single_shot <= 1'b0;
+      single_cycle <= cycle + 1;
+    end else if (lookup_on && !in_core_reset && (lookup_full || (cycle + 1) % 16 != 15)) begin
+      r.valid = 1'b1;
+      r.src = pick_key();
+      r.dst = pick_key();
+    end
+    if (r.valid) begin
+      r.droppable = droppable_window || in_core_reset;
+      r.src_allow = allowed(r.src, 1'b0, r.cycle);
+      r.dst_allow = allowed(r.dst, 1'b1, r.cycle);
+    end
+    requests[(cycle + 1) % 64] = r;
+    lk_req_valid <= r.valid;
+    lk_req_src_key <= r.valid ? r.src : 44'($urandom());
+    lk_req_dst_key <= r.valid ? r.dst : 44'($urandom());
+
+    // snoop transfer happens when valid and ready meet at this edge
+    if (sn_valid && sn_ready_seen && !in_core_reset) begin
+      void'(frame_queue.pop_front());
+      frames_sent++;
+    end
+    // frames are built here, when they reach the head, so make_frame is expanded once
+    if (frame_queue.size() > 0 && frame_queue[0].build) begin
+      frame_queue[0] = make_frame(frame_queue[0].kind, frame_queue[0].key, frame_queue[0].mac, frame_queue[0].ap,
+                                  frame_queue[0].ihl);
+    end
+    if (in_core_reset) begin
+      sn_valid <= 1'b0;
+    end else if (frame_queue.size() > 0 && (sn_valid && !sn_ready_seen || $urandom_range(99) >= snoop_gap_percent)) begin
+      sn_valid <= 1'b1;
+      sn_header <= frame_queue[0].header;
+      sn_meta <= frame_queue[0].meta;
+    end else if (!(sn_valid && !sn_ready_seen)) begin
+      sn_valid <= 1'b0;
+    end
+
+    nt_ready <= $urandom_range(99) < nt_ready_percent;
+
+    // pass-through
+    begin
+      logic [575:0] value;
+      for (int i = 0; i < 18; i++) begin
+        value[32*i +: 32] = $urandom();
+      end
+      pt_history[(cycle + 1) % 4] = value;
+      {pt_in_side, pt_in_data} <= value;
+    end
+  end
+
+  // CORE CLOCK MONITORS
+  always @(negedge clk) begin
+    request_t r;
+    sn_ready_seen = sn_ready;
+
+    if (nt_valid && nt_ready && !in_core_reset) begin
+      take_note(nt_data);
+    end
+
+    // lookup responses at the fixed latency
+    if (checker_on && latency > 0) begin
+      r = requests[(cycle - latency) % 64];
+      if (r.valid && r.cycle == cycle - latency) begin
+        if (!lk_rsp_valid) begin
+          if (!r.droppable) begin
+            fail($sformatf("no lookup response %0d cycles after the request in cycle %0d", latency, r.cycle));
+          end
+        end else begin
+          lookups_checked++;
+          judge(r, 1'b0, lk_rsp_src_hit, lk_rsp_src_tag, lk_rsp_src_ap);
+          judge(r, 1'b1, lk_rsp_dst_hit, lk_rsp_dst_tag, lk_rsp_dst_ap);
+        end
+      end else if (lk_rsp_valid) begin
+        fail($sformatf("lookup response in cycle %0d with no request %0d cycles earlier", cycle, latency));
+      end
+    end
+
+    if (in_core_reset && cycle > core_reset_cycle + RESET_ENTRY_CYCLES) begin
+      if (sn_ready || nt_valid || lk_rsp_valid || lk_rsp_src_hit || lk_rsp_dst_hit || lk_rsp_src_tag != 0
+          || lk_rsp_dst_tag != 0 || lk_rsp_src_ap != 0 || lk_rsp_dst_ap != 0) begin
+        fail($sformatf("during core reset sn_ready %0d nt_valid %0d lk_rsp_valid %0d or a lookup field is set",
+                       sn_ready, nt_valid, lk_rsp_valid));
+      end
+    end
+
+    if (pt_start >= 0 && cycle >= pt_start + 2) begin
+      if ({pt_out_side, pt_out_data} != pt_history[(cycle - 2) % 4]) begin
+        fail($sformatf("pass-through output in cycle %0d differs from the input of cycle %0d", cycle, cycle - 2));
+      end
+      pt_checked++;
+    end
+  end
+
+  // APB DRIVER
+  bit apb_reset_check = 1'b0;
+  bit apb_go = 1'b0;
+  bit apb_write;
+  logic [11:0] apb_address;
+  logic [31:0] apb_wdata;
+  logic [31:0] apb_rdata;
+  bit apb_slverr;
+  bit apb_done;
+
+  always @(negedge apb_pclk) begin
+    if (apb_reset_check && !apb_presetn && apb_pready) begin
+      fail("apb_pready high during APB reset");
+    end
+  end
+
+  // inputs change on the falling edge of apb_pclk, so the design never sees them move at its own edge
+  initial begin
+    int waited;
+    realtime finished;
+    finished = -1.0;
+    forever begin
+      wait (apb_go);
+      apb_rdata = '0;
+      apb_slverr = 1'b0;
+      apb_done = 1'b0;
+
+      // a request made at the edge that ended the previous access follows it back to back
+      if ($realtime != finished) begin
+        @(negedge apb_pclk);
+      end
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = apb_write;
+      apb_paddr = apb_address;
+      apb_pwdata = apb_wdata;
+      if (apb_pready && apb_presetn) begin
+        fail($sformatf("apb_pready high in the setup phase of an access to %h", apb_address));
+      end
+      @(negedge apb_pclk);
+      apb_penable = 1'b1;
+      waited = 0;
+      forever begin
+        @(negedge apb_pclk);
+        if (!apb_presetn) begin
+          break;
+        end
+        if (apb_pready) begin
+          apb_rdata = apb_prdata;
+          apb_slverr = apb_pslverr;
+          apb_done = 1'b1;
+          @(negedge apb_pclk);
+          break;
+        end
+        waited++;
+        if (waited > 300) begin
+          fail($sformatf("APB access to %h not finished after 300 cycles", apb_address));
+          break;
+        end
+      end
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      finished = $realtime;
+      apb_go = 1'b0;
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output bit done);
+    apb_write = write;
+    apb_address = address;
+    apb_wdata = wdata;
+    apb_go = 1'b1;
+    wait (!apb_go);
+    rdata = apb_rdata;
+    slverr = apb_slverr;
+    done = apb_done;
+  endtask
+
+  // CPU DRIVER
+  typedef enum int {
+    REQ_WRITE,
+    REQ_READ,
+    REQ_EXPECT,
+    REQ_DATA,
+    REQ_TABLE
+  } request_kind_t;
+
+  typedef struct {
+    logic [1:0] status;
+    bit valid;
+    bit hit;
+    logic [119:0] data;
+    logic [7:0] check;
+  } result_t;
+
+  bit cpu_go = 1'b0;
+  request_kind_t cpu_kind;
+  logic [11:0] cpu_address;
+  logic [31:0] cpu_value;
+  logic [31:0] cpu_mask;
+  string cpu_name;
+  bit cpu_decimal;
+  logic [31:0] cpu_rdata;
+  logic [2:0] cpu_op;
+  logic [1:0] cpu_way;
+  logic [10:0] cpu_index;
+  logic [1:0] cpu_copy;
+  logic [119:0] cpu_data;
+  bit cpu_fetch;
+  result_t cpu_result;
+
+  task automatic bus_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+    apb_access(1'b1, address, data, rdata, slverr, done);
+    if (!done || slverr) begin
+      fail($sformatf("write of %h to register %h: done %0d pslverr %0d", data, address, done, slverr));
+    end
+  endtask
+
+  task automatic bus_read(input logic [11:0] address, output logic [31:0] data);
+    bit slverr;
+    bit done;
+    apb_access(1'b0, address, '0, data, slverr, done);
+    if (!done || slverr) begin
+      fail($sformatf("read of register %h: done %0d pslverr %0d", address, done, slverr));
+    end
+  endtask
+
+  initial begin
+    logic [31:0] word;
+    int polls;
+    forever begin
+      wait (cpu_go);
+      case (cpu_kind)
+        REQ_WRITE: bus_write(cpu_address, cpu_value);
+        REQ_READ: bus_read(cpu_address, cpu_rdata);
+        REQ_EXPECT: begin
+          bus_read(cpu_address, cpu_rdata);
+          if ((cpu_rdata & cpu_mask) != (cpu_value & cpu_mask)) begin
+            if (cpu_decimal) begin
+              fail($sformatf("%s reads %0d, expected %0d", cpu_name, cpu_rdata, cpu_value));
+            end else begin
+              fail($sformatf("register %h reads %h, expected %h", cpu_address, cpu_rdata, cpu_value));
+            end
+          end
+        end
+        REQ_DATA: begin
+          for (int i = 0; i < 4; i++) begin
+            bus_write(REG_TBL_DATA0 + 12'(4 * i), i < 3 ? cpu_data[32*i +: 32] : {8'd0, cpu_data[119:96]});
+          end
+        end
+        REQ_TABLE: begin
+          bus_write(REG_TBL_CMD, {2'd0, cpu_copy, 1'b0, cpu_index, 10'd0, cpu_way, 1'b0, cpu_op});
+          polls = 0;
+          do begin
+            bus_read(REG_TBL_STATUS, word);
+            polls++;
+          end while (word[0] && polls < 200);
+          if (word[0]) begin
+            fail($sformatf("table command %0d still busy after %0d polls", cpu_op, polls));
+          end
+          cpu_result = '{default: 0};
+          cpu_result.status = word[2:1];
+          cpu_result.valid = word[3];
+          cpu_result.hit = word[4];
+          if (cpu_fetch) begin
+            for (int i = 0; i < 5; i++) begin
+              bus_read(i < 4 ? REG_TBL_DATA0 + 12'(4 * i) : REG_TBL_CHECK, word);
+              if (i < 3) begin
+                cpu_result.data[32*i +: 32] = word;
+              end else if (i == 3) begin
+                cpu_result.data[119:96] = word[23:0];
+              end else begin
+                cpu_result.check = word[7:0];
+              end
+            end
+          end
+        end
+        default: fail("bench error: unknown CPU request");
+      endcase
+      cpu_go = 1'b0;
+    end
+  end
+
+  task automatic cpu_call();
+    cpu_go = 1'b1;
+    wait (!cpu_go);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    cpu_kind = REQ_WRITE;
+    cpu_address = address;
+    cpu_value = data;
+    cpu_call();
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    cpu_kind = REQ_READ;
+    cpu_address = address;
+    cpu_call();
+    data = cpu_rdata;
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    cpu_kind = REQ_EXPECT;
+    cpu_address = address;
+    cpu_value = expected;
+    cpu_mask = mask;
+    cpu_decimal = 1'b0;
+    cpu_call();
+  endtask
+
+  task automatic expect_counter(input logic [11:0] address, input int expected, input string name);
+    cpu_kind = REQ_EXPECT;
+    cpu_address = address;
+    cpu_value = 32'(expected);
+    cpu_mask = '1;
+    cpu_name = name;
+    cpu_decimal = 1'b1;
+    cpu_call();
+  endtask
+
+  task automatic set_age_interval(input longint value);
+    reg_write(REG_AGE_INTERVAL, 32'(value));
+    age_interval = value < MIN_INTERVAL ? MIN_INTERVAL : value;
+  endtask
+
+  task automatic set_ctrl(input bit learn, input bit age);
+    reg_write(REG_CTRL, {30'd0, age, learn});
+    if (age != aging_on) begin
+      aging_since = cycle;
+    end
+    aging_on = age;
+  endtask
+
+  // TABLE COMMANDS
+  task automatic set_data(input logic [119:0] data);
+    cpu_kind = REQ_DATA;
+    cpu_data = data;
+    cpu_call();
+  endtask
+
+  task automatic tbl_command(input logic [2:0] op, input logic [1:0] way, input logic [10:0] index,
+                             input logic [1:0] copy, output result_t result, input bit fetch = 1'b0);
+    cpu_kind = REQ_TABLE;
+    cpu_op = op;
+    cpu_way = way;
+    cpu_index = index;
+    cpu_copy = copy;
+    cpu_fetch = fetch;
+    cpu_call();
+    result = cpu_result;
+  endtask
+
+  task automatic map_write(input logic [11:0] vlan, input logic [15:0] tag);
+    result_t result;
+    reg_write(REG_TBL_DATA0, {4'd0, vlan, tag});
+    tbl_command(CPU_MAP_WRITE, 2'd0, 11'd0, 2'd0, result);
+    if (result.status != CPU_OK) begin
+      fail($sformatf("MAP_WRITE of VLAN %h returns status %0d", vlan, result.status));
+    end
+    map_tag[vlan] = tag;
+  endtask
+
+  task automatic program_vlans(input logic [11:0] vlans[$]);
+    foreach (vlans[i]) begin
+      if (!map_tag.exists(vlans[i])) begin
+        map_write(vlans[i], tag_of(vlans[i]));
+      end
+    end
+  endtask
+
+  function automatic logic [119:0] entry(logic [43:0] key, logic [47:0] mac, logic [15:0] tag, logic [9:0] ap,
+                                         logic [1:0] age);
+    return {age, ap, tag, mac, key};
+  endfunction
+
+  task automatic cpu_write(input logic [1:0] way, input logic [43:0] key, input logic [15:0] tag,
+                           input logic [9:0] ap, input logic [1:0] age);
+    result_t result;
+    set_data(entry(key, 48'($urandom()), tag, ap, age));
+    tbl_command(CPU_WRITE, way, 11'(cbt_index(way, key)), 2'd0, result);
+    if (result.status != CPU_OK) begin
+      fail($sformatf("CPU WRITE of %h returns status %0d", key, result.status));
+    end
+    make_present(key, tag, ap, age);
+  endtask
+
+  task automatic cpu_read(input logic [1:0] way, input logic [10:0] index, output result_t result);
+    tbl_command(CPU_READ, way, index, 2'd0, result, 1'b1);
+  endtask
+
+  task automatic raw_write(input logic [1:0] way, input logic [10:0] index, input logic [119:0] data,
+                           input logic [7:0] check, input logic [1:0] copy);
+    result_t result;
+    set_data(data);
+    reg_write(REG_TBL_CHECK, {24'd0, check});
+    tbl_command(CPU_RAW_WRITE, way, index, copy, result);
+    if (result.status != CPU_OK) begin
+      fail($sformatf("RAW_WRITE way %0d index %0d returns status %0d", way, index, result.status));
+    end
+  endtask
+
+  task automatic cpu_delete(input logic [43:0] key, output logic [1:0] status);
+    result_t result;
+    binding_t b;
+    bit was_present;
+    was_present = bindings.exists(key) && bindings[key].present;
+    if (was_present) begin
+      b = bindings[key];
+      b.miss_ok = 1'b1;
+      bindings[key] = b;
+    end
+    reg_write(REG_TBL_DATA0, key[31:0]);
+    reg_write(REG_TBL_DATA0 + 4, {20'd0, key[43:32]});
+    tbl_command(CPU_DELETE, 2'd0, 11'd0, 2'd0, result);
+    status = result.status;
+    if (status != (was_present ? CPU_OK : CPU_NOT_FOUND)) begin
+      fail($sformatf("CPU DELETE of %h (present %0d) returns status %0d", key, was_present, status));
+    end
+    make_absent(key);
+  endtask
+
+  task automatic cpu_insert(input logic [43:0] key, input logic [15:0] tag, input logic [9:0] ap,
+                            output logic [1:0] status);
+    result_t result;
+    binding_t b;
+    b = bindings.exists(key) ? bindings[key] : fresh_binding();
+    b.alt_valid = 1'b1;
+    b.alt_tag = tag;
+    b.alt_ap = ap;
+    bindings[key] = b;
+    set_data(entry(key, 48'($urandom()), tag, ap, 2'd3));
+    tbl_command(CPU_INSERT, 2'd0, 11'd0, 2'd0, result);
+    status = result.status;
+    if (status == CPU_OK) begin
+      make_present(key, tag, ap, 3);
+    end else begin
+      b = bindings[key];
+      b.alt_valid = 1'b0;
+      bindings[key] = b;
+    end
+  endtask
+
+  task automatic stash_read(input int slot, output result_t result);
+    tbl_command(CPU_STASH_READ, 2'd0, 11'(slot), 2'd0, result, 1'b1);
+  endtask
+
+  // FRAMES
+  function automatic logic [511:0] put(logic [511:0] header, int offset, logic [63:0] value, int length);
+    for (int n = 0; n < length; n++) begin
+      if (offset + n < 64) begin
+        header[511 - 8 * (offset + n) -: 8] = value[8 * (length - 1 - n) +: 8];
+      end
+    end
+    return header;
+  endfunction
+
+  function automatic logic [511:0] random_header();
+    logic [511:0] header;
+    for (int i = 0; i < 16; i++) begin
+      header[32*i +: 32] = $urandom();
+    end
+    return header;
+  endfunction
+
+  // kind 0 DHCP, 1 ARP, 2 roam; ap goes in the metadata except for roam
+  function automatic frame_t make_frame(int kind, logic [43:0] key, logic [47:0] mac, logic [9:0] ap, int ihl);
+    frame_t f;
+    logic [511:0] h;
+    int udp;
+    h = random_header();
+    h = put(h, 0, 64'($urandom()), 6);
+    h = put(h, 12, 64'h8100, 2);
+    h = put(h, 14, {$urandom_range(15), key[43:32]}, 2);
+    if (kind == 1) begin
+      h = put(h, 16, 64'h0806, 2);
+      h = put(h, 18, 64'h0001_0800_0604_0001, 8);
+      h = put(h, 26, 64'(mac), 6);
+      h = put(h, 32, 64'(key[31:0]), 4);
+    end else begin
+      h = put(h, 16, 64'h0800, 2);
+      h = put(h, 18, 64'(8'h40 | 8'(ihl)), 1);
+      h = put(h, 27, 64'd17, 1);
+      udp = 18 + 4 * ihl;
+      h = put(h, udp, 64'd67, 2);
+      if (kind == 0) begin
+        h = put(h, 0, 64'(mac), 6);
+        h = put(h, 34, 64'(key[31:0]), 4);
+        h = put(h, udp + 2, 64'd68, 2);
+      end else begin
+        h = put(h, udp + 2, 64'd5246, 2);
+        h = put(h, udp + 8, {$urandom_range(63), ap}, 2);
+        h = put(h, udp + 10, 64'(mac), 6);
+        h = put(h, udp + 16, 64'(key[31:0]), 4);
+      end
+    end
+    f = '{default: 0};
+    f.header = h;
+    f.meta = {4'($urandom()), 2'(kind), kind == 2 ? 10'($urandom()) : ap};
+    return f;
+  endfunction
+
+  // offer a learn event for key with the tag of its VLAN
+  task automatic send_event(input logic [43:0] key, input logic [9:0] ap, input int kind = -1,
+                            input logic [47:0] mac = '0);
+    frame_t f;
+    int ihl;
+    if (!map_tag.exists(key[43:32])) begin
+      fail($sformatf("bench error: VLAN %h has no tag programmed", key[43:32]));
+    end
+    if (kind < 0) begin
+      kind = $urandom_range(2);
+    end
+    ihl = kind == 2 ? $urandom_range(6, 5) : $urandom_range(10, 5);
+    if (mac == '0) begin
+      mac = {$urandom(), 16'($urandom())};
+    end
+    f = '{default: 0};
+    f.build = 1'b1;
+    f.kind = kind;
+    f.key = key;
+    f.mac = mac;
+    f.ap = ap;
+    f.ihl = ihl;
+    offer(key, map_tag[key[43:32]], ap);
+    frame_queue.push_back(f);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_settled(input logic [43:0] key, input int timeout = 20000);
+    int waited;
+    waited = 0;
+    while (bindings.exists(key) && (bindings[key].expect_new || bindings[key].expect_moved) && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= timeout) begin
+      fail($sformatf("no notification for key %h within %0d cycles", key, timeout));
+    end
+  endtask
+
+  task automatic wait_frames_sent();
+    int waited;
+    waited = 0;
+    while (frame_queue.size() > 0 && waited < 50000) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  function automatic bit is_present(logic [43:0] key);
+    return bindings.exists(key) && bindings[key].present;
+  endfunction
+
+  function automatic note_t last_note();
+    return notes[notes.size() - 1];
+  endfunction
+
+  // wait until the learner is idle: no frames left, no notification outstanding
+  task automatic wait_quiet(input int timeout = 30000);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = frame_queue.size() > 0;
+      foreach (bindings[key]) begin
+        if (bindings[key].expect_new || bindings[key].expect_moved) begin
+          busy = 1'b1;
+        end
+      end
+      if (busy) begin
+        wait_cycles(16);
+        waited += 16;
+      end
+    end while (busy && waited < timeout);
+    if (busy) begin
+      fail($sformatf("learner still has outstanding events after %0d cycles", waited));
+    end
+  endtask
+
+  // direct lookup of one pair, checked by the monitor
+  task automatic lookup_once(input logic [43:0] src, input logic [43:0] dst);
+    @(posedge clk);
+    single_src = src;
+    single_dst = dst;
+    single_shot = 1'b1;
+    wait_cycles(latency + 3);
+  endtask
+
+  // DATA FILES
+  logic [111:0] hash_cases[64];
+  logic [127:0] secded_cases[32];
+  logic [111:0] collide_cases[64];
+  logic [55:0] walk_cases[11];
+  logic [639:0] frame_cases[64];
+  logic [279:0] error_cases[20];
+
+  function automatic logic [43:0] collide_key(int set, int member);
+    return collide_cases[16 * set + member][43:0];
+  endfunction
+
+  task automatic load_cases();
+    int frames;
+    foreach (frame_cases[i]) begin
+      frame_cases[i] = '1;
+    end
+    $readmemh("tests/cases/hash.hex", hash_cases);
+    $readmemh("tests/cases/secded.hex", secded_cases);
+    $readmemh("tests/cases/collide.hex", collide_cases);
+    $readmemh("tests/cases/walk_expect.hex", walk_cases);
+    $readmemh("tests/cases/frames.hex", frame_cases);
+    $readmemh("tests/cases/errors.hex", error_cases);
+    case_total = $size(error_cases);
+    way_total = WAYS;
+
+    // hash and check bits of the package against the reference model
+    foreach (hash_cases[i]) begin
+      for (int way = 0; way < WAYS; way++) begin
+        if (cbt_hash16(2'(way), hash_cases[i][43:0]) != hash_cases[i][48 + 16 * way +: 16]) begin
+          fail($sformatf("hash of key %h in way %0d differs from the reference model", hash_cases[i][43:0], way));
+        end
+      end
+    end
+    foreach (secded_cases[i]) begin
+      if (secded_check(secded_cases[i][119:0]) != secded_cases[i][127:120]) begin
+        fail($sformatf("check bits of %h differ from the reference model", secded_cases[i][119:0]));
+      end
+    end
+    foreach (collide_cases[i]) begin
+      for (int way = 0; way < WAYS; way++) begin
+        if (cbt_index(2'(way), collide_cases[i][43:0]) != collide_cases[i][48 + 16 * way +: INDEX_BITS]) begin
+          fail($sformatf("collision key %h does not land on its listed index", collide_cases[i][43:0]));
+        end
+      end
+    end
+    frames = 0;
+    foreach (frame_cases[i]) begin
+      if (frame_cases[i] !== '1) begin
+        frames++;
+      end
+    end
+    if (frames < 30) begin
+      fail($sformatf("frames.hex holds only %0d frames", frames));
+    end
+  endtask
+
+  // START-UP
+  task automatic clear_scoreboard();
+    bindings.delete();
+    occupancy = 0;
+    frame_queue.delete();
+    uncorrectable_expected.delete();
+  endtask
+
+  task automatic measure_latency();
+    longint start;
+    int waited;
+    checker_on = 1'b0;
+    @(posedge clk);
+    single_src = absent_key();
+    single_dst = absent_key();
+    single_shot = 1'b1;
+    @(posedge clk);
+    start = single_cycle;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!lk_rsp_valid && waited < 40);
+    if (!lk_rsp_valid) begin
+      fail("no lookup response within 40 cycles");
+      return;
+    end
+    if (lk_rsp_src_hit || lk_rsp_dst_hit) begin
+      fail("lookup of an absent key hits");
+    end
+    if (latency != 0 && latency != int'(cycle - start)) begin
+      fail($sformatf("lookup latency is %0d cycles now, %0d earlier", cycle - start, latency));
+    end
+    latency = int'(cycle - start);
+    if (latency > 10) begin
+      fail($sformatf("lookup latency %0d exceeds 10 cycles", latency));
+    end
+    @(posedge clk);
+    checker_on = 1'b1;
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (4) @(posedge apb_pclk);
+    #1.7ns;
+    apb_presetn = 1'b1;
+    repeat (30) @(posedge clk);
+    #0.2ns;
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+    pt_start = cycle + 1;
+    apb_reset_check = 1'b1;
+    nt_ready_percent = 100;
+    measure_latency();
+
+    // the bridge refuses accesses until it has seen the core reset end through its synchronizer
+    repeat (6) @(posedge apb_pclk);
+    reg_expect(REG_ID, ID_VALUE);
+  endtask
+
+  // TESTS
+  function automatic logic [43:0] work_key(int number);
+    return {WORK_VLANS[number % 8], 32'(number) * 32'h9E37_79B1 ^ 32'h5BD1_E995};
+  endfunction
+
+  task automatic program_work_vlans();
+    logic [11:0] vlans[$];
+    foreach (WORK_VLANS[i]) begin
+      vlans.push_back(WORK_VLANS[i]);
+    end
+    program_vlans(vlans);
+  endtask
+
+  task automatic program_collide_vlans(input int set, input int count);
+    logic [11:0] vlans[$];
+    for (int i = 0; i < count; i++) begin
+      vlans.push_back(collide_key(set, i)[43:32]);
+    end
+    program_vlans(vlans);
+  endtask
+
+  task automatic learn_and_wait(input logic [43:0] key, input logic [9:0] ap, input int timeout = 20000);
+    send_event(key, ap);
+    wait_settled(key, timeout);
+  endtask
+
+  function automatic int count_notes(logic [3:0] kind, logic [43:0] key, int from);
+    int total;
+    total = 0;
+    for (int i = from; i < notes.size(); i++) begin
+      if (notes[i].kind == kind && notes[i].key == key) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  // copies of key held in its four candidates and the stash
+  task automatic count_copies(input logic [43:0] key, output int copies);
+    result_t result;
+    copies = 0;
+    for (int way = 0; way < WAYS; way++) begin
+      cpu_read(2'(way), 11'(cbt_index(2'(way), key)), result);
+      if (result.valid && result.data[43:0] == key) begin
+        copies++;
+        if (result.data[117:108] != bindings[key].ap) begin
+          fail($sformatf("way %0d holds key %h with ap %h, expected %h", way, key, result.data[117:108],
+                         bindings[key].ap));
+        end
+      end
+    end
+    for (int slot = 0; slot < STASH_SLOTS; slot++) begin
+      stash_read(slot, result);
+      if (result.valid && result.data[43:0] == key) begin
+        copies++;
+      end
+    end
+  endtask
+
+  task automatic count_stash(output int valid_slots);
+    result_t result;
+    valid_slots = 0;
+    for (int slot = 0; slot < STASH_SLOTS; slot++) begin
+      stash_read(slot, result);
+      valid_slots += result.valid;
+    end
+  endtask
+
+  // WORKLOAD
+  bit feed_new_keys = 1'b0;
+  int work_counter = 0;
+
+  always @(posedge clk) begin
+    if (feed_new_keys && !in_core_reset && frame_queue.size() < 4) begin
+      work_counter++;
+      send_event(work_key(work_counter), 10'($urandom()));
+    end
+  end
+
+  task automatic test_workload();
+    int target;
+    longint lifetime;
+    longint first_retire;
+    longint window_start;
+    longint window_cycles;
+    int learned_start;
+    int aged_start;
+    longint occupancy_sum;
+    int occupancy_min;
+    int occupancy_max;
+    int samples;
+    int learned;
+    real rate;
+    real mean;
+    int limit;
+    int interval;
+
+    watchdog_cycles = 300_000;
+    program_work_vlans();
+    set_age_interval(MIN_INTERVAL);
+    set_ctrl(1'b1, 1'b1);
+    target = TABLE_CAPACITY * 70 / 100;
+    keep_learned = 1'b1;
+    absent_every = 8;
+    lookup_on = 1'b1;
+    feed_new_keys = 1'b1;
+    lifetime = (11 * age_interval) / 2 + 500;
+    first_retire = -1;
+    window_start = -1;
+    window_cycles = age_interval;
+
+    // fill, then hold the occupancy by retiring the oldest looked-up keys
+    while (window_start < 0) begin
+      wait_cycles(64);
+      if (cycle % 4096 < 64) begin
+        $display("cycle %0d: occupancy %0d, pool %0d, learned %0d, aged %0d, lifetime %0d", cycle, occupancy,
+                 lookup_pool.size(), note_count[NT_LEARNED], note_count[NT_AGED_OUT], lifetime);
+      end
+      while (learned_times.size() > 0 && learned_times[0] < cycle - 4096) begin
+        void'(learned_times.pop_front());
+      end
+      rate = real'(learned_times.size()) / 4096.0;
+      if (retired_count >= 16) begin
+        lifetime = retired_sum / retired_count;
+      end
+      limit = target - int'(rate * real'(lifetime));
+      while (lookup_pool.size() > limit && lookup_pool.size() > 0) begin
+        logic [43:0] key;
+        binding_t b;
+        key = lookup_pool.pop_front();
+        if (pool_next > 0) begin
+          pool_next--;
+        end
+        if (bindings.exists(key)) begin
+          b = bindings[key];
+          b.retired = cycle;
+          bindings[key] = b;
+        end
+        if (first_retire < 0) begin
+          first_retire = cycle;
+        end
+      end
+      if (first_retire >= 0 && retired_count >= 16 && cycle > first_retire + lifetime
+          && occupancy > target - TABLE_CAPACITY / 100 && occupancy < target + TABLE_CAPACITY / 100) begin
+        window_start = cycle;
+      end
+      if (cycle > 230_000) begin
+        fail($sformatf("occupancy %0d never settled at %0d (aged %0d, pool %0d)", occupancy, target,
+                       note_count[NT_AGED_OUT], lookup_pool.size()));
+        return;
+      end
+    end
+
+    // measurement window
+    learned_start = note_count[NT_LEARNED];
+    aged_start = note_count[NT_AGED_OUT];
+    occupancy_sum = 0;
+    occupancy_min = occupancy;
+    occupancy_max = occupancy;
+    samples = 0;
+    while (cycle < window_start + window_cycles) begin
+      wait_cycles(16);
+      occupancy_sum += occupancy;
+      samples++;
+      occupancy_min = occupancy < occupancy_min ? occupancy : occupancy_min;
+      occupancy_max = occupancy > occupancy_max ? occupancy : occupancy_max;
+      if (lookup_pool.size() > limit && lookup_pool.size() > 0) begin
+        logic [43:0] key;
+        binding_t b;
+        key = lookup_pool.pop_front();
+        if (pool_next > 0) begin
+          pool_next--;
+        end
+        b = bindings[key];
+        b.retired = cycle;
+        bindings[key] = b;
+      end
+    end
+    learned = note_count[NT_LEARNED] - learned_start;
+    mean = 100.0 * real'(occupancy_sum) / real'(samples) / real'(TABLE_CAPACITY);
+    $display("window of %0d cycles from cycle %0d: %0d learned, %0d aged out, occupancy mean %.2f%% min %.2f%% max %.2f%%",
+             window_cycles, window_start, learned, note_count[NT_AGED_OUT] - aged_start, mean,
+             100.0 * occupancy_min / TABLE_CAPACITY, 100.0 * occupancy_max / TABLE_CAPACITY);
+    if (mean < 68.0 || mean > 72.0) begin
+      fail($sformatf("mean occupancy %.2f%% is outside 68%% to 72%%", mean));
+    end
+    if (note_count[NT_AGED_OUT] - aged_start == 0) begin
+      fail("no entry aged out in the window");
+    end
+    if (learned == 0) begin
+      fail("no learn completed in the window");
+      interval = 999_999;
+    end else begin
+      interval = int'((window_cycles + learned - 1) / learned);
+    end
+    $display("FIGURE learn_interval_cycles %0d", interval);
+    $display("FIGURE lookup_latency_cycles %0d", latency);
+    if (interval > 64) begin
+      fail($sformatf("a learn takes %0d cycles, more than 64", interval));
+    end
+
+    // counters agree with the notifications
+    feed_new_keys = 1'b0;
+    set_ctrl(1'b1, 1'b0);
+    wait_quiet();
+    wait_cycles(500);
+    expect_counter(REG_CNT_LEARNED, note_count[NT_LEARNED], "CNT_LEARNED");
+    expect_counter(REG_CNT_AGED, note_count[NT_AGED_OUT], "CNT_AGED");
+    expect_counter(REG_CNT_INSERT_FAILED, note_count[NT_INSERT_FAILED], "CNT_INSERT_FAILED");
+    expect_counter(REG_CNT_LOOKUP_SBE, 0, "CNT_LOOKUP_SBE");
+    expect_counter(REG_CNT_LOOKUP_DBE, 0, "CNT_LOOKUP_DBE");
+    expect_counter(REG_CNT_UNCORRECTABLE, 0, "CNT_UNCORRECTABLE");
+  endtask
+
+  // ROAM
+  task automatic test_roam();
+    logic [43:0] keys[4];
+    logic [11:0] vlans[$];
+    note_t n;
+    int copies;
+    int marker;
+    int stash_roams;
+    int way_roams;
+    logic [1:0] status;
+    result_t result;
+    logic [47:0] mac;
+
+    foreach (FRAME_VLANS[i]) begin
+      vlans.push_back(FRAME_VLANS[i]);
+    end
+    program_vlans(vlans);
+    program_collide_vlans(1, 5);
+    for (int i = 0; i < 4; i++) begin
+      keys[i] = {FRAME_VLANS[i % 3], 32'h0B00_0000 + 32'(i * 7919)};
+      lookup_pool.push_back(keys[i]);
+    end
+    absent_every = 4;
+    lookup_on = 1'b1;
+    foreach (keys[i]) begin
+      learn_and_wait(keys[i], 10'(100 + i));
+    end
+
+    // roam of a key in a way
+    n = last_note();
+    learn_and_wait(keys[0], 10'd200);
+    n = last_note();
+    if (n.kind != NT_MOVED || n.in_stash || n.way != bindings[keys[0]].way) begin
+      fail($sformatf("roam of %h gives notification type %0d stash %0d way %0d", keys[0], n.kind, n.in_stash, n.way));
+    end
+    count_copies(keys[0], copies);
+    if (copies != 1) begin
+      fail($sformatf("key %h is held %0d times after its roam", keys[0], copies));
+    end
+
+    // same access point and tag: updated in place, no notification
+    marker = notes.size();
+    mac = 48'h0203_0405_0607;
+    send_event(keys[1], bindings[keys[1]].ap, 1, mac);
+    learn_and_wait({FRAME_VLANS[1], 32'h0B00_FFFF}, 10'd5);
+    if (notes.size() != marker + 1 || last_note().kind != NT_LEARNED) begin
+      fail("an event that changes neither tag nor access point is notified");
+    end
+    cpu_read(bindings[keys[1]].way, bindings[keys[1]].index, result);
+    if (!result.valid || result.data[43:0] != keys[1] || result.data[91:44] != mac) begin
+      fail($sformatf("entry of %h holds mac %h after the event, expected %h", keys[1], result.data[91:44], mac));
+    end
+
+    // new tag for the VLAN: the next event moves the key
+    map_write(keys[2][43:32], 16'hBEEF);
+    learn_and_wait(keys[2], bindings[keys[2]].ap);
+    if (last_note().kind != NT_MOVED) begin
+      fail("a tag change is not notified as MOVED");
+    end
+    map_write(keys[2][43:32], tag_of(keys[2][43:32]));
+
+    // roam of keys in the stash: one of five colliding keys is always a resident
+    for (int i = 0; i < 5; i++) begin
+      lookup_pool.push_back(collide_key(1, i));
+      learn_and_wait(collide_key(1, i), 10'(300 + i));
+    end
+    stash_roams = 0;
+    way_roams = 0;
+    for (int round = 0; round < 60 && (stash_roams < 2 || way_roams < 2); round++) begin
+      logic [43:0] key;
+      key = collide_key(1, round % 5);
+      if (!is_present(key)) begin
+        continue;
+      end
+      learn_and_wait(key, 10'(bindings[key].ap + 1));
+      n = last_note();
+      if (n.kind != NT_MOVED || n.key != key) begin
+        fail($sformatf("roam of colliding key %h gives notification type %0d", key, n.kind));
+      end
+      if (n.in_stash) begin
+        stash_roams++;
+        // exactly one copy: once deleted, the key must miss
+        if (stash_roams == 2) begin
+          cpu_delete(key, status);
+          wait_cycles(600);
+        end
+      end else begin
+        way_roams++;
+      end
+    end
+    $display("roams caught %0d keys in the stash and %0d in a way", stash_roams, way_roams);
+    if (stash_roams == 0) begin
+      fail("no roam found its key in the stash");
+    end
+    wait_cycles(400);
+    for (int i = 0; i < 5; i++) begin
+      if (is_present(collide_key(1, i))) begin
+        cpu_delete(collide_key(1, i), status);
+      end
+    end
+    wait_cycles(600);
+    expect_counter(REG_CNT_MOVED, note_count[NT_MOVED], "CNT_MOVED");
+  endtask
+
+  // WALKS, RESIDENTS, REFUSAL AND DRAIN
+  task automatic test_walks();
+    note_t n;
+    int slots;
+    logic [1:0] status;
+    logic [43:0] other;
+    result_t result;
+
+    watchdog_cycles = 150_000;
+    program_collide_vlans(0, 11);
+    for (int i = 0; i < 11; i++) begin
+      lookup_pool.push_back(collide_key(0, i));
+    end
+    absent_every = 4;
+    lookup_on = 1'b1;
+
+    for (int i = 0; i < 11; i++) begin
+      logic [43:0] key;
+      key = collide_key(0, i);
+      if (walk_cases[i][43:0] != key) begin
+        fail("walk_expect.hex does not follow collide.hex");
+      end
+      learn_and_wait(key, 10'(i + 1));
+      n = last_note();
+      if (n.key != key || n.kind != walk_cases[i][55:52]) begin
+        fail($sformatf("key %0d of the colliding set gives notification type %0d, expected %0d", i, n.kind,
+                       walk_cases[i][55:52]));
+      end else if (walk_cases[i][51:48] != 4'hF && (n.in_stash || n.way != walk_cases[i][49:48])) begin
+        fail($sformatf("key %0d of the colliding set placed in way %0d stash %0d, expected way %0d", i, n.way,
+                       n.in_stash, walk_cases[i][49:48]));
+      end
+    end
+    if (is_present(collide_key(0, 10))) begin
+      fail("the eleventh colliding key is held although six residents are");
+    end
+
+    count_stash(slots);
+    if (slots < STASH_RESIDENTS_MAX) begin
+      fail($sformatf("%0d stash slots valid with six residents held", slots));
+    end
+    expect_counter(REG_CNT_INSERT_FAILED, 1, "CNT_INSERT_FAILED");
+
+    // a key with a free candidate is still learned
+    other = collide_key(1, 0);
+    program_collide_vlans(1, 1);
+    lookup_pool.push_back(other);
+    learn_and_wait(other, 10'd77);
+    if (!is_present(other)) begin
+      fail("a key with a free candidate is refused while six residents are held");
+    end
+
+    // freeing slots drains the residents
+    for (int i = 0; i < 6; i++) begin
+      cpu_delete(collide_key(0, i), status);
+      wait_cycles(300);
+    end
+    slots = 8;
+    for (int attempt = 0; attempt < 20 && slots != 0; attempt++) begin
+      wait_cycles(500);
+      count_stash(slots);
+    end
+    if (slots != 0) begin
+      fail($sformatf("%0d stash slots still valid after six deletes", slots));
+    end
+    wait_cycles(300);
+    expect_counter(REG_CNT_LEARNED, note_count[NT_LEARNED], "CNT_LEARNED");
+  endtask
+
+  // Errors that the lookups of every case key meet. A lookup counts an error in any valid candidate
+  // it reads, also one that holds another key, so the planted entries of other cases count too.
+  // The loop bound is a variable on purpose: with constant bounds the simulator unrolls all three loops.
+  bit [1:0] planted[$size(error_cases)];
+  int case_total = 0;
+  int way_total = 0;
+
+  function automatic int planted_errors(bit double_error);
+    int total;
+    total = 0;
+    for (int i = 0; i < case_total; i++) begin
+      for (int way = 0; way < way_total; way++) begin
+        logic [10:0] index;
+        index = 11'(cbt_index(2'(way), error_cases[i][43:0]));
+        for (int j = 0; j < case_total; j++) begin
+          if (error_cases[j][273:272] == 2'(way) && error_cases[j][266:256] == index
+              && (error_cases[j][279:276] >= 4) == double_error) begin
+            total += planted[j][0] + planted[j][1];
+          end
+        end
+      end
+    end
+    return total;
+  endfunction
+
+  // ERROR CORRECTION
+  task automatic test_ecc();
+    logic [3:0] kind;
+    logic [1:0] way;
+    logic [10:0] index;
+    logic [119:0] good;
+    logic [119:0] bad;
+    logic [7:0] bad_check;
+    logic [43:0] key;
+    result_t result;
+    binding_t b;
+    int sbe;
+    int dbe;
+
+    watchdog_cycles = 150_000;
+
+    // clean entries in every way
+    foreach (error_cases[i]) begin
+      {kind, way, index, bad_check, bad, good} = {error_cases[i][279:276], error_cases[i][273:272],
+                                                  error_cases[i][266:256], error_cases[i][255:248],
+                                                  error_cases[i][247:128], error_cases[i][119:0]};
+      set_data(good);
+      tbl_command(CPU_WRITE, way, index, 2'd0, result);
+      make_present(good[43:0], good[107:92], good[117:108], good[119:118]);
+    end
+    cpu_read(error_cases[0][273:272], error_cases[0][266:256], result);
+    if (!result.valid || result.data != error_cases[0][119:0] || result.check != error_cases[0][127:120]) begin
+      fail($sformatf("READ returns %h check %h, expected %h check %h", result.data, result.check,
+                     error_cases[0][119:0], error_cases[0][127:120]));
+    end
+    foreach (error_cases[i]) begin
+      lookup_once(error_cases[i][43:0], error_cases[i][43:0]);
+    end
+
+    // errors in copy A seen by source lookups
+    sbe = 0;
+    dbe = 0;
+    foreach (error_cases[i]) begin
+      kind = error_cases[i][279:276];
+      key = error_cases[i][43:0];
+      raw_write(error_cases[i][273:272], error_cases[i][266:256], error_cases[i][247:128], error_cases[i][255:248],
+                2'b01);
+      planted[i] = 2'b01;
+      if (kind >= 4) begin
+        b = bindings[key];
+        b.src_miss = 1'b1;
+        bindings[key] = b;
+      end
+    end
+    sbe = planted_errors(1'b0);
+    dbe = planted_errors(1'b1);
+    foreach (error_cases[i]) begin
+      lookup_once(error_cases[i][43:0], error_cases[i][43:0]);
+    end
+    expect_counter(REG_CNT_LOOKUP_SBE, sbe, "CNT_LOOKUP_SBE");
+    expect_counter(REG_CNT_LOOKUP_DBE, dbe, "CNT_LOOKUP_DBE");
+    // reads are slow over APB, so every third case is read back (all kinds and ways are among them)
+    for (int i = 0; i < $size(error_cases); i += 3) begin
+      cpu_read(error_cases[i][273:272], error_cases[i][266:256], result);
+      if (!result.valid || result.data != error_cases[i][119:0]) begin
+        fail($sformatf("READ of a word with a planted error (kind %0d) returns %h, expected %h",
+                       error_cases[i][279:276], result.data, error_cases[i][119:0]));
+      end
+    end
+    reg_write(REG_CNT_LOOKUP_SBE, 32'd0);
+    reg_write(REG_CNT_LOOKUP_DBE, 32'd1);
+    expect_counter(REG_CNT_LOOKUP_SBE, 0, "CNT_LOOKUP_SBE after clear");
+    expect_counter(REG_CNT_LOOKUP_DBE, 0, "CNT_LOOKUP_DBE after clear");
+
+    // one sweep scrubs copy A from the good copy
+    foreach (planted[i]) begin
+      planted[i] = 2'b00;
+    end
+    set_age_interval(MIN_INTERVAL);
+    set_ctrl(1'b1, 1'b1);
+    wait_cycles(int'(2 * age_interval + 1500));
+    set_ctrl(1'b1, 1'b0);
+    foreach (error_cases[i]) begin
+      key = error_cases[i][43:0];
+      b = bindings[key];
+      b.src_miss = 1'b0;
+      bindings[key] = b;
+      lookup_once(key, key);
+    end
+    expect_counter(REG_CNT_LOOKUP_SBE, 0, "CNT_LOOKUP_SBE after the sweep");
+    expect_counter(REG_CNT_LOOKUP_DBE, 0, "CNT_LOOKUP_DBE after the sweep");
+    for (int i = 1; i < $size(error_cases); i += 3) begin
+      cpu_read(error_cases[i][273:272], error_cases[i][266:256], result);
+      if (!result.valid || result.data[117:0] != error_cases[i][117:0] || result.check != secded_check(result.data)) begin
+        fail($sformatf("entry %h after the sweep reads %h check %h", error_cases[i][43:0], result.data, result.check));
+      end
+    end
+
+    // both copies bad: lookups miss and count, the sweep reports it uncorrectable
+    dbe = 0;
+    foreach (error_cases[i]) begin
+      note_t expected;
+      if (error_cases[i][279:276] != 4) begin
+        continue;
+      end
+      key = error_cases[i][43:0];
+      raw_write(error_cases[i][273:272], error_cases[i][266:256], error_cases[i][247:128], error_cases[i][255:248],
+                2'b11);
+      b = bindings[key];
+      b.src_miss = 1'b1;
+      b.dst_miss = 1'b1;
+      bindings[key] = b;
+      expected = '{default: 0};
+      expected.way = error_cases[i][273:272];
+      expected.index = error_cases[i][266:256];
+      expected.key = key;
+      uncorrectable_expected.push_back(expected);
+      planted[i] = 2'b11;
+    end
+    dbe = planted_errors(1'b1);
+    foreach (error_cases[i]) begin
+      lookup_once(error_cases[i][43:0], error_cases[i][43:0]);
+    end
+    expect_counter(REG_CNT_LOOKUP_DBE, dbe, "CNT_LOOKUP_DBE with both copies bad");
+    set_ctrl(1'b1, 1'b1);
+    for (int waited = 0; waited < 3 * age_interval && uncorrectable_expected.size() > 0; waited += 64) begin
+      wait_cycles(64);
+    end
+    set_ctrl(1'b1, 1'b0);
+    if (uncorrectable_expected.size() > 0) begin
+      fail($sformatf("%0d entries with both copies bad were never reported", uncorrectable_expected.size()));
+    end
+    foreach (error_cases[i]) begin
+      lookup_once(error_cases[i][43:0], error_cases[i][43:0]);
+    end
+    expect_counter(REG_CNT_LOOKUP_DBE, dbe, "CNT_LOOKUP_DBE after the entries were invalidated");
+    expect_counter(REG_CNT_UNCORRECTABLE, 4, "CNT_UNCORRECTABLE");
+
+    // relocation reads the good copy of every victim
+    program_collide_vlans(2, 5);
+    for (int w = 0; w < WAYS; w++) begin
+      logic [119:0] data;
+      logic [7:0] check;
+      key = collide_key(2, w);
+      cpu_write(2'(w), key, 16'(16'h1100 + w), 10'(w + 40), 2'd3);
+      data = entry(key, 48'h0000_0000_0042, bindings[key].tag, bindings[key].ap, 2'd3);
+      check = secded_check(data);
+      if (w < 2) begin
+        raw_write(2'(w), 11'(cbt_index(2'(w), key)), data ^ (120'd3 << 60), check, 2'b01);
+        raw_write(2'(w), 11'(cbt_index(2'(w), key)), data, check, 2'b10);
+      end else begin
+        raw_write(2'(w), 11'(cbt_index(2'(w), key)), data ^ (120'd1 << 70), check, 2'b01);
+        raw_write(2'(w), 11'(cbt_index(2'(w), key)), data ^ (120'd5 << 80), check, 2'b10);
+      end
+    end
+    learn_and_wait(collide_key(2, 4), 10'd44);
+    wait_cycles(1500);
+    for (int i = 0; i < 5; i++) begin
+      lookup_once(collide_key(2, i), collide_key(2, i));
+    end
+
+    // both copies bad in a probed candidate
+    program_collide_vlans(3, 5);
+    for (int w = 0; w < WAYS; w++) begin
+      cpu_write(2'(w), collide_key(3, w), 16'(16'h2200 + w), 10'(w + 80), 2'd3);
+    end
+    begin
+      note_t expected;
+      logic [119:0] data;
+      key = collide_key(3, 2);
+      data = entry(key, 48'h0000_0000_0042, bindings[key].tag, bindings[key].ap, 2'd3);
+      raw_write(2'd2, 11'(cbt_index(2'd2, key)), data ^ (120'd9 << 50), secded_check(data), 2'b11);
+      expected = '{default: 0};
+      expected.way = 2'd2;
+      expected.index = 11'(cbt_index(2'd2, key));
+      expected.key = key;
+      uncorrectable_expected.push_back(expected);
+      b = bindings[key];
+      b.miss_ok = 1'b1;
+      bindings[key] = b;
+    end
+    learn_and_wait(collide_key(3, 4), 10'd88);
+    wait_cycles(500);
+    if (uncorrectable_expected.size() > 0) begin
+      fail("a probe that read both copies bad sent no UNCORRECTABLE");
+    end
+    for (int i = 0; i < 5; i++) begin
+      lookup_once(collide_key(3, i), collide_key(3, i));
+    end
+    expect_counter(REG_CNT_UNCORRECTABLE, 5, "CNT_UNCORRECTABLE after the probe");
+  endtask
+
+  // AGING
+  task automatic test_aging();
+    logic [43:0] keys[16];
+    logic [43:0] alive[2];
+    longint aged_at[16];
+    longint enabled;
+    longint first;
+    logic [43:0] sacrifice[3];
+    logic [43:0] refused_by_hit;
+    logic [43:0] refused_by_insert;
+    logic [43:0] accepted;
+    logic [1:0] status;
+    int marker;
+    int stash_aged;
+
+    watchdog_cycles = 200_000;
+    program_collide_vlans(0, 5);
+    program_work_vlans();
+
+    // time base: entries written at every age in every way
+    for (int i = 0; i < 16; i++) begin
+      keys[i] = {12'h0A0 + 12'(i), 32'hA9E0_0000 + 32'(i * 104729)};
+      cpu_write(2'(i % 4), keys[i], 16'(16'h3300 + i), 10'(i), 2'(i / 4));
+      aged_at[i] = -1;
+    end
+    for (int i = 0; i < 2; i++) begin
+      alive[i] = {12'h0B0 + 12'(i), 32'hA1A1_0000 + 32'(i)};
+      cpu_write(2'(i), alive[i], 16'h4400, 10'(i), 2'd3);
+      lookup_pool.push_back(alive[i]);
+    end
+    for (int i = 0; i < 5; i++) begin
+      learn_and_wait(collide_key(0, i), 10'(i + 20));
+    end
+    absent_every = 2;
+    lookup_on = 1'b1;
+
+    // a value below the minimum counts as the minimum
+    set_age_interval(100);
+    marker = notes.size();
+    set_ctrl(1'b1, 1'b1);
+    enabled = cycle;
+    while (cycle < enabled + 6 * age_interval) begin
+      bit done;
+      wait_cycles(32);
+      done = 1'b1;
+      for (int i = 0; i < 16; i++) begin
+        if (aged_at[i] < 0 && !is_present(keys[i])) begin
+          aged_at[i] = cycle;
+        end
+        done &= aged_at[i] >= 0;
+      end
+      for (int i = 0; i < 5; i++) begin
+        done &= !is_present(collide_key(0, i));
+      end
+      if (done) begin
+        break;
+      end
+    end
+    first = -1;
+    for (int i = 0; i < 16; i++) begin
+      if (aged_at[i] < 0) begin
+        fail($sformatf("entry written at age %0d never aged out", i / 4));
+      end else if (first < 0 || aged_at[i] < first) begin
+        first = aged_at[i];
+      end
+    end
+    if (first - enabled > 2 * age_interval) begin
+      fail($sformatf("first age-out %0d cycles after aging was enabled", first - enabled));
+    end
+    for (int i = 0; i < 16; i++) begin
+      longint expected;
+      expected = first + longint'(i / 4) * age_interval;
+      // entries sit at different places in the sweep, so one can age out up to a sweep before the first
+      if (aged_at[i] >= 0 && (aged_at[i] < expected - age_interval / 2 || aged_at[i] > expected + (3 * age_interval) / 4)) begin
+        fail($sformatf("entry written at age %0d aged out %0d cycles after the first, expected about %0d",
+                       i / 4, aged_at[i] - first, expected - first));
+      end
+    end
+    stash_aged = 0;
+    for (int i = marker; i < notes.size(); i++) begin
+      stash_aged += notes[i].kind == NT_AGED_OUT && notes[i].in_stash;
+    end
+    for (int i = 0; i < 5; i++) begin
+      if (is_present(collide_key(0, i))) begin
+        fail($sformatf("colliding key %h never aged out", collide_key(0, i)));
+      end
+    end
+    if (stash_aged == 0) begin
+      fail("no stash entry aged out");
+    end
+    foreach (alive[i]) begin
+      if (!is_present(alive[i])) begin
+        fail($sformatf("key %h aged out although looked up", alive[i]));
+      end
+    end
+
+    // full notification FIFO: reports wait, CPU commands go on
+    set_ctrl(1'b1, 1'b0);
+    nt_ready_percent = 0;
+    for (int i = 0; i < 70; i++) begin
+      send_event(work_key(1000 + i), 10'(i));
+    end
+    wait_frames_sent();
+    wait_cycles(3000);
+    for (int i = 0; i < 3; i++) begin
+      sacrifice[i] = {12'h0C0 + 12'(i), 32'hD00D_0000 + 32'(i * 7)};
+      cpu_write(2'd0, sacrifice[i], 16'h5500, 10'(i), 2'd0);
+    end
+    set_ctrl(1'b1, 1'b1);
+    wait_cycles(int'((3 * age_interval) / 2 + 1000));
+    refused_by_hit = {12'h0D0, 32'hCAFE_0001};
+    refused_by_insert = {12'h0D1, 32'hCAFE_0002};
+    accepted = {12'h0D2, 32'hCAFE_0003};
+    cpu_write(2'd1, refused_by_hit, 16'h6601, 10'd1, 2'd0);
+    cpu_write(2'd2, refused_by_insert, 16'h6602, 10'd2, 2'd0);
+    cpu_write(2'd3, accepted, 16'h6603, 10'd3, 2'd0);
+    wait_cycles(int'((3 * age_interval) / 2 + 1000));
+    lookup_once(refused_by_hit, absent_key());
+    cpu_insert(refused_by_insert, 16'h6612, 10'd12, status);
+    if (status != CPU_OK) begin
+      fail($sformatf("INSERT of a held key returns status %0d with the notification FIFO full", status));
+    end
+    set_ctrl(1'b1, 1'b0);
+    marker = notes.size();
+    nt_ready_percent = 100;
+    wait_quiet();
+    wait_cycles(3000);
+    if (count_notes(NT_AGED_OUT, refused_by_hit, marker) != 0) begin
+      fail("an entry hit between its report and its delete aged out");
+    end
+    if (count_notes(NT_AGED_OUT, refused_by_insert, marker) != 0) begin
+      fail("an entry rewritten between its report and its delete aged out");
+    end
+    if (count_notes(NT_AGED_OUT, accepted, marker) != 1) begin
+      fail("an idle entry at age zero was not aged out");
+    end
+    foreach (sacrifice[i]) begin
+      if (is_present(sacrifice[i])) begin
+        fail($sformatf("entry %h written at age zero never aged out", sacrifice[i]));
+      end
+    end
+    lookup_once(refused_by_hit, refused_by_insert);
+    lookup_once(accepted, accepted);
+    expect_counter(REG_CNT_AGED, note_count[NT_AGED_OUT], "CNT_AGED");
+  endtask
+
+  // RESETS
+  task automatic core_reset(input int length);
+    in_core_reset = 1'b1;
+    core_reset_cycle = cycle;
+    #0.3ns;
+    rst_n = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      requests[i].droppable = 1'b1;
+    end
+    clear_scoreboard();
+    aging_on = 1'b0;
+    age_interval = AGE_INTERVAL_RESET;
+    wait_cycles(length);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    bit slverr;
+    bit done;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] written;
+    logic [31:0] held;
+    logic [43:0] earlier[$];
+    logic [1:0] status;
+    int slots;
+
+    watchdog_cycles = 150_000;
+    program_work_vlans();
+    keep_learned = 1'b1;
+    absent_every = 4;
+    lookup_on = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      send_event(work_key(i + 1), 10'(i));
+    end
+    wait_quiet();
+
+    // APB reset in the middle of an access, then an access in the first cycle after it
+    reg_write(REG_TBL_DATA0, 32'h0);
+    held = 32'h0;
+    for (int round = 0; round < 10; round++) begin
+      first_value = 32'h1111_0000 + 32'(round);
+      second_value = 32'h2222_0000 + 32'(round);
+      written = 32'h3333_0000 + 32'(round);
+      reg_write(REG_TBL_DATA0 + 4, first_value);
+      reg_write(REG_TBL_DATA0 + 8, second_value);
+      fork
+        apb_access(round % 2 == 0, round % 2 == 0 ? REG_TBL_DATA0 : REG_TBL_DATA0 + 4, written, data, slverr, done);
+        begin
+          #(1.3ns + round * 2.9ns);
+          apb_presetn = 1'b0;
+        end
+      join
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      repeat (2 + round % 3) @(posedge apb_pclk);
+      #0.5ns;
+      apb_presetn = 1'b1;
+      apb_access(1'b0, REG_TBL_DATA0 + 8, '0, data, slverr, done);
+      if (!done || slverr || data != second_value) begin
+        fail($sformatf("first access after APB reset %0d: done %0d pslverr %0d data %h, expected %h", round, done,
+                       slverr, data, second_value));
+      end
+      reg_expect(REG_TBL_DATA0 + 4, first_value);
+      reg_read(REG_TBL_DATA0, data);
+      if (data != held && (round % 2 != 0 || data != written)) begin
+        fail($sformatf("TBL_DATA0 holds %h after APB reset %0d, expected %h or %h", data, round, held, written));
+      end
+      held = data;
+    end
+
+    // core state that a core reset must clear
+    for (int i = 0; i < 5; i++) begin
+      earlier.push_back(collide_key(0, i));
+    end
+    program_collide_vlans(0, 5);
+    for (int i = 0; i < 5; i++) begin
+      learn_and_wait(collide_key(0, i), 10'(i));
+    end
+    set_age_interval(50000);
+    set_ctrl(1'b1, 1'b1);
+    reg_write(REG_TBL_CHECK, 32'h5A);
+    foreach (lookup_pool[i]) begin
+      earlier.push_back(lookup_pool[i]);
+    end
+    lookup_pool = earlier;
+    nt_ready_percent = 50;
+    for (int i = 0; i < 30; i++) begin
+      send_event(work_key(100 + i), 10'(i));
+    end
+    wait_cycles(60);
+
+    // core reset alone, in mid-traffic
+    core_reset(80);
+    begin
+      apb_access(1'b0, REG_ID, '0, data, slverr, done);
+      if (!done || !slverr) begin
+        fail($sformatf("APB access during core reset: done %0d pslverr %0d", done, slverr));
+      end
+    end
+    wait_cycles(20);
+    @(posedge clk);
+    #0.3ns;
+    rst_n = 1'b1;
+    in_core_reset = 1'b0;
+    droppable_window = 1'b1;
+    apb_access(1'b0, REG_CTRL, '0, data, slverr, done);
+    if (!done || (!slverr && data != 32'h1)) begin
+      fail($sformatf("first APB access after core reset: done %0d pslverr %0d data %h", done, slverr, data));
+    end
+    wait_cycles(20);
+    droppable_window = 1'b0;
+    map_tag.delete();
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, 32'h1);
+    reg_expect(REG_AGE_INTERVAL, AGE_INTERVAL_RESET);
+    reg_expect(REG_STATUS, 32'h0);
+    expect_counter(REG_CNT_LEARNED, 0, "CNT_LEARNED after core reset");
+    count_stash(slots);
+    if (slots != 0) begin
+      fail($sformatf("%0d stash slots valid after core reset", slots));
+    end
+    wait_cycles(2000);
+
+    // learning after the reset
+    program_work_vlans();
+    nt_ready_percent = 100;
+    for (int i = 0; i < 10; i++) begin
+      send_event(work_key(500 + i), 10'(i));
+    end
+    wait_quiet();
+    expect_counter(REG_CNT_LEARNED, 10, "CNT_LEARNED after relearning");
+
+    // core reset during an APB access
+    fork
+      apb_access(1'b0, REG_ID, '0, data, slverr, done);
+      core_reset(40);
+    join
+    if (!done || (!slverr && data != ID_VALUE)) begin
+      fail($sformatf("APB access across a core reset: done %0d pslverr %0d data %h", done, slverr, data));
+    end
+    @(posedge clk);
+    #0.3ns;
+    rst_n = 1'b1;
+    in_core_reset = 1'b0;
+    droppable_window = 1'b1;
+    wait_cycles(20);
+    droppable_window = 1'b0;
+    reg_expect(REG_ID, ID_VALUE);
+    wait_cycles(200);
+  endtask
+
+  // SNOOP EXTRACTOR AND BACK-PRESSURE
+  task automatic test_snoop();
+    logic [11:0] vlans[$];
+    logic [43:0] keys[$];
+    logic [47:0] macs[$];
+    logic [43:0] order[$];
+    int malformed;
+    int truncated;
+    int marker;
+    int low_run;
+    int position;
+    result_t result;
+    frame_t f;
+
+    watchdog_cycles = 150_000;
+    foreach (FRAME_VLANS[i]) begin
+      vlans.push_back(FRAME_VLANS[i]);
+    end
+    program_vlans(vlans);
+    program_work_vlans();
+    keep_learned = 1'b1;
+    absent_every = 4;
+    lookup_on = 1'b1;
+    snoop_gap_percent = 30;
+    nt_ready_percent = 60;
+    malformed = 0;
+    truncated = 0;
+
+    foreach (frame_cases[i]) begin
+      if (frame_cases[i] === '1) begin
+        continue;
+      end
+      f = '{default: 0};
+      f.meta = frame_cases[i][639:624];
+      f.header = frame_cases[i][623:112];
+      case (frame_cases[i][111:108])
+        0: begin
+          keys.push_back(frame_cases[i][43:0]);
+          macs.push_back(frame_cases[i][95:48]);
+          offer(frame_cases[i][43:0], map_tag[frame_cases[i][43:32]], frame_cases[i][105:96]);
+        end
+        1: malformed++;
+        default: truncated++;
+      endcase
+      frame_queue.push_back(f);
+    end
+    wait_frames_sent();
+    wait_quiet();
+    wait_cycles(500);
+    expect_counter(REG_CNT_SN_MALFORMED, malformed, "CNT_SN_MALFORMED");
+    expect_counter(REG_CNT_SN_TRUNCATED, truncated, "CNT_SN_TRUNCATED");
+    expect_counter(REG_CNT_LEARNED, keys.size(), "CNT_LEARNED");
+    foreach (keys[i]) begin
+      if (!is_present(keys[i])) begin
+        fail($sformatf("frame key %h was not learned", keys[i]));
+        continue;
+      end
+      cpu_read(bindings[keys[i]].way, bindings[keys[i]].index, result);
+      if (bindings[keys[i]].in_stash || result.data[43:0] != keys[i] || result.data[91:44] != macs[i]) begin
+        fail($sformatf("entry of frame key %h holds key %h mac %h, expected mac %h", keys[i], result.data[43:0],
+                       result.data[91:44], macs[i]));
+      end
+    end
+
+    // notifications held back: both FIFOs fill, CPU commands still finish
+    nt_ready_percent = 0;
+    snoop_gap_percent = 0;
+    marker = notes.size();
+    for (int i = 0; i < 200; i++) begin
+      order.push_back(work_key(2000 + i));
+      send_event(order[i], 10'(i), 1);
+    end
+    low_run = 0;
+    for (int waited = 0; waited < 20000 && low_run < 300; waited++) begin
+      @(negedge clk);
+      low_run = sn_ready ? 0 : low_run + 1;
+    end
+    if (low_run < 300) begin
+      fail("sn_ready never stayed low with the notification FIFO held full");
+    end
+    if (frame_queue.size() == 0) begin
+      fail("every frame was taken while no notification could leave");
+    end
+    cpu_read(bindings[keys[0]].way, bindings[keys[0]].index, result);
+    if (!result.valid || result.data[43:0] != keys[0]) begin
+      fail("READ with the notification FIFO full returns the wrong entry");
+    end
+    map_write(FRAME_VLANS[0], tag_of(FRAME_VLANS[0]));
+    nt_ready_percent = 50;
+    wait_frames_sent();
+    wait_quiet(60000);
+    position = 0;
+    for (int i = marker; i < notes.size(); i++) begin
+      if (notes[i].kind == NT_LEARNED) begin
+        if (position < order.size() && notes[i].key != order[position]) begin
+          fail($sformatf("LEARNED %0d names key %h, expected %h", position, notes[i].key, order[position]));
+        end
+        position++;
+      end
+    end
+    if (position != order.size()) begin
+      fail($sformatf("%0d of %0d events were learned", position, order.size()));
+    end
+  endtask
+
+  // RELOCATION UNDER LOOKUP LOAD
+  task automatic test_relocate();
+    int slots;
+    longint start;
+
+    watchdog_cycles = 150_000;
+    program_collide_vlans(0, 7);
+    program_work_vlans();
+    for (int set = 0; set < 2; set++) begin
+      for (int i = 0; i < 7; i++) begin
+        lookup_pool.push_back(collide_key(set, i));
+      end
+    end
+    absent_every = 16;
+    lookup_on = 1'b1;
+    for (int set = 0; set < 2; set++) begin
+      for (int i = 0; i < 7; i++) begin
+        learn_and_wait(collide_key(set, i), 10'(16 * set + i));
+        if (!is_present(collide_key(set, i))) begin
+          fail($sformatf("colliding key %h was refused", collide_key(set, i)));
+        end
+      end
+    end
+    count_stash(slots);
+    if (slots < STASH_RESIDENTS_MAX) begin
+      fail($sformatf("only %0d stash slots valid with six residents expected", slots));
+    end
+
+    // residents are walked again and again while every key is looked up
+    set_age_interval(MIN_INTERVAL);
+    set_ctrl(1'b1, 1'b1);
+    start = cycle;
+    for (int i = 0; cycle < start + 2 * age_interval; i++) begin
+      if (i % 8 == 0) begin
+        send_event(work_key(3000 + i), 10'(i));
+      end
+      wait_cycles(200);
+    end
+    set_ctrl(1'b1, 1'b0);
+    wait_quiet();
+    for (int set = 0; set < 2; set++) begin
+      for (int i = 0; i < 7; i++) begin
+        if (!is_present(collide_key(set, i))) begin
+          fail($sformatf("colliding key %h was lost while it was relocated", collide_key(set, i)));
+        end
+      end
+    end
+    expect_counter(REG_CNT_LOOKUP_SBE, 0, "CNT_LOOKUP_SBE");
+    expect_counter(REG_CNT_LOOKUP_DBE, 0, "CNT_LOOKUP_DBE");
+    expect_counter(REG_CNT_UNCORRECTABLE, 0, "CNT_UNCORRECTABLE");
+    expect_counter(REG_CNT_AGED, note_count[NT_AGED_OUT], "CNT_AGED");
+  endtask
+
+  // PASS-THROUGH
+  task automatic test_passthrough();
+    wait_cycles(2000);
+    core_reset(30);
+    @(posedge clk);
+    #0.3ns;
+    rst_n = 1'b1;
+    in_core_reset = 1'b0;
+    wait_cycles(2000);
+  endtask
+
+  // REGISTERS AND CPU TABLE COMMANDS
+  task automatic test_cpu();
+    logic [11:0] unmapped[6] = '{12'h034, 12'h03C, 12'h04C, 12'h060, 12'h100, 12'hFFC};
+    logic [31:0] data;
+    bit slverr;
+    bit done;
+    logic [43:0] key;
+    logic [119:0] value;
+    result_t result;
+    logic [1:0] status;
+    int marker;
+    int slots;
+
+    watchdog_cycles = 150_000;
+    reg_expect(REG_CTRL, 32'h1);
+    reg_expect(REG_AGE_INTERVAL, AGE_INTERVAL_RESET);
+    reg_expect(REG_STATUS, 32'h0);
+    for (logic [11:0] address = REG_CNT_LOOKUP_SBE; address <= REG_CNT_MOVED; address += 4) begin
+      reg_expect(address, 32'h0);
+    end
+    reg_expect(REG_TBL_STATUS, 32'h0, 32'h1);
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      apb_access(1'b0, unmapped[i], '0, data, slverr, done);
+      if (!done || !slverr || data != 0) begin
+        fail($sformatf("read of unmapped %h: done %0d pslverr %0d data %h", unmapped[i], done, slverr, data));
+      end
+      apb_access(1'b1, unmapped[i], 32'hFFFF_FFFF, data, slverr, done);
+      if (!done || !slverr) begin
+        fail($sformatf("write of unmapped %h: done %0d pslverr %0d", unmapped[i], done, slverr));
+      end
+    end
+
+    // read-write registers
+    reg_write(REG_TBL_CHECK, 32'hA5);
+    reg_expect(REG_TBL_CHECK, 32'hA5, 32'hFF);
+    reg_write(REG_TBL_DATA0, 32'h0123_4567);
+    reg_write(REG_TBL_DATA0 + 4, 32'h89AB_CDEF);
+    reg_write(REG_TBL_DATA0 + 8, 32'hFEDC_BA98);
+    reg_write(REG_TBL_DATA0 + 12, 32'h0076_5432);
+    reg_expect(REG_TBL_DATA0, 32'h0123_4567);
+    reg_expect(REG_TBL_DATA0 + 4, 32'h89AB_CDEF);
+    reg_expect(REG_TBL_DATA0 + 8, 32'hFEDC_BA98);
+    reg_expect(REG_TBL_DATA0 + 12, 32'h0076_5432, 32'h00FF_FFFF);
+    reg_write(REG_CTRL, 32'h3);
+    reg_expect(REG_CTRL, 32'h3, 32'h3);
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_AGE_INTERVAL, 32'd5000);
+    reg_expect(REG_AGE_INTERVAL, 32'd5000);
+    reg_write(REG_AGE_INTERVAL, AGE_INTERVAL_RESET);
+
+    // WRITE and READ
+    key = {12'h0E1, 32'h0C0F_FEE1};
+    value = entry(key, 48'h0A0B_0C0D_0E0F, 16'h7071, 10'h272, 2'd2);
+    set_data(value);
+    tbl_command(CPU_WRITE, 2'd1, 11'(cbt_index(2'd1, key)), 2'd0, result);
+    make_present(key, 16'h7071, 10'h272, 2);
+    cpu_read(2'd1, 11'(cbt_index(2'd1, key)), result);
+    if (!result.valid || result.hit || result.data != value || result.check != secded_check(value)) begin
+      fail($sformatf("READ after WRITE: valid %0d hit %0d data %h check %h", result.valid, result.hit, result.data,
+                     result.check));
+    end
+    lookup_once(key, absent_key());
+    cpu_read(2'd1, 11'(cbt_index(2'd1, key)), result);
+    if (!result.hit) begin
+      fail("READ after a lookup hit shows the hit bit clear");
+    end
+    cpu_read(2'd3, 11'(cbt_index(2'd3, key)), result);
+    if (result.valid) begin
+      fail("READ of an empty entry returns valid");
+    end
+
+    // INSERT and DELETE give no notification
+    marker = notes.size();
+    key = {12'h0E2, 32'h0C0F_FEE2};
+    cpu_insert(key, 16'h1357, 10'h135, status);
+    if (status != CPU_OK) begin
+      fail($sformatf("INSERT of a new key returns status %0d", status));
+    end
+    lookup_once(key, key);
+    cpu_insert(key, 16'h1357, 10'h136, status);
+    if (status != CPU_OK) begin
+      fail($sformatf("INSERT of a held key returns status %0d", status));
+    end
+    lookup_once(key, key);
+    cpu_delete(key, status);
+    lookup_once(key, key);
+    cpu_delete(key, status);
+    wait_cycles(300);
+    if (notes.size() != marker) begin
+      fail("CPU INSERT or DELETE sent a notification");
+    end
+
+    // MAP_WRITE sets the tag of the next learn
+    map_write(WORK_VLANS[0], 16'hC0DE);
+    key = work_key(8);
+    lookup_pool.push_back(key);
+    absent_every = 4;
+    lookup_on = 1'b1;
+    learn_and_wait(key, 10'd9);
+    if (!is_present(key) || bindings[key].tag != 16'hC0DE) begin
+      fail("a learn after MAP_WRITE does not carry the new tag");
+    end
+    expect_counter(REG_CNT_LEARNED, 1, "CNT_LEARNED");
+    reg_write(REG_CNT_LEARNED, 32'h0);
+    expect_counter(REG_CNT_LEARNED, 0, "CNT_LEARNED after clear");
+
+    // a command write while busy is refused
+    for (int i = 0; i < 4; i++) begin
+      cpu_insert(collide_key(2, i), 16'(16'h2000 + i), 10'(i), status);
+      lookup_pool.push_back(collide_key(2, i));
+    end
+    absent_every = 0;
+    value = entry(collide_key(2, 4), 48'h1, 16'h2004, 10'd4, 2'd3);
+    set_data(value);
+    b_insert_pending(collide_key(2, 4), 16'h2004, 10'd4);
+    reg_write(REG_TBL_CMD, {29'd0, CPU_INSERT});
+    apb_access(1'b1, REG_TBL_CMD, {29'd0, CPU_READ}, data, slverr, done);
+    if (!slverr) begin
+      fail("TBL_CMD written while a walk is in progress is accepted");
+    end
+    reg_read(REG_STATUS, data);
+    begin
+      logic [31:0] table_status;
+      int polls;
+      polls = 0;
+      do begin
+        reg_read(REG_TBL_STATUS, table_status);
+        polls++;
+      end while (table_status[0] && polls < 400);
+      if (table_status[0] || table_status[2:1] != CPU_OK) begin
+        fail($sformatf("INSERT that needs a walk ends with busy %0d status %0d", table_status[0], table_status[2:1]));
+      end
+      make_present(collide_key(2, 4), 16'h2004, 10'd4, 3);
+      lookup_pool.push_back(collide_key(2, 4));
+    end
+    absent_every = 4;
+
+    // residents fill up, then INSERT fails
+    for (int i = 5; i < 11; i++) begin
+      cpu_insert(collide_key(2, i), 16'(16'h2000 + i), 10'(i), status);
+      if (status != (i < 10 ? CPU_OK : CPU_FAILED)) begin
+        fail($sformatf("INSERT of colliding key %0d returns status %0d", i, status));
+      end
+      if (status == CPU_OK) begin
+        lookup_pool.push_back(collide_key(2, i));
+      end
+    end
+    count_stash(slots);
+    if (slots < STASH_RESIDENTS_MAX) begin
+      fail($sformatf("%0d stash slots valid after six failed walks", slots));
+    end
+    wait_cycles(1000);
+  endtask
+
+  function automatic void b_insert_pending(logic [43:0] key, logic [15:0] tag, logic [9:0] ap);
+    binding_t b;
+    b = bindings.exists(key) ? bindings[key] : fresh_binding();
+    b.alt_valid = 1'b1;
+    b.alt_tag = tag;
+    b.alt_ap = ap;
+    bindings[key] = b;
+  endfunction
+
+  // RUN CONTROL
+  // Every test has its own initial block, so the simulator builds one small process per test
+  // instead of one process holding every test's inlined tasks.
+  bit test_started = 1'b0;
+  bit test_finished = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    load_cases();
+    start_up();
+    if (!(test_name inside {"workload", "roam", "walks", "ecc", "aging", "resets", "snoop", "relocate", "passthrough", "cpu"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_finished = 1'b1;
+    end
+    test_started = 1'b1;
+    wait (test_finished);
+    if (lookups_checked == 0 && test_name != "passthrough") begin
+      fail("no lookup response was checked");
+    end
+    if (pt_checked == 0) begin
+      fail("no pass-through word was checked");
+    end
+    $display("lookups checked %0d, hits %0d, notifications %0d, frames %0d, cycles %0d",
+             lookups_checked, lookup_hits, notes.size(), frames_sent, cycle);
+    finish_run();
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "roam") begin
+      test_roam();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "walks") begin
+      test_walks();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ecc") begin
+      test_ecc();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "aging") begin
+      test_aging();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "resets") begin
+      test_resets();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "snoop") begin
+      test_snoop();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "relocate") begin
+      test_relocate();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "passthrough") begin
+      test_passthrough();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "cpu") begin
+      test_cpu();
+      test_finished = 1'b1;
+    end
+  end
+
+endmodule
