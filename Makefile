@@ -6,7 +6,7 @@ export LEVEL THREADS
 export BUILD_DIR := build/$(LEVEL)
 
 .DEFAULT_GOAL := synth
-.PHONY: synth synth-all ci signoff clean-level FORCE
+.PHONY: synth synth-all ci signoff model reset-x clean-level FORCE
 FORCE:
 
 # PLATFORM
@@ -81,6 +81,13 @@ include flow/stages.mk
 # CHECKS AND SIGN-OFF
 ci:
 	scripts/ci.sh
+
+# The Murphi models take a few minutes each, so they stay out of CI.
+model:
+	$(MAKE) -C model/murphi model
+
+reset-x:
+	scripts/reset_x.sh
 
 signoff:
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level final || exit 1; done

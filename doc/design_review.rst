@@ -1,9 +1,9 @@
 Aplite-CBT design review
 ========================
 
-The plan was reviewed against the requirements before design work began. Each finding is a concrete case worked through the plan that fails, and each was fixed in the plan before the specification was written. Findings R12 to R16 came up later, while the update protocol was specified and modelled, and were reviewed the same way. The fixes are part of the Aplite-CBT specification and the Aplite-CBT interface.
+The plan was reviewed against the requirements before design work began. Each finding is a concrete case worked through the plan that fails, and each was fixed in the plan before the specification was written. Findings R12 to R16 came up later, while the update protocol was specified and modelled, and R17 and R18 when the WAY was sized and the sequencer built. They were reviewed the same way. The fixes are part of the Aplite-CBT specification and the Aplite-CBT interface.
 
-Bench runs are named by their ``+test=`` argument. Flow runs are recorded under ``runs/``.
+Bench runs are named by their ``+test=`` argument. ``make model`` in ``model/murphi`` runs both Murphi models and their fault runs, ``scripts/reset_x.sh`` is the four-state reset simulation, and ``scripts/check_floorplan.py`` checks the placed design against the floorplan and scan targets. Flow runs are recorded under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -17,13 +17,13 @@ Bench runs are named by their ``+test=`` argument. Flow runs are recorded under 
    * - R1
      - high
      - A learn must know whether its key is held and which candidates are free. Four serial reads and a write took about 65 cycles against the 64 allowed, and skipping the search let a roam write a second copy, after which lookups returned the old access point.
-     - Broadcast PROBE to all four WAYs at once, compare with the stash, update an existing binding in place. A learn now takes about 25 cycles, 33 with its delete.
+     - Broadcast PROBE to all four WAYs at once, compare with the stash, update an existing binding in place. At 512 entries a learn is estimated at about 41 cycles, 56 with its delete.
      - ``+test=workload`` (``FIGURE learn_interval_cycles`` at 70% occupancy), ``+test=roam``
    * - R2
      - high
      - Victims of failed walks stayed in the stash for good and were never aged, so the stash filled within milliseconds at 70% and events stopped. A resident copy of a roamed key kept winning the merge with the old access point.
      - Walks start only with two free slots, at most six residents, the oldest resident is retried when the event FIFO is empty, stash slots age, and learns compare and update the stash.
-     - ``+test=walks``, ``+test=roam``, Murphi models ``cbt_update`` and ``cbt_pipeline``
+     - ``+test=walks``, ``+test=roam``, ``make model`` (``cbt_update`` and ``cbt_pipeline``)
    * - R3
      - high
      - A double error in one copy, met by a sweep step or a victim read, was "corrected" and written back with fresh check bits to both copies, so a wrong key or tag went out as a clean hit.
@@ -32,8 +32,8 @@ Bench runs are named by their ``+test=`` argument. Flow runs are recorded under 
    * - R4
      - medium
      - Aging as sequencer steps took about half of the sequencer's time at one age-out per learn, leaving no margin on 64 cycles.
-     - Aging runs in each WAY in free macro cycles and drops its write when a command writes that index. An age-out is reported and the sequencer deletes it by key.
-     - ``+test=workload`` with aging on, ``+test=aging`` (sweep write against a relocation write to the same index), Murphi fault run without the dropped write
+     - Aging runs in each WAY in free macro cycles, and no sweep write lands after a command to its index. An age-out is reported and the sequencer deletes it by key.
+     - ``+test=workload`` with aging on, ``+test=aging`` (sweep write against a relocation write to the same index), ``make model`` (fault run without the rule)
    * - R5
      - medium
      - An APB reset in mid-access left the handshake out of step, so the next access returned the old data or hung.
@@ -43,42 +43,42 @@ Bench runs are named by their ``+test=`` argument. Flow runs are recorded under 
      - medium
      - With a latched core copy of the configuration, a reset of one domain alone left the registers and the core disagreeing, or the core configuration unknown after power-up.
      - The registers live in the core domain behind the bridge. A core reset returns them to their defaults, and an APB reset touches only the bridge.
-     - ``+test=resets`` (core reset alone in mid-traffic, register read-back, access in the first cycle after), four-state reset simulation
+     - ``+test=resets`` (core reset alone in mid-traffic, register read-back, access in the first cycle after), ``scripts/reset_x.sh``
    * - R7
      - medium
      - Valid bits were cleared by a synchronous reset behind clock gates that opened only on a write, so a core reset in mid-traffic left old bindings valid.
      - Every clock gate's enable includes the synchronized reset of its domain.
-     - ``+test=resets`` (lookup in the first cycle after a core reset must miss), four-state reset simulation
+     - ``+test=resets`` (lookup in the first cycle after a core reset must miss), ``scripts/reset_x.sh``
    * - R8
      - high
      - The ECO moved the pass-through stage 2 flops about 250 um from their fixed clock leaves, adding about 150 ps of clock latency and a clock slew far above 60 ps at port registers.
      - The stage 2 flops stay. Only the 576 output buffers move (about 6% of the top's other cells), and stage 2 is built from ``SDFHx4`` in the base.
-     - sign-off run of cbt_eco with its frozen table, skew and insertion script on the ECO database
+     - not covered yet: the ECO stage and its sign-off configuration are still to be written, then ``+test=passthrough`` on the ECO netlist and ``make signoff``
    * - R9
      - high
      - The WAY's eight 16.72 x 84 um macros cannot stand in one row along its 120 um edge away from the spine.
-     - The row runs west to east along the WAY's outer edge as R0 and MY pairs with 12 um pin channels. The WAY grows taller if the logic band overflows.
-     - floorplan check script in CI, global-route overflow of the cbt_way placement run
+     - The row runs west to east along the WAY's outer edge as R0 and MY pairs with pin channels between them. The WAY grows taller if the logic band overflows. At 512 entries the row holds four macros.
+     - ``scripts/check_floorplan.py`` (macro orientation, north edge, keep-outs) in CI, global-route overflow in the placement run records
    * - R10
      - medium
      - An ``ICGx1`` driving 32 flops has about 120 ps output slew at TT against the 60 ps limit, and adds about 115 ps at SS to most of a WAY's registers.
      - Gate fan-out is limited to keep the slew under 60 ps (or a buffer follows the gate), and the tree balances gated and ungated registers.
-     - sign-off clock checks at every level, skew script
+     - ``make signoff`` (clock checks at every level)
    * - R11
      - medium
      - Delaying the top's registers to match the partitions' latency at SS leaves them about 55 ps early at FF, so hub to WAY paths fail hold.
      - Hold buffers are planned on the hub and partition port paths at FF, and the partition port budgets leave room for them.
-     - flat timing across the hierarchy at FF, sign-off runs of cbt, cbt_way and cbt_lrn
+     - ``make signoff`` (hold at FF at every level). The flat timing script across the hierarchy is not written yet
    * - R12
      - high
      - A WAY reports a key aged out, a learn then renews it (or a lookup hits it), and the AGE_DELETE that follows removes the renewed binding. Found by the message model.
      - The WAY and the stash delete on an age-out only if the key matches, the age is still 0 and the hit bit is clear. AGED_OUT is sent only when the delete was done.
-     - ``+test=aging`` (renewal and hit between report and delete), Murphi fault run of ``cbt_update``
+     - ``+test=aging`` (renewal and hit between report and delete), ``make model`` (fault run of ``cbt_update``)
    * - R13
      - high
      - The notification FIFO fills while the CPU waits for a table command without draining it. A sequencer that stalls on the full FIFO never finishes the operation in hand or the CPU's command, and both wait for ever. Found by the message model as a deadlock.
      - A learn, retry or report starts only when the FIFO has room for all it will push (two words). CPU table commands push nothing, so they are always served. They are started by a register write and polled, so APB never waits on the sequencer.
-     - ``+test=cpu`` (full FIFO, table commands served), liveness check and fault run of ``cbt_update``
+     - ``+test=cpu`` (full FIFO, table commands served), ``make model`` (liveness check and fault run of ``cbt_update``)
    * - R14
      - high
      - With six residents held, a walk for a new key that failed dropped its last victim, which was an established binding.
@@ -94,5 +94,15 @@ Bench runs are named by their ``+test=`` argument. Flow runs are recorded under 
      - Aging had no time base, so the sweep rate and the age-out time were undefined.
      - AGE_INTERVAL register (default 1,200,000,000 cycles, one second) and a sweep-start tick to the WAYs and the LRN. Each tick ages every entry once.
      - ``+test=aging`` (short interval, entries age out after four ticks without a hit)
+   * - R17
+     - medium
+     - At 1,024 entries a WAY's sweep under full lookup load at 70% occupancy does not finish within the minimum ``AGE_INTERVAL`` of 4,096 cycles. Ticks then meet a running sweep with another already remembered and are dropped, so entries are not aged once per tick as R16 requires.
+     - ``WAY_ENTRIES`` = 512, where the sweep takes about 3,100 cycles. The trial synthesis pointed to 512 as well.
+     - ``+test=workload`` (aging at the minimum interval, 70% occupancy, full lookup load), ``+test=aging``
+   * - R18
+     - medium
+     - A probe can find double errors in both copies of all four candidates, so one learn owes up to five notification words against the two it reserved. Stalling on the full FIFO brings back the deadlock of R13, and pushing anyway overflows the FIFO.
+     - The reserve stays at two words. UNCORRECTABLE words beyond the room are counted in ``CNT_UNCORRECTABLE`` but not queued, and the operation completes.
+     - ``+test=ecc`` (one bad candidate in a probe). Four bad candidates in one probe are not planted yet
 
-The relocation visibility rule (a victim enters the stash before its place is overwritten and leaves only on the answer to the write of its new place) is covered by ``+test=relocate`` and by the fault runs of both Murphi models.
+The relocation visibility rule (a victim enters the stash before its place is overwritten and leaves only on the answer to the write of its new place) is covered by ``+test=relocate`` and by the fault runs of both Murphi models in ``make model``.

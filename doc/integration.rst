@@ -58,21 +58,24 @@ black boxes with the ports of their RTL. The settings are:
   highest alias, so a register that drives a port is named after the net one
   level up (``u_hub.req`` for the bridge's request, for example).
 
-A synthesis of the RTL as it stood at the first placement trial gave these
-counts. Logic cells are all cells but buffers and ties.
+The trial synthesis at ``WAY_ENTRIES`` = 512 gave these counts (the run
+record "Trial synthesis and the choice of entries per way"). Logic cells are all
+cells but buffers and ties.
 
-========= ======== ============ ======= ============ ====== ======== =========
-Level     Cells    Logic cells  Flops   Clock gates  SLVT   Macros   Run time
-========= ======== ============ ======= ============ ====== ======== =========
-cbt_way   30,394   27,246       4,466   128          15.0%  8        30 s
-cbt_lrn   18,636   17,039       5,091   243          8.0%   5        12 s
-cbt       8,870    8,361        3,185   77           3.5%   5 blocks 6 s
-========= ======== ============ ======= ============ ====== ======== =========
+========= ======== ============ ======= ============ ====== ========
+Level     Cells    Logic cells  Flops   Clock gates  SLVT   Macros
+========= ======== ============ ======= ============ ====== ========
+cbt_way   22,153   20,060       3,718   64           13.5%  4
+cbt_lrn   18,904   17,268       5,107   243          7.7%   5
+cbt       8,870    8,361        3,185   77           3.5%   5 blocks
+========= ======== ============ ======= ============ ====== ========
 
-The WAY is 1.5 times its planned 20,000 cells and within 1.5 times the
-specification's 40,000. Most of the excess is the read and write logic of its
-2,048 valid and hit flops. SLVT stays under the specification's 25% at every
-level. ``build/LEVEL/synth_cells.txt`` gives these figures after every run.
+After later timing changes (macro inputs driven from registers beside the
+macros, flag reads split over two cycles) the WAY synthesizes to about 23,600
+cells with 4,076 flops, against the planned 20,000. About 10,000 WAY cells
+grow with each 512 entries, in the valid and hit flops and the read
+multiplexers over them (32,226 cells at 1,024 entries). SLVT stays under the specification's 25% at every level.
+``build/LEVEL/synth_cells.txt`` gives these figures after every run.
 
 Constraints by mode
 -------------------
@@ -190,6 +193,12 @@ LRN's registers may be clocked up to 50 ps away from the top's mean, so the
 LRN must accept 333 + 38 + 50 = 421 ps, and we set 425 ps in both directions.
 This holds only while the LRN stands directly under the snoop pins.
 
+``nt_ready`` is the one partition input that is not registered at the port.
+A port register would allow only one notification word every two cycles, so
+``nt_ready`` drives the load enable of the LRN's output register and of the
+two-word buffer in front of it. Its 425 ps input delay leaves 833 - 425 - 25 =
+383 ps for those few gates and the fanout of the enable inside the LRN.
+
 ======================================================== ======== =========
 Ports                                                    Level    Budget
 ======================================================== ======== =========
@@ -217,7 +226,7 @@ x = 50 + 50k um. M9 is thin, and a bump taken as a single point overstates the
 drop near it, so each bump feeds its strap at five points 4 um apart under its
 16 um pad. ``scripts/bumps.py`` prints the list for a given die size. The list
 in ``signoff/cbt.toml`` is for the first estimate of 540 x 270 um and must be
-printed again when the die changes.
+printed again for the die at 512 entries, which is being redrawn.
 
 Static IR drop is shared between the levels because their drops add: 2% to the
 top and 1% to each partition. The partitions take 3 mW for each

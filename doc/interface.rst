@@ -142,7 +142,7 @@ Both are valid/ready interfaces. A transfer takes place in a cycle in which vali
      - north
      - ``clk``, 333 ps out
 
-While ``nt_valid`` is high and ``nt_ready`` low, ``nt_data`` holds. The header layout, the metadata fields and the rules for malformed and truncated frames are in the Aplite-CBT specification, section "Snoop extraction".
+While ``nt_valid`` is high and ``nt_ready`` low, ``nt_data`` holds. Words can leave in consecutive cycles. ``sn_ready`` can fall a few cycles before the event FIFO is full, because frames already taken but not yet in the FIFO count against its room. The header layout, the metadata fields and the rules for malformed and truncated frames are in the Aplite-CBT specification, section "Snoop extraction".
 
 APB
 ~~~
@@ -235,12 +235,14 @@ Clock, reset and scan
      - north
      - half the period in ``shift``
 
-Chain 15 runs on ``apb_pclk`` and the other 15 on ``clk``.
+Chains 0 to 11 run through the ways (three each, way 0 first), 12 and 13 through the LRN, and 14 through the top's ``clk`` flops. Chain 15 runs on ``apb_pclk`` and the other 15 on ``clk``. The scan flops have only an inverted output, so a bit is inverted once for each flop it passes on its way to ``scan_out``.
 
 APB registers
 -------------
 
-The registers are in the core domain. Every access crosses from the bridge by a four-phase handshake and takes about 2 to 4 ``apb_pclk`` cycles, with no further wait states. Unmapped addresses answer with ``apb_pslverr`` and read as zero.
+The registers are in the core domain. Every access crosses from the bridge by a four-phase handshake. An access alone takes 5 ``apb_pclk`` cycles from its setup phase to the cycle with ``apb_pready`` high, back-to-back accesses take about 6 each, and the synchronizers occasionally add one more. There are no further wait states.
+
+Unmapped and unaligned addresses answer with ``apb_pslverr`` and read as zero. Writes to RO registers are ignored without an error.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +319,7 @@ The registers are in the core domain. Every access crosses from the bridge by a 
      - MOVED events
    * - ``0x040``
      - TBL_CMD
-     - WO, reads 0, a write starts a command
+     - WO, reads 0, a write starts a command, op 7 answers ``apb_pslverr``
      - 0
      - [2:0] op, [5:4] way, [26:16] index, [29:28] copy
    * - ``0x044``
@@ -351,14 +353,14 @@ The registers are in the core domain. Every access crosses from the bridge by a 
      - 0
      - entry data [119:96] in bits [23:0]
 
-Counters are 32 bits wide, saturate at all ones and are cleared by a write of any value. Events counted in the same cycle as the clearing write are lost. The counters of notified events count every event, also when its notification word was dropped.
+Counters are 32 bits wide, saturate at all ones and are cleared by a write of any value. A counter counts an event about two core cycles after it, so a clearing write loses the events of the last two cycles before it. The counters of notified events count the events of work that the CPU did not start, including UNCORRECTABLE words that found no room in the FIFO. Table commands are not counted.
 
-``CTRL.learn_enable`` is stored and read back, but in this revision the LRN has no input for it, so learning is always on. ``CTRL.age_enable`` enables the sweep ticks. No tick is sent while it is clear.
+``CTRL.learn_enable`` is stored and read back, but in this revision the LRN has no input for it, so learning is always on. ``CTRL.age_enable`` enables the sweep ticks. No tick is sent while it is clear. The first tick comes max(``AGE_INTERVAL``, 4,096) cycles after ``CTRL.age_enable`` is set.
 
 Table commands
 ~~~~~~~~~~~~~~
 
-The CPU reaches the table through the sequencer. It fills TBL_DATA0 to TBL_DATA3 and TBL_CHECK as needed, writes TBL_CMD, and polls TBL_STATUS until ``busy`` is clear. Results land in TBL_DATA0 to TBL_DATA3, TBL_CHECK and TBL_STATUS. A write to TBL_CMD while ``busy`` is set answers with ``apb_pslverr`` and is ignored. Writes to the data registers while ``busy`` is set are taken but must be avoided, because the command may read them at any time until it completes.
+The CPU reaches the table through the sequencer. It fills TBL_DATA0 to TBL_DATA3 and TBL_CHECK as needed, writes TBL_CMD, and polls TBL_STATUS until ``busy`` is clear. Results land in TBL_DATA0 to TBL_DATA3, TBL_CHECK and TBL_STATUS. A write to TBL_CMD while ``busy`` is set answers with ``apb_pslverr`` and is ignored, and so does a write with op 7. The command copies its fields from TBL_CMD, TBL_CHECK and TBL_DATA0 to TBL_DATA3 when it starts, so later writes to those registers do not change it. A READ or STASH_READ result is written into the registers when the command completes.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +380,7 @@ The CPU reaches the table through the sequencer. It fills TBL_DATA0 to TBL_DATA3
    * - 2
      - RAW_WRITE
      - way, index, copy, data, check bits
-     - status OK. Plants errors for test
+     - status OK. Plants errors for test. Sets ``valid`` and clears ``hit`` like WRITE, and with copy 0 sets ``valid`` without writing either copy
    * - 3
      - INSERT
      - key, MAC, tag and access point from the data registers in the entry layout (the age field is not used)
@@ -396,7 +398,7 @@ The CPU reaches the table through the sequencer. It fills TBL_DATA0 to TBL_DATA3
      - slot in index [2:0]
      - data, ``valid`` (slot in use), ``hit``. Status OK
 
-Status codes are 0 OK, 1 NOT_FOUND, 2 FAILED and 3 UNCORRECTABLE. A table command never produces a notification. WRITE and RAW_WRITE name the place directly, so the CPU must not use them to write a key that is held elsewhere, because the table would then hold two copies of it. INSERT is the command that keeps keys unique.
+Status codes are 0 OK, 1 NOT_FOUND, 2 FAILED and 3 UNCORRECTABLE. READ, WRITE and RAW_WRITE with an index of ``WAY_ENTRIES`` (512) or more end with FAILED and do not reach the table. A table command never produces a notification. WRITE and RAW_WRITE name the place directly, so the CPU must not use them to write a key that is held elsewhere, because the table would then hold two copies of it. INSERT is the command that keeps keys unique.
 
 Notification word
 -----------------
@@ -419,7 +421,7 @@ Notification word
    * - [43:0]
      - key, zero for UNCORRECTABLE
 
-For INSERT_FAILED the way, index and stash fields are zero. Words leave in the order the events were decided in the sequencer.
+For a stash entry the index field holds the slot number that STASH_READ takes. For INSERT_FAILED the way, index and stash fields are zero. Words leave in the order the events were decided in the sequencer. Only work that the CPU did not start produces notifications.
 
 Behaviour in reset
 ------------------
@@ -449,7 +451,12 @@ Behaviour in reset
      - emptied, stash emptied, a table command in progress is lost
      - no effect
 
-The core reset as seen by the bridge passes through a two-flop synchronizer, so the bridge may still pass an access to the core for up to about three ``apb_pclk`` cycles after ``rst_n`` falls. Such an access completes with ``apb_pslverr``. After ``rst_n`` rises, the first access is served as soon as the bridge has seen the synchronized reset end. An access in the first ``apb_pclk`` cycle after that behaves normally.
+The table gives the state once the reset has arrived. Both resets are synchronized for assertion as well as for release, because no ASAP7 scan flop has an asynchronous reset. The clock of a domain must therefore run while its reset is asserted, and the reset arrives a few edges after its pin falls:
+
+- A core reset reaches the outputs on the fourth ``clk`` edge after ``rst_n`` falls. Until then the block goes on as before.
+- An APB reset reaches the bridge's outputs on the third ``apb_pclk`` edge after ``apb_presetn`` falls. An access that completes before then completes normally.
+
+The core reset as seen by the bridge passes through a further two-flop synchronizer, so the bridge may still pass an access to the core for up to about three ``apb_pclk`` cycles after ``rst_n`` falls. Such an access completes with ``apb_pslverr``. An access that starts within about three ``apb_pclk`` cycles after ``rst_n`` rises also completes with ``apb_pslverr``, and later accesses are served normally. After the core reset the sequencer starts no operation for seven ``clk`` cycles.
 
 Where requests meet
 -------------------
@@ -457,19 +464,22 @@ Where requests meet
 Every case below has a defined outcome. Where we say the order is free, either result is correct and a testbench must accept both.
 
 Lookup against a relocation of the same key
-  A lookup always finds the key with its binding. The victim is copied into the stash before its old place is written, and leaves the stash only after the write of its new place has been answered. The stash and the ways are sampled at the same edge, so no lookup falls between the two. During a move the stash copy and the way copy are equal and the merge returns the stash copy.
+  A lookup always finds the key with its binding. The victim is copied into the stash before its old place is written, and leaves the stash only after the write of its new place has been answered. The stash and the macros are sampled at the same edge, and the valid bit read a cycle later belongs to the same version of the entry, so no lookup falls between the two. During a move the stash copy and the way copy are equal and the merge returns the stash copy.
 
 Lookup against a delete or an age-out of the same key
   The order is free. A lookup sampled at or before the edge that clears the valid bit (or the stash slot) hits with the old binding, and a later one misses.
 
 Lookup against a learn or WRITE of the same key
-  The order is free. A lookup sampled before the write edge returns the old binding (or misses for a new key), and a later one returns the new binding. A lookup never sees a mix of old and new fields.
+  The order is free. A lookup sampled before the write edge returns the old binding (or misses for a new key), and a later one returns the new binding. A lookup never sees a mix of old and new fields, and the valid bit it reads belongs to the same version of the entry as the fields.
+
+Lookup hit against a rewrite of the same entry
+  A lookup that read an entry before a command rewrote or removed it does not set the hit bit of the new contents. A WRITE or RAW_WRITE leaves the hit bit clear, and only lookups that read the new contents can set it.
 
 Learn against an age-out of the same key
   Either order is correct and leaves one consistent binding. If the learn renews the binding before the AGE_DELETE is done, the age is 3 and the delete is not done, and no AGED_OUT is sent. If the AGE_DELETE comes first the key is removed and AGED_OUT sent, and the learn then inserts it as new (LEARNED). A lookup hit between the report and the AGE_DELETE also keeps the entry.
 
 Sweep step against a command on the same index
-  The command wins. A pending sweep write is dropped if a command writes, deletes or invalidates that index between the step's read and write. The entry keeps its age from the command, and the sweep goes on to the next index.
+  The command wins, and the order is otherwise free. The step is done wholly before the command or wholly after it, on what the command left. A command waits for a pending sweep write to its own index, so it never reads a half-aged entry and is never overwritten by an older sweep write. A READ therefore returns the entry either before the step or after it, and an entry written by a command is aged by the same sweep at most once.
 
 APB table access against the sequencer
   The sequencer runs one operation at a time. A table command waits for the operation in progress and then takes priority over events and retries, but not over age-out and error reports. The CPU sees this only as a longer ``busy``. Register reads and writes other than TBL_CMD never wait for the sequencer.
@@ -484,7 +494,10 @@ Age-out and error reports against read-back
   Reports and answers of one WAY reach the LRN in the order the WAY sent them. The WAY drops ``ao_valid`` in the same cycle as it answers the acknowledging AGE_DELETE or INVALIDATE, so the LRN never acts on a report that was already answered.
 
 Age tick against a write of AGE_INTERVAL
-  The order is free for the interval in progress, which ends after either the old or the new number of cycles. Every later interval uses the new value. A tick already sent is not withdrawn, a sweep in progress finishes, and one tick that arrives during a sweep is remembered.
+  The write restarts the count, so the next tick comes max(new value, 4,096) cycles after the write. A tick already sent is not withdrawn, a sweep in progress finishes, and one tick that arrives during a sweep is remembered.
+
+Table command result against a CPU write to the data registers
+  A READ or STASH_READ result written in the same cycle as the CPU's write to one of TBL_DATA0 to TBL_DATA3 or TBL_CHECK wins, and the CPU's value is lost.
 
 Table command write against the command in progress
   A write to TBL_CMD while ``busy`` is set is refused with ``apb_pslverr``. A command is accepted only after the previous one has completed.
@@ -493,7 +506,10 @@ Map write against an extractor lookup
   The order is free per frame. The extractor reads the map for each accepted frame. A frame whose map read comes before the write edge of a MAP_WRITE carries the old tag, and a later frame the new one. Neither a map word nor a tag is ever seen half written, because the write changes one 16-bit lane of the word in one cycle.
 
 Snoop frame against a full event FIFO
-  ``sn_ready`` goes low and the frame waits on the port. No frame is dropped for lack of room.
+  ``sn_ready`` goes low and the frame waits on the port. Frames already taken but not yet in the FIFO count against its room. No frame is dropped for lack of room.
 
 Notification against a full FIFO
   A learn, a retry or a report starts only when the FIFO has room for two words, so it never stalls half done. Events wait in the event FIFO until there is room. CPU table commands are served regardless.
+
+Double errors in several probe candidates
+  A probe can meet a double error in both copies of up to four candidates, so one operation can produce up to five words against the two it reserved. The UNCORRECTABLE words beyond the room are counted in ``CNT_UNCORRECTABLE`` but not queued. Each invalidated candidate counts as free.

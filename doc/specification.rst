@@ -1,7 +1,7 @@
 Aplite-CBT specification
 ========================
 
-Aplite-CBT holds the wireless client bindings of the campus switch. The ingress pipeline sends two 44-bit keys per packet (source and destination, each a 12-bit VLAN and an IPv4 address), and we answer each with a hit bit, a 16-bit group tag and a 10-bit access point, eight cycles later. The bindings sit in a four-way cuckoo table of 4,096 entries plus an eight-entry stash. New bindings are learned from snooped DHCP, ARP and roam-notification frames, and the CPU is told about each change through a notification FIFO. The block also carries the parser's 576-bit pass-through bus from the west edge to the east edge with a fixed latency of two cycles.
+Aplite-CBT holds the wireless client bindings of the campus switch. The ingress pipeline sends two 44-bit keys per packet (source and destination, each a 12-bit VLAN and an IPv4 address), and we answer each with a hit bit, a 16-bit group tag and a 10-bit access point, eight cycles later. The bindings sit in a four-way cuckoo table of 2,048 entries plus an eight-entry stash. New bindings are learned from snooped DHCP, ARP and roam-notification frames, and the CPU is told about each change through a notification FIFO. The block also carries the parser's 576-bit pass-through bus from the west edge to the east edge with a fixed latency of two cycles.
 
 The process is ASAP7 and the core clock is 1.2 GHz (833 ps) at SS, 0.63 V, 100 C. The line rate sets it: 800 Gb/s of 64-byte frames is 1.19 Gpps, one packet per cycle. The ports, the register map and every ordering rule seen from outside are in the Aplite-CBT interface.
 
@@ -17,24 +17,35 @@ The block is a top with two hardened partitions. WAY is hardened once and placed
      - Module
      - Instances
      - Planned cells
+     - Synthesized cells
      - Macros
    * - top
      - ``cbt``
      - 1
      - 11,000 of its own
+     - 8,870 of its own
      - none
    * - WAY
      - ``cbt_way``
      - ``u_way0`` to ``u_way3``
      - 20,000
-     - 8 ``fakeram_256x128``
+     - about 23,600 (4,076 flops)
+     - 4 ``fakeram_256x128``
    * - LRN
      - ``cbt_lrn``
      - ``u_lrn``
      - 20,000
+     - 18,904
      - 2 ``fakeram_256x128``, 3 ``fakeregfile_64x64``
 
-The sizing parameter is ``WAY_ENTRIES`` in ``cbt_pkg`` (default 1,024, legal 512 to 1,536 in steps of 256). ``INDEX_BITS`` is its base-two logarithm rounded up. Each way uses ``2 * WAY_ENTRIES / 256`` macros, so the default gives 37 macros in all. The other fixed sizes are ``WAYS`` = 4, ``STASH_SLOTS`` = 8, ``STASH_RESIDENTS_MAX`` = 6 and ``WALK_MOVES_MAX`` = 8.
+The synthesized counts are at SS with ``flow/synth.tcl``. The WAY figure is for the RTL after its timing changes, which drive the macro inputs from registers beside the macros. The trial synthesis before them gave 22,153 cells.
+
+The sizing parameter is ``WAY_ENTRIES`` in ``cbt_pkg``, legal from 512 to 1,536 in steps of 256. ``INDEX_BITS`` is its base-two logarithm rounded up. Each way uses ``2 * WAY_ENTRIES / 256`` macros. We set ``WAY_ENTRIES`` = 512 (``INDEX_BITS`` = 9) for two reasons:
+
+- Trial synthesis gave 22,153 WAY cells at 512, 32,226 at 1,024 and 42,653 at 1,536 entries, and 512 is the legal value nearest the planned 20,000. The run record "Trial synthesis and the choice of entries per way" has the figures.
+- At 512 an aging sweep fits in the minimum interval (section "Aging"), and at 1,024 it would not.
+
+The table then holds 2,048 entries plus the stash. Each WAY has four macros, two per copy, and the block has 21 macros in all (16 in the WAYs, 5 in the LRN). The other fixed sizes are ``WAYS`` = 4, ``STASH_SLOTS`` = 8, ``STASH_RESIDENTS_MAX`` = 6 and ``WALK_MOVES_MAX`` = 8.
 
 The top contains the APB bridge and registers, the lookup input registers, fan-out, merge and output registers, the update and read-back registers between the LRN and the WAYs, the reset synchronizers and the two flop stages of the pass-through bus. The registers include a diagnostic write of an entry with chosen check bits (RAW_WRITE), so that a testbench can plant single and double errors.
 
@@ -64,12 +75,12 @@ Clocks and modes
 
 The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1). Setup uncertainty is 25 ps on ``clk`` and 300 ps on ``apb_pclk``, and hold uncertainty is 8 ps on both. The partitions have the one clock ``clk``, and every clock-domain crossing is in the top.
 
-Every register is a scan flop with a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Clock gates use ``ICGx1_ASAP7_75t_R`` with the test enable on ``scan_en``. A gate drives at most 16 flops in the RTL and the flow resizes it to keep the clock slew under 60 ps. Every gate's enable includes the active reset of its level, so a synchronous reset reaches gated flops.
+Every register is an ``SDFH`` scan flop with a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Clock gates use ``ICGx1_ASAP7_75t_R`` with the test enable on ``scan_en``. A gate drives at most 16 flops in the RTL and the flow resizes it to keep the clock slew under 60 ps. Every gate's enable includes the active reset of its level, so a synchronous reset reaches gated flops.
 
 Resets
 ------
 
-``rst_n`` and ``apb_presetn`` are asynchronous and active low. Each is synchronized in its own domain in the top (asynchronous assertion, synchronous release) and used synchronously from there. The partitions get the synchronized core reset on ``rst_n`` and register it once more at their edge. In ``shift`` mode ``test_mode`` holds every synchronized reset inactive.
+``rst_n`` and ``apb_presetn`` are asynchronous and active low. Each passes through a two-flop synchronizer in its own domain in the top and is used synchronously from there. Assertion goes through the synchronizer as well as release, because no ASAP7 scan flop has an asynchronous reset, so the clock of a domain must run while its reset is asserted. The partitions get the synchronized core reset on ``rst_n`` and register it once more at their edge, and the hub registers it once more too, so the hub and the partitions enter and leave reset on the same edge. A core reset reaches the outputs four ``clk`` edges after ``rst_n`` falls. In ``shift`` mode ``test_mode`` holds every synchronized reset inactive.
 
 A core reset alone does the following:
 
@@ -79,7 +90,7 @@ A core reset alone does the following:
 - holds ``sn_ready`` and ``nt_valid`` low, and ``sn_ready`` stays low for one more cycle after the reset ends
 - makes the APB bridge complete every access at once with ``apb_pslverr``, without passing it to the core
 
-The macro contents and the VLAN-to-group map survive a core reset, but no entry is valid afterwards, and the map must be programmed by the CPU after power-up in any case.
+The macro contents and the VLAN-to-group map survive a core reset, but no entry is valid afterwards, and the map must be programmed by the CPU after power-up in any case. The sequencer starts no operation in the first seven cycles after the reset ends.
 
 An APB reset alone resets the bridge and nothing else. An access that the core has already accepted still finishes in the core, because a register access there takes one core cycle. After the reset the bridge raises no request until it sees the synchronized acknowledge low, and it holds ``apb_pready`` low until then. The core accepts only a request that it has seen rise from low, so after a core reset it waits for the synchronized request to be low first.
 
@@ -104,10 +115,10 @@ Lookups have a fixed latency of eight cycles. Source keys read copy A of every w
      - fan-out, captured at the input port register of every WAY and of the LRN
    * - 2
      - WAY, LRN
-     - hash, macro select and address, valid bit read, macro enable. The LRN compares both keys with the stash
+     - hash, macro select and address, macro enable. The LRN compares both keys with the stash
    * - 3
      - WAY
-     - macro read, select among the copy's four macros, register
+     - macro read, select between the copy's two macros, valid bit read, register
    * - 4
      - WAY
      - SEC-DED syndrome, register
@@ -124,9 +135,9 @@ Lookups have a fixed latency of eight cycles. Source keys read copy A of every w
      - pins
      - ``lk_rsp_valid`` and the result are visible
 
-Index bits ``[INDEX_BITS-1:8]`` pick the macro in the copy and bits ``[7:0]`` address it. The stash compare, the valid-bit read and the macro read of one lookup all sample the state at the same clock edge (the end of cycle 2). The relocation rules below rely on this.
+Index bits ``[INDEX_BITS-1:8]`` pick the macro in the copy (bit 8 at 512 entries) and bits ``[7:0]`` address it. The stash compare and the macro read of one lookup sample the state at the same clock edge, the end of cycle 2. The valid bit is read one cycle later, in cycle 3, and the WAY changes a valid bit correspondingly later than the macro write that goes with it, so a lookup sees the valid bit and the contents of one and the same version of an entry. The relocation rules below rely on this.
 
-A hit in a WAY sets that entry's hit bit, and a hit in the stash sets the slot's hit bit, whether or not the merge picks that copy. A single error is corrected and counted. A double error is a miss and is counted. Errors count only for valid entries, because the macros power up with random contents. Lookups never write the table.
+A hit in a WAY sets that entry's hit bit, and a hit in the stash sets the slot's hit bit, whether or not the merge picks that copy. A lookup that read an entry before a command rewrote or removed it does not set the hit bit of the new contents. A single error is corrected and counted. A double error is a miss and is counted. Errors count only for valid entries, because the macros power up with random contents. Lookups never write the table.
 
 Table entry
 -----------
@@ -169,7 +180,7 @@ Hash
 
 Each way has its own H3 hash. Index bit i of way w is the XOR over key bits k (0 to 43) of ``key[k] & Q[w][k][i]``. The rows ``Q[w][k]`` are 16 bits wide and come from a 32-bit xorshift generator (``x ^= x << 13``, ``x ^= x >> 17``, ``x ^= x << 5``) seeded with ``32'h2545F491``. The generator is advanced once per row, in the order way 0 rows 0 to 43, then way 1 and so on, and the row is the low 16 bits of the state after its advance. The index is the low ``INDEX_BITS`` bits of the 16-bit hash. Where ``WAY_ENTRIES`` is not a power of two, an index of ``WAY_ENTRIES`` or more is folded to index minus ``WAY_ENTRIES``.
 
-For reference, ``Q[0][0]`` = ``16'hB63A``, ``Q[0][1]`` = ``16'h74AB`` and ``Q[1][0]`` = ``16'hCF9F``. The key of VLAN 10 and 192.168.1.10 (``44'h00A_C0A8010A``) hashes to ``16'hA288``, ``16'h055F``, ``16'hEECC`` and ``16'h04D8`` in ways 0 to 3, which are indices 648, 351, 716 and 216 at 1,024 entries. Its entry with age 3, access point ``10'h155``, tag ``16'h0123`` and MAC ``48'h0200_0A0B_0C0D`` has check bits ``8'h42``.
+For reference, ``Q[0][0]`` = ``16'hB63A``, ``Q[0][1]`` = ``16'h74AB`` and ``Q[1][0]`` = ``16'hCF9F``. The key of VLAN 10 and 192.168.1.10 (``44'h00A_C0A8010A``) hashes to ``16'hA288``, ``16'h055F``, ``16'hEECC`` and ``16'h04D8`` in ways 0 to 3, which are indices 136, 351, 204 and 216 at 512 entries (648, 351, 716 and 216 at 1,024). Its entry with age 3, access point ``10'h155``, tag ``16'h0123`` and MAC ``48'h0200_0A0B_0C0D`` has check bits ``8'h42``.
 
 Every WAY carries all four hash functions and picks one by its ``way_id`` pins. The LRN uses the same shared functions (``cbt_hash16`` and ``cbt_index`` in ``cbt_pkg``).
 
@@ -217,15 +228,20 @@ Commands
    * - 5
      - RAW_WRITE
      - way, index
-     - write data and check bits as given into the copies named by ``up_copy``, set valid
+     - write data and check bits as given into the copies named by ``up_copy``, set valid, clear hit
      - 1
    * - 6
      - INVALIDATE
      - way, index
      - clear valid
      - 1
+   * - 7
+     - none
+     -
+     - ignored
+     - no answer
 
-The command carries ``up_way`` (all but PROBE), ``up_index`` (WRITE, READ, RAW_WRITE, INVALIDATE), ``up_key`` (PROBE, DELETE, AGE_DELETE, hashed by each WAY with its own function), ``up_data`` (WRITE, RAW_WRITE), ``up_check`` and ``up_copy`` (RAW_WRITE, bit 0 copy A, bit 1 copy B). A WAY ignores a command for another way. Each addressed WAY answers with one pulse on its read-back bus, and reports travel beside it.
+The command carries ``up_way`` (all but PROBE), ``up_index`` (WRITE, READ, RAW_WRITE, INVALIDATE), ``up_key`` (PROBE, DELETE, AGE_DELETE, hashed by each WAY with its own function), ``up_data`` (WRITE, RAW_WRITE), ``up_check`` and ``up_copy`` (RAW_WRITE, bit 0 copy A, bit 1 copy B). A WAY ignores a command for another way. Each addressed WAY answers with one pulse on its read-back bus, and reports travel beside it. A RAW_WRITE with ``up_copy`` = 0 writes no copy but still sets the valid bit and clears the hit bit.
 
 .. list-table::
    :header-rows: 1
@@ -241,10 +257,10 @@ The command carries ``up_way`` (all but PROBE), ``up_index`` (WRITE, READ, RAW_W
      - as in the command table
    * - ``rb_match``
      - 1
-     - PROBE: entry valid and its key equals ``up_key``
+     - PROBE, DELETE, AGE_DELETE: entry valid and its key equals ``up_key``
    * - ``rb_hit``
      - 1
-     - the entry's hit bit (PROBE, READ)
+     - the entry's hit bit (PROBE, READ, DELETE, AGE_DELETE)
    * - ``rb_sbe``
      - 1
      - a single error was corrected in the copy read
@@ -256,7 +272,7 @@ The command carries ``up_way`` (all but PROBE), ``up_index`` (WRITE, READ, RAW_W
      - index of the entry (the hashed index for PROBE, DELETE and AGE_DELETE)
    * - ``rb_data``
      - 120
-     - corrected entry data (PROBE, READ)
+     - corrected entry data (PROBE, READ, DELETE, AGE_DELETE)
    * - ``rb_check``
      - 8
      - stored check bits of the copy read (READ)
@@ -273,7 +289,7 @@ The command carries ``up_way`` (all but PROBE), ``up_index`` (WRITE, READ, RAW_W
      - 44
      - key of an aged-out entry, zero for uncorrectable
 
-Lookups always win a macro. A command waits in its WAY until its macro is free. A read needs one copy and a write needs the same macro free in both copies in the same cycle. A WAY holds at most one command. A WRITE is answered only after both copies have been written, so when its answer reaches the LRN every later macro read sees the new entry. A DELETE or AGE_DELETE reads and checks the entry and then clears the valid bit without a macro write. PROBE and READ read one copy and, on a double error, the other. If both copies are bad the WAY clears the valid bit and answers with ``rb_dbe`` and ``rb_done`` = 0.
+Lookups always win a macro. A command waits in its WAY until its macro is free. A read needs one copy and a write needs the same macro free in both copies in the same cycle. A WAY holds at most one command. Without waiting for a macro, a PROBE takes 8 cycles from ``up_valid`` at the WAY's input port to ``rb_valid`` at its output port, and a WRITE takes 6. A WRITE is answered only after both copies have been written, so when its answer reaches the LRN every later macro read sees the new entry. A DELETE or AGE_DELETE reads and checks the entry and then clears the valid bit without a macro write. PROBE and READ read one copy and, on a double error, the other. If both copies are bad the WAY clears the valid bit and answers with ``rb_dbe`` and ``rb_done`` = 0.
 
 Learn
 ~~~~~
@@ -289,7 +305,7 @@ Walk
 
 The first victim is in way v0, a two-bit counter that advances with every walk. The victim entry (taken from the probe) is copied into a free stash slot, the new entry is written over it, and the sequencer waits for the answer. Then it probes the victim's key. If a candidate in a way other than the one the victim came from is free, the victim is written there, and its stash slot is freed when that write is answered. Otherwise the next victim is taken from way (from + 1) mod 4, where from is the way the current victim was displaced from. The next victim is copied into a second slot and the current one is written over it, and the first slot is freed when that write is answered. A walk therefore holds at most two slots. The stash slot is written no later than the edge at which the WRITE that overwrites its entry leaves the LRN, and it is freed only after the answer to the WRITE of its new place has reached the LRN's port register. The three edges on each bus are margin on top of this rule, not part of it.
 
-A walk makes at most eight moves. If the last victim still has no free place it stays in its slot as a resident. There is always room, because walks start with two free slots and fewer than six residents. LEARNED is notified for the new key once its write is answered. Moved victims and a victim left as a resident are not notified.
+A move is one eviction, a WRITE over an occupied entry, and a walk makes at most eight. The victim of the eighth move is probed once more and written to a free candidate if it finds one. Otherwise it stays in its slot as a resident. There is always room, because walks start with two free slots and fewer than six residents. LEARNED is notified for the new key once its write is answered. Moved victims and a victim left as a resident are not notified.
 
 A moved victim is written with the age that its probe returned, raised to 3 if the probe returned its hit bit set or a lookup hit its stash slot during the move. This keeps a victim that was in use from being aged out by the next sweep step.
 
@@ -306,14 +322,18 @@ A delete is by key. The stash is searched first. Otherwise the key is probed and
 Sequencer priority and notification room
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sequencer runs one operation at a time to its end, and picks the next one in this order: a pending age-out or error report, a CPU command, an event, a resident retry. A learn, a retry or a report starts only when the notification FIFO has room for two words (its own final word and one UNCORRECTABLE word). An operation that meets more double errors than that pushes the extra UNCORRECTABLE words only while there is room and otherwise drops them. ``CNT_UNCORRECTABLE`` counts every one.
+The sequencer runs one operation at a time to its end, and picks the next one in this order: a pending age-out or error report, a CPU command, an event, a resident retry. A learn, a retry or a report starts only when the notification FIFO has room for two words (its own final word and one UNCORRECTABLE word).
 
-CPU commands produce no notification, so they are served even when the FIFO is full. They are started by a register write and polled, so APB never waits on the sequencer, and a CPU that stops draining notifications while it waits for a table command cannot hang the block.
+A probe can meet a double error in both copies of all four candidates, so one operation can produce up to five words, more than the two it reserves. The extra UNCORRECTABLE words are pushed while there is room and are otherwise counted but not queued. ``CNT_UNCORRECTABLE`` counts every one.
+
+Notifications come only from work that the CPU did not start. CPU commands produce none, so they are served even when the FIFO is full. They are started by a register write and polled, so APB never waits on the sequencer, and a CPU that stops draining notifications while it waits for a table command cannot hang the block. A CPU READ, WRITE or RAW_WRITE with an index of ``WAY_ENTRIES`` or more ends with status FAILED and sends nothing on the update bus.
 
 Aging
 -----
 
-The top counts ``AGE_INTERVAL`` cycles (default 1,200,000,000, one second, with values below 4,096 taken as 4,096) while ``CTRL.age_enable`` is set and then sends a one-cycle ``age_tick`` to every WAY and to the LRN. On a tick each WAY starts a sweep over all its indices. One tick that arrives during a sweep is remembered, and further ones are dropped. Each entry is therefore aged once per tick.
+The top counts ``AGE_INTERVAL`` cycles (default 1,200,000,000, one second, with values below 4,096 taken as 4,096) while ``CTRL.age_enable`` is set and then sends a one-cycle ``age_tick`` to every WAY and to the LRN. A write of ``AGE_INTERVAL`` restarts the count, and the first tick comes max(``AGE_INTERVAL``, 4,096) cycles after ``CTRL.age_enable`` is set. On a tick each WAY starts a sweep over all its indices. One tick that arrives during a sweep is remembered, and further ones are dropped.
+
+At 512 entries and 70% occupancy under full lookup load a sweep takes about 3,100 cycles, less than the minimum interval of 4,096, so each tick ages every entry once. At 1,024 entries a sweep would not fit in the minimum interval, which is one of the reasons for 512. The sweep pauses while a report is pending, so a sweep that reports many entries takes longer than this.
 
 A sweep step reads a valid entry from one copy (the other copy on a double error) together with its hit bit. The hit bit is sampled and cleared in the same cycle, so a lookup hit after that counts toward the next sweep.
 
@@ -322,7 +342,7 @@ A sweep step reads a valid entry from one copy (the other copy on a double error
 - Hit bit clear and age 0: the WAY raises an age-out report (``ao_kind`` = 0) with the index and key and writes nothing.
 - Both copies bad: the WAY clears the valid bit and raises an uncorrectable report (``ao_kind`` = 1).
 
-A sweep step uses only free macro cycles. Its write is dropped if a command writes, deletes or invalidates the same index between the step's read and its write. The write back also scrubs single errors. The sweep pauses while a report is pending.
+A sweep step uses only free macro cycles, and the write back also scrubs single errors. A command always wins over a sweep step on the same index. The step is done wholly before the command or wholly after it, on what the command left, and no sweep write lands after a command has written, deleted or invalidated the entry. A command waits for a pending sweep write to its own index, so it never reads a half-aged entry. The sweep abandons its reads in flight whenever a command arrives and issues them again from the first index not yet stepped.
 
 The sequencer answers an age-out report with an AGE_DELETE by key to that way, and an uncorrectable report with an INVALIDATE. The WAY drops ``ao_valid`` in the cycle it answers that command. The AGE_DELETE removes the entry only if the key still matches, the age is still 0 and the hit bit is still clear, and AGED_OUT is notified only when it did. A binding that was renewed by a learn or hit by a lookup after the report is kept.
 
@@ -340,7 +360,7 @@ Error handling
 Snoop extraction
 ----------------
 
-A frame is taken when ``sn_valid`` and ``sn_ready`` are both high. Header byte n is ``sn_header[511-8n -: 8]``, so byte 0 is in the top bits and the last byte is 63. The LRN registers ``sn_valid`` and the data at its port and uses a two-entry skid buffer. A full event FIFO holds ``sn_ready`` low.
+A frame is taken when ``sn_valid`` and ``sn_ready`` are both high. Header byte n is ``sn_header[511-8n -: 8]``, so byte 0 is in the top bits and the last byte is 63. The LRN registers ``sn_valid`` and the data at its port and uses a two-entry skid buffer. A full event FIFO holds ``sn_ready`` low. Frames already taken but not yet in the FIFO count against its room, so ``sn_ready`` can fall a few cycles before the FIFO is full.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +429,7 @@ For DHCP and roam frames the IPv4 header must have version 4, IHL of at least 5 
      - bytes P + 8 to P + 11
      - bytes P to P + 1, bits [9:0]
 
-Here P = 18 + L + 8 is the start of the roam payload. A field that lies beyond byte 63 cannot be seen, so the frame is dropped and counted as truncated, not malformed. The port is checked only if it fits. Any other failed check drops the frame and counts it as malformed.
+Here P = 18 + L + 8 is the start of the roam payload. Every check on bytes that lie within the 64 bytes is made first, and a frame that fails one is dropped and counted as malformed. A frame that passes them all but needs a byte beyond byte 63 is dropped and counted as truncated. The UDP port is checked whenever it fits, so a roam frame with IHL 7 to 10 and a wrong port is malformed, and with the right port it is truncated.
 
 .. list-table::
    :header-rows: 1
@@ -433,12 +453,12 @@ Here P = 18 + L + 8 is the start of the roam payload. A field that lies beyond b
      - 49
      - taken
      - 65
-     - truncated
+     - truncated, or malformed on a wrong port
    * - 8 to 10
      - 53 to 61
      - taken
      - 69 to 77
-     - truncated
+     - truncated, or malformed on a wrong port
    * - 11 to 15
      - 65 to 81
      - truncated
@@ -447,7 +467,7 @@ Here P = 18 + L + 8 is the start of the roam payload. A field that lies beyond b
 
 The key is ``{VLAN, IPv4}`` and the tag is the VLAN-to-group map entry of the VLAN. The event ``{key, MAC, tag, access point}`` goes into the event FIFO.
 
-The VLAN-to-group map holds 4,096 tags of 16 bits in two ``cbt_ram_256x128``. VLAN[11] picks the macro, VLAN[10:3] the word and VLAN[2:0] the 16-bit lane, with lane 0 in bits [15:0]. The CPU writes it one tag at a time through the sequencer, which reads the word and writes it back with one lane changed. The map is not reset.
+The VLAN-to-group map holds 4,096 tags of 16 bits in two ``cbt_ram_256x128``. VLAN[11] picks the macro, VLAN[10:3] the word and VLAN[2:0] the 16-bit lane, with lane 0 in bits [15:0]. The CPU writes it one tag at a time through the sequencer, which reads the word and writes it back with one lane changed. The map ignores a write request while a read-modify-write is in progress, so the sequencer waits for ``map_busy`` to fall before it sends one. The map is not reset.
 
 Notifications
 -------------
@@ -474,7 +494,7 @@ The notification FIFO holds 64 words and is drained on ``nt_valid`` and ``nt_rea
    * - [43:0]
      - key (zero for UNCORRECTABLE)
 
-For a stash entry the way field is zero and the index field holds the slot number. For INSERT_FAILED both are zero.
+For a stash entry the stash bit is set, the way field is zero and the index field holds the slot number, the same number that STASH_READ takes. For INSERT_FAILED the way and index are zero.
 
 Protocol model
 --------------
@@ -519,7 +539,7 @@ Each model carries the rules that it showed to be needed as switches, and ``make
    * - AGE_DELETE checks age 0 and hit clear
      - ``cbt_update``: a key ages to 0 and is reported, a learn of the same key renews it, and the AGE_DELETE then removes the renewed binding
      - ``+test=aging``
-   * - A sweep write is dropped when a command writes or deletes its index
+   * - No sweep write lands after a command has written or deleted its index
      - ``cbt_update``: the sweep reads a key, a CPU delete removes it, a learn writes it again with a new access point, and the late sweep write restores the old one. ``cbt_pipeline``: the sweep reads a key, a roam rewrites it in place, and the sweep write restores the old access point
      - ``+test=aging``
    * - A victim's slot is freed on the WRITE's answer only
@@ -529,7 +549,7 @@ Each model carries the rules that it showed to be needed as switches, and ``make
      - ``cbt_update``: with a sequencer that stalls whenever the FIFO is full, the CPU's delete stalls in mid-operation, and the CPU, waiting for it, never drains the FIFO (a deadlock)
      - ``+test=cpu``
 
-What we had to decide while writing the models is now part of this specification: the AGE_DELETE conditions, the dropped sweep write, freeing a slot on the answer, the notification room rule, sampling and clearing the hit bit at the sweep read, the age of a moved victim, not aging slots held by a walk, and the stash, valid bits and macros all sampled at the same edge. The relative order of ``ao_*`` and ``rb_*`` matters too. Because both travel the same register depth, the LRN never sees a stale report after the answer that acknowledged it.
+What we had to decide while writing the models is now part of this specification: the AGE_DELETE conditions, the sweep write that never follows a command to its index, freeing a slot on the answer, the notification room rule, sampling and clearing the hit bit at the sweep read, the age of a moved victim, not aging slots held by a walk, and a lookup that sees the stash, the valid bits and the macros at one point in time. The relative order of ``ao_*`` and ``rb_*`` matters too. Because both travel the same register depth, the LRN never sees a stale report after the answer that acknowledged it.
 
 The models leave out the SEC-DED errors and the commands that serve them (READ, RAW_WRITE, INVALIDATE), the VLAN map, the extractor, CPU writes and inserts, the choice of the next victim way among four, and the delay between a lookup and its hit bit. The message model scales age 3 down to 1 and the eight moves down to two. The pipeline model leaves out deletes and age-out reports, which the message model covers, scales the idle slot to one in three cycles, and lets both WAYs' sweeps step in the same free cycles.
 
@@ -542,25 +562,25 @@ The die is a 2:1 rectangle, long west to east. The four WAYs stand in a two-by-t
    :header-rows: 1
 
    * - Region
-     - First estimate (um)
+     - Size
      - Placement
    * - die
-     - 540 x 270
+     - to be measured, 2:1
      -
    * - WAY
-     - 220 x 120
+     - to be measured
      - ``u_way0`` R0 north-west, ``u_way1`` MX south-west, ``u_way2`` MY north-east, ``u_way3`` R180 south-east
    * - LRN
-     - 60 x 185
+     - core 67.0 x 200.9 um at the first placement
      - north end of the spine
    * - hub
-     - 60 x 55
+     - to be measured
      - south end of the spine
    * - channels
-     - 10
-     - die margins, WAY to WAY, WAY to spine, LRN to hub, at most 12
+     - at most 12 um
+     - die margins, WAY to WAY, WAY to spine, LRN to hub
 
-Inside a WAY, in its own R0 frame, the eight macros stand in one row along the north edge, which is the die edge for every copy. They form four R0 and MY pairs whose pin edges face a shared channel of about 12 um. Copy A is the western four and copy B the eastern four. The row takes about 200 of the 220 um and 86 of the 120 um. The logic sits in the 32 um band south of the row and in the corner next to the spine, where the pins are. The pin channels keep room for about five hold buffers on each macro input. If the band cannot carry the read data and the inputs at global route, the WAY is made taller, not denser.
+Inside a WAY, in its own R0 frame, the four macros stand in one row along the north edge, which is the die edge for every copy. They form two R0 and MY pairs whose pin edges face a shared channel. Copy A is the western pair and copy B the eastern pair. The logic sits in the band south of the row and in the corner next to the spine, where the pins are. The pin channels keep room for about five hold buffers on each macro input. If the band cannot carry the read data and the inputs at global route, the WAY is made taller, not denser.
 
 Pass-through bits run straight west to east on M6 over the WAYs, each bit at its own height. Stage 1 flops stand in the west spine channel and stage 2 in the east spine channel, about 230 um from their pins. Port buffers stand in the die margins. The update, read-back and lookup buses run north to south on M7 and in the spine channels.
 
@@ -587,7 +607,9 @@ The tree is built for an insertion delay of at most 595 ps and a skew of at most
 
 The partitions' latency is partly wire, so it shrinks less from SS to FF than the top's cell delay does. We expect the top's registers to arrive about 55 ps early at FF, so the paths between the hub and the partitions' port registers get hold buffers, and the partitions' port budgets leave room for them.
 
-There are 16 scan chains at the top: chains 0 to 11 in the ways (three each), 12 and 13 in the LRN, 14 on ``clk`` in the top and 15 on ``apb_pclk``. A chain never mixes the two clocks, and lockup latches are placed where a chain crosses a partition edge.
+Each WAY has three scan chains and the LRN two. There are 16 scan chains at the top: chains 0 to 11 in the ways (three each, way 0 first), 12 and 13 in the LRN, 14 on ``clk`` in the top and 15 on ``apb_pclk``. A chain never mixes the two clocks, and lockup latches are placed where a chain crosses a partition edge.
+
+The scan flops are ``SDFH`` cells. ``SDFHx1`` has only a QN output, so every flop passes the inverse of its scan input down the chain, and a bit is inverted once for each flop it passes. A scan shift simulation must account for this.
 
 Power
 -----
@@ -600,31 +622,32 @@ Sizes and margins
 Outline
 ~~~~~~~
 
-The areas below are estimates from the planned cell counts. They assume 2,400 um\ :sup:`2` of standard cells in each partition (about 0.12 um\ :sup:`2` per cell) and will be redone from the first synthesis. Utilization counts standard cells, taps and macros over the partition's core.
+The outlines are being redone for 512 entries. The method is the plan's, and the dimensions will be taken from the routed databases.
+
+- Each partition's core is its macro area plus its standard cells and taps, divided by the target utilization, 52% in the WAY and 54% in the LRN. Utilization is measured at the routed database.
+- The WAY's height is the macro height with its halo plus the logic band, and the band must carry every wire from the pin channels to the corner by the spine. Its width then follows from the core area and from the shape that the top needs.
+- The die width is two WAYs, the spine and four channels, and its height is two WAYs and three channels. The WAY's shape is chosen so that this makes a 2:1 rectangle.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Macros (um\ :sup:`2`)
-     - Cells (um\ :sup:`2`)
+     - Standard cells
      - Target utilization
-     - Core needed (um\ :sup:`2`)
-     - Planned (um)
+     - Core (um)
    * - WAY
-     - 8 x 16.72 x 84 = 11,236
-     - 2,400
+     - 4 x 16.72 x 84 = 5,618
+     - about 23,600 cells, area to be measured
      - 52%
-     - 26,220
-     - 220 x 120 = 26,400
+     - to be measured
    * - LRN
      - 2 x 1,404 + 3 x 8.36 x 28 = 3,511
-     - 2,400
+     - 18,904 cells, area to be measured
      - 54%
-     - 10,950
-     - 60 x 185 = 11,100
+     - 67.0 x 200.9 at the first placement (51.8% placed)
 
-The die width is four channels of 10 um, two WAYs of 220 um and the 60 um spine, 540 um. Its height is three channels and two WAYs, 270 um, which gives the 2:1 shape. The spine holds the LRN (185 um), one channel and the hub (55 um) between the die margins. The WAY width follows from the macro row (eight macros of 16.72 um, four 12 um pin channels and the gaps), and its height from the 84 um macros plus their halo and the 32 um logic band.
+The first placement, at 1,024 entries, gave a WAY 162 um tall and a die of 530 x 354 um (1.5:1). At 512 entries the macro row is half as long, and the outlines are redone from the new WAY.
 
 The partition port budgets are derived in the Integration notes, section "Partition port budgets".
 
@@ -660,17 +683,18 @@ The pipeline table gives a latency of 8 cycles against the limit of 10. The two 
 Throughput
 ~~~~~~~~~~
 
-The block must take one learn every 64 cycles at 70% occupancy while the pipeline leaves one idle slot in 16. Counting the register stages above, a probe round trip is about 10 cycles (three edges out, about three in the WAY, three back and one to decide) and a write with its answer about 8.
+The block must take one learn every 64 cycles at 70% occupancy while the pipeline leaves one idle slot in 16. The estimate below counts the register stages. A command crosses three edges from the sequencer to a WAY's port and three back, and the sequencer takes one cycle to decide. Inside the WAY a PROBE takes 8 cycles and a WRITE 6 when no lookup holds the macro, so a probe round trip is about 3 + 8 + 3 + 1 = 15 cycles and a write with its answer about 13.
 
 - All four candidates of a new key are occupied with probability 0.7\ :sup:`4` = 0.24.
 - A walk step finds the victim's other three candidates occupied with probability 0.7\ :sup:`3` = 0.34, so a walk takes 1 / (1 - 0.34) = 1.5 steps on average, or 0.37 steps per learn.
-- A walk step is a write and a probe, about 18 cycles.
-- A learn of a new key then takes about 10 + 8 + 0.37 x 18 = 25 cycles.
-- Holding 70% needs one delete (an age-out) per new key, about 8 cycles more.
+- A walk step is a write and a probe, about 28 cycles.
+- A learn of a new key then takes about 15 + 13 + 0.37 x 28 = 38 cycles.
+- Under full lookup load a write waits for its macro. With two macros in a copy, one lookup pair leaves a given macro free in both copies in one cycle of four, so with the idle slot a write finds its macro free in about 5 cycles of 16 and waits about 2 cycles on average. The idle slot bounds the wait to 15 cycles. A read needs only one copy and seldom waits. The 1.37 writes of a learn add about 3 cycles, so a learn takes about 41.
+- Holding 70% needs one delete (an age-out) per new key. An AGE_DELETE reads like a probe, about 15 cycles more.
 
-The sequencer is then busy about 33 of the 64 cycles. The wait for a free macro adds little to this. A write needs the same macro free in both copies, which happens in about 9 cycles of 16 with random keys, and the idle slot bounds the wait to 15 cycles. Aging runs in the WAYs beside the sequencer. The workload bench run measures the figure (``FIGURE learn_interval_cycles``).
+The sequencer is then busy about 56 of the 64 cycles. This margin is small, and the top-level workload run (``FIGURE learn_interval_cycles``) will replace the estimate. A unit bench of the sequencer measured 37.5 cycles per learn at 70% occupancy while the WAY's commands were still one cycle shorter, which agrees with the count above. Aging runs in the WAYs beside the sequencer.
 
 ECO revision
 ------------
 
-The next floorplan revision moves the pass-through exit to the eastern half of the south edge and raises the lookup port budgets to 417 ps. The ECO runs on the base's routed top and leaves every other pin, the macros and the partitions in place. The stage 2 flops stay where they are, because every flop keeps its clock leaf, and a flop moved 250 um from its leaf would arrive about 150 ps late with a clock slew far above 60 ps. Only the 576 output buffers move, about 6% of the top's other cells against the 8% allowed. The new pins lie at x = 310 to 540 um, with the northern bits on the western pins, and each bit runs on M6 and down on M7 over ``u_way2`` and ``u_way3`` for at most about 260 um. Stage 2 is built from ``SDFHx4`` in the base for this reason. The lookup registers beside the pins leave 833 - 417 - 25 = 391 ps, so no lookup cell should need to move.
+The next floorplan revision moves the pass-through exit to the eastern half of the south edge and raises the lookup port budgets to 417 ps. The ECO runs on the base's routed top and leaves every other pin, the macros and the partitions in place. The stage 2 flops stay where they are, because every flop keeps its clock leaf, and a flop moved 250 um from its leaf would arrive about 150 ps late with a clock slew far above 60 ps. Only the 576 output buffers move, about 6% of the top's other cells against the 8% allowed. On the first-estimate die of 540 um the new pins lie at x = 310 to 540 um, with the northern bits on the western pins, and each bit runs on M6 and down on M7 over ``u_way2`` and ``u_way3`` for at most about 260 um. Stage 2 is built from ``SDFHx4`` in the base for this reason. The lookup registers beside the pins leave 833 - 417 - 25 = 391 ps, so no lookup cell should need to move.
