@@ -46,12 +46,29 @@
       "tb/cbt_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/hash.hex",
+      "tests/cases/secded.hex",
+      "tests/cases/collide.hex",
+      "tests/cases/walk_expect.hex",
+      "tests/cases/frames.hex",
+      "tests/cases/errors.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=passthrough"
+      "+test=workload",
+      "+test=roam",
+      "+test=walks",
+      "+test=ecc",
+      "+test=aging",
+      "+test=resets",
+      "+test=snoop",
+      "+test=relocate",
+      "+test=passthrough",
+      "+test=cpu"
     ],
-    "instance": "dut.u_lrn"
+    "instance": "dut.u_lrn",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/cbt_model.py",

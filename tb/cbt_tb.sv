@@ -1344,26 +1344,50 @@ module cbt_tb;
     result_t result;
     valid_slots = 0;
     for (int slot = 0; slot < STASH_SLOTS; slot++) begin
-      stash_read(slot, result);
+      tbl_command(CPU_STASH_READ, 2'd0, 11'(slot), 2'd0, result);
       valid_slots += result.valid;
     end
   endtask
 
   // WORKLOAD
   bit feed_new_keys = 1'b0;
+  bit feed_to_target = 1'b0;
+  int feed_target = 0;
   int work_counter = 0;
 
+  // Up to the window the feed stops at the target, counting the events still in flight, so the fill
+  // cannot overshoot while the first age-outs are still on their way.
   always @(posedge clk) begin
-    if (feed_new_keys && !in_core_reset && frame_queue.size() < 4) begin
+    if (feed_new_keys && !in_core_reset && frame_queue.size() < 4
+        && (!feed_to_target
+            || occupancy + work_counter - note_count[NT_LEARNED] - note_count[NT_INSERT_FAILED] < feed_target)) begin
       work_counter++;
       send_event(work_key(work_counter), 10'($urandom()));
     end
   end
 
+  function automatic void retire_oldest();
+    logic [43:0] key;
+    binding_t b;
+    if (lookup_pool.size() == 0) begin
+      return;
+    end
+    key = lookup_pool.pop_front();
+    if (pool_next > 0) begin
+      pool_next--;
+    end
+    if (bindings.exists(key)) begin
+      b = bindings[key];
+      b.retired = cycle;
+      bindings[key] = b;
+    end
+  endfunction
+
   task automatic test_workload();
     int target;
     longint lifetime;
-    longint first_retire;
+    longint next_retire;
+    longint pace;
     longint window_start;
     longint window_cycles;
     int learned_start;
@@ -1375,10 +1399,9 @@ module cbt_tb;
     int learned;
     real rate;
     real mean;
-    int limit;
     int interval;
 
-    watchdog_cycles = 300_000;
+    watchdog_cycles = 150_000;
     program_work_vlans();
     set_age_interval(MIN_INTERVAL);
     set_ctrl(1'b1, 1'b1);
@@ -1386,55 +1409,50 @@ module cbt_tb;
     keep_learned = 1'b1;
     absent_every = 8;
     lookup_on = 1'b1;
+    feed_target = target;
+    feed_to_target = 1'b1;
     feed_new_keys = 1'b1;
-    lifetime = (11 * age_interval) / 2 + 500;
-    first_retire = -1;
+
+    // A retired key is no longer looked up and is reported by the fifth sweep after its last hit, so
+    // age-outs trail retirements by 4 to 5 intervals. Retirement starts 4 intervals before the fill is
+    // expected to reach the target, so the first age-outs come shortly after it. Its pace is the one
+    // the sequencer holds when every learn is paired with an age-out delete, which costs it about 0.6
+    // of a learn.
+    lifetime = 4 * age_interval;
+    next_retire = -1;
+    pace = 54;
     window_start = -1;
     window_cycles = age_interval;
-
-    // fill, then hold the occupancy by retiring the oldest looked-up keys
     while (window_start < 0) begin
       wait_cycles(64);
       if (cycle % 4096 < 64) begin
-        $display("cycle %0d: occupancy %0d, pool %0d, learned %0d, aged %0d, lifetime %0d", cycle, occupancy,
-                 lookup_pool.size(), note_count[NT_LEARNED], note_count[NT_AGED_OUT], lifetime);
+        $display("cycle %0d: occupancy %0d, pool %0d, learned %0d, aged %0d, pace %0d", cycle, occupancy,
+                 lookup_pool.size(), note_count[NT_LEARNED], note_count[NT_AGED_OUT], pace);
       end
       while (learned_times.size() > 0 && learned_times[0] < cycle - 4096) begin
         void'(learned_times.pop_front());
       end
       rate = real'(learned_times.size()) / 4096.0;
-      if (retired_count >= 16) begin
-        lifetime = retired_sum / retired_count;
+      if (next_retire < 0 && rate > 0.0 && real'(target - occupancy) / rate <= real'(lifetime)) begin
+        pace = longint'(1.6 / rate);
+        next_retire = cycle;
       end
-      limit = target - int'(rate * real'(lifetime));
-      while (lookup_pool.size() > limit && lookup_pool.size() > 0) begin
-        logic [43:0] key;
-        binding_t b;
-        key = lookup_pool.pop_front();
-        if (pool_next > 0) begin
-          pool_next--;
-        end
-        if (bindings.exists(key)) begin
-          b = bindings[key];
-          b.retired = cycle;
-          bindings[key] = b;
-        end
-        if (first_retire < 0) begin
-          first_retire = cycle;
-        end
+      while (next_retire >= 0 && next_retire <= cycle) begin
+        retire_oldest();
+        next_retire += pace;
       end
-      if (first_retire >= 0 && retired_count >= 16 && cycle > first_retire + lifetime
-          && occupancy > target - TABLE_CAPACITY / 100 && occupancy < target + TABLE_CAPACITY / 100) begin
+      if (retired_count >= 16 && occupancy > target - TABLE_CAPACITY / 100 && occupancy < target + TABLE_CAPACITY / 100) begin
         window_start = cycle;
       end
-      if (cycle > 230_000) begin
+      if (cycle > 120_000) begin
         fail($sformatf("occupancy %0d never settled at %0d (aged %0d, pool %0d)", occupancy, target,
                        note_count[NT_AGED_OUT], lookup_pool.size()));
         return;
       end
     end
 
-    // measurement window
+    // measurement window, learns offered back to back
+    feed_to_target = 1'b0;
     learned_start = note_count[NT_LEARNED];
     aged_start = note_count[NT_AGED_OUT];
     occupancy_sum = 0;
@@ -1447,16 +1465,13 @@ module cbt_tb;
       samples++;
       occupancy_min = occupancy < occupancy_min ? occupancy : occupancy_min;
       occupancy_max = occupancy > occupancy_max ? occupancy : occupancy_max;
-      if (lookup_pool.size() > limit && lookup_pool.size() > 0) begin
-        logic [43:0] key;
-        binding_t b;
-        key = lookup_pool.pop_front();
-        if (pool_next > 0) begin
-          pool_next--;
-        end
-        b = bindings[key];
-        b.retired = cycle;
-        bindings[key] = b;
+      while (next_retire <= cycle) begin
+        retire_oldest();
+        next_retire += pace;
+      end
+      // the event FIFO is full, which keeps the learner busy well past the window end
+      if (cycle >= window_start + window_cycles - 1024) begin
+        feed_new_keys = 1'b0;
       end
     end
     learned = note_count[NT_LEARNED] - learned_start;
@@ -1693,6 +1708,9 @@ module cbt_tb;
   endfunction
 
   // ERROR CORRECTION
+  int readback_first[5] = '{0, 6, 12, 18, 4};
+  int readback_second[5] = '{1, 7, 13, 19, 15};
+
   task automatic test_ecc();
     logic [3:0] kind;
     logic [1:0] way;
@@ -1748,8 +1766,11 @@ module cbt_tb;
     end
     expect_counter(REG_CNT_LOOKUP_SBE, sbe, "CNT_LOOKUP_SBE");
     expect_counter(REG_CNT_LOOKUP_DBE, dbe, "CNT_LOOKUP_DBE");
-    // reads are slow over APB, so every third case is read back (all kinds and ways are among them)
-    for (int i = 0; i < $size(error_cases); i += 3) begin
+    // Reads are slow over APB, so five cases are read back, one of every kind, in every way. Cases are
+    // listed way by way with five kinds each.
+    foreach (readback_first[n]) begin
+      int i;
+      i = readback_first[n];
       cpu_read(error_cases[i][273:272], error_cases[i][266:256], result);
       if (!result.valid || result.data != error_cases[i][119:0]) begin
         fail($sformatf("READ of a word with a planted error (kind %0d) returns %h, expected %h",
@@ -1765,9 +1786,10 @@ module cbt_tb;
     foreach (planted[i]) begin
       planted[i] = 2'b00;
     end
+    // the first tick comes one interval after the enable, and a sweep takes at most about 3,100 cycles
     set_age_interval(MIN_INTERVAL);
     set_ctrl(1'b1, 1'b1);
-    wait_cycles(int'(2 * age_interval + 1500));
+    wait_cycles(int'(age_interval + 3600));
     set_ctrl(1'b1, 1'b0);
     foreach (error_cases[i]) begin
       key = error_cases[i][43:0];
@@ -1778,7 +1800,9 @@ module cbt_tb;
     end
     expect_counter(REG_CNT_LOOKUP_SBE, 0, "CNT_LOOKUP_SBE after the sweep");
     expect_counter(REG_CNT_LOOKUP_DBE, 0, "CNT_LOOKUP_DBE after the sweep");
-    for (int i = 1; i < $size(error_cases); i += 3) begin
+    foreach (readback_second[n]) begin
+      int i;
+      i = readback_second[n];
       cpu_read(error_cases[i][273:272], error_cases[i][266:256], result);
       if (!result.valid || result.data[117:0] != error_cases[i][117:0] || result.check != secded_check(result.data)) begin
         fail($sformatf("entry %h after the sweep reads %h check %h", error_cases[i][43:0], result.data, result.check));
@@ -1982,20 +2006,22 @@ module cbt_tb;
       send_event(work_key(1000 + i), 10'(i));
     end
     wait_frames_sent();
-    wait_cycles(3000);
     for (int i = 0; i < 3; i++) begin
       sacrifice[i] = {12'h0C0 + 12'(i), 32'hD00D_0000 + 32'(i * 7)};
       cpu_write(2'd0, sacrifice[i], 16'h5500, 10'(i), 2'd0);
     end
-    set_ctrl(1'b1, 1'b1);
-    wait_cycles(int'((3 * age_interval) / 2 + 1000));
     refused_by_hit = {12'h0D0, 32'hCAFE_0001};
     refused_by_insert = {12'h0D1, 32'hCAFE_0002};
     accepted = {12'h0D2, 32'hCAFE_0003};
     cpu_write(2'd1, refused_by_hit, 16'h6601, 10'd1, 2'd0);
     cpu_write(2'd2, refused_by_insert, 16'h6602, 10'd2, 2'd0);
     cpu_write(2'd3, accepted, 16'h6603, 10'd3, 2'd0);
-    wait_cycles(int'((3 * age_interval) / 2 + 1000));
+
+    // The learner fills the notification FIFO about 2,300 cycles after the events are taken, well
+    // before the first tick. That tick comes one interval after the enable, and its sweep has raised
+    // the report of every entry above by the second interval.
+    set_ctrl(1'b1, 1'b1);
+    wait_cycles(int'(2 * age_interval));
     lookup_once(refused_by_hit, absent_key());
     cpu_insert(refused_by_insert, 16'h6612, 10'd12, status);
     if (status != CPU_OK) begin
@@ -2005,7 +2031,14 @@ module cbt_tb;
     marker = notes.size();
     nt_ready_percent = 100;
     wait_quiet();
-    wait_cycles(3000);
+    for (int waited = 0; waited < 3000; waited += 16) begin
+      if (!is_present(accepted) && !is_present(sacrifice[0]) && !is_present(sacrifice[1])
+          && !is_present(sacrifice[2])) begin
+        break;
+      end
+      wait_cycles(16);
+    end
+    wait_cycles(300);
     if (count_notes(NT_AGED_OUT, refused_by_hit, marker) != 0) begin
       fail("an entry hit between its report and its delete aged out");
     end
