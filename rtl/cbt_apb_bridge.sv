@@ -62,6 +62,9 @@ module cbt_apb_bridge (
   // HANDSHAKE AND COMPLETION
   // A new request waits for the acknowledge of the last one to fall. After a reset of
   // this domain alone that holds off every access until the core has let go.
+  // apb_pready is raised only while the access is still selected. The reset takes two
+  // edges to arrive, and a master that has already dropped an access for it can start
+  // the next one before then, so a late completion would show in its setup phase.
   always_ff @(posedge apb_pclk) begin
     if (!rst_n_sync) begin
       req <= 1'b0;
@@ -82,13 +85,13 @@ module cbt_apb_bridge (
       end else begin
         if (!core_ready_sync) begin
           req <= 1'b0;
-          apb_pready <= 1'b1;
-          apb_pslverr <= 1'b1;
+          apb_pready <= pending;
+          apb_pslverr <= pending;
         end else if (ack_sync) begin
           req <= 1'b0;
-          apb_pready <= 1'b1;
-          apb_pslverr <= error_q;
-          apb_prdata <= ack_rdata;
+          apb_pready <= pending;
+          apb_pslverr <= pending && error_q;
+          apb_prdata <= pending ? ack_rdata : '0;
         end
       end
     end

@@ -155,6 +155,10 @@ module cbt_lrn_seq
   logic [2:0]             startup;
   logic [1:0]             map_wait;
   logic [4:0]             choice;              // work picked in idle, loaded one cycle later
+  logic [SLOT_BITS:0]     retries_left;        // retries owed since a resident's candidate was freed
+  logic                   removed;             // a way entry was removed last cycle
+  logic [1:0]             removed_way;
+  logic [INDEX_BITS-1:0]  removed_index;
 
   // Probe results
   logic [WAYS-1:0]        probe_got;
@@ -325,7 +329,38 @@ module cbt_lrn_seq
   assign take_expired = settled && room_two && !report_any && expired_any;
   assign take_cpu = settled && !take_report && !take_expired && cpu_pending;
   assign take_event = settled && room_two && !report_any && !expired_any && !cpu_pending && ev_valid && ev_pop_history == '0;
-  assign take_retry = settled && room_two && !report_any && !expired_any && !cpu_pending && !ev_valid && ev_fifo_empty && ev_pop_history == '0 && oldest_found;
+  assign take_retry = settled && room_two && !report_any && !expired_any && !cpu_pending && !ev_valid && ev_fifo_empty && ev_pop_history == '0 && oldest_found && retries_left != '0;
+
+  // RETRY TRIGGER
+  // Residents are walked again only after one of their candidates was freed, once
+  // for each resident, and again after a retry that placed its resident. Walking a
+  // full set on every idle cycle keeps its entries moving, so they miss their sweep
+  // steps, their age-out reports go stale and a resident is never aged.
+  logic [INDEX_BITS-1:0]  candidate [STASH_SLOTS][WAYS];
+  logic [STASH_SLOTS-1:0] candidate_freed;
+  logic [SLOT_BITS:0]     resident_total;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int slot = 0; slot < STASH_SLOTS; slot++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          candidate[slot][way] <= '0;
+        end
+      end
+    end else if (stash_settle) begin
+      for (int way = 0; way < WAYS; way++) begin
+        candidate[stash_slot][way] <= probe_index[way];
+      end
+    end
+  end
+
+  always_comb begin
+    resident_total = '0;
+    for (int slot = 0; slot < STASH_SLOTS; slot++) begin
+      candidate_freed[slot] = slot_resident[slot] && candidate[slot][removed_way] == removed_index;
+      resident_total = resident_total + (SLOT_BITS + 1)'(slot_resident[slot]);
+    end
+  end
 
   // STASH SLOT VIEW
   // One slot multiplexer serves the retry, the stash age-out and the CPU read. It is
@@ -462,6 +497,10 @@ module cbt_lrn_seq
       startup <= '1;
       map_wait <= '0;
       choice <= '0;
+      retries_left <= '0;
+      removed <= 1'b0;
+      removed_way <= '0;
+      removed_index <= '0;
       probe_got <= '0;
       probe_valid <= '0;
       probe_match <= '0;
@@ -533,6 +572,11 @@ module cbt_lrn_seq
       stash_keep <= 1'b0;
       push_history <= {push_history[0], nt_push};
       ev_pop_history <= {ev_pop_history[0], ev_ready};
+      removed <= 1'b0;
+
+      if (removed && candidate_freed != '0) begin
+        retries_left <= resident_total;
+      end
 
       if (startup != '0) begin
         startup <= startup - 3'd1;
@@ -652,6 +696,7 @@ module cbt_lrn_seq
             from_cpu <= 1'b0;
             current <= view_entry;
             current_in_stash <= 1'b1;
+            retries_left <= retries_left - (SLOT_BITS + 1)'(1);
             stash_unsettle <= 1'b1;
             stash_slot <= current_slot;
             command <= UP_PROBE;
@@ -718,6 +763,9 @@ module cbt_lrn_seq
         S_DBE: begin
           if (dbe_left != '0) begin
             dbe_left[dbe_way] <= 1'b0;
+            removed <= 1'b1;
+            removed_way <= dbe_way;
+            removed_index <= probe_index[dbe_way];
             ev_uncorrectable <= !from_cpu;
             if (notify_error) begin
               nt_push <= 1'b1;
@@ -836,6 +884,9 @@ module cbt_lrn_seq
                 cpu_done <= 1'b1;
                 cpu_status <= CPU_OK;
               end
+              if (placing && operation == OP_RETRY) begin
+                retries_left <= resident_total;
+              end
               if (!placing) begin
                 current <= victim_data;
                 current_slot <= victim_slot;
@@ -849,6 +900,9 @@ module cbt_lrn_seq
               end
             end
             OP_AGE_OUT: begin
+              removed <= resp_done || resp_dbe;
+              removed_way <= target_way;
+              removed_index <= target_index;
               if (resp_dbe) begin
                 ev_uncorrectable <= !from_cpu;
                 nt_push <= 1'b1;
@@ -860,6 +914,9 @@ module cbt_lrn_seq
               end
             end
             OP_UNCORRECTABLE: begin
+              removed <= 1'b1;
+              removed_way <= target_way;
+              removed_index <= target_index;
               ev_uncorrectable <= !from_cpu;
               nt_push <= 1'b1;
               nt_word <= note(NT_UNCORRECTABLE, 1'b0, target_way, 11'(target_index), '0);
@@ -871,11 +928,17 @@ module cbt_lrn_seq
               cpu_rcheck <= resp_check;
               cpu_rvalid <= resp_done;
               cpu_rhit <= resp_hit;
+              removed <= resp_dbe;
+              removed_way <= target_way;
+              removed_index <= target_index;
               ev_uncorrectable <= resp_dbe && !from_cpu;
             end
             OP_DELETE: begin
               cpu_done <= 1'b1;
               cpu_status <= resp_done ? CPU_OK : (resp_dbe ? CPU_UNCORRECTABLE : CPU_NOT_FOUND);
+              removed <= resp_done || resp_dbe;
+              removed_way <= target_way;
+              removed_index <= target_index;
               ev_uncorrectable <= resp_dbe && !from_cpu;
             end
             default: begin
