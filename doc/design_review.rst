@@ -1,7 +1,7 @@
 Aplite-CBT design review
 ========================
 
-The plan was reviewed against the requirements before design work began. Each finding is a concrete case worked through the plan that fails, and each was fixed in the plan before the specification was written. Findings R12 to R16 came up later, while the update protocol was specified and modelled, and R17 and R18 when the WAY was sized and the sequencer built. They were reviewed the same way. The fixes are part of the Aplite-CBT specification and the Aplite-CBT interface.
+The plan was reviewed against the requirements before design work began. Each finding is a concrete case worked through the plan that fails, and each was fixed in the plan before the specification was written. Findings R12 to R16 came up later, while the update protocol was specified and modelled, and R17 and R18 when the WAY was sized and the sequencer built. They were reviewed the same way. R19 was found by the top-level testbench, and its fix changed the retry rule of R2. The fixes are part of the Aplite-CBT specification and the Aplite-CBT interface.
 
 Bench runs are named by their ``+test=`` argument. ``make model`` in ``model/murphi`` runs both Murphi models and their fault runs, ``scripts/reset_x.sh`` is the four-state reset simulation, and ``scripts/check_floorplan.py`` checks the placed design against the floorplan and scan targets. Flow runs are recorded under ``runs/``.
 
@@ -22,7 +22,7 @@ Bench runs are named by their ``+test=`` argument. ``make model`` in ``model/mur
    * - R2
      - high
      - Victims of failed walks stayed in the stash for good and were never aged, so the stash filled within milliseconds at 70% and events stopped. A resident copy of a roamed key kept winning the merge with the old access point.
-     - Walks start only with two free slots, at most six residents, the oldest resident is retried when the event FIFO is empty, stash slots age, and learns compare and update the stash.
+     - Walks start only with two free slots and at most six residents. A resident is retried when a removal frees one of its candidates or after a retry that placed its entry (R19). Stash slots age, and learns compare and update the stash.
      - ``+test=walks``, ``+test=roam``, ``make model`` (``cbt_update`` and ``cbt_pipeline``)
    * - R3
      - high
@@ -37,7 +37,7 @@ Bench runs are named by their ``+test=`` argument. ``make model`` in ``model/mur
    * - R5
      - medium
      - An APB reset in mid-access left the handshake out of step, so the next access returned the old data or hung.
-     - After its reset the bridge waits for the synchronized acknowledge to be low and holds ``apb_pready`` low until then. The core captures address and data when it accepts.
+     - After its reset the bridge waits for the synchronized acknowledge to be low and holds ``apb_pready`` low until then. The core captures address and data when it accepts. The bridge completes an access only while ``apb_psel`` is still high, so an access that the master dropped for the reset no longer leaves ``apb_pready`` high in the next setup phase.
      - ``+test=resets`` (APB reset with a core access in flight, then an access in the first cycle after)
    * - R6
      - medium
@@ -104,5 +104,10 @@ Bench runs are named by their ``+test=`` argument. ``make model`` in ``model/mur
      - A probe can find double errors in both copies of all four candidates, so one learn owes up to five notification words against the two it reserved. Stalling on the full FIFO brings back the deadlock of R13, and pushing anyway overflows the FIFO.
      - The reserve stays at two words. UNCORRECTABLE words beyond the room are counted in ``CNT_UNCORRECTABLE`` but not queued, and the operation completes.
      - ``+test=ecc`` (one bad candidate in a probe). Four bad candidates in one probe are not planted yet
+   * - R19
+     - high
+     - R2's first retry rule walked the oldest resident whenever the event FIFO was empty, so the resident of a fully colliding set was walked back to back. The set's entries kept moving, so they missed or doubled sweep steps and their age-out reports went stale, and the resident, always held by a walk, was never aged. Keys aged out late, and the resident never did.
+     - The sequencer keeps each resident's four candidate indices and retries it only when a DELETE, AGE_DELETE, INVALIDATE or double error frees one of them (one retry per resident held), or after a retry that placed its entry. A resident whose only way out is a longer walk through a freed place that is not its own candidate is not retried for it. It stays visible and ages out if unused.
+     - ``+test=aging``, ``+test=walks`` (deletes drain the residents), ``make model`` (fault run of ``cbt_update`` without the retry owed on a removal)
 
 The relocation visibility rule (a victim enters the stash before its place is overwritten and leaves only on the answer to the write of its new place) is covered by ``+test=relocate`` and by the fault runs of both Murphi models in ``make model``.

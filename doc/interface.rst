@@ -454,7 +454,7 @@ Behaviour in reset
 The table gives the state once the reset has arrived. Both resets are synchronized for assertion as well as for release, because no ASAP7 scan flop has an asynchronous reset. The clock of a domain must therefore run while its reset is asserted, and the reset arrives a few edges after its pin falls:
 
 - A core reset reaches the outputs on the fourth ``clk`` edge after ``rst_n`` falls. Until then the block goes on as before.
-- An APB reset reaches the bridge's outputs on the third ``apb_pclk`` edge after ``apb_presetn`` falls. An access that completes before then completes normally.
+- An APB reset reaches the bridge's outputs on the third ``apb_pclk`` edge after ``apb_presetn`` falls. The bridge completes an access (``apb_pready``, ``apb_pslverr`` and ``apb_prdata``) only while ``apb_psel`` is still high. An access that the master drops before then, as it does in its own reset, is not completed, and its request to the core is withdrawn. A write that the core had already accepted still takes effect.
 
 The core reset as seen by the bridge passes through a further two-flop synchronizer, so the bridge may still pass an access to the core for up to about three ``apb_pclk`` cycles after ``rst_n`` falls. Such an access completes with ``apb_pslverr``. An access that starts within about three ``apb_pclk`` cycles after ``rst_n`` rises also completes with ``apb_pslverr``, and later accesses are served normally. After the core reset the sequencer starts no operation for seven ``clk`` cycles.
 
@@ -507,6 +507,9 @@ Map write against an extractor lookup
 
 Snoop frame against a full event FIFO
   ``sn_ready`` goes low and the frame waits on the port. Frames already taken but not yet in the FIFO count against its room. No frame is dropped for lack of room.
+
+Removal against a resident
+  A removal that frees one of a resident's candidates (a delete, an age-out or an entry lost to a double error) owes the resident a retry, which starts once the event FIFO is empty. An event taken first may fill the freed place, and the resident then stays. A place freed elsewhere in the table does not move a resident. Until it is placed, a resident answers lookups from its stash slot and STASH_READ shows it there.
 
 Notification against a full FIFO
   A learn, a retry or a report starts only when the FIFO has room for two words, so it never stalls half done. Events wait in the event FIFO until there is room. CPU table commands are served regardless.

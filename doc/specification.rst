@@ -92,7 +92,7 @@ A core reset alone does the following:
 
 The macro contents and the VLAN-to-group map survive a core reset, but no entry is valid afterwards, and the map must be programmed by the CPU after power-up in any case. The sequencer starts no operation in the first seven cycles after the reset ends.
 
-An APB reset alone resets the bridge and nothing else. An access that the core has already accepted still finishes in the core, because a register access there takes one core cycle. After the reset the bridge raises no request until it sees the synchronized acknowledge low, and it holds ``apb_pready`` low until then. The core accepts only a request that it has seen rise from low, so after a core reset it waits for the synchronized request to be low first.
+An APB reset alone resets the bridge and nothing else. An access that the core has already accepted still finishes in the core, because a register access there takes one core cycle. The bridge completes an access only while ``apb_psel`` is still high, so an access that the master drops for its reset gets no ``apb_pready`` and its request is withdrawn. After the reset the bridge raises no request until it sees the synchronized acknowledge low, and it holds ``apb_pready`` low until then. The core accepts only a request that it has seen rise from low, so after a core reset it waits for the synchronized request to be low first.
 
 No port accepts a transfer while the logic behind it is in reset. Lookups are dropped, the snoop interface is not ready, no notification is offered and APB accesses are refused with an error.
 
@@ -312,7 +312,18 @@ A moved victim is written with the age that its probe returned, raised to 3 if t
 Residents
 ~~~~~~~~~
 
-When the event FIFO is empty and residents are held, the oldest resident is walked again from its own slot, using one more free slot, under the same rules. Lookups and learns compare residents like any other stash entry, so a roam of a resident key updates the stash slot.
+When a victim settles as a resident, the sequencer keeps the four candidate indices of its last probe beside the slot. A resident is walked again from its own slot, using one more free slot, under the same rules as a walk. The sequencer does this only when a retry is owed and the event FIFO is empty, and it takes the oldest resident first. Each retry uses up one owed retry. Retries are owed in two cases:
+
+- A removal frees a candidate of a resident. The removals are a DELETE or AGE_DELETE that removes its entry, an INVALIDATE, and a double error in both copies that clears a valid bit. One retry is then owed for each resident held.
+- A retry ends by writing its last entry into a free candidate. One retry is then owed for each resident still held.
+
+Each of these sets the number of owed retries anew rather than adding to it. A retry that ends with a resident again owes nothing more. An event that arrives first can take the freed place. The retry then starts a walk through the full set, which can leave a resident again.
+
+We retry only on these triggers to avoid a livelock. When a resident was walked whenever the event FIFO was empty, the resident of a fully colliding set was walked back to back for as long as the block was idle. The set's entries kept moving, so sweep steps were missed or doubled and age-out reports went stale. The resident itself was never aged, because a slot held by a walk is not aged. The aging bench run found this.
+
+A resident is not retried when a place is freed that is not one of its own candidates, even though a longer walk through that place could now succeed. It stays in its slot until one of its candidates is freed, or until it is deleted or ages out. We accept this, because the resident stays visible to lookups meanwhile and is aged like any other resident.
+
+Lookups and learns compare residents like any other stash entry, so a roam of a resident key updates the stash slot.
 
 Delete
 ~~~~~~
@@ -322,7 +333,7 @@ A delete is by key. The stash is searched first. Otherwise the key is probed and
 Sequencer priority and notification room
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sequencer runs one operation at a time to its end, and picks the next one in this order: a pending age-out or error report, a CPU command, an event, a resident retry. A learn, a retry or a report starts only when the notification FIFO has room for two words (its own final word and one UNCORRECTABLE word).
+The sequencer runs one operation at a time to its end, and picks the next one in this order: a pending age-out or error report, a CPU command, an event, an owed resident retry. A learn, a retry or a report starts only when the notification FIFO has room for two words (its own final word and one UNCORRECTABLE word).
 
 A probe can meet a double error in both copies of all four candidates, so one operation can produce up to five words, more than the two it reserves. The extra UNCORRECTABLE words are pushed while there is room and are otherwise counted but not queued. ``CNT_UNCORRECTABLE`` counts every one.
 
@@ -346,7 +357,9 @@ A sweep step uses only free macro cycles, and the write back also scrubs single 
 
 The sequencer answers an age-out report with an AGE_DELETE by key to that way, and an uncorrectable report with an INVALIDATE. The WAY drops ``ao_valid`` in the cycle it answers that command. The AGE_DELETE removes the entry only if the key still matches, the age is still 0 and the hit bit is still clear, and AGED_OUT is notified only when it did. A binding that was renewed by a learn or hit by a lookup after the report is kept.
 
-Learned entries, CPU inserts and roams start at age 3, so an entry that is never hit is reported by the fourth sweep after it was written, three to four intervals later. A CPU WRITE stores the age given in its data. The LRN ages its resident stash slots on the same tick with the same rules and deletes a resident that reaches age 0 with its hit bit clear itself, notifying AGED_OUT. Slots held by a walk in progress are not aged.
+Learned entries, CPU inserts and roams start at age 3. An entry that is never hit is reported at the fourth sweep step that reaches it. That is normally three to four intervals after it was written, less the time the sweep takes to reach its index. A CPU WRITE stores the age given in its data.
+
+Walks make this less exact. A victim keeps its age, but its new index in another way may lie behind or ahead of that way's sweep, so the sweep in progress steps it twice or not at all, and its report comes one interval early or late. A walk that moves a key after its report and before the AGE_DELETE makes the report stale. The AGE_DELETE then finds no match in the reported way and AGED_OUT is not sent, and the entry is reported again from its new place by a later sweep. The LRN ages its resident stash slots on the same tick with the same rules and deletes a resident that reaches age 0 with its hit bit clear itself, notifying AGED_OUT. Slots held by a walk in progress are not aged, which includes a resident while it is being retried.
 
 Error handling
 --------------
@@ -505,6 +518,7 @@ The update protocol is checked in Murphi. There are two models under ``model/mur
 - no copy of a key holds an old binding, and no copy of a deleted key remains
 - at most one live copy of a key exists, except a walk's stash copy beside the equal way copy
 - no more than the allowed residents are held, and a walk holds at most two slots
+- a resident is held beside a free candidate only while a retry is owed (the message model)
 - the sequencer always returns to idle, and a CPU command always completes (the pipeline model has no CPU)
 
 .. list-table::
@@ -516,15 +530,15 @@ The update protocol is checked in Murphi. There are two models under ``model/mur
      - States
      - Time
    * - ``cbt_update``
-     - messages between the sequencer and the WAYs in queues of any delay, learns, walks, residents and their retry, CPU deletes, WAY and stash aging with age-out reports, the notification FIFO and a CPU that drains it only between its own commands
+     - messages between the sequencer and the WAYs in queues of any delay, learns, walks, residents and the retries owed after a removal, CPU deletes, WAY and stash aging with age-out reports, the notification FIFO and a CPU that drains it only between its own commands
      - 2 ways of 1 entry, 3 keys, 3 slots, 1 resident, 2 moves
-     - 3.0 million
-     - 86 s
+     - 5.2 million
+     - 159 s
    * - ``cbt_pipeline``
      - one clock edge per step with the register depth of both buses, the macro taken by lookups in up to two cycles of three, the WAY's sweep reads and writes in free cycles, learns, walks, residents and stash aging
      - 2 ways of 2 entries, 3 keys, 3 slots, 1 resident, 1 move
      - 2.4 million
-     - 146 s
+     - 167 s
 
 A message that the receiving state does not expect (an answer that no command asked for, a second command for a WAY that holds one, a second report before the acknowledge, an AGE_DELETE without a report) is an error in the models. Hit bits are not held in the state. Because a lookup can hit a present key in any cycle, each place that reads a hit bit takes either value.
 
@@ -548,10 +562,15 @@ Each model carries the rules that it showed to be needed as switches, and ``make
    * - Operations start only with room in the notification FIFO
      - ``cbt_update``: with a sequencer that stalls whenever the FIFO is full, the CPU's delete stalls in mid-operation, and the CPU, waiting for it, never drains the FIFO (a deadlock)
      - ``+test=cpu``
+   * - A removal that frees a resident's candidate owes a retry
+     - ``cbt_update``: two keys fill both ways, a third walks and settles as a resident, an age-out removes one of the two, and the resident stays in the stash beside its free candidate with no retry to come
+     - ``+test=walks``
 
 What we had to decide while writing the models is now part of this specification: the AGE_DELETE conditions, the sweep write that never follows a command to its index, freeing a slot on the answer, the notification room rule, sampling and clearing the hit bit at the sweep read, the age of a moved victim, not aging slots held by a walk, and a lookup that sees the stash, the valid bits and the macros at one point in time. The relative order of ``ao_*`` and ``rb_*`` matters too. Because both travel the same register depth, the LRN never sees a stale report after the answer that acknowledged it.
 
-The models leave out the SEC-DED errors and the commands that serve them (READ, RAW_WRITE, INVALIDATE), the VLAN map, the extractor, CPU writes and inserts, the choice of the next victim way among four, and the delay between a lookup and its hit bit. The message model scales age 3 down to 1 and the eight moves down to two. The pipeline model leaves out deletes and age-out reports, which the message model covers, scales the idle slot to one in three cycles, and lets both WAYs' sweeps step in the same free cycles.
+The models leave out the SEC-DED errors and the commands that serve them (READ, RAW_WRITE, INVALIDATE), the VLAN map, the extractor, CPU writes and inserts, the choice of the next victim way among four, and the delay between a lookup and its hit bit. The message model scales age 3 down to 1 and the eight moves down to two. Its ways have one entry each, so every removal frees a candidate of every resident and the limitation of section "Residents" cannot arise in it. The pipeline model leaves out deletes and age-out reports, which the message model covers, scales the idle slot to one in three cycles, and lets both WAYs' sweeps step in the same free cycles. Because it has no removals, it lets a retry start in any idle cycle without an event, which includes every cycle in which one can be owed. Both models hold at most one resident, so in them a retry that placed its entry owes no further retry.
+
+The livelock that led to the retry rule is a matter of priority and timing. The message model picks freely among the rules that can fire and assumes no fairness, and the pipeline model takes retries freely, so neither can show it. The aging bench run found it.
 
 Floorplan
 ---------

@@ -8,7 +8,7 @@ MODELS := cbt_update cbt_pipeline
 
 # Each listed rule is switched off in turn, and the checker must then report an
 # error, so we know that the properties can fail.
-cbt_update_RULES := AGE_DELETE_CHECKS_AGE AGE_WRITE_DROPPED SLOT_FREED_ON_ACK ROOM_CHECKED_AT_START
+cbt_update_RULES := AGE_DELETE_CHECKS_AGE AGE_WRITE_DROPPED SLOT_FREED_ON_ACK ROOM_CHECKED_AT_START REMOVAL_OWES_RETRY
 cbt_pipeline_RULES := SLOT_FREED_ON_ACK AGE_WRITE_DROPPED
 
 .PHONY: model checks faults clean $(MODELS) $(MODELS:%=%-faults)

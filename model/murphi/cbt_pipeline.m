@@ -275,7 +275,7 @@ end;
 -- SEQUENCER, ONE CYCLE
 -- Acts on the answers already registered, so an answer is used one cycle after
 -- it reaches the LRN port.
-procedure sequencer(hit: boolean);
+procedure sequencer(hit: boolean; retry: boolean);
 var found: boolean;
 var chosen: way_t;
 var k: key_t;
@@ -316,7 +316,7 @@ begin
       phase := LEARN_PROBE;
     endif;
 
-  elsif phase = IDLE & resident_count() > 0 & slot_free_count() >= 1 then
+  elsif retry & phase = IDLE & resident_count() > 0 & slot_free_count() >= 1 then
     for s: slot_t do
       if phase = IDLE & stash[s].valid & stash[s].resident then
         stash[s].resident := false;
@@ -521,9 +521,12 @@ end;
 -- busy: a lookup reads the macros in this cycle (both lookups hash to them).
 -- age: the sweeps take a step. Both WAYs start on the same tick and see the same
 -- free cycles, so they step together. hit: value of a hit bit read now.
-ruleset busy: boolean; age: boolean; hit: boolean do
+-- retry: a resident retry is owed. The model holds no removals, which owe one, so
+-- it may start a retry in any idle cycle without an event.
+ruleset busy: boolean; age: boolean; hit: boolean; retry: boolean do
   rule "clock"
-    !busy | busy_run < BUSY_RUN_MAX
+    (!busy | busy_run < BUSY_RUN_MAX)
+    & (!retry | (phase = IDLE & !event_valid & resident_count() > 0))
   ==>
   var next_rb: array [way_t] of response_t;
   var response: response_t;
@@ -546,7 +549,7 @@ ruleset busy: boolean; age: boolean; hit: boolean do
     up_way := up_hub;
     up_hub := up_lrn;
 
-    sequencer(hit);
+    sequencer(hit, retry);
 
     for w: way_t do
       rb_way[w] := next_rb[w];

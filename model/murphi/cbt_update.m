@@ -1,7 +1,9 @@
 -- SIZES
 -- Two ways of one entry each and three keys that all hash to that entry, so every
 -- third key walks and fails. A stash of three slots with one resident keeps the
--- walk rule (two free slots to start) and the resident rule both reachable.
+-- walk rule (two free slots to start) and the resident rule both reachable. Every
+-- entry is a candidate of every key, so every removal from a way frees a candidate
+-- of every resident.
 const
   WAY_COUNT: 2;
   KEY_COUNT: 3;
@@ -19,6 +21,7 @@ const
   AGE_WRITE_DROPPED: true;
   SLOT_FREED_ON_ACK: true;
   ROOM_CHECKED_AT_START: true;
+  REMOVAL_OWES_RETRY: true;
 
 type
   way_t: 0..WAY_COUNT-1;
@@ -111,6 +114,7 @@ var
   target_way: way_t;
   old_ap: ap_t;
   walk_counter: way_t;
+  retries_left: 0..RESIDENTS_MAX;   -- retries owed since a candidate was freed
 
   notify_count: 0..NOTIFY_DEPTH;
   cpu: cpu_t;
@@ -343,6 +347,7 @@ begin
   endfor;
   clear_context();
   walk_counter := 0;
+  retries_left := 0;
   notify_count := 0;
   cpu := CPU_IDLE;
   for k: key_t do
@@ -616,11 +621,21 @@ begin
 end;
 end;
 
+-- A resident is walked again only when a retry is owed, one for each resident held
+-- when a removal freed one of its candidates, and again after a retry that placed
+-- its entry.
+procedure owe_retries();
+begin
+  retries_left := resident_count();
+end;
+
 rule "start resident retry"
   phase = IDLE & cpu = CPU_IDLE & start_allowed()
   & !report_ready() & resident_count() > 0 & slot_free_count() >= 1
+  & retries_left > 0
 ==>
 begin
+  retries_left := retries_left - 1;
   for s: slot_t do
     if phase = IDLE & stash[s].valid & stash[s].resident then
       kind := RETRY;
@@ -705,6 +720,9 @@ begin
 
   case WALK_PLACE:
     release_slot(victim_slot);
+    if kind = RETRY then
+      owe_retries();
+    endif;
     clear_context();
 
   case DELETE_PROBE:
@@ -717,6 +735,7 @@ begin
     endfor;
     if found then
       send(chosen, DELETE, op_key, 0, 0, false);
+      target_way := chosen;
       phase := DELETE_WAY;
     else
       finish_cpu();
@@ -724,12 +743,18 @@ begin
     endif;
 
   case DELETE_WAY:
+    if REMOVAL_OWES_RETRY & answer[target_way].done then
+      owe_retries();
+    endif;
     finish_cpu();
     clear_context();
 
   case AGE_WAIT:
     if answer[target_way].done then
       notify();
+      if REMOVAL_OWES_RETRY then
+        owe_retries();
+      endif;
     endif;
     clear_context();
   endswitch;
@@ -790,6 +815,11 @@ invariant "resident limit"
 
 invariant "walk holds at most two slots"
   held_count() <= 2;
+
+-- A resident that settled found every candidate taken, and only a removal frees one.
+invariant "free candidate owes a retry"
+  (phase = IDLE & retries_left = 0 & resident_count() > 0)
+  -> forall w: way_t do way[w].entry.valid endforall;
 
 liveness "cpu command completes"
   cpu = CPU_IDLE;
