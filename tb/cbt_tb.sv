@@ -1501,7 +1501,11 @@ module cbt_tb;
     feed_new_keys = 1'b0;
     set_ctrl(1'b1, 1'b0);
     wait_quiet();
-    wait_cycles(500);
+
+    // A sweep in progress and one remembered tick still finish after aging is turned off.
+    while (cycle - aging_since <= 4 * MIN_INTERVAL) begin
+      wait_cycles(64);
+    end
     expect_counter(REG_CNT_LEARNED, note_count[NT_LEARNED], "CNT_LEARNED");
     expect_counter(REG_CNT_AGED, note_count[NT_AGED_OUT], "CNT_AGED");
     expect_counter(REG_CNT_INSERT_FAILED, note_count[NT_INSERT_FAILED], "CNT_INSERT_FAILED");
