@@ -1,8 +1,12 @@
+# One corner a session: with both loaded, the fast view would get the slow clock-to-output and
+# hide hold misses at the top.
+set corners $::env(VIEW_CORNER)
 source [file dirname [info script]]/platform.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
+set suffix [dict get {slow ss fast ff} $corners]
 
-read_db $build/3_place.odb
+read_db $build/$::env(ABSTRACT_SOURCE).odb
 source $platform/setRC.tcl
 
 # The model is written from the constraints without their port driver, because the driver would be
@@ -14,5 +18,7 @@ rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
 estimate_parasitics -placement
-write_abstract_lef -bloat_occupied_layers $build/$level.lef
-write_timing_model -library_name ${level}_ss $build/${level}_ss.lib
+if {$corners eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}
+write_timing_model -library_name ${level}_$suffix $build/${level}_$suffix.lib

@@ -49,18 +49,22 @@ proc round_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 
-if {[info exists macro_pairs]} {
-  # The macro row sets the width and the logic band below it takes the rest of the area.
+if {[info exists macro_master]} {
+  # The macro row stands along the north edge from the west end. The corner east of it, by the
+  # spine, and the band under it take the logic. The band must carry every wire from the pin
+  # channels to the corner, so it sets the height, and the width follows the shape of the top.
   set macro [$db findMaster $macro_master]
   set macro_width [expr {double([$macro getWidth]) / $dbu}]
   set macro_height [expr {double([$macro getHeight]) / $dbu}]
-  set core_width [expr {$macro_pairs * (2 * $macro_width + $macro_pin_channel) \
-    + ($macro_pairs - 1) * $macro_pair_gap + $spine_corner}]
-  set core_width [round_up $core_width 0.432]
-  set band [expr {max($min_logic_band, $core_area / $core_width - $macro_height)}]
+  set macro_pairs [expr {[llength [lsearch -all [lmap inst $macros {[$inst getMaster] getName}] $macro_master]] / 2}]
+  set row_width [expr {$macro_pairs * (2 * $macro_width + $macro_pin_channel) \
+    + ($macro_pairs - 1) * $macro_pair_gap}]
+  set band [expr {max($min_logic_band, sqrt($core_area / $core_aspect) - $macro_height)}]
   set band [round_up $band 2.16]
   set core_height [expr {$band + [round_up $macro_height 0.27]}]
-  puts "OUTLINE macro row [format %.2f $core_width] um wide, logic band [format %.2f $band] um"
+  set core_width [expr {max($row_width + $spine_corner, $core_height * $core_aspect)}]
+  set core_width [round_up $core_width 0.432]
+  puts "OUTLINE $macro_pairs macro pairs in a row [format %.2f $row_width] um wide, corner [format %.2f [expr {$core_width - $row_width}]] um, logic band [format %.2f $band] um"
 } elseif {[info exists partition_places]} {
   # The partitions and channels set the die, and the utilization only follows from it.
   foreach {name orient column row} $partition_places {

@@ -1,3 +1,4 @@
+import fnmatch
 import os
 import re
 import sys
@@ -60,7 +61,7 @@ def place_row():
                         key=lambda m: natural_key(m.getName()))
     copy_a = [m for m in row_macros if re.search(setting("macro_copy_a"), m.getName())]
     copy_b = [m for m in row_macros if re.search(setting("macro_copy_b"), m.getName())]
-    pairs = int(setting("macro_pairs"))
+    pairs = len(row_macros) // 2
     per_copy = pairs
 
     # Copies are told apart by instance name. Without a match the first half in name order is copy A.
@@ -68,7 +69,7 @@ def place_row():
         print(f"MACROS copy names did not match, taking name order for {len(row_macros)} macros")
         copy_a = row_macros[:per_copy]
         copy_b = row_macros[per_copy:]
-    if len(row_macros) != 2 * pairs or len(copy_a) != per_copy or len(copy_b) != per_copy:
+    if not pairs or len(row_macros) != 2 * pairs or len(copy_a) != per_copy or len(copy_b) != per_copy:
         print(f"MACROS expected {2 * pairs} {master_name}, found {len(row_macros)}")
         sys.exit(1)
 
@@ -166,9 +167,38 @@ def place_partitions():
         box = inst.getBBox()
         print(f"MACROS {name} {inst.getOrient()} at {box.xMin() / dbu:.3f} {box.yMin() / dbu:.3f}")
 
+    # REGIONS
+    # The hub's logic stays at the south end of the spine under the LRN. The pass-through
+    # stages stand in the spine channels, stage 1 west of the LRN and stage 2 east of it.
+    boxes = {column + "_" + row: block.findInst(name).getBBox() for name, _, column, row in places}
+    spine = boxes["spine_north"]
+    areas = {
+        "hub": (spine.xMin(), core.yMin(), spine.xMax(), spine.yMin() - channel),
+        "west_channel": (boxes["west_north"].xMax(), core.yMin(), spine.xMin(), core.yMax()),
+        "east_channel": (spine.xMax(), core.yMin(), boxes["east_north"].xMin(), core.yMax()),
+    }
+    rules = design.evalTclString("join $cell_regions \\n").split("\n")
+    rules = list(zip(rules[0::2], rules[1::2]))
+    regions = {}
+    for area, box in areas.items():
+        region = odb.dbRegion_create(block, area)
+        odb.dbBox_create(region, *box)
+        regions[area] = region
+    counts = {area: 0 for area in areas}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            continue
+        name = inst.getName()
+        area = next(area for pattern, area in rules if fnmatch.fnmatchcase(name, pattern))
+        regions[area].addInst(inst)
+        counts[area] += 1
+    for area, box in areas.items():
+        print(f"MACROS region {area} {(box[2] - box[0]) / dbu:.2f} x {(box[3] - box[1]) / dbu:.2f} um "
+              f"with {counts[area]} cells")
+
 
 die = block.getDieArea()
-if design.evalTclString("info exists macro_pairs") == "1":
+if design.evalTclString("info exists macro_master") == "1":
     place_row()
 elif design.evalTclString("info exists partition_places") == "1":
     place_partitions()

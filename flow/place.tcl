@@ -12,6 +12,11 @@ if {$stage eq "gpl"} {
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
+# The top's long nets run over the partitions on M6 and M7, not on the platform's average layer.
+if {[info exists signal_wire_layer]} {
+  set_wire_rc -signal -layer $signal_wire_layer
+}
+
 # LAYERS
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -29,6 +34,9 @@ if {$stage eq "gpl"} {
   detailed_placement -max_displacement $legalize_displacement
   set_placement_padding -global -left 0 -right 0
   puts "GPL took [expr {[clock seconds] - $started}] s"
+
+  # Buffers added by timing-driven placement come without supply connections.
+  global_connect
   write_db $build/3_1_gpl.odb
   exit
 }
@@ -52,6 +60,7 @@ detailed_placement -max_displacement $legalize_displacement
 set_placement_padding -global -left 0 -right 0
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 # TIMING AT SS
 estimate_parasitics -placement
@@ -79,6 +88,6 @@ write_db $build/3_place.odb
 write_def $build/3_place.def
 
 # CONGESTION
-# A few rip-up rounds are enough for an estimate, and keep the stage short when it overflows.
-global_route -verbose -congestion_iterations 5 -allow_congestion \
+# Fewer than about 30 rip-up rounds leave detours around the macro row undone and report them as overflow.
+global_route -verbose -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $build/3_place_congestion.rpt

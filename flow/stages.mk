@@ -20,9 +20,12 @@ endef
 
 # The top reads each partition as a block, from the abstract and model of its placed database.
 # Those come first, from make LEVEL=cbt_way abstract and make LEVEL=cbt_lrn abstract.
+# They are taken from the folder that holds the top's own build folder.
 ifeq ($(LEVEL),cbt)
-PARTITION_LEFS = build/cbt_way/cbt_way.lef build/cbt_lrn/cbt_lrn.lef
-PARTITION_LIBS = build/cbt_way/cbt_way_ss.lib build/cbt_lrn/cbt_lrn_ss.lib
+PARTITION_ROOT ?= $(patsubst %/,%,$(dir $(BUILD_DIR)))
+PARTITION_LEFS = $(PARTITION_ROOT)/cbt_way/cbt_way.lef $(PARTITION_ROOT)/cbt_lrn/cbt_lrn.lef
+PARTITION_LIBS = $(PARTITION_ROOT)/cbt_way/cbt_way_ss.lib $(PARTITION_ROOT)/cbt_lrn/cbt_lrn_ss.lib
+PARTITION_GDS = $(PARTITION_ROOT)/cbt_way/6_final.gds $(PARTITION_ROOT)/cbt_lrn/6_final.gds
 export EXTRA_LEFS = $(PARTITION_LEFS)
 export EXTRA_LIBS = $(PARTITION_LIBS)
 endif
@@ -31,12 +34,18 @@ FLOW_COMMON = flow/stages.mk flow/platform.tcl flow/levels/$(LEVEL).tcl $(PARTIT
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.py flow/pins.py flow/scan.py flow/pdn.tcl
 GPL_INPUTS = $(BUILD_DIR)/2_floorplan.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl flow/scan.py
 PLACE_INPUTS = $(BUILD_DIR)/3_1_gpl.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl flow/picture.py
+CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(SDC_FUNC) $(FLOW_COMMON) flow/cts.tcl
+ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb $(SDC_FUNC) $(FLOW_COMMON) flow/route.tcl
+FINAL_INPUTS = $(BUILD_DIR)/5_route.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
 
-.PHONY: floorplan gpl place abstract check_floorplan check_floorplan_cases stage_force
+.PHONY: floorplan gpl place cts route final abstract check_floorplan check_floorplan_cases stage_force
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 gpl: $(BUILD_DIR)/3_1_gpl.odb
 place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.gds
 
 stage_force:
 
@@ -51,6 +60,15 @@ $(BUILD_DIR)/gpl.stamp: $(BUILD_DIR)/2_floorplan.odb stage_force
 
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/3_1_gpl.odb stage_force
 	@$(PYTHON) scripts/stamp.py $@ $(PLACE_INPUTS)
+
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/3_place.odb stage_force
+	@$(PYTHON) scripts/stamp.py $@ $(CTS_INPUTS)
+
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/4_cts.odb stage_force
+	@$(PYTHON) scripts/stamp.py $@ $(ROUTE_INPUTS)
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_route.odb stage_force
+	@$(PYTHON) scripts/stamp.py $@ $(FINAL_INPUTS)
 
 # FLOORPLAN
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.stamp
@@ -73,6 +91,38 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.stamp
 	$(call run_logged,klayout -b -r flow/picture.py -rd def_file=$(BUILD_DIR)/3_place.def -rd png_file=$(BUILD_DIR)/3_place.png,3_4_picture)
 	@grep "^PLACE\|^worst slack\|^tns" $(LOG_DIR)/3_3_place.log
 
+# CLOCK TREE
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.stamp
+	$(call run_logged,$(STAGE_ENV) $(OPENROAD_TCL) flow/cts.tcl,4_1_cts)
+	$(call run_logged,klayout -b -r flow/picture.py -rd def_file=$(BUILD_DIR)/4_cts.def -rd png_file=$(BUILD_DIR)/4_cts.png,4_2_picture)
+	@grep "^CTS" $(LOG_DIR)/4_1_cts.log
+
+# ROUTING
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.stamp
+	$(call run_logged,$(STAGE_ENV) $(OPENROAD_TCL) flow/route.tcl,5_1_route)
+	@grep "^ROUTE" $(LOG_DIR)/5_1_route.log
+
+# FINAL DATABASE AND GDS
+# The platform's layer file names its LEFs relative to the DEF, so the stream step reads a copy
+# that names them by full path. Without them the GDS loses its vias with only a warning.
+# The SRAM models have no layout, so their cells stay empty in the GDS.
+STREAM_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS)
+STREAM_GDS = $(SC_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp
+	$(call run_logged,$(STAGE_ENV) $(OPENROAD_TCL) flow/final.tcl,6_1_final)
+	@grep "^FINAL" $(LOG_DIR)/6_1_final.log
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(abspath $(STREAM_LEFS)),<lef-files>$(lef)</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD_DIR)/klayout.lyt
+	$(call run_logged,GDS_ALLOW_EMPTY='fakeram.*|fakeregfile.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD_DIR)/6_final.def \
+	  -rd in_files="$(STREAM_GDS) $(PARTITION_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=$(BUILD_DIR)/6_final.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py,6_2_gds)
+	@grep -h "ERROR\|WARN" $(LOG_DIR)/6_2_gds.log | sort | uniq -c | head -20
+	$(call run_logged,klayout -b -r flow/picture.py -rd def_file=$(BUILD_DIR)/6_final.def -rd png_file=$(BUILD_DIR)/6_final.png,6_3_picture)
+
 # CHECKS
 check_floorplan: $(BUILD_DIR)/3_1_gpl.odb
 	$(OPENROAD_PY) scripts/check_floorplan.py --level $(LEVEL) --db $(BUILD_DIR)/3_2_scan.odb
@@ -91,8 +141,11 @@ check_floorplan_cases: $(BUILD_DIR)/3_1_gpl.odb
 	@echo "check_floorplan failed on both wrong inputs, as it must"
 
 # ABSTRACTS FOR THE TOP
-# The views come from the placed database at the slow corner, one corner for each session.
+# The views come from the placed database, one corner for each session.
+# ABSTRACT_SOURCE = 4_cts or 6_final takes them from a later stage.
+ABSTRACT_SOURCE ?= 3_place
 abstract: $(BUILD_DIR)/$(LEVEL).lef
 
-$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/3_place.odb flow/abstract.tcl
-	$(call run_logged,$(STAGE_ENV) $(OPENROAD_TCL) flow/abstract.tcl,4_abstract)
+$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
+	$(call run_logged,$(STAGE_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_CORNER=slow $(OPENROAD_TCL) flow/abstract.tcl,4_abstract_slow)
+	$(call run_logged,$(STAGE_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_CORNER=fast $(OPENROAD_TCL) flow/abstract.tcl,4_abstract_fast)

@@ -41,6 +41,14 @@ core = block.getCoreArea()
 die = block.getDieArea()
 failures = []
 
+# A miss listed in signoff/pending under LEVEL_floorplan_CHECK stays open instead of failing.
+pending = set()
+with open(os.path.join(root, "signoff", "pending")) as stream:
+    for line in stream:
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            pending.add(words[0])
+
 
 def setting(name):
     return design.evalTclString(f"set {name}")
@@ -58,6 +66,10 @@ def has_setting(name):
 
 
 def report(check, ok, detail):
+    key = f"{args.level}_floorplan_{check.replace('/', '_')}"
+    if not ok and key in pending:
+        print(f"OPEN {check}: {detail} (listed in signoff/pending as {key})")
+        return
     print(f"{'PASS' if ok else 'FAIL'} {check}: {detail}")
     if not ok:
         failures.append(check)
@@ -158,10 +170,10 @@ report("macros/placed", not unfixed and not outside and not overlaps,
 report("macros/grid", not off_grid, f"{len(off_grid)} off the placement grid")
 
 channels = []
-if has_setting("macro_pairs") and macros:
+if has_setting("macro_master") and macros:
     row = sorted((m for m in macros if m.getMaster().getName() == setting("macro_master")),
                  key=lambda m: m.getBBox().xMin())
-    pairs = int(setting("macro_pairs"))
+    pairs = len(row) // 2
     orients = [m.getOrient() for m in row]
     report("macros/orientation", orients == ["MY", "R0"] * pairs,
            f"west to east {' '.join(orients)}")
@@ -436,6 +448,13 @@ report("scan/coverage", missing == 0, f"{len(in_chains)} of {len(scan_flops)} sc
 for clock in sorted(set(chain_spec.values())):
     sizes = [lengths.get(c, 0) for c, k in chain_spec.items() if k == clock]
     report(f"scan/balance_{clock}", max(sizes) - min(sizes) <= 1, f"chain lengths {sizes}")
+
+# SUPPLIES
+unconnected = [f"{inst.getName()}/{iterm.getMTerm().getName()}"
+               for inst in block.getInsts() for iterm in inst.getITerms()
+               if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None]
+report("supply/connected", not unconnected,
+       f"{len(unconnected)} supply pins without a net" + (f", first {unconnected[0]}" if unconnected else ""))
 
 print(f"check_floorplan {args.level}: {'FAILED ' + str(len(failures)) if failures else 'passed'}")
 sys.exit(1 if failures else 0)

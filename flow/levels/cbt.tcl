@@ -18,6 +18,15 @@ set partition_places {
 }
 set macro_halo 1.0
 
+# REGIONS
+# The first pattern that matches a cell's name picks its region.
+set cell_regions {
+  u_passthrough.stage1_*  west_channel
+  pt_out_data*            east_channel
+  pt_out_side*            east_channel
+  *                       hub
+}
+
 # PINS
 set pin_edges {* north lk_* south clk south rst_n south pt_in_* west pt_out_* east}
 set pin_span {south {0.0 0.5} north {0.15 0.85}}
@@ -44,5 +53,16 @@ set routing_adjustment 0.25
 
 # PLACEMENT
 set place_density 0.55
+set signal_wire_layer M6
 set max_fanout 24
 set legalize_displacement {60 100}
+
+# CLOCK TREE
+set cts_cluster_size 16
+set cts_cluster_diameter 25
+set hold_margin 6
+
+# ROUTING STAGE
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+set droute_end_iter 30
+set repair_on_global_routes 0

@@ -2,27 +2,29 @@
 set target_utilization 0.54
 set growth_allowance 1.15        ;# clock tree, repair and hold buffers on top of the scanned netlist
 set core_margin 2.16
-set aspect_ratio 3.0             ;# height over width, a narrow column at the north end of the spine
+set aspect_ratio 2.6             ;# height over width, so that the LRN and the hub fill the spine between two WAYs
 
 # MACROS
 # Each macro stands against the west or east edge with its pins facing the middle, stacked
 # from the north edge down in the order given. The map serves the extractor under the snoop pins.
+# The register files all stand under the west map macro, so that the lower east edge is free
+# for the pins from the hub: no route can cross a macro column east to west below M5.
 set macro_columns {
   {u_map.g_macro\\\[0\\\]}        west
   {u_map.g_macro\\\[1\\\]}        east
   {u_event_fifo.g_file\\\[0\\\]}  west
-  {u_event_fifo.g_file\\\[1\\\]}  east
+  {u_event_fifo.g_file\\\[1\\\]}  west
   {u_notify_fifo}               west
 }
-set macro_north_offset 12.96     ;# rows for the snoop port registers above the macros
-set macro_spacing 2.16
+set macro_north_offset 10.8      ;# rows for the snoop port registers above the macros
+set macro_spacing 1.08
 set macro_halo 1.0
 set hold_buffer_room 3.0         ;# keep-out strip beside each macro pin edge, sized for the register files
 
 # PINS
-# The lower halves of the side edges take the wide buses from the hub.
-set pin_edges {* south sn_* north nt_* north rb_* west ao_* east cpu_* east}
-set pin_span {west {0.0 0.55} east {0.0 0.55}}
+# The lower half of the east edge takes the wide buses from the hub.
+set pin_edges {* south sn_* north nt_* north rb_* east cpu_* east}
+set pin_span {east {0.0 0.5}}
 set pin_layer M4
 set pin_layer_vertical M5
 set pin_center {clk}
@@ -47,3 +49,13 @@ set routing_adjustment 0.25
 set place_density 0.62
 set max_fanout 24
 set legalize_displacement {60 100}
+
+# CLOCK TREE
+set cts_cluster_size 16
+set cts_cluster_diameter 25
+set hold_margin 6                ;# flat timing read hold inside a block a few ps worse than alone
+
+# ROUTING STAGE
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15}
+set droute_end_iter 30
+set repair_on_global_routes 0

@@ -1,0 +1,280 @@
+set corners {slow fast}
+source [file dirname [info script]]/platform.tcl
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source [file dirname [info script]]/levels/$level.tcl
+
+read_db $build/3_place.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+# The top's long nets run over the partitions on M6 and M7, not on the platform's average layer.
+if {[info exists signal_wire_layer]} {
+  set_wire_rc -signal -layer $signal_wire_layer
+}
+
+# The platform estimates clock wire at 51 ohm/um. The tree is routed on M5 and above, at 19.
+set_wire_rc -clock -layer M5
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* SDFL* ICGx*DC*}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set started [clock seconds]
+
+# SRAM AND CLOCK GATE PINS
+# The tree builder puts SRAMs and clock gates on a macro tree of their own, which clocks them
+# and the gated flops well ahead of the other registers. Their clock pins are taken off before
+# the tree and hung on the register tree after it.
+set sram_clocks {}
+set gate_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [string match fake* [$master getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+        lappend sram_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  } elseif {[string match ICG* [$master getName]]} {
+    set iterm [$inst findITerm CLK]
+    lappend gate_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+puts "CTS [expr {[llength $sram_clocks] / 2}] SRAM and [expr {[llength $gate_clocks] / 2}] clock gate pins taken off the tree"
+
+# TREE
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -repair_clock_nets
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $legalize_displacement
+set_placement_padding -global -left 0 -right 0
+estimate_parasitics -placement
+
+# SRAMS AND GATES ON THE REGISTER TREE
+# Each goes on the net that feeds the nearest leaf buffer, at the depth of that buffer. A gate is
+# joined directly. An SRAM gets a strong buffer of its own at the mouth of its pin channel, and
+# is moved to another tree net below once the arrivals are known.
+proc nearest_leaf {leaves x y} {
+  set best ""
+  set best_distance 0
+  foreach buffer $leaves {
+    set location [$buffer getLocation]
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set count 0
+foreach {iterm old_net} $sram_clocks {
+  set pin [$iterm getBBox]
+  lassign [nearest_leaf $leaves [$pin xCenter] [$pin yCenter]] leaf distance
+  if {$leaf eq ""} {
+    puts "CTS no register leaf for [[$iterm getInst] getName], kept on [$old_net getName]"
+    $iterm connect $old_net
+    continue
+  }
+  set feed [[$leaf findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$count]
+  set net [odb::dbNet_create $block clknet_sram_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [$pin xCenter] [expr {[[[$iterm getInst] getBBox] yMin] - 2 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  puts "CTS [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on its own buffer from [$feed getName], [format %.1f [expr {double($distance) / $dbu}]] um from the leaf buffer"
+  incr count
+}
+
+set joined 0
+foreach {iterm old_net} $gate_clocks {
+  set location [[$iterm getInst] getLocation]
+  set leaf [lindex [nearest_leaf $leaves {*}$location] 0]
+  if {$leaf eq ""} {
+    $iterm connect $old_net
+    continue
+  }
+  $iterm connect [[$leaf findITerm A] getNet]
+  incr joined
+}
+puts "CTS $joined clock gates joined the register tree"
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $legalize_displacement
+set_placement_padding -global -left 0 -right 0
+estimate_parasitics -placement
+
+# TIMING WITH THE BUILT TREE
+# The port budgets count from the registers' mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# SRAM CLOCK ARRIVAL
+# The wire to a pin channel delays an SRAM against the registers. Its buffer is moved to the tree
+# net whose arrival, plus the delay measured from the first net, comes closest to the registers'
+# mean arrival at SS.
+proc slow_arrival {pin_name} {
+  return [get_property [lindex [get_pins $pin_name] 0] arrival_max_rise]
+}
+
+set slow_times {}
+dict for {pin times} [dict get [::clock_arrival::latencies {fakeram_256x128 fakeregfile_64x64}] clk] {
+  lappend slow_times [expr {[dict get $times slow] * 1e12}]
+}
+set mean [expr {[tcl::mathop::+ {*}$slow_times] / [llength $slow_times]}]
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] && ![string match clkbuf_sram* [$inst getName]]} {
+    lappend tree_nets [[$inst findITerm Y] getNet] [$inst getName]/Y
+  }
+}
+for {set index 0} {$index < $count} {incr index} {
+  set buffer [$block findInst clkbuf_sram_$index]
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  set feed_driver ""
+  foreach {net driver} $tree_nets {
+    if {$net eq $feed} {
+      set feed_driver $driver
+    }
+  }
+  set sram_pin ""
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      set sram_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  set offset [expr {[slow_arrival $sram_pin] - [slow_arrival $feed_driver]}]
+  set best $feed
+  set best_error 1e9
+  foreach {net driver} $tree_nets {
+    set error [expr {abs([slow_arrival $driver] + $offset - $mean)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  puts "CTS $sram_pin from [$best getName], [format %.1f [slow_arrival $sram_pin]] ps against the registers' mean of [format %.1f $mean] ps at SS"
+}
+
+# CLOCK GATES
+# Each gate drives its flops directly, so it is upsized until they see 55 ps at SS, which keeps
+# them under the 60 ps limit at TT.
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set resized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICGx\d)_ASAP7_75t_(\w+)$} $master -> size flavor]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/GCLK]
+  set step [lsearch $gate_sizes $size]
+  while {[get_property $pin slew_max] > 55 && $step < [llength $gate_sizes] - 1} {
+    incr step
+    replace_cell [$inst getName] [lindex $gate_sizes $step]_ASAP7_75t_$flavor
+    incr resized
+  }
+}
+puts "CTS $resized clock gate upsizing steps"
+estimate_parasitics -placement
+
+# SETUP REPAIR
+repair_timing -setup -setup_margin 0 -repair_tns 50 -max_utilization 70
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $legalize_displacement
+set_placement_padding -global -left 0 -right 0
+estimate_parasitics -placement
+
+# HOLD REPAIR AT FF
+# The strips beside the SRAM pin edges were kept free for the hold buffers of the macro inputs.
+set hold_room [expr {round($hold_buffer_room * $dbu)}]
+set released 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box getDX] == $hold_room} {
+    odb::dbBlockage_destroy $blockage
+    incr released
+  }
+}
+puts "CTS $released hold buffer strips released"
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $legalize_displacement
+set_placement_padding -global -left 0 -right 0
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_clock_skew -setup -digits 1
+report_clock_latency -digits 1
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# REGISTER ARRIVALS
+# Clock gates and SRAMs are left out, as in the sign-off skew figure.
+dict for {clock pins} [::clock_arrival::latencies {fakeram_256x128 fakeregfile_64x64}] {
+  set arrivals {}
+  dict for {pin times} $pins {
+    dict for {corner time} $times {
+      dict lappend arrivals $corner [expr {$time * 1e12}]
+    }
+  }
+  dict for {corner times} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts "CTS $clock $corner: [llength $times] registers, arrival [format %.1f [tcl::mathfunc::min {*}$times]] to [format %.1f [tcl::mathfunc::max {*}$times]] ps, mean [format %.1f $mean] ps"
+  }
+}
+report_design_area
+
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+puts "CTS utilization [format %.1f [expr {100.0 * $used / $core_area}]]% of [format %.1f [expr {$core_area / $dbu / $dbu}]] um2 core"
+puts "CTS worst setup [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps, worst hold [format %.1f [sta::worst_slack -min]] ps"
+puts "CTS took [expr {[clock seconds] - $started}] s"
+
+write_db $build/4_cts.odb
+write_def $build/4_cts.def

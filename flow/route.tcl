@@ -1,0 +1,63 @@
+set corners {slow fast}
+source [file dirname [info script]]/platform.tcl
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source [file dirname [info script]]/levels/$level.tcl
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set started [clock seconds]
+
+# GLOBAL ROUTE
+# The macro row leaves M5 nearly unused in a partition, so it keeps more of its tracks.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -guide_file $build/5_route.guide -congestion_iterations 30 -verbose \
+  -congestion_report_file $build/5_route_congestion.rpt
+puts "ROUTE global route took [expr {[clock seconds] - $started}] s"
+write_db $build/5_1_grt.odb
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# REPAIR ON GLOBAL ROUTES
+# Wires from the pin channels detour around the macro row, which the placement estimate missed.
+# The repair is slow on these parasitics, so a level turns it on only once it is close.
+if {$repair_on_global_routes} {
+  repair_timing -setup -setup_margin 0 -repair_tns 50 -max_utilization 70
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+  global_route -start_incremental
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement -max_displacement $legalize_displacement
+  set_placement_padding -global -left 0 -right 0
+  check_placement
+  global_route -end_incremental -congestion_report_file $build/5_route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+puts "ROUTE on global routes: worst setup [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps, worst hold [format %.1f [sta::worst_slack -min]] ps"
+
+# DETAILED ROUTE
+# The run stops early, at its iteration limit, rather than grind on a layout that does not converge.
+set detailed_started [clock seconds]
+detailed_route -output_drc $build/5_route_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+puts "ROUTE detailed route took [expr {[clock seconds] - $detailed_started}] s"
+
+set violations 0
+if {[file exists $build/5_route_drc.rpt]} {
+  set report [open $build/5_route_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "ROUTE $violations violations left by the detailed router"
+puts "ROUTE took [expr {[clock seconds] - $started}] s"
+
+write_db $build/5_route.odb
