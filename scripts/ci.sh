@@ -36,6 +36,11 @@ way() {
   step floorplan-cbt_way make LEVEL=cbt_way THREADS="$threads" check_floorplan
 }
 
+# FOUR-STATE RESET
+reset_x() {
+  step reset-x scripts/reset_x.sh
+}
+
 # LRN AND TOP FROM THEIR NETLISTS
 netlists() {
   for level in cbt_lrn cbt; do
@@ -51,6 +56,7 @@ for level in cbt_way cbt_lrn cbt; do
 done
 way &
 netlists &
+reset_x &
 wait
 
 # SUMMARY
@@ -68,7 +74,7 @@ for status in "$log_dir"/*.status; do
   fi
 done
 
-expected=11
+expected=12
 if [ $((passed + failed)) -ne $expected ]; then
   echo "only $((passed + failed)) of $expected steps reported"
   failed=$((failed + expected - passed - failed))
