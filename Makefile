@@ -40,8 +40,7 @@ UNPACKED_LIBS := $(filter $(LIB_DIR)/%,$(LIB_SS) $(LIB_TT) $(LIB_FF))
 $(LIB_DIR)/%.lib: $(LIB_SOURCE)/%.lib.gz
 # Levels built side by side may unpack the same file, so each writes its own temporary copy.
 	mkdir -p $(@D)
-	gunzip -c $< > $@.$$$$.tmp
-	mv $@.$$$$.tmp $@
+	gunzip -c $< > $@.$$$$.tmp && mv $@.$$$$.tmp $@
 
 # The platform's own bars (tiny and fractional drives, scan flops, clock gates), plus every
 # flop without a scan twin (DFFHQx4, the negative-edge and asynchronous ones) and latches.

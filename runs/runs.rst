@@ -42,3 +42,48 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - 13,290
      - not run
      - 154,366 with partitions
+   * - placement at 512 entries
+     - ``cbt_way``
+     - placement
+     - -271
+     - -137
+     - 12.7
+     - 0
+     - not run
+     - 9,165 with macros
+   * - placement at 512 entries
+     - ``cbt_lrn``
+     - placement
+     - -160
+     - -13.5
+     - 12.9
+     - 0
+     - not run
+     - 6,863 with macros
+   * - placement at 512 entries
+     - ``cbt``
+     - placement
+     - -127
+     - -11.3
+     - 16.9
+     - not measured
+     - not run
+     - 112,138 with partitions
+   * - clock tree at 512 entries
+     - ``cbt_way``
+     - clock tree
+     - 1.1
+     - 0
+     - -0.2
+     - not measured
+     - not run
+     - 9,413 with macros (41.9% of the core)
+   * - WAY timing pass (commit a02642c)
+     - ``cbt_way``
+     - placement
+     - -38
+     - -0.35
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
