@@ -47,7 +47,8 @@ $(LIB_DIR)/%.lib: $(LIB_SOURCE)/%.lib.gz
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # SYNTHESIS
-ifndef RTL_FILES
+# A file list from the command line wins, one inherited from a calling make does not.
+ifneq ($(origin RTL_FILES),command line)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(LEVEL).json"))["files"]))')
 endif
 export RTL_FILES

@@ -200,3 +200,4 @@ sources.VSS = [
   ["M9", 500.0, 192.0], ["M9", 500.0, 196.0], ["M9", 500.0, 200.0], ["M9", 500.0, 204.0], ["M9", 500.0, 208.0],
   ["M9", 500.0, 242.0], ["M9", 500.0, 246.0], ["M9", 500.0, 250.0], ["M9", 500.0, 254.0], ["M9", 500.0, 258.0],
 ]
+

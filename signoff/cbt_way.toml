@@ -59,3 +59,4 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow swaps the flops for scan flops and stitches three chains after global placement. The RTL only declares the scan ports and ties scan_out low."
+
