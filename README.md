@@ -2,46 +2,51 @@
 
 Aplite-CBT is the wireless client binding table of the campus switch ASIC, in ASAP7 at 1.2 GHz. For every packet it looks up the source and the destination key (a 12-bit VLAN and an IPv4 address) and returns a hit bit, a 16-bit group tag and a 10-bit access point eight cycles later. The bindings sit in a four-way cuckoo table of 2,048 entries with an eight-entry stash, and new bindings are learned from snooped DHCP, ARP and roam frames. The block also carries the parser's 576-bit pass-through bus across the die. It is built as a top (`cbt`) with two hardened partitions: `cbt_way`, placed four times, and `cbt_lrn`, the learner.
 
-The design is not signed off. The recorded runs reach placement, and no level has been through routing or a sign-off run.
+The design is not signed off. The recorded runs reach placement at every level and a clock tree in the WAY, and no level has been through routing or a whole sign-off run.
 
-<img src="runs/cbt_place_1024.png" width="400" alt="Top level at the first placement, 1,024 entries per way">
+<img src="runs/cbt_place_512.png" width="480" alt="Top level placed at 512 entries per way">
 
-The first placement of the top, at 1,024 entries per way. The four WAYs stand around the spine, with the LRN at its north end and the hub's cells at its south end.
+The top placed at 512 entries per way (524.9 x 263.5 um). The four WAYs stand around the central spine, the LRN at its north end and the hub's cells at its south end.
 
 ## Targets and results
 
-Timing is at SS (0.63 V, 100 C). Placement figures use ideal clocks.
+Timing is at SS (0.63 V, 100 C). Placement figures use ideal clocks and no timing repair.
 
-| Target | Required | Measured | Run (RTL commit) |
+| Target | Required | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock | 833 ps | WNS -476 ps (`cbt_way`), -223 ps (`cbt_lrn`), -1,101 ps (`cbt`) at 1,024 entries | first placement (511d66a) |
-| Lookup latency | at most 10 cycles, 8 planned | not measured yet | |
-| Learn rate at 70% occupancy | one per 64 cycles | not measured yet, estimated at 56 busy cycles of 64 | |
-| WAY cells | about 20,000 | 22,153 at 512 entries, about 23,600 after later WAY changes | trial synthesis (511d66a), later run not recorded yet |
+| Core clock, placed | 833 ps, placed slack within -42 ps | WNS -38 ps (`cbt_way`, on its latest RTL), -160 ps (`cbt_lrn`), -127 ps (`cbt`) | WAY timing pass (a02642c), placement at 512 entries (66b4c3c) |
+| Lookup latency | at most 10 cycles, 8 planned | 8 cycles, checked on every response | bench `+test=workload` through `signoff run signoff/cbt_way.toml --only bench` (7367bd8) |
+| Learn rate at 70% occupancy | one per 64 cycles | 62 cycles per new key, with one age-out delete each | same run (7367bd8) |
+| WAY cells | about 20,000 | 22,153 at 512 entries, about 23,600 after the WAY's timing changes | trial synthesis (511d66a) |
 | LRN cells | about 20,000 | 18,904 | trial synthesis (511d66a) |
 | Top cells of its own | about 11,000 | 8,870 | trial synthesis (511d66a) |
 | SLVT share | at most 25% | 13.5% WAY, 7.7% LRN, 3.5% top | trial synthesis (511d66a) |
-| Utilization | 52% WAY, 54% LRN | 50.2% and 51.8% placed, at 1,024 entries | first placement (511d66a) |
-| Outline | 2:1 | 1.5:1 (530 x 354 um) at 1,024 entries, redone for 512 | first placement (511d66a) |
-| Clock skew and insertion | 100 ps, 595 ps | not measured yet | |
+| Utilization | 52% WAY, 54% LRN at the routed database | 40.8% WAY and 51.5% LRN placed | placement at 512 entries (66b4c3c) |
+| Outline | 2:1 | 524.9 x 263.5 um (1.99:1) | placement at 512 entries (66b4c3c) |
+| Channels | at most 12 um | 10 um | placement at 512 entries (66b4c3c) |
+| Clock skew and insertion | 100 ps, 595 ps | `cbt_way` alone after its tree: 79 ps skew, 225.7 to 305.1 ps arrival; not measured over all levels | clock tree at 512 entries (66b4c3c) |
 | Static IR drop | 3% per rail | not measured yet | |
 | DRC and LVS | no class of error beyond a stock block's | not measured yet | |
+| Mutants | 85% of 30, 70% of 20 in control | `cbt_way` 22 of 30 (73%), control 16 of 20 (80%) | `signoff run signoff/cbt_way.toml --only mutants` (7367bd8) |
 
-The run records are in `runs/`. We set `WAY_ENTRIES` to 512 after the trial synthesis, so the block has 21 SRAM macros instead of the 37 planned at 1,024 entries.
+The run records are in `runs/` (`runs/runs.rst` has the table of runs). We set `WAY_ENTRIES` to 512 after the trial synthesis, so the block has 21 SRAM macros instead of the 37 planned at 1,024 entries.
 
 ## Status
 
 Closed:
 
 - specification, interface and design review (`doc/`)
-- the update protocol, model-checked in Murphi (`make -C model/murphi model`)
+- the update protocol, model-checked in Murphi (`make model`)
 - RTL of every level, and the number of entries per way
+- the top-level testbench: all ten runs pass on the RTL
+- the four-state reset simulation (`make reset-x`)
+- floorplan, power grid, scan and placement of every level, checked by `scripts/check_floorplan.py`
 
-Open:
+Open (`signoff/pending` lists each open check with its reason):
 
-- the top-level testbench and its workload figure
-- the outlines at 512 entries and setup timing at placement
-- clock tree, routing, hand-off views and sign-off at every level (`signoff/pending` lists each open check)
+- placed timing of the LRN and the top, and the WAY's utilization against 52%
+- mutant survivors in the WAY's hit-bit and aging paths
+- clock trees of the LRN and the top, routing, hand-off views and sign-off at every level
 - the scan shift simulation and the flat timing script across the hierarchy
 - the ECO revision
 
@@ -52,7 +57,7 @@ Open:
 - OpenROAD, with its Python interface for the OpenDB scripts
 - Verilator for the testbench, and Icarus Verilog for `scripts/reset_x.sh`
 - KLayout for the GDS
-- rumur for `make -C model/murphi model`
+- rumur (Debian package) for `make model`
 - GNU make and Python 3, with the ASAP7 platform from `$FLOW_HOME/platforms/asap7`
 
 ## Running
