@@ -121,9 +121,16 @@ module cbt_lrn_map (
   logic [127:0] read_word;
   logic [7:0]   merged_clk;
 
+  // Each lane is replaced through a constant select. Yosys writes a variable
+  // part-select assignment as a select with a negative base, which Verilator
+  // evaluates as base 0, and the tag would then only reach lane 0.
   always_comb begin
     read_word = macro_rdata[pending_vlan[11]];
-    read_word[pending_vlan[2:0]*16 +: 16] = pending_tag;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (pending_vlan[2:0] == 3'(lane)) begin
+        read_word[lane*16 +: 16] = pending_tag;
+      end
+    end
   end
 
   for (genvar g = 0; g < 8; g++) begin : g_merged
