@@ -297,6 +297,10 @@ module cbt_tb;
   // workload hooks
   bit keep_learned = 1'b0;
   logic [43:0] lookup_pool[$];
+  logic [43:0] side_pool[2][$];  // looked up only as source (0) or only as destination (1)
+  int side_next[2] = '{0, 0};
+  bit keep_dead = 1'b0;
+  logic [43:0] dead_pool[$];     // aged out and never offered again, so every lookup must miss
   longint learned_times[$];
   longint retired_sum = 0;
   int retired_count = 0;
@@ -386,6 +390,9 @@ module cbt_tb;
           retired_count++;
         end
         make_absent(n.key);
+        if (keep_dead) begin
+          dead_pool.push_back(n.key);
+        end
       end
       NT_INSERT_FAILED: begin
         if (!b.expect_new) begin
@@ -525,9 +532,23 @@ module cbt_tb;
     return {ABSENT_VLAN, $urandom()};
   endfunction
 
-  function automatic logic [43:0] pick_key();
+  function automatic logic [43:0] pick_key(bit dst);
     logic [43:0] key;
+    int side;
+    side = dst ? 1 : 0;
+    if (side_pool[side].size() > 0 && (lookup_pool.size() == 0 || $urandom_range(1) == 0)
+        && !(absent_every > 0 && $urandom_range(absent_every - 1) == 0)) begin
+      if (side_next[side] >= side_pool[side].size()) begin
+        side_next[side] = 0;
+      end
+      key = side_pool[side][side_next[side]];
+      side_next[side]++;
+      return key;
+    end
     if (lookup_pool.size() == 0 || (absent_every > 0 && $urandom_range(absent_every - 1) == 0)) begin
+      if (dead_pool.size() > 0 && $urandom_range(1) == 0) begin
+        return dead_pool[$urandom_range(dead_pool.size() - 1)];
+      end
       return absent_key();
     end
     if (pool_next >= lookup_pool.size()) begin
@@ -578,8 +599,8 @@ module cbt_tb;
       single_cycle <= cycle + 1;
     end else if (lookup_on && !in_core_reset && (lookup_full || (cycle + 1) % 16 != 15)) begin
       r.valid = 1'b1;
-      r.src = pick_key();
-      r.dst = pick_key();
+      r.src = pick_key(1'b0);
+      r.dst = pick_key(1'b1);
     end
     if (r.valid) begin
       r.droppable = droppable_window || in_core_reset;
@@ -1407,6 +1428,7 @@ module cbt_tb;
     set_ctrl(1'b1, 1'b1);
     target = TABLE_CAPACITY * 70 / 100;
     keep_learned = 1'b1;
+    keep_dead = 1'b1;
     absent_every = 8;
     lookup_on = 1'b1;
     feed_target = target;
@@ -1748,18 +1770,22 @@ module cbt_tb;
       lookup_once(error_cases[i][43:0], error_cases[i][43:0]);
     end
 
-    // errors in copy A seen by source lookups
+    // Errors in one copy, seen by the lookups that read it. Parity errors and mixed double errors go to
+    // copy B, the others to copy A, so that both copies meet single and double errors in every way.
     sbe = 0;
     dbe = 0;
     foreach (error_cases[i]) begin
+      logic [1:0] copy;
       kind = error_cases[i][279:276];
       key = error_cases[i][43:0];
+      copy = kind == 3 || kind == 5 ? 2'b10 : 2'b01;
       raw_write(error_cases[i][273:272], error_cases[i][266:256], error_cases[i][247:128], error_cases[i][255:248],
-                2'b01);
-      planted[i] = 2'b01;
+                copy);
+      planted[i] = copy;
       if (kind >= 4) begin
         b = bindings[key];
-        b.src_miss = 1'b1;
+        b.src_miss = copy[0];
+        b.dst_miss = copy[1];
         bindings[key] = b;
       end
     end
@@ -1786,7 +1812,7 @@ module cbt_tb;
     expect_counter(REG_CNT_LOOKUP_SBE, 0, "CNT_LOOKUP_SBE after clear");
     expect_counter(REG_CNT_LOOKUP_DBE, 0, "CNT_LOOKUP_DBE after clear");
 
-    // one sweep scrubs copy A from the good copy
+    // one sweep scrubs the bad copy from the good one
     foreach (planted[i]) begin
       planted[i] = 2'b00;
     end
@@ -1799,6 +1825,7 @@ module cbt_tb;
       key = error_cases[i][43:0];
       b = bindings[key];
       b.src_miss = 1'b0;
+      b.dst_miss = 1'b0;
       bindings[key] = b;
       lookup_once(key, key);
     end
@@ -1852,6 +1879,15 @@ module cbt_tb;
     end
     expect_counter(REG_CNT_LOOKUP_DBE, dbe, "CNT_LOOKUP_DBE after the entries were invalidated");
     expect_counter(REG_CNT_UNCORRECTABLE, 4, "CNT_UNCORRECTABLE");
+    foreach (error_cases[i]) begin
+      if (error_cases[i][279:276] == 4) begin
+        cpu_read(error_cases[i][273:272], error_cases[i][266:256], result);
+        if (result.valid) begin
+          fail($sformatf("READ of invalidated way %0d index %0d returns valid", error_cases[i][273:272],
+                         error_cases[i][266:256]));
+        end
+      end
+    end
 
     // relocation reads the good copy of every victim
     program_collide_vlans(2, 5);
@@ -1908,9 +1944,32 @@ module cbt_tb;
   endtask
 
   // AGING
+  // A key of a programmed VLAN whose way 0 candidate lies in [low, high) and is not taken yet
+  bit taken[WAY_ENTRIES];
+
+  function automatic logic [43:0] way0_key(int low, int high, int salt);
+    logic [43:0] key;
+    int index;
+    for (int attempt = 0; attempt < 100_000; attempt++) begin
+      key = {WORK_VLANS[attempt % 8], 32'hB000_0000 ^ (32'(salt) << 20) ^ 32'(attempt) * 32'h0001_0DCD};
+      index = int'(cbt_index(2'd0, key));
+      if (index >= low && index < high && !taken[index]) begin
+        taken[index] = 1'b1;
+        return key;
+      end
+    end
+    fail($sformatf("bench error: no key found for way 0 indices %0d to %0d", low, high - 1));
+    return '0;
+  endfunction
+
   task automatic test_aging();
     logic [43:0] keys[16];
     logic [43:0] alive[2];
+    logic [43:0] one_sided[2][WAY_ENTRIES / 16];
+    logic [43:0] warmed[WAY_ENTRIES / 16];
+    longint warmed_aged_at[WAY_ENTRIES / 16];
+    bit warm_checked;
+    result_t result;
     longint aged_at[16];
     longint enabled;
     longint first;
@@ -1940,6 +1999,62 @@ module cbt_tb;
     for (int i = 0; i < 5; i++) begin
       learn_and_wait(collide_key(0, i), 10'(i + 20));
     end
+
+    // Keys looked up only as source or only as destination, one of each in every block of 16 indices
+    // of way 0, so that every idle way 0 entry above shares its block with entries that are hit.
+    foreach (taken[i]) begin
+      taken[i] = 1'b0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      taken[cbt_index(2'd0, keys[i])] = 1'b1;
+    end
+    foreach (alive[i]) begin
+      taken[cbt_index(2'd0, alive[i])] = 1'b1;
+    end
+    for (int i = 0; i < 5; i++) begin
+      taken[cbt_index(2'd0, collide_key(0, i))] = 1'b1;
+    end
+    for (int i = 0; i < 3; i++) begin
+      taken[cbt_index(2'd0, {12'h0C0 + 12'(i), 32'hD00D_0000 + 32'(i * 7)})] = 1'b1;
+    end
+    for (int side = 0; side < 2; side++) begin
+      for (int block = 0; block < WAY_ENTRIES / 16; block++) begin
+        one_sided[side][block] = way0_key(16 * block, 16 * block + 16, side);
+        send_event(one_sided[side][block], 10'(block));
+      end
+    end
+    foreach (warmed[block]) begin
+      warmed[block] = way0_key(16 * block, 16 * block + 16, 2);
+      warmed_aged_at[block] = -1;
+      send_event(warmed[block], 10'(block));
+    end
+    wait_quiet();
+    for (int side = 0; side < 2; side++) begin
+      for (int block = 0; block < WAY_ENTRIES / 16; block++) begin
+        if (!is_present(one_sided[side][block]) || bindings[one_sided[side][block]].in_stash
+            || bindings[one_sided[side][block]].way != 2'd0) begin
+          fail($sformatf("key %h with a free way 0 candidate was not placed in way 0", one_sided[side][block]));
+        end
+        side_pool[side].push_back(one_sided[side][block]);
+      end
+    end
+
+    // one source or destination hit in every block sets the hit bit, then the keys are left alone
+    foreach (warmed[block]) begin
+      if (block % 2 == 0) begin
+        lookup_once(warmed[block], absent_key());
+      end else begin
+        lookup_once(absent_key(), warmed[block]);
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      cpu_read(2'd0, 11'(cbt_index(2'd0, warmed[i])), result);
+      if (!result.valid || !result.hit || result.data[43:0] != warmed[i]) begin
+        fail($sformatf("READ after a %s lookup hit of %h: valid %0d hit %0d key %h", i == 0 ? "source" : "destination",
+                       warmed[i], result.valid, result.hit, result.data[43:0]));
+      end
+    end
+    keep_dead = 1'b1;
     absent_every = 2;
     lookup_on = 1'b1;
 
@@ -1948,10 +2063,30 @@ module cbt_tb;
     marker = notes.size();
     set_ctrl(1'b1, 1'b1);
     enabled = cycle;
-    while (cycle < enabled + 6 * age_interval) begin
+    warm_checked = 1'b0;
+    while (cycle < enabled + 7 * age_interval) begin
       bit done;
       wait_cycles(32);
-      done = 1'b1;
+
+      // The first sweep has refreshed the entries that were hit and cleared their hit bits, and the
+      // second has not started.
+      if (!warm_checked && cycle >= enabled + age_interval + 3600) begin
+        warm_checked = 1'b1;
+        for (int i = 0; i < 2; i++) begin
+          cpu_read(2'd0, 11'(cbt_index(2'd0, warmed[i])), result);
+          if (!result.valid || result.hit || result.data[119:118] < 2) begin
+            fail($sformatf("entry %h hit before the first sweep reads valid %0d hit %0d age %0d after it",
+                           warmed[i], result.valid, result.hit, result.data[119:118]));
+          end
+        end
+      end
+      done = warm_checked;
+      foreach (warmed[block]) begin
+        if (warmed_aged_at[block] < 0 && !is_present(warmed[block])) begin
+          warmed_aged_at[block] = cycle;
+        end
+        done &= warmed_aged_at[block] >= 0;
+      end
       for (int i = 0; i < 16; i++) begin
         if (aged_at[i] < 0 && !is_present(keys[i])) begin
           aged_at[i] = cycle;
@@ -1985,6 +2120,17 @@ module cbt_tb;
                        i / 4, aged_at[i] - first, expected - first));
       end
     end
+
+    // a hit entry is refreshed by the first sweep and then ages like one written at age 3, one sweep later
+    foreach (warmed[block]) begin
+      if (warmed_aged_at[block] < 0) begin
+        fail($sformatf("entry %h hit once before aging never aged out", warmed[block]));
+      end else if (first >= 0 && (warmed_aged_at[block] < first + (7 * age_interval) / 2
+                                  || warmed_aged_at[block] > first + (19 * age_interval) / 4)) begin
+        fail($sformatf("entry %h hit once before aging aged out %0d cycles after the first, expected about %0d",
+                       warmed[block], warmed_aged_at[block] - first, 4 * age_interval));
+      end
+    end
     stash_aged = 0;
     for (int i = marker; i < notes.size(); i++) begin
       stash_aged += notes[i].kind == NT_AGED_OUT && notes[i].in_stash;
@@ -2000,6 +2146,14 @@ module cbt_tb;
     foreach (alive[i]) begin
       if (!is_present(alive[i])) begin
         fail($sformatf("key %h aged out although looked up", alive[i]));
+      end
+    end
+    for (int side = 0; side < 2; side++) begin
+      for (int block = 0; block < WAY_ENTRIES / 16; block++) begin
+        if (!is_present(one_sided[side][block])) begin
+          fail($sformatf("key %h aged out although looked up as %s", one_sided[side][block],
+                         side == 0 ? "source" : "destination"));
+        end
       end
     end
 
