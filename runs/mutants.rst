@@ -22,6 +22,10 @@ The mutant check runs in CI from the landing whose bench first passed. Each leve
      - 8421c24
      - not run: the workload failed with no mutant on
      - not run
+   * - ``cbt``
+     - a48e1f3
+     - 24 of 30
+     - 13 of 20
    * - ``cbt_lrn``
      - 42e42e3
      - 22 of 30
@@ -31,4 +35,4 @@ WAY. The first survivors were in the hit bits that lookups set and the aging swe
 
 LRN. With no mutant on, the workload run failed on the LRN RTL as Yosys reads it: a looked-up tag read 0000 where the map held 05b0. The VLAN map's read-modify-write wrote the tag through a part-select with a variable base. Yosys wrote that as a 128-bit select of the 16-bit tag with a negative base, which the simulator evaluated at base 0, so every map write to lanes 1 to 7 stored 0000. The merge now uses constant selects. The survivors left include the map's write gating and merged lanes, which the bench reads back for a few VLANs only.
 
-Not run yet: the top's mutant count after the map fix.
+The top draws its mutants over every level. At a48e1f3 it caught 24 of 30 (80%) and 13 of 20 in control logic (65%), both short of their bars, in a run of 816 s.

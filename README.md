@@ -27,7 +27,7 @@ Timing is at SS (0.63 V, 100 C). Placement figures use ideal clocks and no timin
 | Clock skew and insertion | 100 ps, 595 ps | `cbt_way` alone after its tree: 79 ps skew, 225.7 to 305.1 ps arrival; not measured over all levels | clock tree at 512 entries (66b4c3c) |
 | Static IR drop | 3% per rail | not measured yet | |
 | DRC and LVS | no class of error beyond a stock block's | not measured yet | |
-| Mutants | 85% of 30, 70% of 20 in control | `cbt_way` 26 of 30 (87%), control 18 of 20 (90%); `cbt_lrn` 22 of 30 (73%) | `signoff run signoff/LEVEL.toml --only mutants` (a48e1f3 for the WAY, 42e42e3 for the LRN) |
+| Mutants | 85% of 30, 70% of 20 in control | `cbt_way` 26 of 30 (87%), control 18 of 20 (90%); `cbt_lrn` 22 of 30 (73%); `cbt` 24 of 30 (80%), control 13 of 20 (65%) | `signoff run signoff/LEVEL.toml --only mutants` (a48e1f3 for the WAY, 42e42e3 for the LRN, a48e1f3 for the top) |
 
 The run records are in `runs/` (`runs/runs.rst` has the table of runs). We set `WAY_ENTRIES` to 512 after the trial synthesis, so the block has 21 SRAM macros instead of the 37 planned at 1,024 entries.
 
@@ -45,7 +45,7 @@ Closed:
 Open (`signoff/pending` lists each open check with its reason):
 
 - placed timing of the LRN and the top, and the WAY's utilization against 52%
-- mutant survivors in the LRN (the VLAN map's write gating and merged lanes), and the top's mutant count
+- mutant survivors in the LRN (the VLAN map's write gating and merged lanes) and at the top
 - clock trees of the LRN and the top, routing, hand-off views and sign-off at every level
 - the scan shift simulation and the flat timing script across the hierarchy
 - the ECO revision
