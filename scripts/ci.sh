@@ -23,7 +23,7 @@ step() {
 
 # SOURCES
 sources() {
-  step "sources-$1" signoff run "signoff/$1.toml" --only lock,design,bench,mutants \
+  step "sources-$1" signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants \
     --out "build/signoff-ci/$1" -j "$threads"
 }
 

@@ -1617,6 +1617,21 @@ module cbt_tb;
       end
       if (n.in_stash) begin
         stash_roams++;
+        // the same key again with its tag and access point: new MAC in place, no notification
+        if (stash_roams == 1) begin
+          marker = notes.size();
+          mac = 48'h0A0B_0C0D_0E0F;
+          send_event(key, bindings[key].ap, 1, mac);
+          learn_and_wait({FRAME_VLANS[2], 32'h0B00_EEEE}, 10'd6);
+          if (notes.size() != marker + 1 || last_note().kind != NT_LEARNED) begin
+            fail($sformatf("an event for stash key %h that changes neither tag nor access point is notified", key));
+          end
+          stash_read(n.index, result);
+          if (!result.valid || result.data[43:0] != key || result.data[91:44] != mac) begin
+            fail($sformatf("stash slot %0d holds key %h mac %h after the event, expected %h mac %h", n.index,
+                           result.data[43:0], result.data[91:44], key, mac));
+          end
+        end
         // exactly one copy: once deleted, the key must miss
         if (stash_roams == 2) begin
           cpu_delete(key, status);
@@ -1737,6 +1752,43 @@ module cbt_tb;
   int readback_first[5] = '{0, 6, 12, 18, 4};
   int readback_second[5] = '{1, 7, 13, 19, 15};
 
+  // candidates held by the error cases and the colliding sets of the test, per way
+  bit ecc_used[WAYS][WAY_ENTRIES];
+
+  function automatic void mark_ecc_used();
+    for (int i = 0; i < case_total; i++) begin
+      ecc_used[error_cases[i][273:272]][error_cases[i][266:256]] = 1'b1;
+    end
+    for (int set = 2; set < 4; set++) begin
+      for (int member = 0; member < 5; member++) begin
+        for (int way = 0; way < way_total; way++) begin
+          ecc_used[way][cbt_index(2'(way), collide_key(set, member))] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  // A key whose four candidates are all unused. A macro of 0 or more also fixes its macro in way 0.
+  function automatic logic [43:0] quiet_key(int salt, int macro, bit claim);
+    logic [43:0] key;
+    bit clear;
+    for (int attempt = 0; attempt < 100_000; attempt++) begin
+      key = {12'hE00 + 12'(salt), 32'(attempt) * 32'h9E37_79B1 ^ 32'h0F1E_2D3C};
+      clear = macro < 0 || int'(cbt_index(2'd0, key)) / 256 == macro;
+      for (int way = 0; way < way_total; way++) begin
+        clear &= !ecc_used[way][cbt_index(2'(way), key)];
+      end
+      if (clear) begin
+        for (int way = 0; way < way_total && claim; way++) begin
+          ecc_used[way][cbt_index(2'(way), key)] = 1'b1;
+        end
+        return key;
+      end
+    end
+    fail($sformatf("bench error: no quiet key for salt %0d", salt));
+    return '0;
+  endfunction
+
   task automatic test_ecc();
     logic [3:0] kind;
     logic [1:0] way;
@@ -1749,8 +1801,11 @@ module cbt_tb;
     binding_t b;
     int sbe;
     int dbe;
+    int marker;
+    logic [119:0] data;
 
     watchdog_cycles = 150_000;
+    mark_ecc_used();
 
     // clean entries in every way
     foreach (error_cases[i]) begin
@@ -1796,6 +1851,17 @@ module cbt_tb;
     end
     expect_counter(REG_CNT_LOOKUP_SBE, sbe, "CNT_LOOKUP_SBE");
     expect_counter(REG_CNT_LOOKUP_DBE, dbe, "CNT_LOOKUP_DBE");
+
+    // Until the sweep below has ended, lookups of unused candidates keep copy A of the way 0
+    // macro of case 4 busy and copy B free, so reads of its copy B error start in copy B.
+    if (error_cases[4][273:272] != 2'd0 || error_cases[4][279:276] != 4'd5) begin
+      fail("bench error: error case 4 is not the mixed double error of way 0");
+    end
+    side_pool[0].push_back(quiet_key(4, int'(error_cases[4][266:256]) / 256, 1'b0));
+    side_pool[1].push_back(quiet_key(5, (int'(error_cases[4][266:256]) / 256 + 1) % MACROS_PER_COPY, 1'b0));
+    absent_every = 0;
+    lookup_on = 1'b1;
+
     // Reads are slow over APB, so five cases are read back, one of every kind, in every way. Cases are
     // listed way by way with five kinds each.
     foreach (readback_first[n]) begin
@@ -1821,6 +1887,9 @@ module cbt_tb;
     set_ctrl(1'b1, 1'b1);
     wait_cycles(int'(age_interval + 3600));
     set_ctrl(1'b1, 1'b0);
+    lookup_on = 1'b0;
+    side_pool[0].delete();
+    side_pool[1].delete();
     foreach (error_cases[i]) begin
       key = error_cases[i][43:0];
       b = bindings[key];
@@ -1941,6 +2010,38 @@ module cbt_tb;
       lookup_once(collide_key(3, i), collide_key(3, i));
     end
     expect_counter(REG_CNT_UNCORRECTABLE, 5, "CNT_UNCORRECTABLE after the probe");
+
+    // CPU commands that meet both copies bad end UNCORRECTABLE, with no notification or count
+    marker = notes.size();
+    key = quiet_key(1, -1, 1'b1);
+    data = entry(key, 48'h0000_0000_0051, 16'h5151, 10'd51, 2'd3);
+    raw_write(2'd1, 11'(cbt_index(2'd1, key)), data ^ (120'd3 << 20), secded_check(data), 2'b11);
+    tbl_command(CPU_READ, 2'd1, 11'(cbt_index(2'd1, key)), 2'd0, result, 1'b1);
+    if (result.status != CPU_UNCORRECTABLE) begin
+      fail($sformatf("READ of an entry with both copies bad returns status %0d", result.status));
+    end
+    cpu_read(2'd1, 11'(cbt_index(2'd1, key)), result);
+    if (result.status != CPU_OK || result.valid) begin
+      fail($sformatf("READ after an uncorrectable READ returns status %0d valid %0d", result.status, result.valid));
+    end
+    key = quiet_key(2, -1, 1'b1);
+    data = entry(key, 48'h0000_0000_0052, 16'h5252, 10'd52, 2'd3);
+    raw_write(2'd2, 11'(cbt_index(2'd2, key)), data ^ (120'd5 << 30), secded_check(data), 2'b11);
+    reg_write(REG_TBL_DATA0, key[31:0]);
+    reg_write(REG_TBL_DATA0 + 4, {20'd0, key[43:32]});
+    tbl_command(CPU_DELETE, 2'd0, 11'd0, 2'd0, result);
+    if (result.status != CPU_UNCORRECTABLE) begin
+      fail($sformatf("DELETE whose probe meets both copies bad returns status %0d", result.status));
+    end
+    cpu_read(2'd2, 11'(cbt_index(2'd2, key)), result);
+    if (result.valid) begin
+      fail("the candidate with both copies bad is still valid after the DELETE");
+    end
+    wait_cycles(300);
+    if (notes.size() != marker) begin
+      fail("a CPU command that met both copies bad sent a notification");
+    end
+    expect_counter(REG_CNT_UNCORRECTABLE, 5, "CNT_UNCORRECTABLE after CPU commands");
   endtask
 
   // AGING
@@ -1977,6 +2078,8 @@ module cbt_tb;
     logic [43:0] refused_by_hit;
     logic [43:0] refused_by_insert;
     logic [43:0] accepted;
+    logic [43:0] poisoned;
+    int lowest;
     logic [1:0] status;
     int marker;
     int stash_aged;
@@ -2168,6 +2271,26 @@ module cbt_tb;
       sacrifice[i] = {12'h0C0 + 12'(i), 32'hD00D_0000 + 32'(i * 7)};
       cpu_write(2'd0, sacrifice[i], 16'h5500, 10'(i), 2'd0);
     end
+
+    // An entry at age 0 below the sacrifices in way 0 is reported first. Both its copies go bad
+    // before its AGE_DELETE, which must then report it UNCORRECTABLE and not AGED_OUT.
+    lowest = WAY_ENTRIES;
+    foreach (sacrifice[i]) begin
+      lowest = int'(cbt_index(2'd0, sacrifice[i])) < lowest ? int'(cbt_index(2'd0, sacrifice[i])) : lowest;
+    end
+    poisoned = '0;
+    for (int salt = 3; salt < 8 && poisoned == '0; salt++) begin
+      logic [43:0] key;
+      key = way0_key(0, lowest, salt);
+      cpu_read(2'd0, 11'(cbt_index(2'd0, key)), result);
+      if (!result.valid) begin
+        poisoned = key;
+      end
+    end
+    if (poisoned == '0) begin
+      fail("bench error: no free way 0 entry below the sacrifices");
+    end
+    cpu_write(2'd0, poisoned, 16'h5503, 10'd3, 2'd0);
     refused_by_hit = {12'h0D0, 32'hCAFE_0001};
     refused_by_insert = {12'h0D1, 32'hCAFE_0002};
     accepted = {12'h0D2, 32'hCAFE_0003};
@@ -2180,6 +2303,21 @@ module cbt_tb;
     // the report of every entry above by the second interval.
     set_ctrl(1'b1, 1'b1);
     wait_cycles(int'(2 * age_interval));
+    begin
+      note_t expected;
+      logic [119:0] data;
+      binding_t b;
+      data = entry(poisoned, 48'h0000_0000_0053, 16'h5503, 10'd3, 2'd0);
+      raw_write(2'd0, 11'(cbt_index(2'd0, poisoned)), data ^ (120'd3 << 70), secded_check(data), 2'b11);
+      b = bindings[poisoned];
+      b.miss_ok = 1'b1;
+      bindings[poisoned] = b;
+      expected = '{default: 0};
+      expected.way = 2'd0;
+      expected.index = 11'(cbt_index(2'd0, poisoned));
+      expected.key = poisoned;
+      uncorrectable_expected.push_back(expected);
+    end
     lookup_once(refused_by_hit, absent_key());
     cpu_insert(refused_by_insert, 16'h6612, 10'd12, status);
     if (status != CPU_OK) begin
@@ -2205,6 +2343,9 @@ module cbt_tb;
     end
     if (count_notes(NT_AGED_OUT, accepted, marker) != 1) begin
       fail("an idle entry at age zero was not aged out");
+    end
+    if (count_notes(NT_AGED_OUT, poisoned, marker) != 0 || uncorrectable_expected.size() != 0) begin
+      fail("an aged-out entry with both copies bad was not reported UNCORRECTABLE by its AGE_DELETE");
     end
     foreach (sacrifice[i]) begin
       if (is_present(sacrifice[i])) begin
@@ -2432,6 +2573,36 @@ module cbt_tb;
       end
     end
 
+    // A MAP_WRITE while reserved-kind frames are taken back to back. Every taken frame reads the
+    // map, so the write has to wait for a free map cycle.
+    snoop_gap_percent = 0;
+    reg_write(REG_TBL_DATA0, {4'd0, 12'h7A7, 16'h7A7E});
+    for (int i = 0; i < 160; i++) begin
+      f = '{default: 0};
+      f.build = 1'b1;
+      f.kind = 3;
+      f.key = work_key(4000 + i);
+      f.ihl = 5;
+      frame_queue.push_back(f);
+    end
+    tbl_command(CPU_MAP_WRITE, 2'd0, 11'd0, 2'd0, result);
+    if (result.status != CPU_OK) begin
+      fail($sformatf("MAP_WRITE during a frame burst returns status %0d", result.status));
+    end
+    map_tag[12'h7A7] = 16'h7A7E;
+    wait_frames_sent();
+    wait_cycles(50);
+    expect_counter(REG_CNT_SN_MALFORMED, malformed + 160, "CNT_SN_MALFORMED after reserved frames");
+    learn_and_wait({12'h7A7, 32'h0A07_0A07}, 10'd7);
+    if (!is_present({12'h7A7, 32'h0A07_0A07})) begin
+      fail("a key of the VLAN mapped during the frame burst was not learned");
+    end else begin
+      cpu_read(bindings[{12'h7A7, 32'h0A07_0A07}].way, bindings[{12'h7A7, 32'h0A07_0A07}].index, result);
+      if (!result.valid || result.data[107:92] != 16'h7A7E) begin
+        fail($sformatf("key of the VLAN mapped during the frame burst carries tag %h", result.data[107:92]));
+      end
+    end
+
     // notifications held back: both FIFOs fill, CPU commands still finish
     nt_ready_percent = 0;
     snoop_gap_percent = 0;
@@ -2549,6 +2720,7 @@ module cbt_tb;
     logic [1:0] status;
     int marker;
     int slots;
+    int resident_slot;
 
     watchdog_cycles = 150_000;
     reg_expect(REG_CTRL, 32'h1);
@@ -2608,6 +2780,23 @@ module cbt_tb;
     cpu_read(2'd3, 11'(cbt_index(2'd3, key)), result);
     if (result.valid) begin
       fail("READ of an empty entry returns valid");
+    end
+
+    // indices past the table end with FAILED and reach no entry
+    set_data(entry(key, 48'h1111_2222_3333, 16'h0BAD, 10'h0BD, 2'd1));
+    reg_write(REG_TBL_CHECK, 32'h0);
+    for (int op = 0; op < 3; op++) begin
+      logic [10:0] beyond;
+      beyond = op == 2 ? 11'h7FF : 11'(WAY_ENTRIES + cbt_index(2'd1, key) % (2048 - WAY_ENTRIES));
+      tbl_command(3'(op), 2'd1, beyond, 2'b11, result);
+      if (result.status != CPU_FAILED) begin
+        fail($sformatf("table op %0d at index %0d returns status %0d, expected FAILED", op, beyond, result.status));
+      end
+    end
+    cpu_read(2'd1, 11'(cbt_index(2'd1, key)), result);
+    if (result.status != CPU_OK || !result.valid || result.data != value || result.check != secded_check(value)) begin
+      fail($sformatf("entry %h after commands past the table: status %0d valid %0d data %h check %h", key,
+                     result.status, result.valid, result.data, result.check));
     end
 
     // INSERT and DELETE give no notification
@@ -2689,6 +2878,30 @@ module cbt_tb;
     count_stash(slots);
     if (slots < STASH_RESIDENTS_MAX) begin
       fail($sformatf("%0d stash slots valid after six failed walks", slots));
+    end
+
+    // INSERT of a resident updates its slot in place
+    resident_slot = -1;
+    for (int slot = 0; slot < STASH_SLOTS && resident_slot < 0; slot++) begin
+      stash_read(slot, result);
+      if (result.valid && is_present(result.data[43:0])) begin
+        resident_slot = slot;
+        key = result.data[43:0];
+      end
+    end
+    if (resident_slot < 0) begin
+      fail("no resident found for the INSERT of a held stash key");
+    end else begin
+      cpu_insert(key, 16'h2DD2, 10'h2D2, status);
+      if (status != CPU_OK) begin
+        fail($sformatf("INSERT of resident %h returns status %0d", key, status));
+      end
+      stash_read(resident_slot, result);
+      if (!result.valid || result.data[43:0] != key || result.data[107:92] != 16'h2DD2 || result.data[117:108] != 10'h2D2) begin
+        fail($sformatf("stash slot %0d after INSERT of its key holds valid %0d key %h tag %h ap %h", resident_slot,
+                       result.valid, result.data[43:0], result.data[107:92], result.data[117:108]));
+      end
+      lookup_once(key, key);
     end
     wait_cycles(1000);
   endtask
