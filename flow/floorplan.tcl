@@ -52,19 +52,19 @@ proc round_up {value grid} {
 if {[info exists macro_master]} {
   # The macro row stands along the north edge from the west end. The corner east of it, by the
   # spine, and the band under it take the logic. The band must carry every wire from the pin
-  # channels to the corner, so it sets the height, and the width follows the shape of the top.
+  # channels to the corner, so it sets the height, and the width follows from the core area.
   set macro [$db findMaster $macro_master]
   set macro_width [expr {double([$macro getWidth]) / $dbu}]
   set macro_height [expr {double([$macro getHeight]) / $dbu}]
-  set macro_pairs [expr {[llength [lsearch -all [lmap inst $macros {[$inst getMaster] getName}] $macro_master]] / 2}]
-  set row_width [expr {$macro_pairs * (2 * $macro_width + $macro_pin_channel) \
-    + ($macro_pairs - 1) * $macro_pair_gap}]
-  set band [expr {max($min_logic_band, sqrt($core_area / $core_aspect) - $macro_height)}]
-  set band [round_up $band 2.16]
+  set row_width 0.0
+  foreach {orient gap} $macro_row {
+    set row_width [expr {$row_width + $macro_width + ($gap eq "" ? 0 : $gap)}]
+  }
+  set band [round_up $min_logic_band 2.16]
   set core_height [expr {$band + [round_up $macro_height 0.27]}]
-  set core_width [expr {max($row_width + $spine_corner, $core_height * $core_aspect)}]
+  set core_width [expr {max($row_width + $spine_corner, $core_area / $core_height)}]
   set core_width [round_up $core_width 0.432]
-  puts "OUTLINE $macro_pairs macro pairs in a row [format %.2f $row_width] um wide, corner [format %.2f [expr {$core_width - $row_width}]] um, logic band [format %.2f $band] um"
+  puts "OUTLINE [expr {([llength $macro_row] + 1) / 2}] macros in a row [format %.2f $row_width] um wide, corner [format %.2f [expr {$core_width - $row_width}]] um, logic band [format %.2f $band] um"
 } elseif {[info exists partition_places]} {
   # The partitions and channels set the die, and the utilization only follows from it.
   foreach {name orient column row} $partition_places {
@@ -77,6 +77,7 @@ if {[info exists macro_master]} {
   set die_width [expr {2 * $edge_margin + [dict get $width west] + [dict get $width east] \
     + [dict get $width spine] + 2 * $partition_channel}]
   set die_height [expr {2 * $edge_margin + max($side_height, $spine_height)}]
+  set die_width [expr {max($die_width, $die_aspect * $die_height)}]
   set core_width [round_up [expr {$die_width - 2 * $core_margin}] 0.432]
   set core_height [round_up [expr {$die_height - 2 * $core_margin}] 2.16]
   puts "OUTLINE partitions and [format %.1f $partition_channel] um channels"

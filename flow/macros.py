@@ -61,54 +61,56 @@ def place_row():
                         key=lambda m: natural_key(m.getName()))
     copy_a = [m for m in row_macros if re.search(setting("macro_copy_a"), m.getName())]
     copy_b = [m for m in row_macros if re.search(setting("macro_copy_b"), m.getName())]
-    pairs = len(row_macros) // 2
-    per_copy = pairs
+    per_copy = len(row_macros) // 2
 
     # Copies are told apart by instance name. Without a match the first half in name order is copy A.
     if len(copy_a) != per_copy or len(copy_b) != per_copy or set(copy_a) & set(copy_b):
         print(f"MACROS copy names did not match, taking name order for {len(row_macros)} macros")
         copy_a = row_macros[:per_copy]
         copy_b = row_macros[per_copy:]
-    if not pairs or len(row_macros) != 2 * pairs or len(copy_a) != per_copy or len(copy_b) != per_copy:
-        print(f"MACROS expected {2 * pairs} {master_name}, found {len(row_macros)}")
+    if not per_copy or len(row_macros) != 2 * per_copy or len(copy_a) != per_copy or len(copy_b) != per_copy:
+        print(f"MACROS expected an even number of {master_name}, found {len(row_macros)}")
         sys.exit(1)
 
     # MACRO ROW
-    # Each pair is an MY macro (pins east) and an R0 macro (pins west) facing one channel.
-    channel = int(round(float(setting("macro_pin_channel")) * dbu))
-    pair_gap = int(round(float(setting("macro_pair_gap")) * dbu))
+    # The row is given west to east as orientations and the gaps between them. An MY macro has
+    # its pins on the east edge and an R0 macro on the west edge. Each pin edge gets a strip
+    # kept free for the hold buffers of its inputs, and a pin channel is kept free of logic.
+    layout = design.evalTclString("join $macro_row \\n").split("\n")
+    orients = layout[0::2]
+    gaps = [int(round(float(gap) * dbu)) for gap in layout[1::2]]
+    order = copy_a + copy_b
+    if len(orients) != len(order):
+        print(f"MACROS macro_row names {len(orients)} macros, the netlist has {len(order)}")
+        sys.exit(1)
 
     master = row_macros[0].getMaster()
     width = master.getWidth()
     height = master.getHeight()
     y = snap_down(core.yMax() - height, track_grid)
     x = core.xMin()
-    order = copy_a + copy_b
+    boxes = []
+    for inst, orient, gap in zip(order, orients, gaps + [0]):
+        x = core.xMin() + snap_down(x - core.xMin(), site_width)
+        inst.setOrient(orient)
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("FIRM")
+        boxes.append((x, x + width, orient))
+        print(f"MACROS {inst.getName()} {orient} at {x / dbu:.3f} {y / dbu:.3f}")
+        x = x + width + gap
 
-    for pair in range(pairs):
-        west, east = order[2 * pair], order[2 * pair + 1]
-        west_x = core.xMin() + snap_down(x - core.xMin(), site_width)
-        east_x = core.xMin() + snap_down(west_x + width + channel - core.xMin(), site_width)
-
-        west.setOrient("MY")
-        west.setLocation(west_x, y)
-        west.setPlacementStatus("FIRM")
-        east.setOrient("R0")
-        east.setLocation(east_x, y)
-        east.setPlacementStatus("FIRM")
-
-        # KEEP-OUTS IN THE PIN CHANNEL
-        # The strips beside the pin edges are kept apart from the middle of the channel, so that
-        # the clock tree stage can release them to the hold buffers of the macro inputs.
-        channel_x1 = west_x + width + halo + end_cap_room
-        channel_x2 = east_x - halo - end_cap_room
-        add_blockage(block, channel_x1, y, channel_x1 + hold_room, y + height)
-        add_blockage(block, channel_x2 - hold_room, y, channel_x2, y + height)
-        add_blockage(block, channel_x1 + hold_room, y, channel_x2 - hold_room, y + height)
-
-        print(f"MACROS pair {pair}: {west.getName()} MY at {west_x / dbu:.3f} {y / dbu:.3f}, "
-              f"{east.getName()} R0 at {east_x / dbu:.3f} {y / dbu:.3f}")
-        x = east_x + width + pair_gap
+    # KEEP-OUTS
+    for west_x, east_x, orient in boxes:
+        if orient == "MY":
+            strip_x = east_x + halo + end_cap_room
+            add_blockage(block, strip_x, y, strip_x + hold_room, y + height)
+        else:
+            strip_x = west_x - halo - end_cap_room
+            add_blockage(block, strip_x - hold_room, y, strip_x, y + height)
+    for (west_x, east_x, west_orient), (next_west, next_east, east_orient) in zip(boxes, boxes[1:]):
+        channel_x1 = east_x + halo + end_cap_room + (hold_room if west_orient == "MY" else 0)
+        channel_x2 = next_west - halo - end_cap_room - (hold_room if east_orient == "R0" else 0)
+        add_blockage(block, channel_x1, y, channel_x2, y + height)
 
 
 def place_columns():
@@ -145,18 +147,21 @@ def place_columns():
 
 
 def place_partitions():
-    # WAYs fill the west and east columns, the LRN the north end of the spine between them.
+    # WAYs fill the west and east columns, the LRN the north end of the spine between them,
+    # in the middle of the spine so that both columns reach it alike.
     spec = design.evalTclString("join $partition_places \\n").split("\n")
     edge = int(round(float(setting("edge_margin")) * dbu))
     channel = int(round(float(setting("partition_channel")) * dbu))
     places = list(zip(spec[0::4], spec[1::4], spec[2::4], spec[3::4]))
     widths = {column: block.findInst(name).getMaster().getWidth() for name, _, column, _ in places}
+    west_edge = die.xMin() + edge + widths["west"]
+    east_edge = die.xMax() - edge - widths["east"]
     for name, orient, column, row in places:
         inst = block.findInst(name)
         width = inst.getMaster().getWidth()
         height = inst.getMaster().getHeight()
         x = {"west": die.xMin() + edge,
-             "spine": die.xMin() + edge + widths["west"] + channel,
+             "spine": (west_edge + east_edge - width) // 2,
              "east": die.xMax() - edge - width}[column]
         y = die.yMax() - edge - height if row == "north" else die.yMin() + edge
         x = core.xMin() + snap_down(x - core.xMin(), site_width)
@@ -169,13 +174,13 @@ def place_partitions():
 
     # REGIONS
     # The hub's logic stays at the south end of the spine under the LRN. The pass-through
-    # stages stand in the spine channels, stage 1 west of the LRN and stage 2 east of it.
+    # stages stand in the spine beside it, stage 1 west of the LRN and stage 2 east of it.
     boxes = {column + "_" + row: block.findInst(name).getBBox() for name, _, column, row in places}
     spine = boxes["spine_north"]
     areas = {
         "hub": (spine.xMin(), core.yMin(), spine.xMax(), spine.yMin() - channel),
-        "west_channel": (boxes["west_north"].xMax(), core.yMin(), spine.xMin(), core.yMax()),
-        "east_channel": (spine.xMax(), core.yMin(), boxes["east_north"].xMin(), core.yMax()),
+        "spine_west": (boxes["west_north"].xMax(), core.yMin(), spine.xMin(), core.yMax()),
+        "spine_east": (spine.xMax(), core.yMin(), boxes["east_north"].xMin(), core.yMax()),
     }
     rules = design.evalTclString("join $cell_regions \\n").split("\n")
     rules = list(zip(rules[0::2], rules[1::2]))

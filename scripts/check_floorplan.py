@@ -170,29 +170,33 @@ report("macros/placed", not unfixed and not outside and not overlaps,
 report("macros/grid", not off_grid, f"{len(off_grid)} off the placement grid")
 
 channels = []
+corner_facing = []
 if has_setting("macro_master") and macros:
     row = sorted((m for m in macros if m.getMaster().getName() == setting("macro_master")),
                  key=lambda m: m.getBBox().xMin())
-    pairs = len(row) // 2
+    layout = setting_list("macro_row")
+    planned = layout[0::2]
+    gaps = [float(gap) for gap in layout[1::2]]
     orients = [m.getOrient() for m in row]
-    report("macros/orientation", orients == ["MY", "R0"] * pairs,
-           f"west to east {' '.join(orients)}")
+    report("macros/orientation", orients == planned,
+           f"west to east {' '.join(orients)}, planned {' '.join(planned)}")
     north_gap = max(core.yMax() - m.getBBox().yMax() for m in row)
     same_row = len({m.getBBox().yMin() for m in row}) == 1
     report("macros/north_edge", same_row and north_gap <= int(2.16 * dbu),
            f"one row: {same_row}, at most {um(north_gap):.2f} um below the north edge")
     copy_a = [m for m in row if re.search(setting("macro_copy_a"), m.getName())]
     copy_b = [m for m in row if re.search(setting("macro_copy_b"), m.getName())]
-    report("macros/copies", len(copy_a) == pairs and len(copy_b) == pairs
+    report("macros/copies", len(copy_a) == len(row) // 2 and len(copy_b) == len(row) // 2
            and max(m.getBBox().xMax() for m in copy_a) < min(m.getBBox().xMin() for m in copy_b),
            f"copy A {len(copy_a)} macros west of copy B {len(copy_b)}")
-    wanted = float(setting("macro_pin_channel"))
-    for pair in range(pairs):
-        west, east = row[2 * pair], row[2 * pair + 1]
+    for index, (west, east) in enumerate(zip(row, row[1:])):
+        wanted = gaps[index] if index < len(gaps) else -1.0
         width = um(east.getBBox().xMin() - west.getBBox().xMax())
-        channels.append((west, east))
-        report(f"macros/channel{pair}", abs(width - wanted) <= 0.11,
+        report(f"macros/gap{index}", abs(width - wanted) <= 0.11,
                f"{width:.3f} um between {west.getName()} and {east.getName()}, planned {wanted}")
+        if west.getOrient() == "MY" or east.getOrient() == "R0":
+            channels.append((west, east))
+    corner_facing = [m for m in row[-1:] if m.getOrient() == "MY"]
 
 hard = [b.getBBox() for b in block.getBlockages() if not b.isSoft()]
 buffer_master = db.findMaster(HOLD_BUFFER)
@@ -250,11 +254,18 @@ if has_setting("partition_places"):
         boxes[(column, row)] = inst.getBBox()
         report(f"partitions/{name}", inst.getOrient() == orient,
                f"{inst.getOrient()} in the {row} {column}, planned {orient}")
+    # The top's own logic regions in the spine bound a channel as a partition does.
+    region_boxes = [box for region in block.getRegions() for box in region.getBoundaries()]
     gaps = []
     for row in ("north", "south"):
         if ("west", row) in boxes and ("east", row) in boxes and ("spine", "north") in boxes:
-            gaps.append(boxes[("spine", "north")].xMin() - boxes[("west", row)].xMax())
-            gaps.append(boxes[("east", row)].xMin() - boxes[("spine", "north")].xMax())
+            west_edge = boxes[("west", row)].xMax()
+            east_edge = boxes[("east", row)].xMin()
+            spine = boxes[("spine", "north")]
+            gaps.append(min([spine.xMin() - west_edge]
+                            + [box.xMin() - west_edge for box in region_boxes if box.xMin() >= west_edge]))
+            gaps.append(min([east_edge - spine.xMax()]
+                            + [east_edge - box.xMax() for box in region_boxes if box.xMax() <= east_edge]))
     for column in ("west", "east"):
         if (column, "north") in boxes and (column, "south") in boxes:
             gaps.append(boxes[(column, "north")].yMin() - boxes[(column, "south")].yMax())
@@ -265,24 +276,39 @@ if has_setting("partition_places"):
            f"channels and margins from {um(min(gaps)):.2f} to {um(max(gaps)):.2f} um, at most 12")
 
 # KEEP-OUTS
+# A pin channel is covered by keep-outs from macro to macro, with a strip beside each pin edge
+# that faces it, wide enough for the hold buffers of that macro's inputs.
 if channels:
-    for pair, (west, east) in enumerate(channels):
-        room = hold_room_needed(west)
+    halo = int(round(float(setting("macro_halo")) * dbu))
+    end_caps = int(round(0.3 * dbu))
+    for index, (west, east) in enumerate(channels):
         x1, x2 = west.getBBox().xMax(), east.getBBox().xMin()
         y1, y2 = west.getBBox().yMin(), west.getBBox().yMax()
-        halo = int(round(float(setting("macro_halo")) * dbu))
         inside = sorted((b for b in hard if b.xMin() >= x1 and b.xMax() <= x2
                          and b.yMin() <= y1 and b.yMax() >= y2), key=lambda b: b.xMin())
-        end_caps = int(round(0.3 * dbu))
         covered = bool(inside) and inside[0].xMin() <= x1 + halo + end_caps \
             and inside[-1].xMax() >= x2 - halo - end_caps \
             and all(a.xMax() >= b.xMin() for a, b in zip(inside, inside[1:]))
-        strip_west = inside[0].xMax() - inside[0].xMin() if len(inside) >= 3 else 0
-        strip_east = inside[-1].xMax() - inside[-1].xMin() if len(inside) >= 3 else 0
-        report(f"keepout/channel{pair}", covered and min(um(strip_west), um(strip_east)) >= room,
-               f"channel {'covered' if covered else 'not covered'} by {len(inside)} keep-outs, "
-               f"{um(strip_west):.2f} and {um(strip_east):.2f} um strips kept for hold buffers beside the pin edges, "
-               f"{room:.2f} um needed for {HOLD_BUFFERS_PER_INPUT} on each input")
+        strips = []
+        if west.getOrient() == "MY":
+            strips.append((west, um(inside[0].xMax() - inside[0].xMin()) if len(inside) >= 2 else 0))
+        if east.getOrient() == "R0":
+            strips.append((east, um(inside[-1].xMax() - inside[-1].xMin()) if len(inside) >= 2 else 0))
+        wide_enough = all(width >= hold_room_needed(inst) for inst, width in strips)
+        report(f"keepout/channel{index}", covered and bool(strips) and wide_enough,
+               f"channel {'covered' if covered else 'not covered'} by {len(inside)} keep-outs, strips of "
+               + " and ".join(f"{width:.2f} um ({hold_room_needed(inst):.2f} needed)" for inst, width in strips)
+               + f" beside the pin edges, for {HOLD_BUFFERS_PER_INPUT} buffers on each input")
+if has_setting("macro_row"):
+    for inst in corner_facing:
+        pin_edge = inst.getBBox().xMax()
+        halo = int(round(float(setting("macro_halo")) * dbu))
+        end_caps = int(round(0.3 * dbu))
+        strip = [b for b in hard if b.xMin() <= pin_edge + halo + end_caps and b.xMax() > pin_edge + halo + end_caps
+                 and b.yMin() <= inst.getBBox().yMin() and b.yMax() >= inst.getBBox().yMax()]
+        width = um(strip[0].xMax() - strip[0].xMin()) if strip else 0
+        report(f"keepout/{inst.getName()}", width >= hold_room_needed(inst),
+               f"{width:.2f} um kept beside the pin edge that faces the logic, {hold_room_needed(inst):.2f} um needed")
 
 intruders = []
 for inst in block.getInsts():

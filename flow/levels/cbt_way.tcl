@@ -2,16 +2,16 @@
 set target_utilization 0.52
 set growth_allowance 1.15        ;# clock tree, repair and hold buffers on top of the scanned netlist
 set core_margin 2.16
-set core_aspect 1.78             ;# width over height, so that two WAYs and the spine make a 2:1 top
-set min_logic_band 28.08         ;# rows south of the macro row, for the wires from the pin channels
+set min_logic_band 36.72         ;# rows south of the macro row, for the wires from the pin channels
 
 # MACROS
-# One R0 and MY pair for every two macros, copy A west of copy B.
+# Copy A west of copy B, given west to east as orientation and gap. Copy A's two macros face
+# one pin channel. Copy B's first macro has a narrower channel to itself, and its second
+# faces the logic corner, so that the band under the row carries the wires of three macros.
 set macro_master fakeram_256x128
 set macro_copy_a {^copy_a}
 set macro_copy_b {^copy_b}
-set macro_pin_channel 18.0       ;# every read, write and address wire of a pair leaves at its south end
-set macro_pair_gap 1.08
+set macro_row {MY 18.0 R0 1.08 MY 10.8 MY}
 set macro_halo 1.0
 set hold_buffer_room 2.0         ;# keep-out strip beside each macro pin edge, released for hold buffers
 set spine_corner 40.0            ;# least width east of the row, by the spine, for the port logic
@@ -46,9 +46,10 @@ set legalize_displacement {60 100}
 # CLOCK TREE
 set cts_cluster_size 16
 set cts_cluster_diameter 25
+set clock_balance_reach 80      ;# um, tree nets a buffer may move to, around it
 set hold_margin 6                ;# flat timing read hold inside a block a few ps worse than alone
 
 # ROUTING STAGE
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15}
+set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.1}
 set droute_end_iter 30
 set repair_on_global_routes 0
