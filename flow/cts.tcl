@@ -28,6 +28,7 @@ set started [clock seconds]
 # the tree and hung on the register tree after it.
 set sram_clocks {}
 set gate_clocks {}
+set partition_clocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] && [string match fake* [$master getName]]} {
@@ -37,13 +38,17 @@ foreach inst [$block getInsts] {
         $iterm disconnect
       }
     }
+  } elseif {[$master isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend partition_clocks $iterm [$iterm getNet]
+    $iterm disconnect
   } elseif {[string match ICG* [$master getName]]} {
     set iterm [$inst findITerm CLK]
     lappend gate_clocks $iterm [$iterm getNet]
     $iterm disconnect
   }
 }
-puts "CTS [expr {[llength $sram_clocks] / 2}] SRAM and [expr {[llength $gate_clocks] / 2}] clock gate pins taken off the tree"
+puts "CTS [expr {[llength $sram_clocks] / 2}] SRAM, [expr {[llength $gate_clocks] / 2}] clock gate and [expr {[llength $partition_clocks] / 2}] partition pins taken off the tree"
 
 # TREE
 clock_tree_synthesis \
@@ -59,9 +64,11 @@ set_placement_padding -global -left 0 -right 0
 estimate_parasitics -placement
 
 # SRAMS AND GATES ON THE REGISTER TREE
-# Each goes on the net that feeds the nearest leaf buffer, at the depth of that buffer. A gate is
-# joined directly. An SRAM gets a strong buffer of its own at the mouth of its pin channel, and
-# is moved to another tree net below once the arrivals are known.
+# Each SRAM gets a strong buffer of its own at the mouth of its pin channel. Clock gates are
+# grouped by place, a few to a buffer, because hundreds of them on the nets that feed the leaf
+# buffers made those nets so heavy that gated flops came 300 ps late. Every new buffer starts
+# on the net that feeds the nearest leaf buffer and is moved to another tree net below, once
+# the arrivals are known.
 proc nearest_leaf {leaves x y} {
   set best ""
   set best_distance 0
@@ -112,18 +119,63 @@ foreach {iterm old_net} $sram_clocks {
   incr count
 }
 
-set joined 0
+set gate_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set gates_per_buffer 6
+set buffers_per_feed 3           ;# a dozen on one net made every gated flop on it 100 ps late
+set feed_loads {}
+set gate_reach [expr {round(20 * $dbu)}]
+set gates {}
 foreach {iterm old_net} $gate_clocks {
-  set location [[$iterm getInst] getLocation]
-  set leaf [lindex [nearest_leaf $leaves {*}$location] 0]
-  if {$leaf eq ""} {
-    $iterm connect $old_net
-    continue
-  }
-  $iterm connect [[$leaf findITerm A] getNet]
-  incr joined
+  lappend gates $iterm
 }
-puts "CTS $joined clock gates joined the register tree"
+set gate_groups 0
+while {[llength $gates] > 0} {
+  set first [lindex $gates 0]
+  lassign [[$first getInst] getLocation] first_x first_y
+  set group {}
+  set rest {}
+  foreach iterm $gates {
+    lassign [[$iterm getInst] getLocation] x y
+    if {[llength $group] < $gates_per_buffer && abs($x - $first_x) + abs($y - $first_y) <= $gate_reach} {
+      lappend group $iterm
+    } else {
+      lappend rest $iterm
+    }
+  }
+  set gates $rest
+
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $group {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  set open_leaves {}
+  foreach leaf $leaves {
+    set feed [[$leaf findITerm A] getNet]
+    if {![dict exists $feed_loads $feed] || [dict get $feed_loads $feed] < $buffers_per_feed} {
+      lappend open_leaves $leaf
+    }
+  }
+  set leaf [lindex [nearest_leaf $open_leaves $x $y] 0]
+  set feed [[$leaf findITerm A] getNet]
+  dict incr feed_loads $feed
+  set buffer [odb::dbInst_create $block $gate_buffer clkbuf_gate_$gate_groups]
+  set net [odb::dbNet_create $block clknet_gate_$gate_groups]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $group {
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr gate_groups
+}
+puts "CTS [expr {[llength $gate_clocks] / 2}] clock gates on $gate_groups buffers of their own"
 global_connect
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement $legalize_displacement
@@ -139,57 +191,6 @@ report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-
-# SRAM CLOCK ARRIVAL
-# The wire to a pin channel delays an SRAM against the registers. Its buffer is moved to the tree
-# net whose arrival, plus the delay measured from the first net, comes closest to the registers'
-# mean arrival at SS.
-proc slow_arrival {pin_name} {
-  return [get_property [lindex [get_pins $pin_name] 0] arrival_max_rise]
-}
-
-set slow_times {}
-dict for {pin times} [dict get [::clock_arrival::latencies {fakeram_256x128 fakeregfile_64x64}] clk] {
-  lappend slow_times [expr {[dict get $times slow] * 1e12}]
-}
-set mean [expr {[tcl::mathop::+ {*}$slow_times] / [llength $slow_times]}]
-set tree_nets {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]] && ![string match clkbuf_sram* [$inst getName]]} {
-    lappend tree_nets [[$inst findITerm Y] getNet] [$inst getName]/Y
-  }
-}
-for {set index 0} {$index < $count} {incr index} {
-  set buffer [$block findInst clkbuf_sram_$index]
-  set input [$buffer findITerm A]
-  set feed [$input getNet]
-  set feed_driver ""
-  foreach {net driver} $tree_nets {
-    if {$net eq $feed} {
-      set feed_driver $driver
-    }
-  }
-  set sram_pin ""
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      set sram_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  set offset [expr {[slow_arrival $sram_pin] - [slow_arrival $feed_driver]}]
-  set best $feed
-  set best_error 1e9
-  foreach {net driver} $tree_nets {
-    set error [expr {abs([slow_arrival $driver] + $offset - $mean)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
-  $input disconnect
-  $input connect $best
-  estimate_parasitics -placement
-  puts "CTS $sram_pin from [$best getName], [format %.1f [slow_arrival $sram_pin]] ps against the registers' mean of [format %.1f $mean] ps at SS"
-}
 
 # CLOCK GATES
 # Each gate drives its flops directly, so it is upsized until they see 55 ps at SS, which keeps
@@ -212,6 +213,99 @@ foreach inst [$block getInsts] {
 puts "CTS $resized clock gate upsizing steps"
 estimate_parasitics -placement
 
+# SRAM AND GATE CLOCK ARRIVAL
+# The wire to a pin channel delays an SRAM against the registers, and a gate adds its own delay
+# to its flops. Each of their buffers is moved to the tree net nearby, above the leaf buffers,
+# whose arrival plus the delay measured from the first net brings the SRAM or a gated flop
+# closest to the registers' mean arrival at SS, and back if that came out worse.
+proc slow_arrival {pin_name} {
+  return [get_property [lindex [get_pins $pin_name] 0] arrival_max_rise]
+}
+
+set balanced {}
+for {set index 0} {$index < $count} {incr index} {
+  set buffer [$block findInst clkbuf_sram_$index]
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend balanced $buffer [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+for {set index 0} {$index < $gate_groups} {incr index} {
+  set buffer [$block findInst clkbuf_gate_$index]
+  set gated_sink ""
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] eq $buffer || $gated_sink ne ""} {
+      continue
+    }
+    foreach sink [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+      if {[[[$sink getInst] getMaster] isSequential] && $gated_sink eq ""} {
+        set gated_sink [[$sink getInst] getName]/[[$sink getMTerm] getName]
+      }
+    }
+  }
+  if {$gated_sink ne ""} {
+    lappend balanced $buffer $gated_sink
+  }
+}
+
+set slow_times {}
+dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  lappend slow_times [expr {[dict get $times slow] * 1e12}]
+}
+set mean [expr {[tcl::mathop::+ {*}$slow_times] / [llength $slow_times]}]
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] && ![string match clkbuf_sram* [$inst getName]]
+      && ![string match clkbuf_gate* [$inst getName]] && [lsearch -exact $leaves $inst] < 0} {
+    lappend tree_nets [[$inst findITerm Y] getNet] $inst
+  }
+}
+set reach [expr {round($clock_balance_reach * $dbu)}]
+foreach {buffer pin} $balanced {
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  set feed_driver ""
+  foreach {net driver} $tree_nets {
+    if {$net eq $feed} {
+      set feed_driver $driver
+    }
+  }
+  if {$feed_driver eq ""} {
+    continue
+  }
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set offset [expr {[slow_arrival $pin] - [slow_arrival [$feed_driver getName]/Y]}]
+  set best $feed
+  set best_error 1e9
+  foreach {net driver} $tree_nets {
+    lassign [$driver getLocation] x y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} {
+      continue
+    }
+    set error [expr {abs([slow_arrival [$driver getName]/Y] + $offset - $mean)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  set before [slow_arrival $pin]
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  if {abs([slow_arrival $pin] - $mean) > abs($before - $mean)} {
+    $input disconnect
+    $input connect $feed
+    estimate_parasitics -placement
+    set best $feed
+  }
+  puts "CTS [$buffer getName] for $pin from [$best getName], [format %.1f [slow_arrival $pin]] ps against the registers' mean of [format %.1f $mean] ps at SS"
+}
+
+if {[llength $partition_clocks] > 0} {
+  source [file dirname [info script]]/cts_top.tcl
+}
+
 # SETUP REPAIR
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_utilization 70
 set_placement_padding -global -left 1 -right 1
@@ -231,7 +325,9 @@ foreach blockage [$block getBlockages] {
   }
 }
 puts "CTS $released hold buffer strips released"
-repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+# Port registers behind clock gates in the LRN arrive late, and their inputs need thousands of
+# hold buffers, more than the default share of a fifth of the instances.
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 40
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement $legalize_displacement
 set_placement_padding -global -left 0 -right 0
@@ -251,7 +347,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # REGISTER ARRIVALS
 # Clock gates and SRAMs are left out, as in the sign-off skew figure.
-dict for {clock pins} [::clock_arrival::latencies {fakeram_256x128 fakeregfile_64x64}] {
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   set arrivals {}
   dict for {pin times} $pins {
     dict for {corner time} $times {

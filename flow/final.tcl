@@ -45,7 +45,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # REGISTER ARRIVALS
 # Clock gates and SRAMs are left out, as in the sign-off skew figure.
-dict for {clock pins} [::clock_arrival::latencies {fakeram_256x128 fakeregfile_64x64}] {
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   set arrivals {}
   dict for {pin times} $pins {
     dict for {corner time} $times {

@@ -58,6 +58,15 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement $legalize_displacement
 set_placement_padding -global -left 0 -right 0
+
+# SETUP REPAIR
+# The fanout repair above buffers wide nets such as the reset by fanout alone, so timing is
+# repaired here, against ideal clocks, before it is judged.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 50 -max_utilization 70
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $legalize_displacement
+set_placement_padding -global -left 0 -right 0
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -24,7 +24,7 @@ if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
 foreach corner $corners {
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS typical TT fast FF} $corner]
   set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
   foreach flavor {LVT RVT SLVT} {
     read_liberty {*}$option $lib_dir/asap7sc7p5t_AO_${flavor}_${tag}_nldm_211120.lib.gz

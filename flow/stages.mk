@@ -34,7 +34,7 @@ FLOW_COMMON = flow/stages.mk flow/platform.tcl flow/levels/$(LEVEL).tcl $(PARTIT
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.py flow/pins.py flow/scan.py flow/pdn.tcl
 GPL_INPUTS = $(BUILD_DIR)/2_floorplan.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl flow/scan.py
 PLACE_INPUTS = $(BUILD_DIR)/3_1_gpl.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl flow/picture.py
-CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(SDC_FUNC) $(FLOW_COMMON) flow/cts.tcl
+CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(SDC_FUNC) $(FLOW_COMMON) flow/cts.tcl flow/cts_top.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb $(SDC_FUNC) $(FLOW_COMMON) flow/route.tcl
 FINAL_INPUTS = $(BUILD_DIR)/5_route.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
 
@@ -141,11 +141,12 @@ check_floorplan_cases: $(BUILD_DIR)/3_1_gpl.odb
 	@echo "check_floorplan failed on both wrong inputs, as it must"
 
 # ABSTRACTS FOR THE TOP
-# The views come from the placed database, one corner for each session.
-# ABSTRACT_SOURCE = 4_cts or 6_final takes them from a later stage.
-ABSTRACT_SOURCE ?= 3_place
+# The views come from the routed database, one corner for each session.
+# ABSTRACT_SOURCE = 3_place or 4_cts takes them from an earlier stage, for a first trial of the top.
+ABSTRACT_SOURCE ?= 6_final
 abstract: $(BUILD_DIR)/$(LEVEL).lef
 
 $(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
 	$(call run_logged,$(STAGE_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_CORNER=slow $(OPENROAD_TCL) flow/abstract.tcl,4_abstract_slow)
+	$(call run_logged,$(STAGE_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_CORNER=typical $(OPENROAD_TCL) flow/abstract.tcl,4_abstract_typical)
 	$(call run_logged,$(STAGE_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_CORNER=fast $(OPENROAD_TCL) flow/abstract.tcl,4_abstract_fast)

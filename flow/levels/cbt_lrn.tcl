@@ -53,6 +53,7 @@ set legalize_displacement {60 100}
 # CLOCK TREE
 set cts_cluster_size 16
 set cts_cluster_diameter 25
+set clock_balance_reach 200      ;# um, the whole block, since the gates by the snoop pins need the upper nets
 set hold_margin 6                ;# flat timing read hold inside a block a few ps worse than alone
 
 # ROUTING STAGE
