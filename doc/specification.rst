@@ -584,24 +584,29 @@ The die is a 2:1 rectangle, long west to east. The four WAYs stand in a two-by-t
      - Size
      - Placement
    * - die
-     - to be measured, 2:1
+     - 561.2 x 280.8 um, 2:1
      -
    * - WAY
-     - to be measured
+     - 156.8 x 125.3 um (core 152.5 x 121.0)
      - ``u_way0`` R0 north-west, ``u_way1`` MX south-west, ``u_way2`` MY north-east, ``u_way3`` R180 south-east
+   * - spine
+     - 207.5 um wide between the WAY columns
+     - the LRN in its middle, the pass-through stages beside it
    * - LRN
-     - core 67.0 x 200.9 um at the first placement
+     - 77.3 x 194.4 um (core 73.0 x 190.1)
      - north end of the spine
    * - hub
-     - to be measured
-     - south end of the spine
+     - 77.3 x 56 um
+     - south end of the spine, under the LRN
    * - channels
-     - at most 12 um
-     - die margins, WAY to WAY, WAY to spine, LRN to hub
+     - 10 um, at most 12 um
+     - die margins, WAY to WAY, LRN to hub
 
-Inside a WAY, in its own R0 frame, the four macros stand in one row along the north edge, which is the die edge for every copy. They form two R0 and MY pairs whose pin edges face a shared channel. Copy A is the western pair and copy B the eastern pair. The logic sits in the band south of the row and in the corner next to the spine, where the pins are. The pin channels keep room for about five hold buffers on each macro input. If the band cannot carry the read data and the inputs at global route, the WAY is made taller, not denser.
+The WAYs set the die's height, and the spine takes the width that a 2:1 die leaves. It is wider than the LRN, so the pass-through stages stand in the spine on either side of the LRN, where their flops have room and their wires stay short.
 
-Pass-through bits run straight west to east on M6 over the WAYs, each bit at its own height. Stage 1 flops stand in the west spine channel and stage 2 in the east spine channel, about 230 um from their pins. Port buffers stand in the die margins. The update, read-back and lookup buses run north to south on M7 and in the spine channels.
+Inside a WAY, in its own R0 frame, the four macros stand in one row along the north edge, which is the die edge for every copy. From the west they are copy A's two macros (MY and R0) facing one 18 um pin channel, copy B's first macro (MY) with a 10.8 um channel of its own, and copy B's second macro (MY), whose pins face the logic directly. The logic sits in the 36.7 um band south of the row and in the corner next to the spine, where the pins are. Each pin edge keeps a 2 um strip for about five hold buffers on each macro input. The band carries the read data and the inputs of three macros to the corner. With two shared channels and a 28 um band it overflowed at global placement, so the WAY was made taller, not denser (see the run records).
+
+Pass-through bits run straight west to east on M6 over the WAYs, each bit at its own height. Stage 1 flops stand in the spine west of the LRN and stage 2 east of it, about 190 um from their pins. Port buffers stand in the die margins. The update, read-back and lookup buses run north to south on M7 and in the spine.
 
 Partitions route and strap on M1 to M5. The top routes on M1 to M7 and carries power on M8 and M9, joined to each partition's M5 straps by via stacks.
 
@@ -641,32 +646,32 @@ Sizes and margins
 Outline
 ~~~~~~~
 
-The outlines are being redone for 512 entries. The method is the plan's, and the dimensions will be taken from the routed databases.
+The outlines follow from the synthesized netlists at 512 entries.
 
-- Each partition's core is its macro area plus its standard cells and taps, divided by the target utilization, 52% in the WAY and 54% in the LRN. Utilization is measured at the routed database.
-- The WAY's height is the macro height with its halo plus the logic band, and the band must carry every wire from the pin channels to the corner by the spine. Its width then follows from the core area and from the shape that the top needs.
-- The die width is two WAYs, the spine and four channels, and its height is two WAYs and three channels. The WAY's shape is chosen so that this makes a 2:1 rectangle.
+- Each partition's core is its macro area plus its standard cells and taps, divided by the target utilization, 52% in the WAY and 54% in the LRN. The cells are taken from synthesis with the scan flops' extra area and 15% for the clock tree, repair and hold buffers. Utilization is measured at the routed database.
+- The WAY's height is the macro height plus the logic band, and the band must carry every wire from the pin channels to the corner by the spine. Its width then follows from the core area.
+- The die's height is two WAYs and three channels. Its width is twice its height, and the spine takes what the two WAY columns and their margins leave.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Macros (um\ :sup:`2`)
-     - Standard cells
+     - Standard cells and taps
      - Target utilization
      - Core (um)
    * - WAY
      - 4 x 16.72 x 84 = 5,618
-     - about 23,600 cells, area to be measured
+     - 3,862 + 108 um\ :sup:`2` planned
      - 52%
-     - to be measured
+     - 152.5 x 121.0 = 18,446 um\ :sup:`2`
    * - LRN
      - 2 x 1,404 + 3 x 8.36 x 28 = 3,511
-     - 18,904 cells, area to be measured
+     - 3,883 + 84 um\ :sup:`2` planned
      - 54%
-     - 67.0 x 200.9 at the first placement (51.8% placed)
+     - 73.0 x 190.1 = 13,877 um\ :sup:`2`
 
-The first placement, at 1,024 entries, gave a WAY 162 um tall and a die of 530 x 354 um (1.5:1). At 512 entries the macro row is half as long, and the outlines are redone from the new WAY.
+The first placement, at 1,024 entries, gave a WAY 162 um tall and a die of 530 x 354 um (1.5:1). At 512 entries a WAY of 200 x 112 um gave a 2:1 die with 10 um channels, but only 40% utilization in the WAY. The WAY is now sized for 52%, and the spine takes up the width.
 
 The partition port budgets are derived in the Integration notes, section "Partition port budgets".
 

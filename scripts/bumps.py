@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
 # Prints the top's [power] sources: the chip's bumps over our die, each rail every 50 um in
-# both directions, VSS offset from VDD by half a pitch in x and in y. M9 runs north to south,
-# so each rail's M9 straps must pass under its bumps: VDD at x = 25 + 50k, VSS at x = 50 + 50k.
+# both directions. M9 runs north to south, so each bump stands on a strap of its rail: the
+# top's grid puts VDD straps at x = 10.36 + 25k and VSS straps at x = 7.16 + 25k, and the
+# bumps take VDD at x = 10.36 + 50k and VSS at x = 32.16 + 50k, VSS half a pitch up in y.
 import argparse
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--width", type=float, default=540.0)
-    parser.add_argument("--height", type=float, default=270.0)
+    parser.add_argument("--width", type=float, default=561.168)
+    parser.add_argument("--height", type=float, default=280.8)
+    parser.add_argument("--vdd-x", type=float, default=10.36, help="first VDD strap under a bump")
+    parser.add_argument("--vss-x", type=float, default=32.16, help="first VSS strap under a bump")
     parser.add_argument("--pitch", type=int, default=50)
     parser.add_argument("--pad", type=int, default=16, help="bump pad size in um")
     args = parser.parse_args()
@@ -18,18 +21,20 @@ def main():
     half_pad = args.pad // 2
     offsets = range(-half_pad, half_pad + 1, 4)
 
-    rails = {"VDD": args.pitch // 2, "VSS": args.pitch}
+    rails = {"VDD": (args.vdd_x, args.pitch // 2), "VSS": (args.vss_x, args.pitch)}
     print("[power]")
-    for net, first in rails.items():
+    for net, (first_x, first_y) in rails.items():
         points = []
-        for x in range(first, int(args.width), args.pitch):
-            for y in range(first, int(args.height), args.pitch):
+        x = first_x
+        while x < args.width:
+            for y in range(first_y, int(args.height), args.pitch):
                 points += [(x, y + offset) for offset in offsets
                            if 0 < y + offset < args.height]
+            x += args.pitch
         print(f"sources.{net} = [")
         for start in range(0, len(points), 5):
             row = points[start:start + 5]
-            print("  " + ", ".join(f'["M9", {x}.0, {y}.0]' for x, y in row) + ",")
+            print("  " + ", ".join(f'["M9", {x:.2f}, {y}.0]' for x, y in row) + ",")
         print("]")
 
 

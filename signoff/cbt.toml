@@ -20,14 +20,14 @@ sdc = ["constraints/cbt_shift.sdc"]
 name = "cbt_way"
 lef = "build/cbt_way/cbt_way.lef"
 gds = "build/cbt_way/6_final.gds"
-lib = { slow = "build/cbt_way/cbt_way_SS.lib", typical = "build/cbt_way/cbt_way_TT.lib", fast = "build/cbt_way/cbt_way_FF.lib" }
+lib = { slow = "build/cbt_way/cbt_way_ss.lib", typical = "build/cbt_way/cbt_way_tt.lib", fast = "build/cbt_way/cbt_way_ff.lib" }
 model = ["rtl/cbt_way.sv"]
 
 [[macro]]
 name = "cbt_lrn"
 lef = "build/cbt_lrn/cbt_lrn.lef"
 gds = "build/cbt_lrn/6_final.gds"
-lib = { slow = "build/cbt_lrn/cbt_lrn_SS.lib", typical = "build/cbt_lrn/cbt_lrn_TT.lib", fast = "build/cbt_lrn/cbt_lrn_FF.lib" }
+lib = { slow = "build/cbt_lrn/cbt_lrn_ss.lib", typical = "build/cbt_lrn/cbt_lrn_tt.lib", fast = "build/cbt_lrn/cbt_lrn_ff.lib" }
 model = ["rtl/cbt_lrn.sv"]
 
 # MEMORIES INSIDE THE PARTITIONS
@@ -88,116 +88,135 @@ from = ["u_hub.ack_rdata", "u_hub.ack_error"]
 reason = "The core holds read data and error stable while its acknowledge is high, and the bridge loads them only on the synchronized acknowledge."
 
 # POWER
-# The chip's M9 bumps over the die, written by scripts/bumps.py for the first estimate of
-# 540 x 270 um. Each bump feeds its strap at five points under its 16 um pad.
+# The chip's M9 bumps over the die, written by scripts/bumps.py for the die of 561.2 x 280.8 um.
+# Each bump feeds its strap at five points under its 16 um pad.
 [power]
 sources.VDD = [
-  ["M9", 25.0, 17.0], ["M9", 25.0, 21.0], ["M9", 25.0, 25.0], ["M9", 25.0, 29.0], ["M9", 25.0, 33.0],
-  ["M9", 25.0, 67.0], ["M9", 25.0, 71.0], ["M9", 25.0, 75.0], ["M9", 25.0, 79.0], ["M9", 25.0, 83.0],
-  ["M9", 25.0, 117.0], ["M9", 25.0, 121.0], ["M9", 25.0, 125.0], ["M9", 25.0, 129.0], ["M9", 25.0, 133.0],
-  ["M9", 25.0, 167.0], ["M9", 25.0, 171.0], ["M9", 25.0, 175.0], ["M9", 25.0, 179.0], ["M9", 25.0, 183.0],
-  ["M9", 25.0, 217.0], ["M9", 25.0, 221.0], ["M9", 25.0, 225.0], ["M9", 25.0, 229.0], ["M9", 25.0, 233.0],
-  ["M9", 75.0, 17.0], ["M9", 75.0, 21.0], ["M9", 75.0, 25.0], ["M9", 75.0, 29.0], ["M9", 75.0, 33.0],
-  ["M9", 75.0, 67.0], ["M9", 75.0, 71.0], ["M9", 75.0, 75.0], ["M9", 75.0, 79.0], ["M9", 75.0, 83.0],
-  ["M9", 75.0, 117.0], ["M9", 75.0, 121.0], ["M9", 75.0, 125.0], ["M9", 75.0, 129.0], ["M9", 75.0, 133.0],
-  ["M9", 75.0, 167.0], ["M9", 75.0, 171.0], ["M9", 75.0, 175.0], ["M9", 75.0, 179.0], ["M9", 75.0, 183.0],
-  ["M9", 75.0, 217.0], ["M9", 75.0, 221.0], ["M9", 75.0, 225.0], ["M9", 75.0, 229.0], ["M9", 75.0, 233.0],
-  ["M9", 125.0, 17.0], ["M9", 125.0, 21.0], ["M9", 125.0, 25.0], ["M9", 125.0, 29.0], ["M9", 125.0, 33.0],
-  ["M9", 125.0, 67.0], ["M9", 125.0, 71.0], ["M9", 125.0, 75.0], ["M9", 125.0, 79.0], ["M9", 125.0, 83.0],
-  ["M9", 125.0, 117.0], ["M9", 125.0, 121.0], ["M9", 125.0, 125.0], ["M9", 125.0, 129.0], ["M9", 125.0, 133.0],
-  ["M9", 125.0, 167.0], ["M9", 125.0, 171.0], ["M9", 125.0, 175.0], ["M9", 125.0, 179.0], ["M9", 125.0, 183.0],
-  ["M9", 125.0, 217.0], ["M9", 125.0, 221.0], ["M9", 125.0, 225.0], ["M9", 125.0, 229.0], ["M9", 125.0, 233.0],
-  ["M9", 175.0, 17.0], ["M9", 175.0, 21.0], ["M9", 175.0, 25.0], ["M9", 175.0, 29.0], ["M9", 175.0, 33.0],
-  ["M9", 175.0, 67.0], ["M9", 175.0, 71.0], ["M9", 175.0, 75.0], ["M9", 175.0, 79.0], ["M9", 175.0, 83.0],
-  ["M9", 175.0, 117.0], ["M9", 175.0, 121.0], ["M9", 175.0, 125.0], ["M9", 175.0, 129.0], ["M9", 175.0, 133.0],
-  ["M9", 175.0, 167.0], ["M9", 175.0, 171.0], ["M9", 175.0, 175.0], ["M9", 175.0, 179.0], ["M9", 175.0, 183.0],
-  ["M9", 175.0, 217.0], ["M9", 175.0, 221.0], ["M9", 175.0, 225.0], ["M9", 175.0, 229.0], ["M9", 175.0, 233.0],
-  ["M9", 225.0, 17.0], ["M9", 225.0, 21.0], ["M9", 225.0, 25.0], ["M9", 225.0, 29.0], ["M9", 225.0, 33.0],
-  ["M9", 225.0, 67.0], ["M9", 225.0, 71.0], ["M9", 225.0, 75.0], ["M9", 225.0, 79.0], ["M9", 225.0, 83.0],
-  ["M9", 225.0, 117.0], ["M9", 225.0, 121.0], ["M9", 225.0, 125.0], ["M9", 225.0, 129.0], ["M9", 225.0, 133.0],
-  ["M9", 225.0, 167.0], ["M9", 225.0, 171.0], ["M9", 225.0, 175.0], ["M9", 225.0, 179.0], ["M9", 225.0, 183.0],
-  ["M9", 225.0, 217.0], ["M9", 225.0, 221.0], ["M9", 225.0, 225.0], ["M9", 225.0, 229.0], ["M9", 225.0, 233.0],
-  ["M9", 275.0, 17.0], ["M9", 275.0, 21.0], ["M9", 275.0, 25.0], ["M9", 275.0, 29.0], ["M9", 275.0, 33.0],
-  ["M9", 275.0, 67.0], ["M9", 275.0, 71.0], ["M9", 275.0, 75.0], ["M9", 275.0, 79.0], ["M9", 275.0, 83.0],
-  ["M9", 275.0, 117.0], ["M9", 275.0, 121.0], ["M9", 275.0, 125.0], ["M9", 275.0, 129.0], ["M9", 275.0, 133.0],
-  ["M9", 275.0, 167.0], ["M9", 275.0, 171.0], ["M9", 275.0, 175.0], ["M9", 275.0, 179.0], ["M9", 275.0, 183.0],
-  ["M9", 275.0, 217.0], ["M9", 275.0, 221.0], ["M9", 275.0, 225.0], ["M9", 275.0, 229.0], ["M9", 275.0, 233.0],
-  ["M9", 325.0, 17.0], ["M9", 325.0, 21.0], ["M9", 325.0, 25.0], ["M9", 325.0, 29.0], ["M9", 325.0, 33.0],
-  ["M9", 325.0, 67.0], ["M9", 325.0, 71.0], ["M9", 325.0, 75.0], ["M9", 325.0, 79.0], ["M9", 325.0, 83.0],
-  ["M9", 325.0, 117.0], ["M9", 325.0, 121.0], ["M9", 325.0, 125.0], ["M9", 325.0, 129.0], ["M9", 325.0, 133.0],
-  ["M9", 325.0, 167.0], ["M9", 325.0, 171.0], ["M9", 325.0, 175.0], ["M9", 325.0, 179.0], ["M9", 325.0, 183.0],
-  ["M9", 325.0, 217.0], ["M9", 325.0, 221.0], ["M9", 325.0, 225.0], ["M9", 325.0, 229.0], ["M9", 325.0, 233.0],
-  ["M9", 375.0, 17.0], ["M9", 375.0, 21.0], ["M9", 375.0, 25.0], ["M9", 375.0, 29.0], ["M9", 375.0, 33.0],
-  ["M9", 375.0, 67.0], ["M9", 375.0, 71.0], ["M9", 375.0, 75.0], ["M9", 375.0, 79.0], ["M9", 375.0, 83.0],
-  ["M9", 375.0, 117.0], ["M9", 375.0, 121.0], ["M9", 375.0, 125.0], ["M9", 375.0, 129.0], ["M9", 375.0, 133.0],
-  ["M9", 375.0, 167.0], ["M9", 375.0, 171.0], ["M9", 375.0, 175.0], ["M9", 375.0, 179.0], ["M9", 375.0, 183.0],
-  ["M9", 375.0, 217.0], ["M9", 375.0, 221.0], ["M9", 375.0, 225.0], ["M9", 375.0, 229.0], ["M9", 375.0, 233.0],
-  ["M9", 425.0, 17.0], ["M9", 425.0, 21.0], ["M9", 425.0, 25.0], ["M9", 425.0, 29.0], ["M9", 425.0, 33.0],
-  ["M9", 425.0, 67.0], ["M9", 425.0, 71.0], ["M9", 425.0, 75.0], ["M9", 425.0, 79.0], ["M9", 425.0, 83.0],
-  ["M9", 425.0, 117.0], ["M9", 425.0, 121.0], ["M9", 425.0, 125.0], ["M9", 425.0, 129.0], ["M9", 425.0, 133.0],
-  ["M9", 425.0, 167.0], ["M9", 425.0, 171.0], ["M9", 425.0, 175.0], ["M9", 425.0, 179.0], ["M9", 425.0, 183.0],
-  ["M9", 425.0, 217.0], ["M9", 425.0, 221.0], ["M9", 425.0, 225.0], ["M9", 425.0, 229.0], ["M9", 425.0, 233.0],
-  ["M9", 475.0, 17.0], ["M9", 475.0, 21.0], ["M9", 475.0, 25.0], ["M9", 475.0, 29.0], ["M9", 475.0, 33.0],
-  ["M9", 475.0, 67.0], ["M9", 475.0, 71.0], ["M9", 475.0, 75.0], ["M9", 475.0, 79.0], ["M9", 475.0, 83.0],
-  ["M9", 475.0, 117.0], ["M9", 475.0, 121.0], ["M9", 475.0, 125.0], ["M9", 475.0, 129.0], ["M9", 475.0, 133.0],
-  ["M9", 475.0, 167.0], ["M9", 475.0, 171.0], ["M9", 475.0, 175.0], ["M9", 475.0, 179.0], ["M9", 475.0, 183.0],
-  ["M9", 475.0, 217.0], ["M9", 475.0, 221.0], ["M9", 475.0, 225.0], ["M9", 475.0, 229.0], ["M9", 475.0, 233.0],
-  ["M9", 525.0, 17.0], ["M9", 525.0, 21.0], ["M9", 525.0, 25.0], ["M9", 525.0, 29.0], ["M9", 525.0, 33.0],
-  ["M9", 525.0, 67.0], ["M9", 525.0, 71.0], ["M9", 525.0, 75.0], ["M9", 525.0, 79.0], ["M9", 525.0, 83.0],
-  ["M9", 525.0, 117.0], ["M9", 525.0, 121.0], ["M9", 525.0, 125.0], ["M9", 525.0, 129.0], ["M9", 525.0, 133.0],
-  ["M9", 525.0, 167.0], ["M9", 525.0, 171.0], ["M9", 525.0, 175.0], ["M9", 525.0, 179.0], ["M9", 525.0, 183.0],
-  ["M9", 525.0, 217.0], ["M9", 525.0, 221.0], ["M9", 525.0, 225.0], ["M9", 525.0, 229.0], ["M9", 525.0, 233.0],
+  ["M9", 10.36, 17.0], ["M9", 10.36, 21.0], ["M9", 10.36, 25.0], ["M9", 10.36, 29.0], ["M9", 10.36, 33.0],
+  ["M9", 10.36, 67.0], ["M9", 10.36, 71.0], ["M9", 10.36, 75.0], ["M9", 10.36, 79.0], ["M9", 10.36, 83.0],
+  ["M9", 10.36, 117.0], ["M9", 10.36, 121.0], ["M9", 10.36, 125.0], ["M9", 10.36, 129.0], ["M9", 10.36, 133.0],
+  ["M9", 10.36, 167.0], ["M9", 10.36, 171.0], ["M9", 10.36, 175.0], ["M9", 10.36, 179.0], ["M9", 10.36, 183.0],
+  ["M9", 10.36, 217.0], ["M9", 10.36, 221.0], ["M9", 10.36, 225.0], ["M9", 10.36, 229.0], ["M9", 10.36, 233.0],
+  ["M9", 10.36, 267.0], ["M9", 10.36, 271.0], ["M9", 10.36, 275.0], ["M9", 10.36, 279.0], ["M9", 60.36, 17.0],
+  ["M9", 60.36, 21.0], ["M9", 60.36, 25.0], ["M9", 60.36, 29.0], ["M9", 60.36, 33.0], ["M9", 60.36, 67.0],
+  ["M9", 60.36, 71.0], ["M9", 60.36, 75.0], ["M9", 60.36, 79.0], ["M9", 60.36, 83.0], ["M9", 60.36, 117.0],
+  ["M9", 60.36, 121.0], ["M9", 60.36, 125.0], ["M9", 60.36, 129.0], ["M9", 60.36, 133.0], ["M9", 60.36, 167.0],
+  ["M9", 60.36, 171.0], ["M9", 60.36, 175.0], ["M9", 60.36, 179.0], ["M9", 60.36, 183.0], ["M9", 60.36, 217.0],
+  ["M9", 60.36, 221.0], ["M9", 60.36, 225.0], ["M9", 60.36, 229.0], ["M9", 60.36, 233.0], ["M9", 60.36, 267.0],
+  ["M9", 60.36, 271.0], ["M9", 60.36, 275.0], ["M9", 60.36, 279.0], ["M9", 110.36, 17.0], ["M9", 110.36, 21.0],
+  ["M9", 110.36, 25.0], ["M9", 110.36, 29.0], ["M9", 110.36, 33.0], ["M9", 110.36, 67.0], ["M9", 110.36, 71.0],
+  ["M9", 110.36, 75.0], ["M9", 110.36, 79.0], ["M9", 110.36, 83.0], ["M9", 110.36, 117.0], ["M9", 110.36, 121.0],
+  ["M9", 110.36, 125.0], ["M9", 110.36, 129.0], ["M9", 110.36, 133.0], ["M9", 110.36, 167.0], ["M9", 110.36, 171.0],
+  ["M9", 110.36, 175.0], ["M9", 110.36, 179.0], ["M9", 110.36, 183.0], ["M9", 110.36, 217.0], ["M9", 110.36, 221.0],
+  ["M9", 110.36, 225.0], ["M9", 110.36, 229.0], ["M9", 110.36, 233.0], ["M9", 110.36, 267.0], ["M9", 110.36, 271.0],
+  ["M9", 110.36, 275.0], ["M9", 110.36, 279.0], ["M9", 160.36, 17.0], ["M9", 160.36, 21.0], ["M9", 160.36, 25.0],
+  ["M9", 160.36, 29.0], ["M9", 160.36, 33.0], ["M9", 160.36, 67.0], ["M9", 160.36, 71.0], ["M9", 160.36, 75.0],
+  ["M9", 160.36, 79.0], ["M9", 160.36, 83.0], ["M9", 160.36, 117.0], ["M9", 160.36, 121.0], ["M9", 160.36, 125.0],
+  ["M9", 160.36, 129.0], ["M9", 160.36, 133.0], ["M9", 160.36, 167.0], ["M9", 160.36, 171.0], ["M9", 160.36, 175.0],
+  ["M9", 160.36, 179.0], ["M9", 160.36, 183.0], ["M9", 160.36, 217.0], ["M9", 160.36, 221.0], ["M9", 160.36, 225.0],
+  ["M9", 160.36, 229.0], ["M9", 160.36, 233.0], ["M9", 160.36, 267.0], ["M9", 160.36, 271.0], ["M9", 160.36, 275.0],
+  ["M9", 160.36, 279.0], ["M9", 210.36, 17.0], ["M9", 210.36, 21.0], ["M9", 210.36, 25.0], ["M9", 210.36, 29.0],
+  ["M9", 210.36, 33.0], ["M9", 210.36, 67.0], ["M9", 210.36, 71.0], ["M9", 210.36, 75.0], ["M9", 210.36, 79.0],
+  ["M9", 210.36, 83.0], ["M9", 210.36, 117.0], ["M9", 210.36, 121.0], ["M9", 210.36, 125.0], ["M9", 210.36, 129.0],
+  ["M9", 210.36, 133.0], ["M9", 210.36, 167.0], ["M9", 210.36, 171.0], ["M9", 210.36, 175.0], ["M9", 210.36, 179.0],
+  ["M9", 210.36, 183.0], ["M9", 210.36, 217.0], ["M9", 210.36, 221.0], ["M9", 210.36, 225.0], ["M9", 210.36, 229.0],
+  ["M9", 210.36, 233.0], ["M9", 210.36, 267.0], ["M9", 210.36, 271.0], ["M9", 210.36, 275.0], ["M9", 210.36, 279.0],
+  ["M9", 260.36, 17.0], ["M9", 260.36, 21.0], ["M9", 260.36, 25.0], ["M9", 260.36, 29.0], ["M9", 260.36, 33.0],
+  ["M9", 260.36, 67.0], ["M9", 260.36, 71.0], ["M9", 260.36, 75.0], ["M9", 260.36, 79.0], ["M9", 260.36, 83.0],
+  ["M9", 260.36, 117.0], ["M9", 260.36, 121.0], ["M9", 260.36, 125.0], ["M9", 260.36, 129.0], ["M9", 260.36, 133.0],
+  ["M9", 260.36, 167.0], ["M9", 260.36, 171.0], ["M9", 260.36, 175.0], ["M9", 260.36, 179.0], ["M9", 260.36, 183.0],
+  ["M9", 260.36, 217.0], ["M9", 260.36, 221.0], ["M9", 260.36, 225.0], ["M9", 260.36, 229.0], ["M9", 260.36, 233.0],
+  ["M9", 260.36, 267.0], ["M9", 260.36, 271.0], ["M9", 260.36, 275.0], ["M9", 260.36, 279.0], ["M9", 310.36, 17.0],
+  ["M9", 310.36, 21.0], ["M9", 310.36, 25.0], ["M9", 310.36, 29.0], ["M9", 310.36, 33.0], ["M9", 310.36, 67.0],
+  ["M9", 310.36, 71.0], ["M9", 310.36, 75.0], ["M9", 310.36, 79.0], ["M9", 310.36, 83.0], ["M9", 310.36, 117.0],
+  ["M9", 310.36, 121.0], ["M9", 310.36, 125.0], ["M9", 310.36, 129.0], ["M9", 310.36, 133.0], ["M9", 310.36, 167.0],
+  ["M9", 310.36, 171.0], ["M9", 310.36, 175.0], ["M9", 310.36, 179.0], ["M9", 310.36, 183.0], ["M9", 310.36, 217.0],
+  ["M9", 310.36, 221.0], ["M9", 310.36, 225.0], ["M9", 310.36, 229.0], ["M9", 310.36, 233.0], ["M9", 310.36, 267.0],
+  ["M9", 310.36, 271.0], ["M9", 310.36, 275.0], ["M9", 310.36, 279.0], ["M9", 360.36, 17.0], ["M9", 360.36, 21.0],
+  ["M9", 360.36, 25.0], ["M9", 360.36, 29.0], ["M9", 360.36, 33.0], ["M9", 360.36, 67.0], ["M9", 360.36, 71.0],
+  ["M9", 360.36, 75.0], ["M9", 360.36, 79.0], ["M9", 360.36, 83.0], ["M9", 360.36, 117.0], ["M9", 360.36, 121.0],
+  ["M9", 360.36, 125.0], ["M9", 360.36, 129.0], ["M9", 360.36, 133.0], ["M9", 360.36, 167.0], ["M9", 360.36, 171.0],
+  ["M9", 360.36, 175.0], ["M9", 360.36, 179.0], ["M9", 360.36, 183.0], ["M9", 360.36, 217.0], ["M9", 360.36, 221.0],
+  ["M9", 360.36, 225.0], ["M9", 360.36, 229.0], ["M9", 360.36, 233.0], ["M9", 360.36, 267.0], ["M9", 360.36, 271.0],
+  ["M9", 360.36, 275.0], ["M9", 360.36, 279.0], ["M9", 410.36, 17.0], ["M9", 410.36, 21.0], ["M9", 410.36, 25.0],
+  ["M9", 410.36, 29.0], ["M9", 410.36, 33.0], ["M9", 410.36, 67.0], ["M9", 410.36, 71.0], ["M9", 410.36, 75.0],
+  ["M9", 410.36, 79.0], ["M9", 410.36, 83.0], ["M9", 410.36, 117.0], ["M9", 410.36, 121.0], ["M9", 410.36, 125.0],
+  ["M9", 410.36, 129.0], ["M9", 410.36, 133.0], ["M9", 410.36, 167.0], ["M9", 410.36, 171.0], ["M9", 410.36, 175.0],
+  ["M9", 410.36, 179.0], ["M9", 410.36, 183.0], ["M9", 410.36, 217.0], ["M9", 410.36, 221.0], ["M9", 410.36, 225.0],
+  ["M9", 410.36, 229.0], ["M9", 410.36, 233.0], ["M9", 410.36, 267.0], ["M9", 410.36, 271.0], ["M9", 410.36, 275.0],
+  ["M9", 410.36, 279.0], ["M9", 460.36, 17.0], ["M9", 460.36, 21.0], ["M9", 460.36, 25.0], ["M9", 460.36, 29.0],
+  ["M9", 460.36, 33.0], ["M9", 460.36, 67.0], ["M9", 460.36, 71.0], ["M9", 460.36, 75.0], ["M9", 460.36, 79.0],
+  ["M9", 460.36, 83.0], ["M9", 460.36, 117.0], ["M9", 460.36, 121.0], ["M9", 460.36, 125.0], ["M9", 460.36, 129.0],
+  ["M9", 460.36, 133.0], ["M9", 460.36, 167.0], ["M9", 460.36, 171.0], ["M9", 460.36, 175.0], ["M9", 460.36, 179.0],
+  ["M9", 460.36, 183.0], ["M9", 460.36, 217.0], ["M9", 460.36, 221.0], ["M9", 460.36, 225.0], ["M9", 460.36, 229.0],
+  ["M9", 460.36, 233.0], ["M9", 460.36, 267.0], ["M9", 460.36, 271.0], ["M9", 460.36, 275.0], ["M9", 460.36, 279.0],
+  ["M9", 510.36, 17.0], ["M9", 510.36, 21.0], ["M9", 510.36, 25.0], ["M9", 510.36, 29.0], ["M9", 510.36, 33.0],
+  ["M9", 510.36, 67.0], ["M9", 510.36, 71.0], ["M9", 510.36, 75.0], ["M9", 510.36, 79.0], ["M9", 510.36, 83.0],
+  ["M9", 510.36, 117.0], ["M9", 510.36, 121.0], ["M9", 510.36, 125.0], ["M9", 510.36, 129.0], ["M9", 510.36, 133.0],
+  ["M9", 510.36, 167.0], ["M9", 510.36, 171.0], ["M9", 510.36, 175.0], ["M9", 510.36, 179.0], ["M9", 510.36, 183.0],
+  ["M9", 510.36, 217.0], ["M9", 510.36, 221.0], ["M9", 510.36, 225.0], ["M9", 510.36, 229.0], ["M9", 510.36, 233.0],
+  ["M9", 510.36, 267.0], ["M9", 510.36, 271.0], ["M9", 510.36, 275.0], ["M9", 510.36, 279.0], ["M9", 560.36, 17.0],
+  ["M9", 560.36, 21.0], ["M9", 560.36, 25.0], ["M9", 560.36, 29.0], ["M9", 560.36, 33.0], ["M9", 560.36, 67.0],
+  ["M9", 560.36, 71.0], ["M9", 560.36, 75.0], ["M9", 560.36, 79.0], ["M9", 560.36, 83.0], ["M9", 560.36, 117.0],
+  ["M9", 560.36, 121.0], ["M9", 560.36, 125.0], ["M9", 560.36, 129.0], ["M9", 560.36, 133.0], ["M9", 560.36, 167.0],
+  ["M9", 560.36, 171.0], ["M9", 560.36, 175.0], ["M9", 560.36, 179.0], ["M9", 560.36, 183.0], ["M9", 560.36, 217.0],
+  ["M9", 560.36, 221.0], ["M9", 560.36, 225.0], ["M9", 560.36, 229.0], ["M9", 560.36, 233.0], ["M9", 560.36, 267.0],
+  ["M9", 560.36, 271.0], ["M9", 560.36, 275.0], ["M9", 560.36, 279.0],
 ]
 sources.VSS = [
-  ["M9", 50.0, 42.0], ["M9", 50.0, 46.0], ["M9", 50.0, 50.0], ["M9", 50.0, 54.0], ["M9", 50.0, 58.0],
-  ["M9", 50.0, 92.0], ["M9", 50.0, 96.0], ["M9", 50.0, 100.0], ["M9", 50.0, 104.0], ["M9", 50.0, 108.0],
-  ["M9", 50.0, 142.0], ["M9", 50.0, 146.0], ["M9", 50.0, 150.0], ["M9", 50.0, 154.0], ["M9", 50.0, 158.0],
-  ["M9", 50.0, 192.0], ["M9", 50.0, 196.0], ["M9", 50.0, 200.0], ["M9", 50.0, 204.0], ["M9", 50.0, 208.0],
-  ["M9", 50.0, 242.0], ["M9", 50.0, 246.0], ["M9", 50.0, 250.0], ["M9", 50.0, 254.0], ["M9", 50.0, 258.0],
-  ["M9", 100.0, 42.0], ["M9", 100.0, 46.0], ["M9", 100.0, 50.0], ["M9", 100.0, 54.0], ["M9", 100.0, 58.0],
-  ["M9", 100.0, 92.0], ["M9", 100.0, 96.0], ["M9", 100.0, 100.0], ["M9", 100.0, 104.0], ["M9", 100.0, 108.0],
-  ["M9", 100.0, 142.0], ["M9", 100.0, 146.0], ["M9", 100.0, 150.0], ["M9", 100.0, 154.0], ["M9", 100.0, 158.0],
-  ["M9", 100.0, 192.0], ["M9", 100.0, 196.0], ["M9", 100.0, 200.0], ["M9", 100.0, 204.0], ["M9", 100.0, 208.0],
-  ["M9", 100.0, 242.0], ["M9", 100.0, 246.0], ["M9", 100.0, 250.0], ["M9", 100.0, 254.0], ["M9", 100.0, 258.0],
-  ["M9", 150.0, 42.0], ["M9", 150.0, 46.0], ["M9", 150.0, 50.0], ["M9", 150.0, 54.0], ["M9", 150.0, 58.0],
-  ["M9", 150.0, 92.0], ["M9", 150.0, 96.0], ["M9", 150.0, 100.0], ["M9", 150.0, 104.0], ["M9", 150.0, 108.0],
-  ["M9", 150.0, 142.0], ["M9", 150.0, 146.0], ["M9", 150.0, 150.0], ["M9", 150.0, 154.0], ["M9", 150.0, 158.0],
-  ["M9", 150.0, 192.0], ["M9", 150.0, 196.0], ["M9", 150.0, 200.0], ["M9", 150.0, 204.0], ["M9", 150.0, 208.0],
-  ["M9", 150.0, 242.0], ["M9", 150.0, 246.0], ["M9", 150.0, 250.0], ["M9", 150.0, 254.0], ["M9", 150.0, 258.0],
-  ["M9", 200.0, 42.0], ["M9", 200.0, 46.0], ["M9", 200.0, 50.0], ["M9", 200.0, 54.0], ["M9", 200.0, 58.0],
-  ["M9", 200.0, 92.0], ["M9", 200.0, 96.0], ["M9", 200.0, 100.0], ["M9", 200.0, 104.0], ["M9", 200.0, 108.0],
-  ["M9", 200.0, 142.0], ["M9", 200.0, 146.0], ["M9", 200.0, 150.0], ["M9", 200.0, 154.0], ["M9", 200.0, 158.0],
-  ["M9", 200.0, 192.0], ["M9", 200.0, 196.0], ["M9", 200.0, 200.0], ["M9", 200.0, 204.0], ["M9", 200.0, 208.0],
-  ["M9", 200.0, 242.0], ["M9", 200.0, 246.0], ["M9", 200.0, 250.0], ["M9", 200.0, 254.0], ["M9", 200.0, 258.0],
-  ["M9", 250.0, 42.0], ["M9", 250.0, 46.0], ["M9", 250.0, 50.0], ["M9", 250.0, 54.0], ["M9", 250.0, 58.0],
-  ["M9", 250.0, 92.0], ["M9", 250.0, 96.0], ["M9", 250.0, 100.0], ["M9", 250.0, 104.0], ["M9", 250.0, 108.0],
-  ["M9", 250.0, 142.0], ["M9", 250.0, 146.0], ["M9", 250.0, 150.0], ["M9", 250.0, 154.0], ["M9", 250.0, 158.0],
-  ["M9", 250.0, 192.0], ["M9", 250.0, 196.0], ["M9", 250.0, 200.0], ["M9", 250.0, 204.0], ["M9", 250.0, 208.0],
-  ["M9", 250.0, 242.0], ["M9", 250.0, 246.0], ["M9", 250.0, 250.0], ["M9", 250.0, 254.0], ["M9", 250.0, 258.0],
-  ["M9", 300.0, 42.0], ["M9", 300.0, 46.0], ["M9", 300.0, 50.0], ["M9", 300.0, 54.0], ["M9", 300.0, 58.0],
-  ["M9", 300.0, 92.0], ["M9", 300.0, 96.0], ["M9", 300.0, 100.0], ["M9", 300.0, 104.0], ["M9", 300.0, 108.0],
-  ["M9", 300.0, 142.0], ["M9", 300.0, 146.0], ["M9", 300.0, 150.0], ["M9", 300.0, 154.0], ["M9", 300.0, 158.0],
-  ["M9", 300.0, 192.0], ["M9", 300.0, 196.0], ["M9", 300.0, 200.0], ["M9", 300.0, 204.0], ["M9", 300.0, 208.0],
-  ["M9", 300.0, 242.0], ["M9", 300.0, 246.0], ["M9", 300.0, 250.0], ["M9", 300.0, 254.0], ["M9", 300.0, 258.0],
-  ["M9", 350.0, 42.0], ["M9", 350.0, 46.0], ["M9", 350.0, 50.0], ["M9", 350.0, 54.0], ["M9", 350.0, 58.0],
-  ["M9", 350.0, 92.0], ["M9", 350.0, 96.0], ["M9", 350.0, 100.0], ["M9", 350.0, 104.0], ["M9", 350.0, 108.0],
-  ["M9", 350.0, 142.0], ["M9", 350.0, 146.0], ["M9", 350.0, 150.0], ["M9", 350.0, 154.0], ["M9", 350.0, 158.0],
-  ["M9", 350.0, 192.0], ["M9", 350.0, 196.0], ["M9", 350.0, 200.0], ["M9", 350.0, 204.0], ["M9", 350.0, 208.0],
-  ["M9", 350.0, 242.0], ["M9", 350.0, 246.0], ["M9", 350.0, 250.0], ["M9", 350.0, 254.0], ["M9", 350.0, 258.0],
-  ["M9", 400.0, 42.0], ["M9", 400.0, 46.0], ["M9", 400.0, 50.0], ["M9", 400.0, 54.0], ["M9", 400.0, 58.0],
-  ["M9", 400.0, 92.0], ["M9", 400.0, 96.0], ["M9", 400.0, 100.0], ["M9", 400.0, 104.0], ["M9", 400.0, 108.0],
-  ["M9", 400.0, 142.0], ["M9", 400.0, 146.0], ["M9", 400.0, 150.0], ["M9", 400.0, 154.0], ["M9", 400.0, 158.0],
-  ["M9", 400.0, 192.0], ["M9", 400.0, 196.0], ["M9", 400.0, 200.0], ["M9", 400.0, 204.0], ["M9", 400.0, 208.0],
-  ["M9", 400.0, 242.0], ["M9", 400.0, 246.0], ["M9", 400.0, 250.0], ["M9", 400.0, 254.0], ["M9", 400.0, 258.0],
-  ["M9", 450.0, 42.0], ["M9", 450.0, 46.0], ["M9", 450.0, 50.0], ["M9", 450.0, 54.0], ["M9", 450.0, 58.0],
-  ["M9", 450.0, 92.0], ["M9", 450.0, 96.0], ["M9", 450.0, 100.0], ["M9", 450.0, 104.0], ["M9", 450.0, 108.0],
-  ["M9", 450.0, 142.0], ["M9", 450.0, 146.0], ["M9", 450.0, 150.0], ["M9", 450.0, 154.0], ["M9", 450.0, 158.0],
-  ["M9", 450.0, 192.0], ["M9", 450.0, 196.0], ["M9", 450.0, 200.0], ["M9", 450.0, 204.0], ["M9", 450.0, 208.0],
-  ["M9", 450.0, 242.0], ["M9", 450.0, 246.0], ["M9", 450.0, 250.0], ["M9", 450.0, 254.0], ["M9", 450.0, 258.0],
-  ["M9", 500.0, 42.0], ["M9", 500.0, 46.0], ["M9", 500.0, 50.0], ["M9", 500.0, 54.0], ["M9", 500.0, 58.0],
-  ["M9", 500.0, 92.0], ["M9", 500.0, 96.0], ["M9", 500.0, 100.0], ["M9", 500.0, 104.0], ["M9", 500.0, 108.0],
-  ["M9", 500.0, 142.0], ["M9", 500.0, 146.0], ["M9", 500.0, 150.0], ["M9", 500.0, 154.0], ["M9", 500.0, 158.0],
-  ["M9", 500.0, 192.0], ["M9", 500.0, 196.0], ["M9", 500.0, 200.0], ["M9", 500.0, 204.0], ["M9", 500.0, 208.0],
-  ["M9", 500.0, 242.0], ["M9", 500.0, 246.0], ["M9", 500.0, 250.0], ["M9", 500.0, 254.0], ["M9", 500.0, 258.0],
+  ["M9", 32.16, 42.0], ["M9", 32.16, 46.0], ["M9", 32.16, 50.0], ["M9", 32.16, 54.0], ["M9", 32.16, 58.0],
+  ["M9", 32.16, 92.0], ["M9", 32.16, 96.0], ["M9", 32.16, 100.0], ["M9", 32.16, 104.0], ["M9", 32.16, 108.0],
+  ["M9", 32.16, 142.0], ["M9", 32.16, 146.0], ["M9", 32.16, 150.0], ["M9", 32.16, 154.0], ["M9", 32.16, 158.0],
+  ["M9", 32.16, 192.0], ["M9", 32.16, 196.0], ["M9", 32.16, 200.0], ["M9", 32.16, 204.0], ["M9", 32.16, 208.0],
+  ["M9", 32.16, 242.0], ["M9", 32.16, 246.0], ["M9", 32.16, 250.0], ["M9", 32.16, 254.0], ["M9", 32.16, 258.0],
+  ["M9", 82.16, 42.0], ["M9", 82.16, 46.0], ["M9", 82.16, 50.0], ["M9", 82.16, 54.0], ["M9", 82.16, 58.0],
+  ["M9", 82.16, 92.0], ["M9", 82.16, 96.0], ["M9", 82.16, 100.0], ["M9", 82.16, 104.0], ["M9", 82.16, 108.0],
+  ["M9", 82.16, 142.0], ["M9", 82.16, 146.0], ["M9", 82.16, 150.0], ["M9", 82.16, 154.0], ["M9", 82.16, 158.0],
+  ["M9", 82.16, 192.0], ["M9", 82.16, 196.0], ["M9", 82.16, 200.0], ["M9", 82.16, 204.0], ["M9", 82.16, 208.0],
+  ["M9", 82.16, 242.0], ["M9", 82.16, 246.0], ["M9", 82.16, 250.0], ["M9", 82.16, 254.0], ["M9", 82.16, 258.0],
+  ["M9", 132.16, 42.0], ["M9", 132.16, 46.0], ["M9", 132.16, 50.0], ["M9", 132.16, 54.0], ["M9", 132.16, 58.0],
+  ["M9", 132.16, 92.0], ["M9", 132.16, 96.0], ["M9", 132.16, 100.0], ["M9", 132.16, 104.0], ["M9", 132.16, 108.0],
+  ["M9", 132.16, 142.0], ["M9", 132.16, 146.0], ["M9", 132.16, 150.0], ["M9", 132.16, 154.0], ["M9", 132.16, 158.0],
+  ["M9", 132.16, 192.0], ["M9", 132.16, 196.0], ["M9", 132.16, 200.0], ["M9", 132.16, 204.0], ["M9", 132.16, 208.0],
+  ["M9", 132.16, 242.0], ["M9", 132.16, 246.0], ["M9", 132.16, 250.0], ["M9", 132.16, 254.0], ["M9", 132.16, 258.0],
+  ["M9", 182.16, 42.0], ["M9", 182.16, 46.0], ["M9", 182.16, 50.0], ["M9", 182.16, 54.0], ["M9", 182.16, 58.0],
+  ["M9", 182.16, 92.0], ["M9", 182.16, 96.0], ["M9", 182.16, 100.0], ["M9", 182.16, 104.0], ["M9", 182.16, 108.0],
+  ["M9", 182.16, 142.0], ["M9", 182.16, 146.0], ["M9", 182.16, 150.0], ["M9", 182.16, 154.0], ["M9", 182.16, 158.0],
+  ["M9", 182.16, 192.0], ["M9", 182.16, 196.0], ["M9", 182.16, 200.0], ["M9", 182.16, 204.0], ["M9", 182.16, 208.0],
+  ["M9", 182.16, 242.0], ["M9", 182.16, 246.0], ["M9", 182.16, 250.0], ["M9", 182.16, 254.0], ["M9", 182.16, 258.0],
+  ["M9", 232.16, 42.0], ["M9", 232.16, 46.0], ["M9", 232.16, 50.0], ["M9", 232.16, 54.0], ["M9", 232.16, 58.0],
+  ["M9", 232.16, 92.0], ["M9", 232.16, 96.0], ["M9", 232.16, 100.0], ["M9", 232.16, 104.0], ["M9", 232.16, 108.0],
+  ["M9", 232.16, 142.0], ["M9", 232.16, 146.0], ["M9", 232.16, 150.0], ["M9", 232.16, 154.0], ["M9", 232.16, 158.0],
+  ["M9", 232.16, 192.0], ["M9", 232.16, 196.0], ["M9", 232.16, 200.0], ["M9", 232.16, 204.0], ["M9", 232.16, 208.0],
+  ["M9", 232.16, 242.0], ["M9", 232.16, 246.0], ["M9", 232.16, 250.0], ["M9", 232.16, 254.0], ["M9", 232.16, 258.0],
+  ["M9", 282.16, 42.0], ["M9", 282.16, 46.0], ["M9", 282.16, 50.0], ["M9", 282.16, 54.0], ["M9", 282.16, 58.0],
+  ["M9", 282.16, 92.0], ["M9", 282.16, 96.0], ["M9", 282.16, 100.0], ["M9", 282.16, 104.0], ["M9", 282.16, 108.0],
+  ["M9", 282.16, 142.0], ["M9", 282.16, 146.0], ["M9", 282.16, 150.0], ["M9", 282.16, 154.0], ["M9", 282.16, 158.0],
+  ["M9", 282.16, 192.0], ["M9", 282.16, 196.0], ["M9", 282.16, 200.0], ["M9", 282.16, 204.0], ["M9", 282.16, 208.0],
+  ["M9", 282.16, 242.0], ["M9", 282.16, 246.0], ["M9", 282.16, 250.0], ["M9", 282.16, 254.0], ["M9", 282.16, 258.0],
+  ["M9", 332.16, 42.0], ["M9", 332.16, 46.0], ["M9", 332.16, 50.0], ["M9", 332.16, 54.0], ["M9", 332.16, 58.0],
+  ["M9", 332.16, 92.0], ["M9", 332.16, 96.0], ["M9", 332.16, 100.0], ["M9", 332.16, 104.0], ["M9", 332.16, 108.0],
+  ["M9", 332.16, 142.0], ["M9", 332.16, 146.0], ["M9", 332.16, 150.0], ["M9", 332.16, 154.0], ["M9", 332.16, 158.0],
+  ["M9", 332.16, 192.0], ["M9", 332.16, 196.0], ["M9", 332.16, 200.0], ["M9", 332.16, 204.0], ["M9", 332.16, 208.0],
+  ["M9", 332.16, 242.0], ["M9", 332.16, 246.0], ["M9", 332.16, 250.0], ["M9", 332.16, 254.0], ["M9", 332.16, 258.0],
+  ["M9", 382.16, 42.0], ["M9", 382.16, 46.0], ["M9", 382.16, 50.0], ["M9", 382.16, 54.0], ["M9", 382.16, 58.0],
+  ["M9", 382.16, 92.0], ["M9", 382.16, 96.0], ["M9", 382.16, 100.0], ["M9", 382.16, 104.0], ["M9", 382.16, 108.0],
+  ["M9", 382.16, 142.0], ["M9", 382.16, 146.0], ["M9", 382.16, 150.0], ["M9", 382.16, 154.0], ["M9", 382.16, 158.0],
+  ["M9", 382.16, 192.0], ["M9", 382.16, 196.0], ["M9", 382.16, 200.0], ["M9", 382.16, 204.0], ["M9", 382.16, 208.0],
+  ["M9", 382.16, 242.0], ["M9", 382.16, 246.0], ["M9", 382.16, 250.0], ["M9", 382.16, 254.0], ["M9", 382.16, 258.0],
+  ["M9", 432.16, 42.0], ["M9", 432.16, 46.0], ["M9", 432.16, 50.0], ["M9", 432.16, 54.0], ["M9", 432.16, 58.0],
+  ["M9", 432.16, 92.0], ["M9", 432.16, 96.0], ["M9", 432.16, 100.0], ["M9", 432.16, 104.0], ["M9", 432.16, 108.0],
+  ["M9", 432.16, 142.0], ["M9", 432.16, 146.0], ["M9", 432.16, 150.0], ["M9", 432.16, 154.0], ["M9", 432.16, 158.0],
+  ["M9", 432.16, 192.0], ["M9", 432.16, 196.0], ["M9", 432.16, 200.0], ["M9", 432.16, 204.0], ["M9", 432.16, 208.0],
+  ["M9", 432.16, 242.0], ["M9", 432.16, 246.0], ["M9", 432.16, 250.0], ["M9", 432.16, 254.0], ["M9", 432.16, 258.0],
+  ["M9", 482.16, 42.0], ["M9", 482.16, 46.0], ["M9", 482.16, 50.0], ["M9", 482.16, 54.0], ["M9", 482.16, 58.0],
+  ["M9", 482.16, 92.0], ["M9", 482.16, 96.0], ["M9", 482.16, 100.0], ["M9", 482.16, 104.0], ["M9", 482.16, 108.0],
+  ["M9", 482.16, 142.0], ["M9", 482.16, 146.0], ["M9", 482.16, 150.0], ["M9", 482.16, 154.0], ["M9", 482.16, 158.0],
+  ["M9", 482.16, 192.0], ["M9", 482.16, 196.0], ["M9", 482.16, 200.0], ["M9", 482.16, 204.0], ["M9", 482.16, 208.0],
+  ["M9", 482.16, 242.0], ["M9", 482.16, 246.0], ["M9", 482.16, 250.0], ["M9", 482.16, 254.0], ["M9", 482.16, 258.0],
+  ["M9", 532.16, 42.0], ["M9", 532.16, 46.0], ["M9", 532.16, 50.0], ["M9", 532.16, 54.0], ["M9", 532.16, 58.0],
+  ["M9", 532.16, 92.0], ["M9", 532.16, 96.0], ["M9", 532.16, 100.0], ["M9", 532.16, 104.0], ["M9", 532.16, 108.0],
+  ["M9", 532.16, 142.0], ["M9", 532.16, 146.0], ["M9", 532.16, 150.0], ["M9", 532.16, 154.0], ["M9", 532.16, 158.0],
+  ["M9", 532.16, 192.0], ["M9", 532.16, 196.0], ["M9", 532.16, 200.0], ["M9", 532.16, 204.0], ["M9", 532.16, 208.0],
+  ["M9", 532.16, 242.0], ["M9", 532.16, 246.0], ["M9", 532.16, 250.0], ["M9", 532.16, 254.0], ["M9", 532.16, 258.0],
 ]
-

@@ -7,6 +7,7 @@ set core_margin 2.16
 set edge_margin 10.0             ;# die edge to partition, room for the port buffers
 set partition_channel 10.0
 set min_hub_height 40.0         ;# south end of the spine under the LRN
+set die_aspect 2.0               ;# the spine takes what the WAY columns leave of a 2:1 die
 
 # PARTITIONS
 set partition_places {
@@ -21,9 +22,9 @@ set macro_halo 1.0
 # REGIONS
 # The first pattern that matches a cell's name picks its region.
 set cell_regions {
-  u_passthrough.stage1_*  west_channel
-  pt_out_data*            east_channel
-  pt_out_side*            east_channel
+  u_passthrough.stage1_*  spine_west
+  pt_out_data*            spine_east
+  pt_out_side*            spine_east
   *                       hub
 }
 
@@ -60,6 +61,7 @@ set legalize_displacement {60 100}
 # CLOCK TREE
 set cts_cluster_size 16
 set cts_cluster_diameter 25
+set clock_balance_reach 80      ;# um, tree nets a buffer may move to, around it
 set hold_margin 6
 
 # ROUTING STAGE
