@@ -90,9 +90,12 @@ model:
 reset-x:
 	scripts/reset_x.sh
 
+# Every level is built to GDS, the partitions first with their views, since the top reads them.
 signoff:
-	for level in $(LEVELS); do $(MAKE) LEVEL=$$level final || exit 1; done
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || exit 1; done
+	$(MAKE) LEVEL=cbt_way final abstract
+	$(MAKE) LEVEL=cbt_lrn final abstract
+	$(MAKE) LEVEL=cbt final
+	scripts/signoff.sh
 
 clean-level:
 	rm -rf $(BUILD_DIR)
