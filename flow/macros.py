@@ -184,18 +184,19 @@ def place_partitions():
     }
     rules = design.evalTclString("join $cell_regions \\n").split("\n")
     rules = list(zip(rules[0::2], rules[1::2]))
-    regions = {}
+    # The global placer keeps cells in a region only through a group that the region holds.
+    groups = {}
     for area, box in areas.items():
         region = odb.dbRegion_create(block, area)
         odb.dbBox_create(region, *box)
-        regions[area] = region
+        groups[area] = odb.dbGroup_create(region, area)
     counts = {area: 0 for area in areas}
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
             continue
         name = inst.getName()
         area = next(area for pattern, area in rules if fnmatch.fnmatchcase(name, pattern))
-        regions[area].addInst(inst)
+        groups[area].addInst(inst)
         counts[area] += 1
     for area, box in areas.items():
         print(f"MACROS region {area} {(box[2] - box[0]) / dbu:.2f} x {(box[3] - box[1]) / dbu:.2f} um "

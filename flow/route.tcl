@@ -28,17 +28,21 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # REPAIR ON GLOBAL ROUTES
-# Wires from the pin channels detour around the macro row, which the placement estimate missed.
-# The repair is slow on these parasitics, so a level turns it on only once it is close.
+# Wires from the pin channels detour around the macro row, and wide select nets reach across
+# it, which the placement estimate missed by up to 240 ps. The repaired cells are legalized
+# and the whole design is routed globally again, which took two minutes where an incremental
+# route after the repair did not end.
 if {$repair_on_global_routes} {
-  repair_timing -setup -setup_margin 0 -repair_tns 50 -max_utilization 70
-  repair_timing -hold -hold_margin $hold_margin -max_utilization 70
-  global_route -start_incremental
+  set repair_started [clock seconds]
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 40
   set_placement_padding -global -left 1 -right 1
   detailed_placement -max_displacement $legalize_displacement
   set_placement_padding -global -left 0 -right 0
   check_placement
-  global_route -end_incremental -congestion_report_file $build/5_route_congestion_repair.rpt
+  puts "ROUTE repair on global routes took [expr {[clock seconds] - $repair_started}] s"
+  global_route -guide_file $build/5_route.guide -congestion_iterations 30 -verbose -allow_congestion \
+    -congestion_report_file $build/5_route_congestion_repair.rpt
   estimate_parasitics -global_routing
 }
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1

@@ -85,15 +85,15 @@ def swap(design, block):
         name = inst.getName()
         nets = {it.getMTerm().getName(): it.getNet() for it in inst.getITerms()}
         placement = (inst.getLocation(), inst.getOrient(), inst.getPlacementStatus())
-        region = inst.getRegion()
+        group = inst.getGroup()
         odb.dbInst_destroy(inst)
 
         scan_flop = odb.dbInst_create(block, twin, name)
         scan_flop.setLocation(*placement[0])
         scan_flop.setOrient(placement[1])
         scan_flop.setPlacementStatus(placement[2])
-        if region is not None:
-            region.addInst(scan_flop)
+        if group is not None:
+            group.addInst(scan_flop)
         for pin in ("CLK", "D", "QN"):
             if nets.get(pin) is not None:
                 scan_flop.findITerm(pin).connect(nets[pin])

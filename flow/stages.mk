@@ -34,7 +34,8 @@ FLOW_COMMON = flow/stages.mk flow/platform.tcl flow/levels/$(LEVEL).tcl $(PARTIT
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.py flow/pins.py flow/scan.py flow/pdn.tcl
 GPL_INPUTS = $(BUILD_DIR)/2_floorplan.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl flow/scan.py
 PLACE_INPUTS = $(BUILD_DIR)/3_1_gpl.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl flow/picture.py
-CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(SDC_FUNC) $(FLOW_COMMON) flow/cts.tcl flow/cts_top.tcl
+# The top's own clock steps sit in cts_top.tcl, so only the top's tree depends on it.
+CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(SDC_FUNC) $(FLOW_COMMON) flow/cts.tcl $(if $(filter cbt,$(LEVEL)),flow/cts_top.tcl)
 ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb $(SDC_FUNC) $(FLOW_COMMON) flow/route.tcl
 FINAL_INPUTS = $(BUILD_DIR)/5_route.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
 
