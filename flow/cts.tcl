@@ -315,13 +315,15 @@ estimate_parasitics -placement
 
 # HOLD REPAIR AT FF
 # The strips beside the SRAM pin edges were kept free for the hold buffers of the macro inputs.
-set hold_room [expr {round($hold_buffer_room * $dbu)}]
 set released 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box getDX] == $hold_room} {
-    odb::dbBlockage_destroy $blockage
-    incr released
+if {[info exists hold_buffer_room]} {
+  set hold_room [expr {round($hold_buffer_room * $dbu)}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box getDX] == $hold_room} {
+      odb::dbBlockage_destroy $blockage
+      incr released
+    }
   }
 }
 puts "CTS $released hold buffer strips released"

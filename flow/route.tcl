@@ -29,20 +29,20 @@ report_tns -digits 1
 
 # REPAIR ON GLOBAL ROUTES
 # Wires from the pin channels detour around the macro row, and wide select nets reach across
-# it, which the placement estimate missed by up to 240 ps. The repaired cells are legalized
-# and the whole design is routed globally again, which took two minutes where an incremental
-# route after the repair did not end.
+# it, which the placement estimate missed by up to 240 ps. Only the nets that the repair
+# touches are routed again: a full second global route gave other detours, which undid the
+# repair (-199 ps in the WAY). Hold is not repaired here, since each hold buffer reroutes its
+# nets and 771 endpoints had not passed the first iteration in 15 minutes.
 if {$repair_on_global_routes} {
   set repair_started [clock seconds]
+  global_route -start_incremental
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
-  repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 40
   set_placement_padding -global -left 1 -right 1
   detailed_placement -max_displacement $legalize_displacement
   set_placement_padding -global -left 0 -right 0
   check_placement
+  global_route -end_incremental -congestion_report_file $build/5_route_congestion_repair.rpt
   puts "ROUTE repair on global routes took [expr {[clock seconds] - $repair_started}] s"
-  global_route -guide_file $build/5_route.guide -congestion_iterations 30 -verbose -allow_congestion \
-    -congestion_report_file $build/5_route_congestion_repair.rpt
   estimate_parasitics -global_routing
 }
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
