@@ -631,7 +631,7 @@ The tree is built for an insertion delay of at most 595 ps and a skew of at most
 
 The partitions' latency is partly wire, so it shrinks less from SS to FF than the top's cell delay does. We expect the top's registers to arrive about 55 ps early at FF, so the paths between the hub and the partitions' port registers get hold buffers, and the partitions' port budgets leave room for them.
 
-Each WAY has three scan chains and the LRN two. There are 16 scan chains at the top: chains 0 to 11 in the ways (three each, way 0 first), 12 and 13 in the LRN, 14 on ``clk`` in the top and 15 on ``apb_pclk``. A chain never mixes the two clocks, and lockup latches are placed where a chain crosses a partition edge.
+Each WAY has three scan chains and the LRN two. There are 16 scan chains at the top: chains 0 to 11 in the ways (three each, way 0 first), 12 and 13 in the LRN, 14 on ``clk`` in the top and 15 on ``apb_pclk``. A chain never mixes the two clocks. Chains 0 to 13 run from a top-level scan input through one partition to a top-level scan output, and no chain links flops of two levels, so there is no edge at which two clock trees meet in a chain and no lockup latch is needed. A chain that is later made to pass from one level's flops into another's needs a lockup latch (``DLLx1``) at that edge, because the partitions' registers and the top's are balanced only to within the skew limit.
 
 The scan flops are ``SDFH`` cells. ``SDFHx1`` has only a QN output, so every flop passes the inverse of its scan input down the chain, and a bit is inverted once for each flop it passes. A scan shift simulation must account for this.
 

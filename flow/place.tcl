@@ -27,6 +27,17 @@ if {$stage eq "gpl"} {
   set started [clock seconds]
   global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+  # The top's regions steer global placement only. The legalizer keeps every other cell out of a
+  # region's group, so the buffers that repair later adds to the hub's nets had nowhere to go and
+  # one legalization ran for 50 minutes. The groups are dissolved once their cells are placed,
+  # and the regions stay as the record of the floorplan.
+  foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+
   # Timing-driven placement keeps its buffers wherever it put them, pin channels included, so the
   # result is legalized before scan stitching and the floorplan check read it. A buffer between
   # two macros may have to move the height of a macro to reach a row.

@@ -41,7 +41,8 @@ if {$repair_on_global_routes} {
   detailed_placement -max_displacement $legalize_displacement
   set_placement_padding -global -left 0 -right 0
   check_placement
-  global_route -end_incremental -congestion_report_file $build/5_route_congestion_repair.rpt
+  global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $build/5_route_congestion_repair.rpt
   puts "ROUTE repair on global routes took [expr {[clock seconds] - $repair_started}] s"
   estimate_parasitics -global_routing
 }
