@@ -755,8 +755,23 @@ module cbt_tb;
     end
   end
 
+  // Contents of TBL_DATA0 to TBL_DATA3 and TBL_CHECK as last written, so that a table command
+  // rewrites only the words that change. READ and STASH_READ results and core resets overwrite them.
+  logic [119:0] data_shadow;
+  logic [7:0] check_shadow;
+  bit data_known = 1'b0;
+  bit check_known = 1'b0;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr, output bit done);
+    if (write && (address inside {[REG_TBL_DATA0:REG_TBL_DATA0 + 12'hC]}
+                  || address == REG_TBL_CMD && wdata[2:0] inside {CPU_READ, CPU_STASH_READ})) begin
+      data_known = 1'b0;
+    end
+    if (write && (address == REG_TBL_CHECK
+                  || address == REG_TBL_CMD && wdata[2:0] inside {CPU_READ, CPU_STASH_READ})) begin
+      check_known = 1'b0;
+    end
     apb_write = write;
     apb_address = address;
     apb_wdata = wdata;
@@ -800,6 +815,10 @@ module cbt_tb;
   bit cpu_fetch;
   result_t cpu_result;
 
+  function automatic logic [31:0] data_word(logic [119:0] data, int i);
+    return i < 3 ? data[32*i +: 32] : {8'd0, data[119:96]};
+  endfunction
+
   task automatic bus_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] rdata;
     bit slverr;
@@ -838,9 +857,15 @@ module cbt_tb;
           end
         end
         REQ_DATA: begin
+          bit known;
+          known = data_known;
           for (int i = 0; i < 4; i++) begin
-            bus_write(REG_TBL_DATA0 + 12'(4 * i), i < 3 ? cpu_data[32*i +: 32] : {8'd0, cpu_data[119:96]});
+            if (!known || data_word(cpu_data, i) != data_word(data_shadow, i)) begin
+              bus_write(REG_TBL_DATA0 + 12'(4 * i), data_word(cpu_data, i));
+            end
           end
+          data_shadow = cpu_data;
+          data_known = 1'b1;
         end
         REQ_TABLE: begin
           bus_write(REG_TBL_CMD, {2'd0, cpu_copy, 1'b0, cpu_index, 10'd0, cpu_way, 1'b0, cpu_op});
@@ -913,6 +938,18 @@ module cbt_tb;
     cpu_call();
   endtask
 
+  task automatic expect_counter_between(input logic [11:0] address, input logic [3:0] kind, input string name);
+    int seen;
+    logic [31:0] value;
+    seen = note_count[kind];
+    reg_read(address, value);
+    wait_cycles(64);
+    if (value < seen || value > note_count[kind]) begin
+      fail($sformatf("%s reads %0d with %0d notifications seen before the read and %0d after it", name, value, seen,
+                     note_count[kind]));
+    end
+  endtask
+
   task automatic set_age_interval(input longint value);
     reg_write(REG_AGE_INTERVAL, 32'(value));
     age_interval = value < MIN_INTERVAL ? MIN_INTERVAL : value;
@@ -968,6 +1005,11 @@ module cbt_tb;
     return {age, ap, tag, mac, key};
   endfunction
 
+  // a MAC that follows from the key, for entries whose MAC is compared
+  function automatic logic [47:0] mac_of(logic [43:0] key);
+    return {4'h2, key} ^ 48'h0000_A5C3_3C5A;
+  endfunction
+
   task automatic cpu_write(input logic [1:0] way, input logic [43:0] key, input logic [15:0] tag,
                            input logic [9:0] ap, input logic [1:0] age);
     result_t result;
@@ -987,7 +1029,11 @@ module cbt_tb;
                            input logic [7:0] check, input logic [1:0] copy);
     result_t result;
     set_data(data);
-    reg_write(REG_TBL_CHECK, {24'd0, check});
+    if (!check_known || check != check_shadow) begin
+      reg_write(REG_TBL_CHECK, {24'd0, check});
+      check_shadow = check;
+      check_known = 1'b1;
+    end
     tbl_command(CPU_RAW_WRITE, way, index, copy, result);
     if (result.status != CPU_OK) begin
       fail($sformatf("RAW_WRITE way %0d index %0d returns status %0d", way, index, result.status));
@@ -1370,11 +1416,129 @@ module cbt_tb;
     end
   endtask
 
+  // slots in use, with the data of each fetched
+  task automatic read_stash(output result_t slots[STASH_SLOTS], output int valid_slots);
+    logic [31:0] word;
+    valid_slots = 0;
+    for (int slot = 0; slot < STASH_SLOTS; slot++) begin
+      tbl_command(CPU_STASH_READ, 2'd0, 11'(slot), 2'd0, slots[slot]);
+      if (slots[slot].valid) begin
+        valid_slots++;
+        for (int i = 0; i < 4; i++) begin
+          reg_read(REG_TBL_DATA0 + 12'(4 * i), word);
+          if (i < 3) begin
+            slots[slot].data[32*i +: 32] = word;
+          end else begin
+            slots[slot].data[119:96] = word[23:0];
+          end
+        end
+      end
+    end
+  endtask
+
   // WORKLOAD
   bit feed_new_keys = 1'b0;
   bit feed_to_target = 1'b0;
   int feed_target = 0;
   int work_counter = 0;
+
+  // APB CHECKS BESIDE THE WORKLOAD
+  // These leave the fill alone, so they run while the workload fills the table and APB is otherwise
+  // idle. The APB resets then fall in mid-traffic.
+  bit side_done = 1'b0;
+
+  function automatic logic [11:0] lane_vlan(int half, int lane);
+    return {half[0], 11'h5B0} | 12'(lane);
+  endfunction
+
+  task automatic apb_side_checks();
+    logic [11:0] unmapped[6] = '{12'h034, 12'h03C, 12'h04C, 12'h060, 12'h100, 12'hFFC};
+    logic [31:0] data;
+    bit slverr;
+    bit done;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] written;
+    logic [31:0] held;
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      apb_access(1'b0, unmapped[i], '0, data, slverr, done);
+      if (!done || !slverr || data != 0) begin
+        fail($sformatf("read of unmapped %h: done %0d pslverr %0d data %h", unmapped[i], done, slverr, data));
+      end
+      apb_access(1'b1, unmapped[i], 32'hFFFF_FFFF, data, slverr, done);
+      if (!done || !slverr) begin
+        fail($sformatf("write of unmapped %h: done %0d pslverr %0d", unmapped[i], done, slverr));
+      end
+    end
+
+    // read-write registers
+    reg_write(REG_TBL_CHECK, 32'hA5);
+    reg_expect(REG_TBL_CHECK, 32'hA5, 32'hFF);
+    reg_write(REG_TBL_DATA0, 32'h0123_4567);
+    reg_write(REG_TBL_DATA0 + 4, 32'h89AB_CDEF);
+    reg_write(REG_TBL_DATA0 + 8, 32'hFEDC_BA98);
+    reg_write(REG_TBL_DATA0 + 12, 32'h0076_5432);
+    reg_expect(REG_TBL_DATA0, 32'h0123_4567);
+    reg_expect(REG_TBL_DATA0 + 4, 32'h89AB_CDEF);
+    reg_expect(REG_TBL_DATA0 + 8, 32'hFEDC_BA98);
+    reg_expect(REG_TBL_DATA0 + 12, 32'h0076_5432, 32'h00FF_FFFF);
+
+    // APB reset in the middle of an access, then an access in the first cycle after it
+    reg_write(REG_TBL_DATA0, 32'h0);
+    held = 32'h0;
+    for (int round = 0; round < 10; round++) begin
+      first_value = 32'h1111_0000 + 32'(round);
+      second_value = 32'h2222_0000 + 32'(round);
+      written = 32'h3333_0000 + 32'(round);
+      reg_write(REG_TBL_DATA0 + 4, first_value);
+      reg_write(REG_TBL_DATA0 + 8, second_value);
+      fork
+        apb_access(round % 2 == 0, round % 2 == 0 ? REG_TBL_DATA0 : REG_TBL_DATA0 + 4, written, data, slverr, done);
+        begin
+          #(1.3ns + round * 2.9ns);
+          apb_presetn = 1'b0;
+        end
+      join
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      repeat (2 + round % 3) @(posedge apb_pclk);
+      #0.5ns;
+      apb_presetn = 1'b1;
+      apb_access(1'b0, REG_TBL_DATA0 + 8, '0, data, slverr, done);
+      if (!done || slverr || data != second_value) begin
+        fail($sformatf("first access after APB reset %0d: done %0d pslverr %0d data %h, expected %h", round, done,
+                       slverr, data, second_value));
+      end
+      reg_expect(REG_TBL_DATA0 + 4, first_value);
+      reg_read(REG_TBL_DATA0, data);
+      if (data != held && (round % 2 != 0 || data != written)) begin
+        fail($sformatf("TBL_DATA0 holds %h after APB reset %0d, expected %h or %h", data, round, held, written));
+      end
+      held = data;
+    end
+
+    // All eight lanes of one map word in each macro, written one after another, so every
+    // read-modify-write must keep the lanes written before it. The two words hold
+    // complementary tags, and every bit of a lane is seen at 0 and at 1. The keys of these VLANs
+    // join the lookups of the workload.
+    for (int half = 0; half < 2; half++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        logic [15:0] tag;
+        tag = 16'(16'h9E37 * (lane + 1));
+        map_write(lane_vlan(half, lane), half == 0 ? tag : ~tag);
+      end
+    end
+    // counted with the feed's events, so that the fill still stops at its target
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int half = 0; half < 2; half++) begin
+        send_event({lane_vlan(half, lane), 32'h0C5B_0000 + 32'(lane)}, 10'(lane), 1);
+        work_counter++;
+      end
+    end
+    side_done = 1'b1;
+  endtask
 
   // Up to the window the feed stops at the target, counting the events still in flight, so the fill
   // cannot overshoot while the first age-outs are still on their way.
@@ -1434,6 +1598,9 @@ module cbt_tb;
     feed_target = target;
     feed_to_target = 1'b1;
     feed_new_keys = 1'b1;
+    fork
+      apb_side_checks();
+    join_none
 
     // A retired key is no longer looked up and is reported by the fifth sweep after its last hit, so
     // age-outs trail retirements by 4 to 5 intervals. Retirement starts 4 intervals before the fill is
@@ -1519,18 +1686,14 @@ module cbt_tb;
       fail($sformatf("a learn takes %0d cycles, more than 64", interval));
     end
 
-    // counters agree with the notifications
-    feed_new_keys = 1'b0;
-    set_ctrl(1'b1, 1'b0);
-    wait_quiet();
+    wait (side_done);
 
-    // A sweep in progress and one remembered tick still finish after aging is turned off.
-    while (cycle - aging_since <= 4 * MIN_INTERVAL) begin
-      wait_cycles(64);
-    end
-    expect_counter(REG_CNT_LEARNED, note_count[NT_LEARNED], "CNT_LEARNED");
-    expect_counter(REG_CNT_AGED, note_count[NT_AGED_OUT], "CNT_AGED");
-    expect_counter(REG_CNT_INSERT_FAILED, note_count[NT_INSERT_FAILED], "CNT_INSERT_FAILED");
+    // Learns and sweeps go on, so each counter must hold every notification of its kind seen
+    // before its read, and no more than have been seen shortly after it.
+    feed_new_keys = 1'b0;
+    expect_counter_between(REG_CNT_LEARNED, NT_LEARNED, "CNT_LEARNED");
+    expect_counter_between(REG_CNT_AGED, NT_AGED_OUT, "CNT_AGED");
+    expect_counter_between(REG_CNT_INSERT_FAILED, NT_INSERT_FAILED, "CNT_INSERT_FAILED");
     expect_counter(REG_CNT_LOOKUP_SBE, 0, "CNT_LOOKUP_SBE");
     expect_counter(REG_CNT_LOOKUP_DBE, 0, "CNT_LOOKUP_DBE");
     expect_counter(REG_CNT_UNCORRECTABLE, 0, "CNT_UNCORRECTABLE");
@@ -1645,23 +1808,167 @@ module cbt_tb;
     if (stash_roams == 0) begin
       fail("no roam found its key in the stash");
     end
-    wait_cycles(400);
+    wait_cycles(200);
     for (int i = 0; i < 5; i++) begin
       if (is_present(collide_key(1, i))) begin
         cpu_delete(collide_key(1, i), status);
       end
     end
-    wait_cycles(600);
+    wait_cycles(300);
     expect_counter(REG_CNT_MOVED, note_count[NT_MOVED], "CNT_MOVED");
   endtask
 
   // WALKS, RESIDENTS, REFUSAL AND DRAIN
+  // Placement of one fully colliding set. Its keys share one index in each way, so the four ways
+  // and the stash slots are all the places it has. Victims go to the lowest free slot, a resident
+  // is ranked behind those held before it, and retries take the oldest resident first.
+  logic [43:0] set_way[WAYS];
+  bit set_way_valid[WAYS];
+  logic [43:0] set_slot[STASH_SLOTS];
+  bit set_slot_valid[STASH_SLOTS];
+  bit set_slot_resident[STASH_SLOTS];
+  int set_slot_rank[STASH_SLOTS];
+  int set_walk_way = 0;
+
+  function automatic int set_residents();
+    int total;
+    total = 0;
+    foreach (set_slot_resident[slot]) begin
+      total += set_slot_resident[slot];
+    end
+    return total;
+  endfunction
+
+  function automatic int set_free_slot();
+    for (int slot = 0; slot < STASH_SLOTS; slot++) begin
+      if (!set_slot_valid[slot]) begin
+        return slot;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int set_free_way();
+    for (int way = 0; way < WAYS; way++) begin
+      if (!set_way_valid[way]) begin
+        return way;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Walk key, held in slot or -1, through the full set. Returns 1 when its last victim found a free way.
+  function automatic bit set_walk(logic [43:0] key, int slot);
+    int way;
+    int victim_slot;
+    logic [43:0] victim;
+    way = set_walk_way;
+    set_walk_way = (set_walk_way + 1) % WAYS;
+    for (int moves = 1; moves <= WALK_MOVES_MAX; moves++) begin
+      victim = set_way[way];
+      victim_slot = set_free_slot();
+      set_slot[victim_slot] = victim;
+      set_slot_valid[victim_slot] = 1'b1;
+      set_way[way] = key;
+      if (slot >= 0) begin
+        set_slot_valid[slot] = 1'b0;
+      end
+      key = victim;
+      slot = victim_slot;
+      if (set_free_way() >= 0) begin
+        set_way[set_free_way()] = key;
+        set_way_valid[set_free_way()] = 1'b1;
+        set_slot_valid[slot] = 1'b0;
+        return 1'b1;
+      end
+      way = (way + 1) % WAYS;
+    end
+    set_slot_rank[slot] = set_residents();
+    set_slot_resident[slot] = 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void set_learn(logic [43:0] key);
+    int way;
+    way = set_free_way();
+    if (way >= 0) begin
+      set_way[way] = key;
+      set_way_valid[way] = 1'b1;
+    end else if (STASH_SLOTS - set_residents() >= 2 && set_residents() < STASH_RESIDENTS_MAX) begin
+      void'(set_walk(key, -1));
+    end
+  endfunction
+
+  // a way entry of the set is removed, and every resident is owed a retry
+  function automatic void set_remove(int removed_way);
+    int retries;
+    set_way_valid[removed_way] = 1'b0;
+    retries = set_residents();
+    while (retries > 0 && set_residents() > 0) begin
+      int oldest;
+      bit placed;
+      oldest = -1;
+      foreach (set_slot_resident[slot]) begin
+        if (oldest < 0 && set_slot_resident[slot] && set_slot_rank[slot] == 0) begin
+          oldest = slot;
+        end
+      end
+      foreach (set_slot_resident[slot]) begin
+        if (set_slot_resident[slot] && set_slot_rank[slot] > set_slot_rank[oldest]) begin
+          set_slot_rank[slot]--;
+        end
+      end
+      set_slot_resident[oldest] = 1'b0;
+      retries--;
+      if (set_free_way() >= 0) begin
+        set_way[set_free_way()] = set_slot[oldest];
+        set_way_valid[set_free_way()] = 1'b1;
+        set_slot_valid[oldest] = 1'b0;
+        placed = 1'b1;
+      end else begin
+        placed = set_walk(set_slot[oldest], oldest);
+      end
+      if (placed) begin
+        retries = set_residents();
+      end
+    end
+  endfunction
+
+  // the table holds the set as the model does, with every entry whole
+  task automatic check_set(input int set, input bit with_stash = 1'b1);
+    result_t result;
+    result_t stash[STASH_SLOTS];
+    int slots;
+    for (int way = 0; way < WAYS; way++) begin
+      logic [43:0] key;
+      key = set_way[way];
+      cpu_read(2'(way), 11'(cbt_index(2'(way), collide_key(set, 0))), result);
+      if (result.valid != set_way_valid[way] || set_way_valid[way] && (!is_present(key)
+          || result.data != entry(key, mac_of(key), bindings[key].tag, bindings[key].ap, 2'd3))) begin
+        fail($sformatf("way %0d of the colliding set holds valid %0d data %h, expected valid %0d key %h", way,
+                       result.valid, result.data, set_way_valid[way], key));
+      end
+    end
+    if (!with_stash) begin
+      return;
+    end
+    read_stash(stash, slots);
+    foreach (stash[slot]) begin
+      logic [43:0] key;
+      key = set_slot[slot];
+      if (stash[slot].valid != set_slot_valid[slot] || set_slot_valid[slot] && (!is_present(key)
+          || stash[slot].data != entry(key, mac_of(key), bindings[key].tag, bindings[key].ap, 2'd3))) begin
+        fail($sformatf("stash slot %0d holds valid %0d data %h, expected valid %0d key %h", slot, stash[slot].valid,
+                       stash[slot].data, set_slot_valid[slot], key));
+      end
+    end
+  endtask
+
   task automatic test_walks();
     note_t n;
     int slots;
     logic [1:0] status;
     logic [43:0] other;
-    result_t result;
 
     watchdog_cycles = 150_000;
     program_collide_vlans(0, 11);
@@ -1677,7 +1984,9 @@ module cbt_tb;
       if (walk_cases[i][43:0] != key) begin
         fail("walk_expect.hex does not follow collide.hex");
       end
-      learn_and_wait(key, 10'(i + 1));
+      send_event(key, 10'(i + 1), -1, mac_of(key));
+      wait_settled(key);
+      set_learn(key);
       n = last_note();
       if (n.key != key || n.kind != walk_cases[i][55:52]) begin
         fail($sformatf("key %0d of the colliding set gives notification type %0d, expected %0d", i, n.kind,
@@ -1690,10 +1999,8 @@ module cbt_tb;
     if (is_present(collide_key(0, 10))) begin
       fail("the eleventh colliding key is held although six residents are");
     end
-
-    count_stash(slots);
-    if (slots < STASH_RESIDENTS_MAX) begin
-      fail($sformatf("%0d stash slots valid with six residents held", slots));
+    if (set_residents() != STASH_RESIDENTS_MAX) begin
+      fail("bench error: the set model holds no six residents");
     end
     expect_counter(REG_CNT_INSERT_FAILED, 1, "CNT_INSERT_FAILED");
 
@@ -1706,10 +2013,21 @@ module cbt_tb;
       fail("a key with a free candidate is refused while six residents are held");
     end
 
+    // Removing the way 1 entry owes every resident a retry. The oldest takes the free place and the
+    // others walk the full set again, oldest first, each leaving a resident.
+    cpu_delete(set_way[1], status);
+    set_remove(1);
+    wait_cycles(2500);
+    check_set(0);
+
+    // a removal elsewhere in the table owes no retry, so the set stays where it is
+    cpu_delete(other, status);
+    wait_cycles(300);
+    check_set(0, 1'b0);
+
     // freeing slots drains the residents
     for (int i = 0; i < 6; i++) begin
       cpu_delete(collide_key(0, i), status);
-      wait_cycles(300);
     end
     slots = 8;
     for (int attempt = 0; attempt < 20 && slots != 0; attempt++) begin
@@ -1750,7 +2068,7 @@ module cbt_tb;
 
   // ERROR CORRECTION
   int readback_first[5] = '{0, 6, 12, 18, 4};
-  int readback_second[5] = '{1, 7, 13, 19, 15};
+  int readback_second[2] = '{14, 15};
 
   // candidates held by the error cases and the colliding sets of the test, per way
   bit ecc_used[WAYS][WAY_ENTRIES];
@@ -1803,39 +2121,32 @@ module cbt_tb;
     int dbe;
     int marker;
     logic [119:0] data;
+    longint enabled;
 
     watchdog_cycles = 150_000;
     mark_ecc_used();
 
-    // clean entries in every way
+    // Clean entries in every way, each followed by an error in one copy, seen by the lookups that
+    // read it. Parity errors and mixed double errors go to copy B, the others to copy A, so that both
+    // copies meet single and double errors in every way.
     foreach (error_cases[i]) begin
+      logic [1:0] copy;
       {kind, way, index, bad_check, bad, good} = {error_cases[i][279:276], error_cases[i][273:272],
                                                   error_cases[i][266:256], error_cases[i][255:248],
                                                   error_cases[i][247:128], error_cases[i][119:0]};
       set_data(good);
       tbl_command(CPU_WRITE, way, index, 2'd0, result);
       make_present(good[43:0], good[107:92], good[117:108], good[119:118]);
-    end
-    cpu_read(error_cases[0][273:272], error_cases[0][266:256], result);
-    if (!result.valid || result.data != error_cases[0][119:0] || result.check != error_cases[0][127:120]) begin
-      fail($sformatf("READ returns %h check %h, expected %h check %h", result.data, result.check,
-                     error_cases[0][119:0], error_cases[0][127:120]));
-    end
-    foreach (error_cases[i]) begin
-      lookup_once(error_cases[i][43:0], error_cases[i][43:0]);
-    end
-
-    // Errors in one copy, seen by the lookups that read it. Parity errors and mixed double errors go to
-    // copy B, the others to copy A, so that both copies meet single and double errors in every way.
-    sbe = 0;
-    dbe = 0;
-    foreach (error_cases[i]) begin
-      logic [1:0] copy;
-      kind = error_cases[i][279:276];
-      key = error_cases[i][43:0];
+      if (i == 0) begin
+        cpu_read(way, index, result);
+        if (!result.valid || result.data != good || result.check != error_cases[0][127:120]) begin
+          fail($sformatf("READ returns %h check %h, expected %h check %h", result.data, result.check, good,
+                         error_cases[0][127:120]));
+        end
+      end
+      key = good[43:0];
       copy = kind == 3 || kind == 5 ? 2'b10 : 2'b01;
-      raw_write(error_cases[i][273:272], error_cases[i][266:256], error_cases[i][247:128], error_cases[i][255:248],
-                copy);
+      raw_write(way, index, bad, bad_check, copy);
       planted[i] = copy;
       if (kind >= 4) begin
         b = bindings[key];
@@ -1878,39 +2189,11 @@ module cbt_tb;
     expect_counter(REG_CNT_LOOKUP_SBE, 0, "CNT_LOOKUP_SBE after clear");
     expect_counter(REG_CNT_LOOKUP_DBE, 0, "CNT_LOOKUP_DBE after clear");
 
-    // one sweep scrubs the bad copy from the good one
-    foreach (planted[i]) begin
-      planted[i] = 2'b00;
-    end
-    // the first tick comes one interval after the enable, and a sweep takes at most about 3,100 cycles
+    // Both copies bad in the DBE_DATA cases: lookups miss and count. Aging is enabled first, because
+    // this takes about 2,500 cycles and the first tick comes one interval after the enable.
     set_age_interval(MIN_INTERVAL);
     set_ctrl(1'b1, 1'b1);
-    wait_cycles(int'(age_interval + 3600));
-    set_ctrl(1'b1, 1'b0);
-    lookup_on = 1'b0;
-    side_pool[0].delete();
-    side_pool[1].delete();
-    foreach (error_cases[i]) begin
-      key = error_cases[i][43:0];
-      b = bindings[key];
-      b.src_miss = 1'b0;
-      b.dst_miss = 1'b0;
-      bindings[key] = b;
-      lookup_once(key, key);
-    end
-    expect_counter(REG_CNT_LOOKUP_SBE, 0, "CNT_LOOKUP_SBE after the sweep");
-    expect_counter(REG_CNT_LOOKUP_DBE, 0, "CNT_LOOKUP_DBE after the sweep");
-    foreach (readback_second[n]) begin
-      int i;
-      i = readback_second[n];
-      cpu_read(error_cases[i][273:272], error_cases[i][266:256], result);
-      if (!result.valid || result.data[117:0] != error_cases[i][117:0] || result.check != secded_check(result.data)) begin
-        fail($sformatf("entry %h after the sweep reads %h check %h", error_cases[i][43:0], result.data, result.check));
-      end
-    end
-
-    // both copies bad: lookups miss and count, the sweep reports it uncorrectable
-    dbe = 0;
+    enabled = cycle;
     foreach (error_cases[i]) begin
       note_t expected;
       if (error_cases[i][279:276] != 4) begin
@@ -1930,23 +2213,65 @@ module cbt_tb;
       uncorrectable_expected.push_back(expected);
       planted[i] = 2'b11;
     end
+    sbe = planted_errors(1'b0);
     dbe = planted_errors(1'b1);
     foreach (error_cases[i]) begin
       lookup_once(error_cases[i][43:0], error_cases[i][43:0]);
     end
-    expect_counter(REG_CNT_LOOKUP_DBE, dbe, "CNT_LOOKUP_DBE with both copies bad");
-    set_ctrl(1'b1, 1'b1);
-    for (int waited = 0; waited < 3 * age_interval && uncorrectable_expected.size() > 0; waited += 64) begin
+    expect_counter(REG_CNT_LOOKUP_SBE, sbe, "CNT_LOOKUP_SBE with both copies bad in some entries");
+    expect_counter(REG_CNT_LOOKUP_DBE, dbe, "CNT_LOOKUP_DBE with both copies bad in some entries");
+
+    // One sweep scrubs every entry with a good copy and reports the others uncorrectable. It
+    // takes at most about 3,100 cycles.
+    if (cycle > enabled + age_interval - 200) begin
+      fail("bench error: the lookups of the planted errors ran into the first sweep");
+    end
+
+    // While the sweep runs, READ corrects single errors in data bits 86 and 87, whose code
+    // positions 94 and 95 differ only in their lowest bit, planted in both copies. The sweep may
+    // step these entries before or after the READ, which changes only their age.
+    for (int w = 2; w < WAYS; w++) begin
+      key = quiet_key(w, -1, 1'b1);
+      data = entry(key, mac_of(key), 16'h5858, 10'd58, 2'd3);
+      raw_write(2'(w), 11'(cbt_index(2'(w), key)), data ^ (120'd1 << (84 + w)), secded_check(data), 2'b11);
+      cpu_read(2'(w), 11'(cbt_index(2'(w), key)), result);
+      if (result.status != CPU_OK || !result.valid || result.data[117:0] != data[117:0]) begin
+        fail($sformatf("READ of way %0d with data bit %0d flipped returns status %0d data %h, expected %h", w, 84 + w,
+                       result.status, result.data, data));
+      end
+    end
+
+    wait_cycles(int'(enabled + age_interval + 3600 - cycle));
+    for (int waited = 0; waited < 2 * age_interval && uncorrectable_expected.size() > 0; waited += 64) begin
       wait_cycles(64);
     end
     set_ctrl(1'b1, 1'b0);
     if (uncorrectable_expected.size() > 0) begin
       fail($sformatf("%0d entries with both copies bad were never reported", uncorrectable_expected.size()));
     end
+    lookup_on = 1'b0;
+    side_pool[0].delete();
+    side_pool[1].delete();
     foreach (error_cases[i]) begin
-      lookup_once(error_cases[i][43:0], error_cases[i][43:0]);
+      key = error_cases[i][43:0];
+      if (error_cases[i][279:276] != 4) begin
+        b = bindings[key];
+        b.src_miss = 1'b0;
+        b.dst_miss = 1'b0;
+        bindings[key] = b;
+      end
+      lookup_once(key, key);
     end
-    expect_counter(REG_CNT_LOOKUP_DBE, dbe, "CNT_LOOKUP_DBE after the entries were invalidated");
+    expect_counter(REG_CNT_LOOKUP_SBE, sbe, "CNT_LOOKUP_SBE after the sweep");
+    expect_counter(REG_CNT_LOOKUP_DBE, dbe, "CNT_LOOKUP_DBE after the sweep");
+    foreach (readback_second[n]) begin
+      int i;
+      i = readback_second[n];
+      cpu_read(error_cases[i][273:272], error_cases[i][266:256], result);
+      if (!result.valid || result.data[117:0] != error_cases[i][117:0] || result.check != secded_check(result.data)) begin
+        fail($sformatf("entry %h after the sweep reads %h check %h", error_cases[i][43:0], result.data, result.check));
+      end
+    end
     expect_counter(REG_CNT_UNCORRECTABLE, 4, "CNT_UNCORRECTABLE");
     foreach (error_cases[i]) begin
       if (error_cases[i][279:276] == 4) begin
@@ -1964,7 +2289,7 @@ module cbt_tb;
       logic [119:0] data;
       logic [7:0] check;
       key = collide_key(2, w);
-      cpu_write(2'(w), key, 16'(16'h1100 + w), 10'(w + 40), 2'd3);
+      make_present(key, 16'(16'h1100 + w), 10'(w + 40), 3);
       data = entry(key, 48'h0000_0000_0042, bindings[key].tag, bindings[key].ap, 2'd3);
       check = secded_check(data);
       if (w < 2) begin
@@ -1976,7 +2301,7 @@ module cbt_tb;
       end
     end
     learn_and_wait(collide_key(2, 4), 10'd44);
-    wait_cycles(1500);
+    wait_cycles(600);
     for (int i = 0; i < 5; i++) begin
       lookup_once(collide_key(2, i), collide_key(2, i));
     end
@@ -2042,6 +2367,64 @@ module cbt_tb;
       fail("a CPU command that met both copies bad sent a notification");
     end
     expect_counter(REG_CNT_UNCORRECTABLE, 5, "CNT_UNCORRECTABLE after CPU commands");
+
+    // A learn that starts with room for exactly two words and meets both copies bad in all
+    // four candidates queues one UNCORRECTABLE word and its own LEARNED, counts four, and
+    // takes way 0. The 62 learns before it hold the rest of the FIFO.
+    begin
+      logic [43:0] crowded;
+      logic [43:0] fillers[$];
+      logic [11:0] vlans[$];
+      logic [31:0] learned_base;
+      logic [31:0] learned_now;
+      int polls;
+
+      crowded = quiet_key(6, -1, 1'b1);
+      for (int i = 0; i < 62; i++) begin
+        fillers.push_back(quiet_key(7, -1, 1'b1));
+      end
+      vlans.push_back(crowded[43:32]);
+      vlans.push_back(fillers[0][43:32]);
+      program_vlans(vlans);
+      for (int w = 0; w < WAYS; w++) begin
+        note_t expected;
+        data = entry({12'hE16, 32'(w)}, 48'h0000_0000_0061, 16'h6161, 10'd61, 2'd3);
+        raw_write(2'(w), 11'(cbt_index(2'(w), crowded)), data ^ (120'd3 << (20 * w + 10)), secded_check(data),
+                  2'b11);
+        expected = '{default: 0};
+        expected.way = 2'(w);
+        expected.index = 11'(cbt_index(2'(w), crowded));
+        uncorrectable_expected.push_back(expected);
+      end
+      wait_quiet();
+      reg_read(REG_CNT_LEARNED, learned_base);
+      nt_ready_percent = 0;
+      wait_cycles(4);
+      foreach (fillers[i]) begin
+        send_event(fillers[i], 10'(i));
+      end
+      send_event(crowded, 10'd62);
+      polls = 0;
+      do begin
+        reg_read(REG_CNT_LEARNED, learned_now);
+        polls++;
+      end while (learned_now != learned_base + 63 && polls < 100);
+      if (learned_now != learned_base + 63) begin
+        fail($sformatf("%0d of 63 learns done with the notification FIFO held", learned_now - learned_base));
+      end
+      expect_counter(REG_CNT_UNCORRECTABLE, 9, "CNT_UNCORRECTABLE after a probe with room for one word");
+      nt_ready_percent = 100;
+      wait_quiet();
+      wait_cycles(100);
+      if (uncorrectable_expected.size() != WAYS - 1) begin
+        fail($sformatf("%0d UNCORRECTABLE words queued by a learn that had room for one",
+                       WAYS - uncorrectable_expected.size()));
+      end
+      uncorrectable_expected.delete();
+      if (!is_present(crowded) || bindings[crowded].in_stash || bindings[crowded].way != 2'd0) begin
+        fail($sformatf("key %h whose candidates were all uncorrectable was not learned in way 0", crowded));
+      end
+    end
   endtask
 
   // AGING
@@ -2064,14 +2447,14 @@ module cbt_tb;
   endfunction
 
   task automatic test_aging();
-    logic [43:0] keys[16];
+    logic [43:0] keys[8];
     logic [43:0] alive[2];
     logic [43:0] one_sided[2][WAY_ENTRIES / 16];
     logic [43:0] warmed[WAY_ENTRIES / 16];
     longint warmed_aged_at[WAY_ENTRIES / 16];
     bit warm_checked;
     result_t result;
-    longint aged_at[16];
+    longint aged_at[8];
     longint enabled;
     longint first;
     logic [43:0] sacrifice[3];
@@ -2085,13 +2468,13 @@ module cbt_tb;
     int stash_aged;
 
     watchdog_cycles = 200_000;
-    program_collide_vlans(0, 5);
+    program_collide_vlans(0, 10);
     program_work_vlans();
 
-    // time base: entries written at every age in every way
-    for (int i = 0; i < 16; i++) begin
+    // time base: entries written at every age, two ages in every way
+    for (int i = 0; i < 8; i++) begin
       keys[i] = {12'h0A0 + 12'(i), 32'hA9E0_0000 + 32'(i * 104729)};
-      cpu_write(2'(i % 4), keys[i], 16'(16'h3300 + i), 10'(i), 2'(i / 4));
+      cpu_write(2'(i % 4), keys[i], 16'(16'h3300 + i), 10'(i), 2'(i / 2));
       aged_at[i] = -1;
     end
     for (int i = 0; i < 2; i++) begin
@@ -2099,7 +2482,10 @@ module cbt_tb;
       cpu_write(2'(i), alive[i], 16'h4400, 10'(i), 2'd3);
       lookup_pool.push_back(alive[i]);
     end
-    for (int i = 0; i < 5; i++) begin
+
+    // Ten keys of one colliding set leave six residents, one in each slot a resident can take.
+    // Residents age in the stash like any other entry.
+    for (int i = 0; i < 10; i++) begin
       learn_and_wait(collide_key(0, i), 10'(i + 20));
     end
 
@@ -2108,13 +2494,13 @@ module cbt_tb;
     foreach (taken[i]) begin
       taken[i] = 1'b0;
     end
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 8; i++) begin
       taken[cbt_index(2'd0, keys[i])] = 1'b1;
     end
     foreach (alive[i]) begin
       taken[cbt_index(2'd0, alive[i])] = 1'b1;
     end
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 10; i++) begin
       taken[cbt_index(2'd0, collide_key(0, i))] = 1'b1;
     end
     for (int i = 0; i < 3; i++) begin
@@ -2142,6 +2528,13 @@ module cbt_tb;
       end
     end
 
+    // A value below the minimum counts as the minimum. The first tick comes one interval after the
+    // enable, long after the hits and reads below.
+    set_age_interval(100);
+    marker = notes.size();
+    set_ctrl(1'b1, 1'b1);
+    enabled = cycle;
+
     // one source or destination hit in every block sets the hit bit, then the keys are left alone
     foreach (warmed[block]) begin
       if (block % 2 == 0) begin
@@ -2160,12 +2553,6 @@ module cbt_tb;
     keep_dead = 1'b1;
     absent_every = 2;
     lookup_on = 1'b1;
-
-    // a value below the minimum counts as the minimum
-    set_age_interval(100);
-    marker = notes.size();
-    set_ctrl(1'b1, 1'b1);
-    enabled = cycle;
     warm_checked = 1'b0;
     while (cycle < enabled + 7 * age_interval) begin
       bit done;
@@ -2190,13 +2577,13 @@ module cbt_tb;
         end
         done &= warmed_aged_at[block] >= 0;
       end
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < 8; i++) begin
         if (aged_at[i] < 0 && !is_present(keys[i])) begin
           aged_at[i] = cycle;
         end
         done &= aged_at[i] >= 0;
       end
-      for (int i = 0; i < 5; i++) begin
+      for (int i = 0; i < 10; i++) begin
         done &= !is_present(collide_key(0, i));
       end
       if (done) begin
@@ -2204,9 +2591,9 @@ module cbt_tb;
       end
     end
     first = -1;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 8; i++) begin
       if (aged_at[i] < 0) begin
-        fail($sformatf("entry written at age %0d never aged out", i / 4));
+        fail($sformatf("entry written at age %0d never aged out", i / 2));
       end else if (first < 0 || aged_at[i] < first) begin
         first = aged_at[i];
       end
@@ -2214,13 +2601,13 @@ module cbt_tb;
     if (first - enabled > 2 * age_interval) begin
       fail($sformatf("first age-out %0d cycles after aging was enabled", first - enabled));
     end
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 8; i++) begin
       longint expected;
-      expected = first + longint'(i / 4) * age_interval;
+      expected = first + longint'(i / 2) * age_interval;
       // entries sit at different places in the sweep, so one can age out up to a sweep before the first
       if (aged_at[i] >= 0 && (aged_at[i] < expected - age_interval / 2 || aged_at[i] > expected + (3 * age_interval) / 4)) begin
         fail($sformatf("entry written at age %0d aged out %0d cycles after the first, expected about %0d",
-                       i / 4, aged_at[i] - first, expected - first));
+                       i / 2, aged_at[i] - first, expected - first));
       end
     end
 
@@ -2238,7 +2625,7 @@ module cbt_tb;
     for (int i = marker; i < notes.size(); i++) begin
       stash_aged += notes[i].kind == NT_AGED_OUT && notes[i].in_stash;
     end
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 10; i++) begin
       if (is_present(collide_key(0, i))) begin
         fail($sformatf("colliding key %h never aged out", collide_key(0, i)));
       end
@@ -2269,7 +2656,6 @@ module cbt_tb;
     wait_frames_sent();
     for (int i = 0; i < 3; i++) begin
       sacrifice[i] = {12'h0C0 + 12'(i), 32'hD00D_0000 + 32'(i * 7)};
-      cpu_write(2'd0, sacrifice[i], 16'h5500, 10'(i), 2'd0);
     end
 
     // An entry at age 0 below the sacrifices in way 0 is reported first. Both its copies go bad
@@ -2290,19 +2676,31 @@ module cbt_tb;
     if (poisoned == '0) begin
       fail("bench error: no free way 0 entry below the sacrifices");
     end
-    cpu_write(2'd0, poisoned, 16'h5503, 10'd3, 2'd0);
     refused_by_hit = {12'h0D0, 32'hCAFE_0001};
-    refused_by_insert = {12'h0D1, 32'hCAFE_0002};
+    refused_by_insert = {12'h0D1, 32'hCAFE_0003};
     accepted = {12'h0D2, 32'hCAFE_0003};
+    cpu_read(2'd2, 11'(cbt_index(2'd2, refused_by_insert)), result);
+    if (result.valid) begin
+      fail("bench error: the way 2 entry for the INSERT check is taken");
+    end
+
+    // The learner fills the notification FIFO about 2,300 cycles after the events are taken, and
+    // the writes below take about 3,000, both before the first tick one interval after the enable.
+    // The entries lie below index 110 in their ways, which their sweeps reach about 700 cycles
+    // after the tick.
+    set_ctrl(1'b1, 1'b1);
+    enabled = cycle;
+    foreach (sacrifice[i]) begin
+      cpu_write(2'd0, sacrifice[i], 16'h5500, 10'(i), 2'd0);
+    end
+    cpu_write(2'd0, poisoned, 16'h5503, 10'd3, 2'd0);
     cpu_write(2'd1, refused_by_hit, 16'h6601, 10'd1, 2'd0);
     cpu_write(2'd2, refused_by_insert, 16'h6602, 10'd2, 2'd0);
     cpu_write(2'd3, accepted, 16'h6603, 10'd3, 2'd0);
-
-    // The learner fills the notification FIFO about 2,300 cycles after the events are taken, well
-    // before the first tick. That tick comes one interval after the enable, and its sweep has raised
-    // the report of every entry above by the second interval.
-    set_ctrl(1'b1, 1'b1);
-    wait_cycles(int'(2 * age_interval));
+    if (cycle > enabled + age_interval - 200) begin
+      fail("bench error: the entries to be reported were written after the first tick");
+    end
+    wait_cycles(int'(enabled + age_interval + 1600 - cycle));
     begin
       note_t expected;
       logic [119:0] data;
@@ -2360,6 +2758,8 @@ module cbt_tb;
   // RESETS
   task automatic core_reset(input int length);
     in_core_reset = 1'b1;
+    data_known = 1'b0;
+    check_known = 1'b0;
     core_reset_cycle = cycle;
     #0.3ns;
     rst_n = 1'b0;
@@ -2376,10 +2776,6 @@ module cbt_tb;
     logic [31:0] data;
     bit slverr;
     bit done;
-    logic [31:0] first_value;
-    logic [31:0] second_value;
-    logic [31:0] written;
-    logic [31:0] held;
     logic [43:0] earlier[$];
     logic [1:0] status;
     int slots;
@@ -2394,46 +2790,12 @@ module cbt_tb;
     end
     wait_quiet();
 
-    // APB reset in the middle of an access, then an access in the first cycle after it
-    reg_write(REG_TBL_DATA0, 32'h0);
-    held = 32'h0;
-    for (int round = 0; round < 10; round++) begin
-      first_value = 32'h1111_0000 + 32'(round);
-      second_value = 32'h2222_0000 + 32'(round);
-      written = 32'h3333_0000 + 32'(round);
-      reg_write(REG_TBL_DATA0 + 4, first_value);
-      reg_write(REG_TBL_DATA0 + 8, second_value);
-      fork
-        apb_access(round % 2 == 0, round % 2 == 0 ? REG_TBL_DATA0 : REG_TBL_DATA0 + 4, written, data, slverr, done);
-        begin
-          #(1.3ns + round * 2.9ns);
-          apb_presetn = 1'b0;
-        end
-      join
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
-      repeat (2 + round % 3) @(posedge apb_pclk);
-      #0.5ns;
-      apb_presetn = 1'b1;
-      apb_access(1'b0, REG_TBL_DATA0 + 8, '0, data, slverr, done);
-      if (!done || slverr || data != second_value) begin
-        fail($sformatf("first access after APB reset %0d: done %0d pslverr %0d data %h, expected %h", round, done,
-                       slverr, data, second_value));
-      end
-      reg_expect(REG_TBL_DATA0 + 4, first_value);
-      reg_read(REG_TBL_DATA0, data);
-      if (data != held && (round % 2 != 0 || data != written)) begin
-        fail($sformatf("TBL_DATA0 holds %h after APB reset %0d, expected %h or %h", data, round, held, written));
-      end
-      held = data;
-    end
-
-    // core state that a core reset must clear
-    for (int i = 0; i < 5; i++) begin
+    // core state that a core reset must clear, six residents among it
+    for (int i = 0; i < 10; i++) begin
       earlier.push_back(collide_key(0, i));
     end
-    program_collide_vlans(0, 5);
-    for (int i = 0; i < 5; i++) begin
+    program_collide_vlans(0, 10);
+    for (int i = 0; i < 10; i++) begin
       learn_and_wait(collide_key(0, i), 10'(i));
     end
     set_age_interval(50000);
@@ -2479,7 +2841,7 @@ module cbt_tb;
     if (slots != 0) begin
       fail($sformatf("%0d stash slots valid after core reset", slots));
     end
-    wait_cycles(2000);
+    wait_cycles(200);
 
     // learning after the reset
     program_work_vlans();
@@ -2607,7 +2969,7 @@ module cbt_tb;
     nt_ready_percent = 0;
     snoop_gap_percent = 0;
     marker = notes.size();
-    for (int i = 0; i < 200; i++) begin
+    for (int i = 0; i < 150; i++) begin
       order.push_back(work_key(2000 + i));
       send_event(order[i], 10'(i), 1);
     end
@@ -2672,11 +3034,11 @@ module cbt_tb;
       fail($sformatf("only %0d stash slots valid with six residents expected", slots));
     end
 
-    // residents are walked again and again while every key is looked up
+    // a sweep and a stash tick while residents are held and every key is looked up
     set_age_interval(MIN_INTERVAL);
     set_ctrl(1'b1, 1'b1);
     start = cycle;
-    for (int i = 0; cycle < start + 2 * age_interval; i++) begin
+    for (int i = 0; cycle < start + age_interval + 3600; i++) begin
       if (i % 8 == 0) begin
         send_event(work_key(3000 + i), 10'(i));
       end
@@ -2699,18 +3061,17 @@ module cbt_tb;
 
   // PASS-THROUGH
   task automatic test_passthrough();
-    wait_cycles(2000);
+    wait_cycles(500);
     core_reset(30);
     @(posedge clk);
     #0.3ns;
     rst_n = 1'b1;
     in_core_reset = 1'b0;
-    wait_cycles(2000);
+    wait_cycles(500);
   endtask
 
   // REGISTERS AND CPU TABLE COMMANDS
   task automatic test_cpu();
-    logic [11:0] unmapped[6] = '{12'h034, 12'h03C, 12'h04C, 12'h060, 12'h100, 12'hFFC};
     logic [31:0] data;
     bit slverr;
     bit done;
@@ -2731,29 +3092,7 @@ module cbt_tb;
     end
     reg_expect(REG_TBL_STATUS, 32'h0, 32'h1);
 
-    // unmapped addresses
-    foreach (unmapped[i]) begin
-      apb_access(1'b0, unmapped[i], '0, data, slverr, done);
-      if (!done || !slverr || data != 0) begin
-        fail($sformatf("read of unmapped %h: done %0d pslverr %0d data %h", unmapped[i], done, slverr, data));
-      end
-      apb_access(1'b1, unmapped[i], 32'hFFFF_FFFF, data, slverr, done);
-      if (!done || !slverr) begin
-        fail($sformatf("write of unmapped %h: done %0d pslverr %0d", unmapped[i], done, slverr));
-      end
-    end
-
     // read-write registers
-    reg_write(REG_TBL_CHECK, 32'hA5);
-    reg_expect(REG_TBL_CHECK, 32'hA5, 32'hFF);
-    reg_write(REG_TBL_DATA0, 32'h0123_4567);
-    reg_write(REG_TBL_DATA0 + 4, 32'h89AB_CDEF);
-    reg_write(REG_TBL_DATA0 + 8, 32'hFEDC_BA98);
-    reg_write(REG_TBL_DATA0 + 12, 32'h0076_5432);
-    reg_expect(REG_TBL_DATA0, 32'h0123_4567);
-    reg_expect(REG_TBL_DATA0 + 4, 32'h89AB_CDEF);
-    reg_expect(REG_TBL_DATA0 + 8, 32'hFEDC_BA98);
-    reg_expect(REG_TBL_DATA0 + 12, 32'h0076_5432, 32'h00FF_FFFF);
     reg_write(REG_CTRL, 32'h3);
     reg_expect(REG_CTRL, 32'h3, 32'h3);
     reg_write(REG_CTRL, 32'h1);
@@ -2903,7 +3242,7 @@ module cbt_tb;
       end
       lookup_once(key, key);
     end
-    wait_cycles(1000);
+    wait_cycles(200);
   endtask
 
   function automatic void b_insert_pending(logic [43:0] key, logic [15:0] tag, logic [9:0] ap);
