@@ -30,9 +30,100 @@ The mutant check runs in CI from the landing whose bench first passed. Each leve
      - 42e42e3
      - 22 of 30
      - met (count not recorded)
+   * - ``cbt_lrn``
+     - b7165ef
+     - 26 of 30
+     - 18 of 20
+   * - ``cbt``
+     - b7165ef
+     - 26 of 30
+     - 15 of 20
 
 WAY. The first survivors were in the hit bits that lookups set and the aging sweep reads. The bench then gained keys hit only as source or only as destination in every block of way 0 (they must never age out), keys hit once (the hit bit must show and then clear, and the key must age out a sweep later), lookups of aged-out keys (they must miss) and errors planted in copy B. Survivors left: the valid bit of one index stuck at 1, the sweep's read of the second copy, the reset term of the source-hit row, two single-index hit and valid updates, and the read decision of INVALIDATE.
 
 LRN. With no mutant on, the workload run failed on the LRN RTL as Yosys reads it: a looked-up tag read 0000 where the map held 05b0. The VLAN map's read-modify-write wrote the tag through a part-select with a variable base. Yosys wrote that as a 128-bit select of the 16-bit tag with a negative base, which the simulator evaluated at base 0, so every map write to lanes 1 to 7 stored 0000. The merge now uses constant selects. The survivors left include the map's write gating and merged lanes, which the bench reads back for a few VLANs only.
 
 The top draws its mutants over every level. At a48e1f3 it caught 24 of 30 (80%) and 13 of 20 in control logic (65%), both short of their bars, in a run of 816 s.
+
+Second round
+------------
+
+We ran both levels again at c2b824a and read every survivor. The LRN had eight in the draw over all modules and four in control logic, the top six and seven. The new checks below were each seen to fail on the mutant they answer, with the mutant switched on in the bench, before the whole run.
+
+- A learn that starts with room for exactly two notification words and meets both copies bad in all four candidates must queue one UNCORRECTABLE word and its own LEARNED, count four in ``CNT_UNCORRECTABLE`` and take way 0 (``+test=ecc``). The 62 learns before it hold the rest of the FIFO. This caught the notification credit with a wrong bit in its decrement, the credit reloaded outside idle, and the double-error loop that left after its first word.
+- All eight lanes of one VLAN map word in each macro are written one after another, with complementary tags in the two words, and a key of each VLAN is learned and looked up (``+test=workload``). This caught a bit of the merged map word stuck at 0.
+- The bench models one fully colliding set: its four way entries, stash slots taken lowest first, residents ranked by age and retried oldest first. After a removal in way 1 it reads back every way entry and stash slot, MAC included, and compares them with the model. A removal elsewhere in the table must then leave the set as it was (``+test=walks``). This caught a resident's rank bit stuck at 0, a freed candidate compared against the wrong way, a retry owed for every removal, and an inverted MAC bit in a stash slot.
+- Six residents are held before the core reset in ``+test=resets``, and ten keys of one colliding set, six of them residents at first, must age out in ``+test=aging``. Every slot that can take a resident is then cleared by the reset and aged. This caught the reset and the tick missing from one slot's flag enable and an inverted age test.
+- READ must correct single errors in data bits 86 and 87, whose code positions 94 and 95 differ only in their lowest bit (``+test=ecc``). This caught a wrong constant in one comparison of a WAY's command decoder.
+
+These survivors are left in the LRN, none of which the bench can reach:
+
+- The map's pending-tag register loading in every cycle but the write cycle (``cbt_lrn_map.sv`` line 41). The sequencer holds its tag from the write until the map is idle again, so the merge sees the same tag.
+- The notification FIFO's write word loading in every cycle outside reset (``cbt_lrn_notify_fifo.sv`` line 40). The file is written only in the cycle after a push, when the register holds the pushed word either way.
+- The stash search of slot 7 stuck at no match, and a MAC bit of slot 0 stuck at 1. A walk starts with at most five residents and holds two slots, taking the lowest free ones, and a retry holds at most six with its own among them, so slot 7 is never filled. The first victim of every walk takes slot 0, and with eight moves the victim that settles is always in the second slot of the pair, so slot 0 never holds a resident. Its MAC is read only by STASH_READ, which runs between operations.
+- In control logic, the look-ahead that lowers ``sn_ready`` before the event FIFO is full stuck at room (``cbt_lrn_extract.sv`` line 138). The skid entry still lowers ``sn_ready`` a frame or two later and no frame is lost, and the specification does not say how early it falls.
+- In control logic, a lookup hit in the cycle of a tick no longer keeping a stash slot from expiring (``cbt_lrn_stash.sv`` line 173). The same hit sets the slot's hit bit, which the sequencer checks before it ages the slot out, so only a few cycles of sequencer time differ.
+
+The top, which draws over every level, keeps these survivors:
+
+- A bit of the way decode in the compare of a removed index with a resident's candidates stuck (``cbt_lrn_seq.sv`` line 360). It adds matches but loses none, so it owes a retry only when a removal in way 2 or 3 has the index of a resident's candidate in way 0 or 1, which no run arranges.
+- One term of the count of sweep reads in flight lost (``cbt_way_command.sv`` line 281). The read credit keeps two of the five slots spare, and no run blocks the sweep's writes long enough to use the second one.
+- The CPU read data loaded in every state of a READ (``cbt_lrn_seq.sv`` line 864). It holds the captured victim data throughout, and the registers take it only when a READ or STASH_READ completes, so no output changes.
+- One hit bit of way 0 (index 43) cleared by every enable of its group of 16 (``cbt_way_flags.sv`` line 81). No run holds a key at that index whose hit must outlast another hit in its group before the sweep reads it.
+- In control logic, copy B's write held off by any lookup of the same macro in copy A (``cbt_way.sv`` line 303), which matters only for a RAW_WRITE of copy B alone during lookups. The benches plant copy B errors with lookups off.
+- In control logic, the expiry flag of stash slot 6 never set (``cbt_lrn_stash.sv`` line 136). The residents in slot 6 are retried into a way before they expire, because the way entries of their set age out first.
+- In control logic, the index of WRITE, RAW_WRITE and INVALIDATE answers not updated (``cbt_way_command.sv`` line 837). The sequencer uses its own index for these commands and does not read it.
+- In control logic, the carry flag of the lower half of ``CNT_LOOKUP_SBE`` inverted (``cbt_regs.sv`` line 301), which shows only past 65,520 counts, and the same tick and hit survivor as in the LRN, in slot 1.
+
+Bench run time
+--------------
+
+At c2b824a the ten runs simulated 239 us of core time and took 38.9 s. Most runs wait on APB, at about 72 core cycles an access, and the workload on the sequencer, at about 35 cycles a learn while it fills the table to 70%. We removed waiting and some repeated reads, and every rule checked before is still checked:
+
+- The workload waited four aging intervals (16,400 cycles) for the sweeps to stop before it compared its counters with the notifications. It now reads them while learns and sweeps go on, and requires each to lie between the notifications seen before the read and those seen shortly after it.
+- The checks of unmapped addresses and data registers, the ten APB resets in mid-access and the map lane writes run beside the workload's fill, when APB is otherwise idle. The APB resets now fall in mid-traffic.
+- Table commands write only the data registers that change. In ``+test=ecc`` each error is planted right after its clean entry, one sweep both scrubs and reports, and the double errors are planted during the first interval. The lookups of the clean entries before planting are gone, and two scrubbed entries are read back instead of five, because the lookups after the sweep already show that no error is left.
+- The entries that ``+test=aging`` has reported while the notification FIFO is full lie below index 110 and are written during the first interval, so they are reported about 700 cycles after the tick instead of one interval later. The time base uses eight entries instead of sixteen, two ages in each way.
+- Fixed waits are shorter in ``+test=passthrough``, ``+test=resets``, ``+test=relocate``, ``+test=roam`` and ``+test=cpu``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - c2b824a (us)
+     - b7165ef (us)
+   * - ``+test=workload``
+     - 66
+     - 52
+   * - ``+test=ecc``
+     - 48
+     - 37
+   * - ``+test=aging``
+     - 45
+     - 38
+   * - ``+test=cpu``
+     - 16
+     - 14
+   * - ``+test=snoop``
+     - 15
+     - 13
+   * - ``+test=walks``
+     - 9
+     - 15
+   * - ``+test=relocate``
+     - 13
+     - 12
+   * - ``+test=resets``
+     - 12
+     - 9
+   * - ``+test=roam``
+     - 11
+     - 11
+   * - ``+test=passthrough``
+     - 4
+     - 1
+   * - all runs
+     - 239
+     - 202
+
+The wall time follows the load of the machine. The runs of b7165ef in the table at the top took 35.2 s and 33.9 s while the flow ran beside them, and a bench of 200 us, one check short of b7165ef, took 30.3 s on a quieter machine.
