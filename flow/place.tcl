@@ -109,5 +109,7 @@ write_def $build/3_place.def
 
 # CONGESTION
 # Fewer than about 30 rip-up rounds leave detours around the macro row undone and report them as overflow.
-global_route -verbose -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file $build/3_place_congestion.rpt
+if {$place_congestion_check} {
+  global_route -verbose -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $build/3_place_congestion.rpt
+}

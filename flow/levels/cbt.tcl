@@ -57,6 +57,7 @@ set place_density 0.55
 set signal_wire_layer M6
 set max_fanout 24
 set legalize_displacement {60 100}
+set place_congestion_check 0   ;# the route stage's global route judges the top; this one took 15 minutes
 
 # CLOCK TREE
 set cts_cluster_size 16

@@ -49,6 +49,7 @@ set routing_adjustment 0.25
 set place_density 0.62
 set max_fanout 24
 set legalize_displacement {60 100}
+set place_congestion_check 1
 
 # CLOCK TREE
 set cts_cluster_size 16
