@@ -525,7 +525,7 @@ module cbt_tb;
   longint single_cycle = -1;
   bit droppable_window = 1'b0;
   bit checker_on = 1'b0;
-  bit in_core_reset = 1'b0;
+  bit in_core_reset = 1'b1;          // the start-up reset counts as a core reset
   longint core_reset_cycle = 0;
 
   function automatic logic [43:0] absent_key();
@@ -1337,6 +1337,7 @@ module cbt_tb;
     repeat (30) @(posedge clk);
     #0.2ns;
     rst_n = 1'b1;
+    in_core_reset = 1'b0;
     repeat (10) @(posedge clk);
     pt_start = cycle + 1;
     apb_reset_check = 1'b1;
