@@ -87,3 +87,39 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - not recorded
      - not run
      - not recorded
+   * - first pass (c41e97b)
+     - ``cbt_way``
+     - routed, GDS
+     - -166
+     - -4.54
+     - -37 at FF
+     - 0 (global route)
+     - 4
+     - 3,688 cells, 50.9% of the core
+   * - first pass (c41e97b)
+     - ``cbt_lrn``
+     - global route
+     - -248
+     - -14.3
+     - -64
+     - 687
+     - see the record
+     - not recorded
+   * - first pass (c41e97b)
+     - ``cbt``
+     - clock tree
+     - -233
+     - -3.37
+     - 4.8
+     - not measured
+     - not run
+     - 62.8% of the core with partitions
+   * - first pass (c41e97b)
+     - ``cbt``
+     - global route
+     - -2,192
+     - -313
+     - -512
+     - 288
+     - not run
+     - not recorded

@@ -2,34 +2,33 @@
 
 Aplite-CBT is the wireless client binding table of the campus switch ASIC, in ASAP7 at 1.2 GHz. For every packet it looks up the source and the destination key (a 12-bit VLAN and an IPv4 address) and returns a hit bit, a 16-bit group tag and a 10-bit access point eight cycles later. The bindings sit in a four-way cuckoo table of 2,048 entries with an eight-entry stash, and new bindings are learned from snooped DHCP, ARP and roam frames. The block also carries the parser's 576-bit pass-through bus across the die. It is built as a top (`cbt`) with two hardened partitions: `cbt_way`, placed four times, and `cbt_lrn`, the learner.
 
-The design is not signed off. The recorded runs reach placement at every level and a clock tree in the WAY, and no level has been through routing or a whole sign-off run.
+The design is not signed off. In the first pass to GDS the WAY was routed, streamed and run through `signoff` (verdict OPEN, 22 checks passed, 5 open), the LRN was routed with detailed-route violations left, and the top stopped after global routing. `signoff/pending` lists every open check with its figure and cause.
 
-<img src="runs/cbt_place_512.png" width="480" alt="Top level placed at 512 entries per way">
+<img src="runs/cbt_cts.png" width="480" alt="Top level after its clock tree">
 
-The top placed at 512 entries per way (524.9 x 263.5 um). The four WAYs stand around the central spine, the LRN at its north end and the hub's cells at its south end.
+The top after its clock tree (561.2 x 280.8 um). The four WAYs stand in two columns, the LRN in the middle of the spine, the hub's cells south of it and the two pass-through stages along the spine.
 
 ## Targets and results
 
-Timing is at SS (0.63 V, 100 C). Placement figures use ideal clocks and no timing repair.
+Timing is at SS (0.63 V, 100 C) unless a corner is named. Figures from the first pass come from the stage logs of `make LEVEL=... final` and from `signoff run`, with the flow at c41e97b; `runs/first_pass.rst` has the record.
 
-| Target | Required | Measured | Run (commit) |
+| Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, placed | 833 ps, placed slack within -42 ps | WNS -38 ps (`cbt_way`, on its latest RTL), -160 ps (`cbt_lrn`), -127 ps (`cbt`) | WAY timing pass (a02642c), placement at 512 entries (66b4c3c) |
-| Lookup latency | at most 10 cycles, 8 planned | 8 cycles, checked on every response | bench `+test=workload` through `signoff run signoff/cbt_way.toml --only bench` (7367bd8) |
-| Learn rate at 70% occupancy | one per 64 cycles | 62 cycles per new key, with one age-out delete each | same run (7367bd8) |
-| WAY cells | about 20,000 | 22,153 at 512 entries, about 23,600 after the WAY's timing changes | trial synthesis (511d66a) |
+| Core clock, routed | 833 ps, slack at least 0 | `cbt_way` setup -166 ps, hold -37 ps at FF; `cbt_lrn` -248 ps setup and -64 ps hold at global route; `cbt` not routed (-2.19 ns at global route) | first pass, `signoff run signoff/cbt_way.toml`, route stage logs |
+| Lookup latency | at most 10 cycles, 8 planned | 8 cycles, checked on every response | `signoff run signoff/cbt_way.toml` (bench) |
+| Learn rate at 70% occupancy | one per 64 cycles | 61 cycles per new key | same run |
+| WAY cells | about 20,000 | 21,764 synthesized | same run (`synth_cells`) |
 | LRN cells | about 20,000 | 18,904 | trial synthesis (511d66a) |
 | Top cells of its own | about 11,000 | 8,870 | trial synthesis (511d66a) |
-| SLVT share | at most 25% | 13.5% WAY, 7.7% LRN, 3.5% top | trial synthesis (511d66a) |
-| Utilization | 52% WAY, 54% LRN at the routed database | 40.8% WAY and 51.5% LRN placed | placement at 512 entries (66b4c3c) |
-| Outline | 2:1 | 524.9 x 263.5 um (1.99:1) | placement at 512 entries (66b4c3c) |
-| Channels | at most 12 um | 10 um | placement at 512 entries (66b4c3c) |
-| Clock skew and insertion | 100 ps, 595 ps | `cbt_way` alone after its tree: 79 ps skew, 225.7 to 305.1 ps arrival; not measured over all levels | clock tree at 512 entries (66b4c3c) |
-| Static IR drop | 3% per rail | not measured yet | |
-| DRC and LVS | no class of error beyond a stock block's | not measured yet | |
-| Mutants | 85% of 30, 70% of 20 in control | `cbt_way` 26 of 30 (87%), control 18 of 20 (90%); `cbt_lrn` 22 of 30 (73%); `cbt` 24 of 30 (80%), control 13 of 20 (65%) | `signoff run signoff/LEVEL.toml --only mutants` (a48e1f3 for the WAY, 42e42e3 for the LRN, a48e1f3 for the top) |
-
-The run records are in `runs/` (`runs/runs.rst` has the table of runs). We set `WAY_ENTRIES` to 512 after the trial synthesis, so the block has 21 SRAM macros instead of the 37 planned at 1,024 entries.
+| Utilization | 52% WAY, 54% LRN at the routed database | WAY 50.9% routed (`scripts/measure.py utilization`) | first pass |
+| Outline | 2:1 | 561.2 x 280.8 um (2.0:1) | first pass |
+| Channels | at most 12 um | 10 um between the WAYs, the spine channels beside the LRN are 75 um wide | first pass, floorplan log |
+| Clock skew and insertion, all registers | 100 ps, 595 ps | WAY alone 199.9 to 315.5 ps (115.6 ps spread); top's own registers 521.5 to 578.3 ps with the partitions' registers balanced to its mean of 552 ps at the tree stage; not measured over all levels (no routed top) | first pass, final and tree stage logs |
+| Static IR drop | 3% per rail | WAY passes `signoff` ir; LRN and top not run | `signoff run signoff/cbt_way.toml` |
+| DRC and LVS | no class of error beyond a stock block's | WAY passes drc and lvs; 4 routing spacing violations left at one SRAM pin edge | same run |
+| Scan shift | every chain | WAY: 3 chains of 1,345 flops shift through the final netlist (`scripts/scan_shift.sh`); LRN and top not run | first pass |
+| Mutants | 85% of 30, 70% of 20 in control | WAY passes in its sign-off run; `cbt_lrn` 26 of 30 and 18 of 20; `cbt` 26 of 30 and 15 of 20 | `signoff run ... --only mutants` (294f380) |
+| Bench run time | under 40 s for all runs | 30 to 35 s on an idle machine, up to 44 s beside the physical flow | same runs |
 
 ## Status
 
@@ -37,17 +36,17 @@ Closed:
 
 - specification, interface and design review (`doc/`)
 - the update protocol, model-checked in Murphi (`make model`)
-- RTL of every level, and the number of entries per way
-- the top-level testbench: all ten runs pass on the RTL
-- the four-state reset simulation (`make reset-x`)
+- RTL of every level and the top-level testbench (ten runs pass on the RTL, mutant bars met at every level)
 - floorplan, power grid, scan and placement of every level, checked by `scripts/check_floorplan.py`
+- the WAY to GDS with a whole sign-off run (OPEN)
 
-Open (`signoff/pending` lists each open check with its reason):
+Open (`signoff/pending` has each with its figure):
 
-- placed timing of the LRN and the top, and the WAY's utilization against 52%
-- mutant survivors in the LRN (the VLAN map's write gating and merged lanes) and at the top
-- clock trees of the LRN and the top, routing, hand-off views and sign-off at every level
-- the scan shift simulation and the flat timing script across the hierarchy
+- WAY timing: wide select registers miss setup by 166 ps after routing, and hold, clock slew and signal slew need a repair round on the routed database, which the flow does not have yet
+- WAY gate-level simulation: the run of this pass predates the bench fix for the start-up reset (`runs/gatesim_way.rst`) and has to be repeated
+- LRN: detailed routing left violations after 30 rounds, and its global route has 687 overflow around the snoop port registers and their hold buffers
+- top: global routing took 81 minutes and left 288 overflow, and the pass-through output nets read over 1.5 ns each; no detailed route, GDS or sign-off run of the top
+- skew over all levels, flat timing and the top's scan shift, which need the routed top
 - the ECO revision
 
 ## Tools
@@ -62,4 +61,4 @@ Open (`signoff/pending` lists each open check with its reason):
 
 ## Running
 
-`make ci` runs the checks of continuous integration (CI runs `.ci/run`, which calls it). `make LEVEL=cbt_way place` builds one level up to placement under `build/`, and `make signoff` builds every level and runs the sign-off. The last takes hours and runs outside CI.
+`make ci` runs the checks of continuous integration (CI runs `.ci/run`, which calls it). `make LEVEL=cbt_way final` builds one level to GDS under `build/`, and `make signoff` builds every level, writes the partitions' views and runs the sign-off and the project's own scripts (`scripts/signoff.sh`). The last takes hours and runs outside CI.
