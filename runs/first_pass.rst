@@ -105,6 +105,6 @@ WAY sign-off
    * - routing
      - 4 spacing violations at ``copy_b[1]``'s pin edge (M2 and M4)
    * - gatesim
-     - every run failed on both netlists, from the bench judging the outputs before the start-up reset had acted (``runs/gatesim_way.rst``); the bench was fixed after this run
+     - every run failed on both netlists, from the bench judging the outputs before the start-up reset had acted (``runs/gatesim_way.rst``). With the bench fixed, ``signoff run signoff/cbt_way.toml --only gatesim`` passed all 20 items on the same netlists
 
 The routed database has had no repair round. A scripted ECO stage (extracted parasitics, setup, hold and slew repair, incremental global and detailed route) is the next step for all four timing and electrical items.
