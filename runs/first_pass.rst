@@ -108,3 +108,35 @@ WAY sign-off
      - every run failed on both netlists, from the bench judging the outputs before the start-up reset had acted (``runs/gatesim_way.rst``). With the bench fixed, ``signoff run signoff/cbt_way.toml --only gatesim`` passed all 20 items on the same netlists
 
 The routed database has had no repair round. A scripted ECO stage (extracted parasitics, setup, hold and slew repair, incremental global and detailed route) is the next step for all four timing and electrical items.
+
+LRN detailed route
+------------------
+
+The LRN's detailed route ran all 30 rounds in 3.5 hours and left 752 violations, falling slowly from about 9,000 after the first round and rising twice on the way (3,386 and 3,819). They sit where the global route overflowed, around the snoop and notification port registers and their hold buffers (6,784 hold buffers after the tree). The route stage then ended with ``invalid command name "rite_db"`` after it had written its database: OpenROAD reads a stage script as it runs, and the route script had been edited for the WAY while the LRN's route was running. The written database was read back by the final stage. Stage scripts must not be edited while a stage that runs them is active.
+
+LRN sign-off
+------------
+
+The final stage read the routed database back (setup -249.3 ps, hold -64.3 ps, registers at 195.3 to 410.7 ps at SS), and ``signoff run signoff/cbt_lrn.toml -j 8 --record`` ran on it. Passed: bench, coverage, gate-level simulation (with the fixed bench), equivalence, crossings, corners, parasitics, placement, grid, power, macros and the constraint checks. Open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup -249 ps on 181 endpoints, hold -64 ps at FF on 591 endpoints
+   * - clocks
+     - port register skew 157 ps against 42 on 111 of 1,845 port registers (the gated ``frame_q``), clock slew 176 ps at TT on 13 pins
+   * - electrical
+     - slew up to 457 ps on 13 pins, the inputs of two clock gate buffers
+   * - routing, drc, lvs
+     - 752 router violations, 12 M4 errors in the GDS, 44 shorts, all at the north-west corner by the snoop pins
+   * - ir
+     - VDD drop 1.04% against 1% at the notification register file
+   * - rtl
+     - 9 of 5,501 registers' next states differ from the RTL (``u_seq.room_left`` among them), not traced yet
+   * - structure
+     - 170 unread inputs not listed under ``[[allow]]``
+
+The LRN's scan chains (two of 2,760 flops) shift through its final netlist (``scripts/scan_shift.sh``), and its routed utilization is 55.2% against 52 to 56% (``scripts/measure.py utilization``).

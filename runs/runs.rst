@@ -98,13 +98,13 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - 3,688 cells, 50.9% of the core
    * - first pass (c41e97b)
      - ``cbt_lrn``
-     - global route
-     - -248
-     - -14.3
-     - -64
-     - 687
-     - see the record
-     - not recorded
+     - routed, GDS
+     - -249
+     - -12.8
+     - -64 at FF
+     - 687 (global route)
+     - 752
+     - 4,088 cells, 55.2% of the core
    * - first pass (c41e97b)
      - ``cbt``
      - clock tree
