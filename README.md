@@ -18,7 +18,7 @@ Timing is at SS (0.63 V, 100 C) unless a corner is named. Figures from the first
 | Lookup latency | at most 10 cycles, 8 planned | 8 cycles, checked on every response | `signoff run signoff/cbt_way.toml` (bench) |
 | Learn rate at 70% occupancy | one per 64 cycles | 61 cycles per new key | same run |
 | WAY cells | about 20,000 | 21,764 synthesized | same run (`synth_cells`) |
-| LRN cells | about 20,000 | 18,904 | trial synthesis (511d66a) |
+| LRN cells | about 20,000 | 19,243 synthesized | `signoff run signoff/cbt_lrn.toml` (`synth_cells`) |
 | Top cells of its own | about 11,000 | 8,870 | trial synthesis (511d66a) |
 | Utilization | 52% WAY, 54% LRN at the routed database | WAY 50.9%, LRN 55.2% routed (`scripts/measure.py utilization`) | first pass |
 | Outline | 2:1 | 561.2 x 280.8 um (2.0:1) | first pass |
