@@ -63,12 +63,12 @@ Bench runs are named by their ``+test=`` argument. ``make model`` in ``model/mur
      - medium
      - An ``ICGx1`` driving 32 flops has about 120 ps output slew at TT against the 60 ps limit, and adds about 115 ps at SS to most of a WAY's registers.
      - Gate fan-out is limited to keep the slew under 60 ps (or a buffer follows the gate), and the tree balances gated and ungated registers.
-     - ``make signoff`` (clock checks at every level)
+     - ``make signoff`` (clock checks at every level). In the first pass the WAY's clock slew was over 60 ps on 393 of 4,034 clock pins at TT and the LRN's on 13, both open
    * - R11
      - medium
      - Delaying the top's registers to match the partitions' latency at SS leaves them about 55 ps early at FF, so hub to WAY paths fail hold.
      - Hold buffers are planned on the hub and partition port paths at FF, and the partition port budgets leave room for them.
-     - ``make signoff`` (hold at FF at every level). The flat timing script across the hierarchy is not written yet
+     - ``make signoff`` (hold at FF at every level) and ``scripts/flat_timing.sh --corner fast``. Neither has run on the top, which stopped after global routing in the first pass
    * - R12
      - high
      - A WAY reports a key aged out, a learn then renews it (or a lookup hits it), and the AGE_DELETE that follows removes the renewed binding. Found by the message model.
