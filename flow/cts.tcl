@@ -16,7 +16,7 @@ if {[info exists signal_wire_layer]} {
 # The platform estimates clock wire at 51 ohm/um. The tree is routed on M5 and above, at 19.
 set_wire_rc -clock -layer M5
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* SDFL* ICGx*DC*}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -83,6 +83,30 @@ proc nearest_leaf {leaves x y} {
   return [list $best $best_distance]
 }
 
+# A level with two clocks keeps each gate, SRAM and balancing move on the tree of its own clock,
+# so every net is traced back through the tree to its clock port.
+proc clock_source {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set input NULL
+    foreach pin {A CLK} {
+      if {$driver ne "" && [$driver findITerm $pin] ne "NULL"} {
+        set input [$driver findITerm $pin]
+      }
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
@@ -90,17 +114,20 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isSequential]} {
-      lappend leaves $inst
+      dict lappend leaves [clock_source [[$inst findITerm A] getNet]] $inst
       break
     }
   }
 }
+puts "CTS register leaves: [join [lmap {source list} $leaves {expr {"[llength $list] on $source"}}] {, }]"
 
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set count 0
 foreach {iterm old_net} $sram_clocks {
   set pin [$iterm getBBox]
-  lassign [nearest_leaf $leaves [$pin xCenter] [$pin yCenter]] leaf distance
+  set source [clock_source $old_net]
+  set candidates [expr {[dict exists $leaves $source] ? [dict get $leaves $source] : {}}]
+  lassign [nearest_leaf $candidates [$pin xCenter] [$pin yCenter]] leaf distance
   if {$leaf eq ""} {
     puts "CTS no register leaf for [[$iterm getInst] getName], kept on [$old_net getName]"
     $iterm connect $old_net
@@ -125,18 +152,22 @@ set buffers_per_feed 3           ;# a dozen on one net made every gated flop on 
 set feed_loads {}
 set gate_reach [expr {round(20 * $dbu)}]
 set gates {}
+set gate_source {}
 foreach {iterm old_net} $gate_clocks {
   lappend gates $iterm
+  dict set gate_source $iterm [clock_source $old_net]
 }
 set gate_groups 0
 while {[llength $gates] > 0} {
   set first [lindex $gates 0]
+  set source [dict get $gate_source $first]
   lassign [[$first getInst] getLocation] first_x first_y
   set group {}
   set rest {}
   foreach iterm $gates {
     lassign [[$iterm getInst] getLocation] x y
-    if {[llength $group] < $gates_per_buffer && abs($x - $first_x) + abs($y - $first_y) <= $gate_reach} {
+    if {[llength $group] < $gates_per_buffer && [dict get $gate_source $iterm] eq $source
+        && abs($x - $first_x) + abs($y - $first_y) <= $gate_reach} {
       lappend group $iterm
     } else {
       lappend rest $iterm
@@ -154,7 +185,7 @@ while {[llength $gates] > 0} {
   set x [expr {$sum_x / [llength $group]}]
   set y [expr {$sum_y / [llength $group]}]
   set open_leaves {}
-  foreach leaf $leaves {
+  foreach leaf [expr {[dict exists $leaves $source] ? [dict get $leaves $source] : [concat {*}[dict values $leaves]]}] {
     set feed [[$leaf findITerm A] getNet]
     if {![dict exists $feed_loads $feed] || [dict get $feed_loads $feed] < $buffers_per_feed} {
       lappend open_leaves $leaf
@@ -249,16 +280,21 @@ for {set index 0} {$index < $gate_groups} {incr index} {
   }
 }
 
-set slow_times {}
-dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-  lappend slow_times [expr {[dict get $times slow] * 1e12}]
+set means {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set slow_times {}
+  dict for {pin times} $pins {
+    lappend slow_times [expr {[dict get $times slow] * 1e12}]
+  }
+  dict set means $clock [expr {[tcl::mathop::+ {*}$slow_times] / [llength $slow_times]}]
 }
-set mean [expr {[tcl::mathop::+ {*}$slow_times] / [llength $slow_times]}]
+set all_leaves [concat {*}[dict values $leaves]]
 set tree_nets {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf* [$inst getName]] && ![string match clkbuf_sram* [$inst getName]]
-      && ![string match clkbuf_gate* [$inst getName]] && [lsearch -exact $leaves $inst] < 0} {
-    lappend tree_nets [[$inst findITerm Y] getNet] $inst
+      && ![string match clkbuf_gate* [$inst getName]] && [lsearch -exact $all_leaves $inst] < 0} {
+    set net [[$inst findITerm Y] getNet]
+    lappend tree_nets $net $inst [clock_source $net]
   }
 }
 set reach [expr {round($clock_balance_reach * $dbu)}]
@@ -266,21 +302,23 @@ foreach {buffer pin} $balanced {
   set input [$buffer findITerm A]
   set feed [$input getNet]
   set feed_driver ""
-  foreach {net driver} $tree_nets {
+  foreach {net driver source} $tree_nets {
     if {$net eq $feed} {
       set feed_driver $driver
+      set feed_source $source
     }
   }
   if {$feed_driver eq ""} {
     continue
   }
+  set mean [dict get $means [expr {[dict exists $means $feed_source] ? $feed_source : "clk"}]]
   lassign [$buffer getLocation] buffer_x buffer_y
   set offset [expr {[slow_arrival $pin] - [slow_arrival [$feed_driver getName]/Y]}]
   set best $feed
   set best_error 1e9
-  foreach {net driver} $tree_nets {
+  foreach {net driver source} $tree_nets {
     lassign [$driver getLocation] x y
-    if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} {
+    if {$source ne $feed_source || abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} {
       continue
     }
     set error [expr {abs([slow_arrival [$driver getName]/Y] + $offset - $mean)}]

@@ -13,7 +13,7 @@ set started [clock seconds]
 
 # GLOBAL ROUTE
 # The macro row leaves M5 nearly unused in a partition, so it keeps more of its tracks.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

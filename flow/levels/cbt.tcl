@@ -50,6 +50,8 @@ set scan_partitions {u_way0 {0 1 2} u_way1 {3 4 5} u_way2 {6 7 8} u_way3 {9 10 1
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+# Clock nets reach across the spine, and on M2 and M3 one leaf's feed of 190 um came 677 ps late.
+set min_clock_routing_layer M4
 set routing_adjustment 0.25
 
 # PLACEMENT
@@ -69,3 +71,7 @@ set hold_margin 6
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set droute_end_iter 30
 set repair_on_global_routes 0
+
+# ECO
+set eco_follow_registers {pt_out_data* pt_out_side* u_passthrough.stage1_*}
+set eco_max_utilization 75

@@ -43,6 +43,7 @@ set scan_chains {clk {0 1}}
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M5
+set min_clock_routing_layer M2
 set routing_adjustment 0.25
 
 # PLACEMENT
@@ -61,3 +62,7 @@ set hold_margin 6                ;# flat timing read hold inside a block a few p
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15}
 set droute_end_iter 30
 set repair_on_global_routes 0
+
+# ECO
+set eco_follow_registers {}
+set eco_max_utilization 75
