@@ -87,6 +87,12 @@ scheme = "qualified"
 from = ["u_hub.ack_rdata", "u_hub.ack_error"]
 reason = "The core holds read data and error stable while its acknowledge is high, and the bridge loads them only on the synchronized acknowledge."
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "The bridge follows the APB phases from apb_psel and its own registered apb_pready, as the interface's APB section allows, so the enable is not read."
+
 # POWER
 # The chip's M9 bumps over the die, written by scripts/bumps.py for the die of 561.2 x 280.8 um.
 # Each bump feeds its strap at five points under its 16 um pad.
