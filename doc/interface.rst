@@ -147,7 +147,7 @@ While ``nt_valid`` is high and ``nt_ready`` low, ``nt_data`` holds. Words can le
 APB
 ~~~
 
-The APB port follows the AMBA APB protocol with ``apb_pready`` and ``apb_pslverr``, on its own clock.
+The APB port follows the AMBA APB protocol with ``apb_pready`` and ``apb_pslverr``, on its own clock. The bridge starts an access in its setup phase, from ``apb_psel`` alone, and ``apb_pready`` cannot rise before the access phase because an access takes at least 5 cycles. ``apb_penable`` is therefore not read.
 
 .. list-table::
    :header-rows: 1

@@ -91,7 +91,7 @@ reason = "The core holds read data and error stable while its acknowledge is hig
 [[allow]]
 what = "unread_input"
 names = ["apb_penable"]
-reason = "The bridge follows the APB phases from apb_psel and its own registered apb_pready, as the interface's APB section allows, so the enable is not read."
+reason = "The bridge starts an access from apb_psel in its setup phase and cannot raise apb_pready before the access phase (interface, section APB), so the enable carries nothing it needs."
 
 # POWER
 # The chip's M9 bumps over the die, written by scripts/bumps.py for the die of 561.2 x 280.8 um.
