@@ -62,12 +62,6 @@ modes = ["func"]
 reason = "The APB reset is asynchronous at its pin and enters only the APB reset synchronizer."
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "In shift mode test_mode holds both synchronized resets inactive, and the synchronizer flops shift as chain members."
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_hub.req"]
 reason = "The bridge's request enters the core domain through a two-flop synchronizer."
