@@ -4,7 +4,7 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source [file dirname [info script]]/levels/$level.tcl
 
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl

@@ -17,7 +17,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -guide_file $build/5_route.guide -congestion_iterations 30 -verbose -allow_congestion \
+global_route -guide_file $build/5_route.guide -congestion_iterations $congestion_iterations -verbose -allow_congestion \
   -congestion_report_file $build/5_route_congestion.rpt
 puts "ROUTE global route took [expr {[clock seconds] - $started}] s"
 write_db $build/5_1_grt.odb

@@ -37,15 +37,17 @@ PLACE_INPUTS = $(BUILD_DIR)/3_1_gpl.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tc
 # The top's own clock steps sit in cts_top.tcl, so only the top's tree depends on it.
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(SDC_FUNC) $(FLOW_COMMON) flow/cts.tcl $(if $(filter cbt,$(LEVEL)),flow/cts_top.tcl)
 ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb $(SDC_FUNC) $(FLOW_COMMON) flow/route.tcl
-FINAL_INPUTS = $(BUILD_DIR)/5_route.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
+ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco.tcl
+FINAL_INPUTS = $(BUILD_DIR)/5_eco.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
 
-.PHONY: floorplan gpl place cts route final abstract check_floorplan check_floorplan_cases stage_force
+.PHONY: floorplan gpl place cts route eco final abstract check_floorplan check_floorplan_cases stage_force
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 gpl: $(BUILD_DIR)/3_1_gpl.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_eco.odb
 final: $(BUILD_DIR)/6_final.gds
 
 stage_force:
@@ -68,7 +70,10 @@ $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/3_place.odb stage_force
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/4_cts.odb stage_force
 	@$(PYTHON) scripts/stamp.py $@ $(ROUTE_INPUTS)
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_route.odb stage_force
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_route.odb stage_force
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_INPUTS)
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_eco.odb stage_force
 	@$(PYTHON) scripts/stamp.py $@ $(FINAL_INPUTS)
 
 # FLOORPLAN
@@ -102,6 +107,13 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.stamp
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.stamp
 	$(call run_logged,$(STAGE_ENV) $(OPENROAD_TCL) flow/route.tcl,5_1_route)
 	@grep "^ROUTE" $(LOG_DIR)/5_1_route.log
+
+# ECO
+# Repair on the routed database with extracted parasitics: slew, setup and hold, and the cells
+# that follow their register. Only the nets of changed cells are routed again.
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.stamp
+	$(call run_logged,$(STAGE_ENV) $(OPENROAD_TCL) flow/eco.tcl,5_2_eco)
+	@grep "^ECO" $(LOG_DIR)/5_2_eco.log
 
 # FINAL DATABASE AND GDS
 # The platform's layer file names its LEFs relative to the DEF, so the stream step reads a copy

@@ -1,0 +1,142 @@
+set corners {slow fast}
+source [file dirname [info script]]/platform.tcl
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source [file dirname [info script]]/levels/$level.tcl
+
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set started [clock seconds]
+
+# EXTRACTED TIMING
+# The platform gives M8 and M9 no resistance, which stops extraction with straps there.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.1
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_eco_routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/5_eco_routed.spef
+}
+proc eco_summary {label} {
+  puts "ECO $label: worst setup [format %.1f [sta::worst_slack -max]] ps,\
+    tns [format %.1f [sta::total_negative_slack -max]] ps, worst hold [format %.1f [sta::worst_slack -min]] ps"
+}
+eco_summary "routed"
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+set masters {}
+set places {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
+
+# CELLS THAT FOLLOW THEIR REGISTER
+# Buffers and inverters between a named register and its port buffer stand beside the register.
+# The top's first placement put those of the pass-through in the hub, 150 um from both ends.
+proc follow_driver {inst} {
+  foreach output [$inst getITerms] {
+    set net [$output getNet]
+    if {![$output isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [$load isFixed] || [string match {output*} [$load getName]]
+          || ![regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+        continue
+      }
+      $load setLocation {*}[$inst getLocation]
+      incr ::followers
+      follow_driver $load
+    }
+  }
+}
+set followers 0
+foreach pattern $eco_follow_registers {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      follow_driver $inst
+    }
+  }
+}
+puts "ECO $followers cells moved beside their register"
+
+# REPAIR
+# Hold repair comes last, so that setup repair cannot undo it. Unchanged cells are locked while
+# the new and resized ones are legalized.
+repair_design -max_utilization $eco_max_utilization
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $eco_max_utilization -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin -max_utilization $eco_max_utilization -max_buffer_percent 40
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+      || [dict get $places $name] ne [$inst getLocation]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $legalize_displacement
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Every net on a new, resized or moved cell is routed again.
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations \
+  -congestion_report_file $build/5_eco_congestion.rpt
+puts "ECO [llength $changed] cells new, resized or moved, [dict size $touched] nets routed again"
+
+# The detailed router routes again every net that has a guide, so only the touched nets keep theirs.
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "ECO guides cleared on $cleared routed nets"
+
+# DETAILED ROUTE
+set detailed_started [clock seconds]
+detailed_route -output_drc $build/5_eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+puts "ECO detailed route took [expr {[clock seconds] - $detailed_started}] s"
+set violations 0
+if {[file exists $build/5_eco_drc.rpt]} {
+  set report [open $build/5_eco_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "ECO $violations violations left by the detailed router"
+puts "ECO took [expr {[clock seconds] - $started}] s"
+write_db $build/5_eco.odb
