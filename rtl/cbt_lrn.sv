@@ -274,6 +274,7 @@ module cbt_lrn
   // NOTIFICATION FIFO
   logic        nt_push;
   logic [63:0] nt_word;
+  logic        nt_writing;
   logic [6:0]  nt_room;
 
   cbt_lrn_notify_fifo u_notify_fifo (
@@ -282,6 +283,7 @@ module cbt_lrn
     .scan_en   (scan_en),
     .push      (nt_push),
     .push_word (nt_word),
+    .writing   (nt_writing),
     .room      (nt_room),
     .nt_valid  (nt_valid),
     .nt_ready  (nt_ready),
@@ -328,6 +330,7 @@ module cbt_lrn
     .ev_fifo_empty   (ev_fifo_empty),
     .nt_push         (nt_push),
     .nt_word         (nt_word),
+    .nt_writing      (nt_writing),
     .nt_room         (nt_room),
     .map_write       (map_write),
     .map_vlan        (map_vlan),

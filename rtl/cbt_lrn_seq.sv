@@ -18,6 +18,7 @@ module cbt_lrn_seq
   // NOTIFICATION FIFO
   output logic                           nt_push,
   output logic [63:0]                    nt_word,
+  input  logic                           nt_writing,
   input  logic [6:0]                     nt_room,
 
   // VLAN MAP WRITE
@@ -204,7 +205,7 @@ module cbt_lrn_seq
   logic                   stash_busy;
 
   // Notification pacing
-  logic [1:0]             push_history;
+  logic                   push_older;          // nt_push two cycles ago
   logic [1:0]             ev_pop_history;
 
   // STASH
@@ -289,7 +290,9 @@ module cbt_lrn_seq
   // Pushes of the last three cycles may not yet be counted in nt_room, so they are
   // taken off it. The room is registered for timing, and a push in the current
   // cycle holds off every start for one more cycle.
-  assign recent_pushes = 7'(nt_push) + 7'(push_history[0]) + 7'(push_history[1]);
+  // The FIFO's write strobe serves as the push of the last cycle. A copy of it here
+  // would be merged with it in synthesis, and the RTL check then loses the copy.
+  assign recent_pushes = 7'(nt_push) + 7'(nt_writing) + 7'(push_older);
   assign room_next = (nt_room > recent_pushes) ? nt_room - recent_pushes : 7'd0;
   assign room_two = room_two_q && !nt_push;
 
@@ -532,7 +535,7 @@ module cbt_lrn_seq
       stash_keep <= 1'b0;
       stash_slot <= '0;
       stash_hit <= 1'b0;
-      push_history <= '0;
+      push_older <= 1'b0;
       ev_pop_history <= '0;
       up_valid <= 1'b0;
       ev_ready <= 1'b0;
@@ -570,7 +573,7 @@ module cbt_lrn_seq
       stash_settle <= 1'b0;
       stash_unsettle <= 1'b0;
       stash_keep <= 1'b0;
-      push_history <= {push_history[0], nt_push};
+      push_older <= nt_writing;
       ev_pop_history <= {ev_pop_history[0], ev_ready};
       removed <= 1'b0;
 

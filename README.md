@@ -44,7 +44,7 @@ Open (`signoff/pending` has each with its figure):
 
 - WAY timing: wide select registers miss setup by 166 ps after routing, and hold, clock slew and signal slew need a repair round on the routed database, which the flow does not have yet
 - WAY gate-level simulation failed in the whole run from a bench fault (`runs/gatesim_way.rst`); with the bench fixed it passes in a run of that check alone, and the whole run has to be repeated to show it
-- LRN: detailed routing left 752 violations after 30 rounds around the snoop port registers and their hold buffers (global route overflow 687); setup -249 ps, hold -64 ps, gated port registers 157 ps off the mean, and 9 registers whose next state differs from the RTL
+- LRN: detailed routing left 752 violations after 30 rounds around the snoop port registers and their hold buffers (global route overflow 687); setup -249 ps, hold -64 ps and gated port registers 157 ps off the mean
 - top: global routing took 81 minutes and left 288 overflow, and the pass-through output nets read over 1.5 ns each; no detailed route, GDS or sign-off run of the top
 - skew over all levels, flat timing and the top's scan shift, which need the routed top
 - the ECO revision
