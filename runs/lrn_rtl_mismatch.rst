@@ -79,4 +79,4 @@ Not checked
 -----------
 
 - No whole sign-off run has been made with the fixed RTL, and the LRN has not been rebuilt from it.
-- The gate-level runs, the ``cbt`` mutants and the ``lock`` and ``design`` checks were not run on the fixed RTL.
+- The gate-level runs, the ``cbt`` mutants and the ``lock`` check were not run on the fixed RTL (``design`` passes).
