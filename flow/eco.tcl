@@ -8,6 +8,8 @@ read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+# The platform's bars do not travel with the database.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* SDFL* ICGx*DC*}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set started [clock seconds]
@@ -30,48 +32,28 @@ eco_summary "routed"
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
+# Repair removes buffers and swaps pins as well, so a net is routed again when its pins change,
+# not only when one of its cells does.
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
 set masters {}
 set places {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set places [$inst getName] [$inst getLocation]
 }
+set pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins [$net getName] [net_pins $net]
+  }
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
-
-# CELLS THAT FOLLOW THEIR REGISTER
-# Buffers and inverters between a named register and its port buffer stand beside the register.
-# The top's first placement put those of the pass-through in the hub, 150 um from both ends.
-proc follow_driver {inst} {
-  foreach output [$inst getITerms] {
-    set net [$output getNet]
-    if {![$output isOutputSignal] || $net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if {![$iterm isInputSignal] || [$load isFixed] || [string match {output*} [$load getName]]
-          || ![regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
-        continue
-      }
-      $load setLocation {*}[$inst getLocation]
-      incr ::followers
-      follow_driver $load
-    }
-  }
-}
-set followers 0
-foreach pattern $eco_follow_registers {
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-      follow_driver $inst
-    }
-  }
-}
-puts "ECO $followers cells moved beside their register"
 
 # REPAIR
 # Hold repair comes last, so that setup repair cannot undo it. Unchanged cells are locked while
@@ -100,7 +82,7 @@ foreach inst $locked {
 }
 check_placement
 
-# Every net on a new, resized or moved cell is routed again.
+# Every net on a new, resized or moved cell is routed again, and every net whose pins changed.
 set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -108,6 +90,13 @@ foreach inst $changed {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched $name]
+      && (![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net])} {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {

@@ -11,6 +11,44 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set started [clock seconds]
 
+# CELLS THAT FOLLOW THEIR REGISTER
+# Buffers and inverters between a named register and its port buffer stand beside the register.
+# The top's placement puts those of the pass-through in the hub, 150 um from both ends, since
+# the hub's region claims every cell without a name of its own.
+proc follow_driver {inst} {
+  foreach output [$inst getITerms] {
+    set net [$output getNet]
+    if {![$output isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [$load isFixed] || [string match {output*} [$load getName]]
+          || ![regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+        continue
+      }
+      $load setLocation {*}[$inst getLocation]
+      incr ::followers
+      follow_driver $load
+    }
+  }
+}
+set followers 0
+foreach pattern $follow_registers {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      follow_driver $inst
+    }
+  }
+}
+if {$followers > 0} {
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement -max_displacement $legalize_displacement
+  set_placement_padding -global -left 0 -right 0
+  check_placement
+}
+puts "ROUTE $followers cells moved beside their register"
+
 # GLOBAL ROUTE
 # The macro row leaves M5 nearly unused in a partition, so it keeps more of its tracks.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer

@@ -72,9 +72,9 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 # Each round of overflow repair took 3 minutes on the top's grid, and 30 rounds still left 288, which the detailed router then cleared.
 set congestion_iterations 8
 set droute_end_iter 30
+set follow_registers {pt_out_data* pt_out_side* u_passthrough.stage1_*}
 set repair_on_global_routes 0
 
 # ECO
-set eco_follow_registers {pt_out_data* pt_out_side* u_passthrough.stage1_*}
 set eco_max_utilization 75
 set eco_congestion_iterations 5

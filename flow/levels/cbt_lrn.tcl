@@ -62,9 +62,9 @@ set hold_margin 6                ;# flat timing read hold inside a block a few p
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15}
 set congestion_iterations 30
 set droute_end_iter 30
+set follow_registers {}
 set repair_on_global_routes 0
 
 # ECO
-set eco_follow_registers {}
 set eco_max_utilization 75
 set eco_congestion_iterations 5

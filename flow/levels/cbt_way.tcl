@@ -55,9 +55,9 @@ set hold_margin 6                ;# flat timing read hold inside a block a few p
 set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.1}
 set congestion_iterations 30
 set droute_end_iter 30
+set follow_registers {}
 set repair_on_global_routes 1
 
 # ECO
-set eco_follow_registers {}
 set eco_max_utilization 75
 set eco_congestion_iterations 5
