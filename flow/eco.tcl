@@ -14,6 +14,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set started [clock seconds]
 
+if {!$eco_repair} {
+  write_db $build/5_eco.odb
+  puts "ECO no repair at this level"
+  exit
+}
+
 # EXTRACTED TIMING
 # The platform gives M8 and M9 no resistance, which stops extraction with straps there.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.1
@@ -97,6 +103,16 @@ foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched $name]
       && (![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net])} {
     dict set touched $name $net
+  }
+}
+# Keeping the other nets' wires needs no more than the touched nets' detours, but new cells
+# can land on them, and the router cannot route again a net that has no guide. On the WAY that
+# left 1,049 nets open and 1.4 million violations, so a level can route every net again instead.
+if {$eco_reroute eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
   }
 }
 dict for {name net} $touched {

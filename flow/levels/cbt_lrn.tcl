@@ -66,5 +66,7 @@ set follow_registers {}
 set repair_on_global_routes 0
 
 # ECO
+set eco_repair 1
+set eco_reroute all
 set eco_max_utilization 75
 set eco_congestion_iterations 5
