@@ -30,13 +30,13 @@ status=$?
 # LOG
 # Every line must be the banner, a result line or a known warning. The kit's Liberty has output
 # pins with timing groups (1212), which platform.tcl silences in the flow. Tap cells are physical
-# only and have no Liberty, so sta links them as black boxes (198).
+# and filler cells are physical only and have no Liberty, so sta links them as black boxes (198).
 prefix=$([ "$check" = clock ] && echo CLOCK || echo FLAT)
 unparsed=$(awk -v prefix="$prefix" '
   NR <= 6 && /^(OpenSTA |License GPL|This is free|under certain|This program comes|$)/ { next }
   /^FLAT / || $0 ~ "^" prefix " " { next }
   /^Warning 1212: .*\/platforms\/asap7\/lib\/NLDM\/.* timing group from output port\.$/ { next }
-  /^Warning 198: .* module TAPCELL_ASAP7_75t_(L|R|SL) not found\. Creating black box for / { next }
+  /^Warning 198: .* module (TAPCELL|FILLER|FILLERxp5)_ASAP7_75t_(L|R|SL) not found\. Creating black box for / { next }
   { print }' "$log")
 
 grep -E "^(FLAT|CLOCK) " "$log"
