@@ -3,6 +3,7 @@
 # both directions. M9 runs north to south, so each bump stands on a strap of its rail: the
 # top's grid puts VDD straps at x = 10.36 + 25k and VSS straps at x = 7.16 + 25k, and the
 # bumps take VDD at x = 10.36 + 50k and VSS at x = 32.16 + 50k, VSS half a pitch up in y.
+# The straps end at the core's edge, so feed points beyond it are left out.
 import argparse
 
 
@@ -14,6 +15,7 @@ def main():
     parser.add_argument("--vss-x", type=float, default=32.16, help="first VSS strap under a bump")
     parser.add_argument("--pitch", type=int, default=50)
     parser.add_argument("--pad", type=int, default=16, help="bump pad size in um")
+    parser.add_argument("--margin", type=float, default=2.16, help="die edge to the ends of the straps")
     args = parser.parse_args()
 
     # A bump feeds its strap over the whole pad, and M9 is too thin to treat it as one
@@ -29,7 +31,7 @@ def main():
         while x < args.width:
             for y in range(first_y, int(args.height), args.pitch):
                 points += [(x, y + offset) for offset in offsets
-                           if 0 < y + offset < args.height]
+                           if args.margin < y + offset < args.height - args.margin]
             x += args.pitch
         print(f"sources.{net} = [")
         for start in range(0, len(points), 5):

@@ -88,7 +88,8 @@ names = ["apb_penable"]
 reason = "The bridge starts an access from apb_psel in its setup phase and cannot raise apb_pready before the access phase (interface, section APB), so the enable carries nothing it needs."
 
 # POWER
-# The chip's M9 bumps over the die, written by scripts/bumps.py for the die of 561.2 x 280.8 um.
+# The chip's M9 bumps over the die, written by scripts/bumps.py for the die of 561.2 x 280.8 um
+# (feed points within the straps, which end 2.16 um inside the die).
 # Each bump feeds its strap at five points under its 16 um pad.
 [power]
 sources.VDD = [
@@ -97,71 +98,69 @@ sources.VDD = [
   ["M9", 10.36, 117.0], ["M9", 10.36, 121.0], ["M9", 10.36, 125.0], ["M9", 10.36, 129.0], ["M9", 10.36, 133.0],
   ["M9", 10.36, 167.0], ["M9", 10.36, 171.0], ["M9", 10.36, 175.0], ["M9", 10.36, 179.0], ["M9", 10.36, 183.0],
   ["M9", 10.36, 217.0], ["M9", 10.36, 221.0], ["M9", 10.36, 225.0], ["M9", 10.36, 229.0], ["M9", 10.36, 233.0],
-  ["M9", 10.36, 267.0], ["M9", 10.36, 271.0], ["M9", 10.36, 275.0], ["M9", 10.36, 279.0], ["M9", 60.36, 17.0],
-  ["M9", 60.36, 21.0], ["M9", 60.36, 25.0], ["M9", 60.36, 29.0], ["M9", 60.36, 33.0], ["M9", 60.36, 67.0],
-  ["M9", 60.36, 71.0], ["M9", 60.36, 75.0], ["M9", 60.36, 79.0], ["M9", 60.36, 83.0], ["M9", 60.36, 117.0],
-  ["M9", 60.36, 121.0], ["M9", 60.36, 125.0], ["M9", 60.36, 129.0], ["M9", 60.36, 133.0], ["M9", 60.36, 167.0],
-  ["M9", 60.36, 171.0], ["M9", 60.36, 175.0], ["M9", 60.36, 179.0], ["M9", 60.36, 183.0], ["M9", 60.36, 217.0],
-  ["M9", 60.36, 221.0], ["M9", 60.36, 225.0], ["M9", 60.36, 229.0], ["M9", 60.36, 233.0], ["M9", 60.36, 267.0],
-  ["M9", 60.36, 271.0], ["M9", 60.36, 275.0], ["M9", 60.36, 279.0], ["M9", 110.36, 17.0], ["M9", 110.36, 21.0],
-  ["M9", 110.36, 25.0], ["M9", 110.36, 29.0], ["M9", 110.36, 33.0], ["M9", 110.36, 67.0], ["M9", 110.36, 71.0],
-  ["M9", 110.36, 75.0], ["M9", 110.36, 79.0], ["M9", 110.36, 83.0], ["M9", 110.36, 117.0], ["M9", 110.36, 121.0],
-  ["M9", 110.36, 125.0], ["M9", 110.36, 129.0], ["M9", 110.36, 133.0], ["M9", 110.36, 167.0], ["M9", 110.36, 171.0],
-  ["M9", 110.36, 175.0], ["M9", 110.36, 179.0], ["M9", 110.36, 183.0], ["M9", 110.36, 217.0], ["M9", 110.36, 221.0],
-  ["M9", 110.36, 225.0], ["M9", 110.36, 229.0], ["M9", 110.36, 233.0], ["M9", 110.36, 267.0], ["M9", 110.36, 271.0],
-  ["M9", 110.36, 275.0], ["M9", 110.36, 279.0], ["M9", 160.36, 17.0], ["M9", 160.36, 21.0], ["M9", 160.36, 25.0],
-  ["M9", 160.36, 29.0], ["M9", 160.36, 33.0], ["M9", 160.36, 67.0], ["M9", 160.36, 71.0], ["M9", 160.36, 75.0],
-  ["M9", 160.36, 79.0], ["M9", 160.36, 83.0], ["M9", 160.36, 117.0], ["M9", 160.36, 121.0], ["M9", 160.36, 125.0],
-  ["M9", 160.36, 129.0], ["M9", 160.36, 133.0], ["M9", 160.36, 167.0], ["M9", 160.36, 171.0], ["M9", 160.36, 175.0],
-  ["M9", 160.36, 179.0], ["M9", 160.36, 183.0], ["M9", 160.36, 217.0], ["M9", 160.36, 221.0], ["M9", 160.36, 225.0],
-  ["M9", 160.36, 229.0], ["M9", 160.36, 233.0], ["M9", 160.36, 267.0], ["M9", 160.36, 271.0], ["M9", 160.36, 275.0],
-  ["M9", 160.36, 279.0], ["M9", 210.36, 17.0], ["M9", 210.36, 21.0], ["M9", 210.36, 25.0], ["M9", 210.36, 29.0],
-  ["M9", 210.36, 33.0], ["M9", 210.36, 67.0], ["M9", 210.36, 71.0], ["M9", 210.36, 75.0], ["M9", 210.36, 79.0],
-  ["M9", 210.36, 83.0], ["M9", 210.36, 117.0], ["M9", 210.36, 121.0], ["M9", 210.36, 125.0], ["M9", 210.36, 129.0],
-  ["M9", 210.36, 133.0], ["M9", 210.36, 167.0], ["M9", 210.36, 171.0], ["M9", 210.36, 175.0], ["M9", 210.36, 179.0],
-  ["M9", 210.36, 183.0], ["M9", 210.36, 217.0], ["M9", 210.36, 221.0], ["M9", 210.36, 225.0], ["M9", 210.36, 229.0],
-  ["M9", 210.36, 233.0], ["M9", 210.36, 267.0], ["M9", 210.36, 271.0], ["M9", 210.36, 275.0], ["M9", 210.36, 279.0],
+  ["M9", 10.36, 267.0], ["M9", 10.36, 271.0], ["M9", 10.36, 275.0], ["M9", 60.36, 17.0], ["M9", 60.36, 21.0],
+  ["M9", 60.36, 25.0], ["M9", 60.36, 29.0], ["M9", 60.36, 33.0], ["M9", 60.36, 67.0], ["M9", 60.36, 71.0],
+  ["M9", 60.36, 75.0], ["M9", 60.36, 79.0], ["M9", 60.36, 83.0], ["M9", 60.36, 117.0], ["M9", 60.36, 121.0],
+  ["M9", 60.36, 125.0], ["M9", 60.36, 129.0], ["M9", 60.36, 133.0], ["M9", 60.36, 167.0], ["M9", 60.36, 171.0],
+  ["M9", 60.36, 175.0], ["M9", 60.36, 179.0], ["M9", 60.36, 183.0], ["M9", 60.36, 217.0], ["M9", 60.36, 221.0],
+  ["M9", 60.36, 225.0], ["M9", 60.36, 229.0], ["M9", 60.36, 233.0], ["M9", 60.36, 267.0], ["M9", 60.36, 271.0],
+  ["M9", 60.36, 275.0], ["M9", 110.36, 17.0], ["M9", 110.36, 21.0], ["M9", 110.36, 25.0], ["M9", 110.36, 29.0],
+  ["M9", 110.36, 33.0], ["M9", 110.36, 67.0], ["M9", 110.36, 71.0], ["M9", 110.36, 75.0], ["M9", 110.36, 79.0],
+  ["M9", 110.36, 83.0], ["M9", 110.36, 117.0], ["M9", 110.36, 121.0], ["M9", 110.36, 125.0], ["M9", 110.36, 129.0],
+  ["M9", 110.36, 133.0], ["M9", 110.36, 167.0], ["M9", 110.36, 171.0], ["M9", 110.36, 175.0], ["M9", 110.36, 179.0],
+  ["M9", 110.36, 183.0], ["M9", 110.36, 217.0], ["M9", 110.36, 221.0], ["M9", 110.36, 225.0], ["M9", 110.36, 229.0],
+  ["M9", 110.36, 233.0], ["M9", 110.36, 267.0], ["M9", 110.36, 271.0], ["M9", 110.36, 275.0], ["M9", 160.36, 17.0],
+  ["M9", 160.36, 21.0], ["M9", 160.36, 25.0], ["M9", 160.36, 29.0], ["M9", 160.36, 33.0], ["M9", 160.36, 67.0],
+  ["M9", 160.36, 71.0], ["M9", 160.36, 75.0], ["M9", 160.36, 79.0], ["M9", 160.36, 83.0], ["M9", 160.36, 117.0],
+  ["M9", 160.36, 121.0], ["M9", 160.36, 125.0], ["M9", 160.36, 129.0], ["M9", 160.36, 133.0], ["M9", 160.36, 167.0],
+  ["M9", 160.36, 171.0], ["M9", 160.36, 175.0], ["M9", 160.36, 179.0], ["M9", 160.36, 183.0], ["M9", 160.36, 217.0],
+  ["M9", 160.36, 221.0], ["M9", 160.36, 225.0], ["M9", 160.36, 229.0], ["M9", 160.36, 233.0], ["M9", 160.36, 267.0],
+  ["M9", 160.36, 271.0], ["M9", 160.36, 275.0], ["M9", 210.36, 17.0], ["M9", 210.36, 21.0], ["M9", 210.36, 25.0],
+  ["M9", 210.36, 29.0], ["M9", 210.36, 33.0], ["M9", 210.36, 67.0], ["M9", 210.36, 71.0], ["M9", 210.36, 75.0],
+  ["M9", 210.36, 79.0], ["M9", 210.36, 83.0], ["M9", 210.36, 117.0], ["M9", 210.36, 121.0], ["M9", 210.36, 125.0],
+  ["M9", 210.36, 129.0], ["M9", 210.36, 133.0], ["M9", 210.36, 167.0], ["M9", 210.36, 171.0], ["M9", 210.36, 175.0],
+  ["M9", 210.36, 179.0], ["M9", 210.36, 183.0], ["M9", 210.36, 217.0], ["M9", 210.36, 221.0], ["M9", 210.36, 225.0],
+  ["M9", 210.36, 229.0], ["M9", 210.36, 233.0], ["M9", 210.36, 267.0], ["M9", 210.36, 271.0], ["M9", 210.36, 275.0],
   ["M9", 260.36, 17.0], ["M9", 260.36, 21.0], ["M9", 260.36, 25.0], ["M9", 260.36, 29.0], ["M9", 260.36, 33.0],
   ["M9", 260.36, 67.0], ["M9", 260.36, 71.0], ["M9", 260.36, 75.0], ["M9", 260.36, 79.0], ["M9", 260.36, 83.0],
   ["M9", 260.36, 117.0], ["M9", 260.36, 121.0], ["M9", 260.36, 125.0], ["M9", 260.36, 129.0], ["M9", 260.36, 133.0],
   ["M9", 260.36, 167.0], ["M9", 260.36, 171.0], ["M9", 260.36, 175.0], ["M9", 260.36, 179.0], ["M9", 260.36, 183.0],
   ["M9", 260.36, 217.0], ["M9", 260.36, 221.0], ["M9", 260.36, 225.0], ["M9", 260.36, 229.0], ["M9", 260.36, 233.0],
-  ["M9", 260.36, 267.0], ["M9", 260.36, 271.0], ["M9", 260.36, 275.0], ["M9", 260.36, 279.0], ["M9", 310.36, 17.0],
-  ["M9", 310.36, 21.0], ["M9", 310.36, 25.0], ["M9", 310.36, 29.0], ["M9", 310.36, 33.0], ["M9", 310.36, 67.0],
-  ["M9", 310.36, 71.0], ["M9", 310.36, 75.0], ["M9", 310.36, 79.0], ["M9", 310.36, 83.0], ["M9", 310.36, 117.0],
-  ["M9", 310.36, 121.0], ["M9", 310.36, 125.0], ["M9", 310.36, 129.0], ["M9", 310.36, 133.0], ["M9", 310.36, 167.0],
-  ["M9", 310.36, 171.0], ["M9", 310.36, 175.0], ["M9", 310.36, 179.0], ["M9", 310.36, 183.0], ["M9", 310.36, 217.0],
-  ["M9", 310.36, 221.0], ["M9", 310.36, 225.0], ["M9", 310.36, 229.0], ["M9", 310.36, 233.0], ["M9", 310.36, 267.0],
-  ["M9", 310.36, 271.0], ["M9", 310.36, 275.0], ["M9", 310.36, 279.0], ["M9", 360.36, 17.0], ["M9", 360.36, 21.0],
-  ["M9", 360.36, 25.0], ["M9", 360.36, 29.0], ["M9", 360.36, 33.0], ["M9", 360.36, 67.0], ["M9", 360.36, 71.0],
-  ["M9", 360.36, 75.0], ["M9", 360.36, 79.0], ["M9", 360.36, 83.0], ["M9", 360.36, 117.0], ["M9", 360.36, 121.0],
-  ["M9", 360.36, 125.0], ["M9", 360.36, 129.0], ["M9", 360.36, 133.0], ["M9", 360.36, 167.0], ["M9", 360.36, 171.0],
-  ["M9", 360.36, 175.0], ["M9", 360.36, 179.0], ["M9", 360.36, 183.0], ["M9", 360.36, 217.0], ["M9", 360.36, 221.0],
-  ["M9", 360.36, 225.0], ["M9", 360.36, 229.0], ["M9", 360.36, 233.0], ["M9", 360.36, 267.0], ["M9", 360.36, 271.0],
-  ["M9", 360.36, 275.0], ["M9", 360.36, 279.0], ["M9", 410.36, 17.0], ["M9", 410.36, 21.0], ["M9", 410.36, 25.0],
-  ["M9", 410.36, 29.0], ["M9", 410.36, 33.0], ["M9", 410.36, 67.0], ["M9", 410.36, 71.0], ["M9", 410.36, 75.0],
-  ["M9", 410.36, 79.0], ["M9", 410.36, 83.0], ["M9", 410.36, 117.0], ["M9", 410.36, 121.0], ["M9", 410.36, 125.0],
-  ["M9", 410.36, 129.0], ["M9", 410.36, 133.0], ["M9", 410.36, 167.0], ["M9", 410.36, 171.0], ["M9", 410.36, 175.0],
-  ["M9", 410.36, 179.0], ["M9", 410.36, 183.0], ["M9", 410.36, 217.0], ["M9", 410.36, 221.0], ["M9", 410.36, 225.0],
-  ["M9", 410.36, 229.0], ["M9", 410.36, 233.0], ["M9", 410.36, 267.0], ["M9", 410.36, 271.0], ["M9", 410.36, 275.0],
-  ["M9", 410.36, 279.0], ["M9", 460.36, 17.0], ["M9", 460.36, 21.0], ["M9", 460.36, 25.0], ["M9", 460.36, 29.0],
-  ["M9", 460.36, 33.0], ["M9", 460.36, 67.0], ["M9", 460.36, 71.0], ["M9", 460.36, 75.0], ["M9", 460.36, 79.0],
-  ["M9", 460.36, 83.0], ["M9", 460.36, 117.0], ["M9", 460.36, 121.0], ["M9", 460.36, 125.0], ["M9", 460.36, 129.0],
-  ["M9", 460.36, 133.0], ["M9", 460.36, 167.0], ["M9", 460.36, 171.0], ["M9", 460.36, 175.0], ["M9", 460.36, 179.0],
-  ["M9", 460.36, 183.0], ["M9", 460.36, 217.0], ["M9", 460.36, 221.0], ["M9", 460.36, 225.0], ["M9", 460.36, 229.0],
-  ["M9", 460.36, 233.0], ["M9", 460.36, 267.0], ["M9", 460.36, 271.0], ["M9", 460.36, 275.0], ["M9", 460.36, 279.0],
+  ["M9", 260.36, 267.0], ["M9", 260.36, 271.0], ["M9", 260.36, 275.0], ["M9", 310.36, 17.0], ["M9", 310.36, 21.0],
+  ["M9", 310.36, 25.0], ["M9", 310.36, 29.0], ["M9", 310.36, 33.0], ["M9", 310.36, 67.0], ["M9", 310.36, 71.0],
+  ["M9", 310.36, 75.0], ["M9", 310.36, 79.0], ["M9", 310.36, 83.0], ["M9", 310.36, 117.0], ["M9", 310.36, 121.0],
+  ["M9", 310.36, 125.0], ["M9", 310.36, 129.0], ["M9", 310.36, 133.0], ["M9", 310.36, 167.0], ["M9", 310.36, 171.0],
+  ["M9", 310.36, 175.0], ["M9", 310.36, 179.0], ["M9", 310.36, 183.0], ["M9", 310.36, 217.0], ["M9", 310.36, 221.0],
+  ["M9", 310.36, 225.0], ["M9", 310.36, 229.0], ["M9", 310.36, 233.0], ["M9", 310.36, 267.0], ["M9", 310.36, 271.0],
+  ["M9", 310.36, 275.0], ["M9", 360.36, 17.0], ["M9", 360.36, 21.0], ["M9", 360.36, 25.0], ["M9", 360.36, 29.0],
+  ["M9", 360.36, 33.0], ["M9", 360.36, 67.0], ["M9", 360.36, 71.0], ["M9", 360.36, 75.0], ["M9", 360.36, 79.0],
+  ["M9", 360.36, 83.0], ["M9", 360.36, 117.0], ["M9", 360.36, 121.0], ["M9", 360.36, 125.0], ["M9", 360.36, 129.0],
+  ["M9", 360.36, 133.0], ["M9", 360.36, 167.0], ["M9", 360.36, 171.0], ["M9", 360.36, 175.0], ["M9", 360.36, 179.0],
+  ["M9", 360.36, 183.0], ["M9", 360.36, 217.0], ["M9", 360.36, 221.0], ["M9", 360.36, 225.0], ["M9", 360.36, 229.0],
+  ["M9", 360.36, 233.0], ["M9", 360.36, 267.0], ["M9", 360.36, 271.0], ["M9", 360.36, 275.0], ["M9", 410.36, 17.0],
+  ["M9", 410.36, 21.0], ["M9", 410.36, 25.0], ["M9", 410.36, 29.0], ["M9", 410.36, 33.0], ["M9", 410.36, 67.0],
+  ["M9", 410.36, 71.0], ["M9", 410.36, 75.0], ["M9", 410.36, 79.0], ["M9", 410.36, 83.0], ["M9", 410.36, 117.0],
+  ["M9", 410.36, 121.0], ["M9", 410.36, 125.0], ["M9", 410.36, 129.0], ["M9", 410.36, 133.0], ["M9", 410.36, 167.0],
+  ["M9", 410.36, 171.0], ["M9", 410.36, 175.0], ["M9", 410.36, 179.0], ["M9", 410.36, 183.0], ["M9", 410.36, 217.0],
+  ["M9", 410.36, 221.0], ["M9", 410.36, 225.0], ["M9", 410.36, 229.0], ["M9", 410.36, 233.0], ["M9", 410.36, 267.0],
+  ["M9", 410.36, 271.0], ["M9", 410.36, 275.0], ["M9", 460.36, 17.0], ["M9", 460.36, 21.0], ["M9", 460.36, 25.0],
+  ["M9", 460.36, 29.0], ["M9", 460.36, 33.0], ["M9", 460.36, 67.0], ["M9", 460.36, 71.0], ["M9", 460.36, 75.0],
+  ["M9", 460.36, 79.0], ["M9", 460.36, 83.0], ["M9", 460.36, 117.0], ["M9", 460.36, 121.0], ["M9", 460.36, 125.0],
+  ["M9", 460.36, 129.0], ["M9", 460.36, 133.0], ["M9", 460.36, 167.0], ["M9", 460.36, 171.0], ["M9", 460.36, 175.0],
+  ["M9", 460.36, 179.0], ["M9", 460.36, 183.0], ["M9", 460.36, 217.0], ["M9", 460.36, 221.0], ["M9", 460.36, 225.0],
+  ["M9", 460.36, 229.0], ["M9", 460.36, 233.0], ["M9", 460.36, 267.0], ["M9", 460.36, 271.0], ["M9", 460.36, 275.0],
   ["M9", 510.36, 17.0], ["M9", 510.36, 21.0], ["M9", 510.36, 25.0], ["M9", 510.36, 29.0], ["M9", 510.36, 33.0],
   ["M9", 510.36, 67.0], ["M9", 510.36, 71.0], ["M9", 510.36, 75.0], ["M9", 510.36, 79.0], ["M9", 510.36, 83.0],
   ["M9", 510.36, 117.0], ["M9", 510.36, 121.0], ["M9", 510.36, 125.0], ["M9", 510.36, 129.0], ["M9", 510.36, 133.0],
   ["M9", 510.36, 167.0], ["M9", 510.36, 171.0], ["M9", 510.36, 175.0], ["M9", 510.36, 179.0], ["M9", 510.36, 183.0],
   ["M9", 510.36, 217.0], ["M9", 510.36, 221.0], ["M9", 510.36, 225.0], ["M9", 510.36, 229.0], ["M9", 510.36, 233.0],
-  ["M9", 510.36, 267.0], ["M9", 510.36, 271.0], ["M9", 510.36, 275.0], ["M9", 510.36, 279.0], ["M9", 560.36, 17.0],
-  ["M9", 560.36, 21.0], ["M9", 560.36, 25.0], ["M9", 560.36, 29.0], ["M9", 560.36, 33.0], ["M9", 560.36, 67.0],
-  ["M9", 560.36, 71.0], ["M9", 560.36, 75.0], ["M9", 560.36, 79.0], ["M9", 560.36, 83.0], ["M9", 560.36, 117.0],
-  ["M9", 560.36, 121.0], ["M9", 560.36, 125.0], ["M9", 560.36, 129.0], ["M9", 560.36, 133.0], ["M9", 560.36, 167.0],
-  ["M9", 560.36, 171.0], ["M9", 560.36, 175.0], ["M9", 560.36, 179.0], ["M9", 560.36, 183.0], ["M9", 560.36, 217.0],
-  ["M9", 560.36, 221.0], ["M9", 560.36, 225.0], ["M9", 560.36, 229.0], ["M9", 560.36, 233.0], ["M9", 560.36, 267.0],
-  ["M9", 560.36, 271.0], ["M9", 560.36, 275.0], ["M9", 560.36, 279.0],
+  ["M9", 510.36, 267.0], ["M9", 510.36, 271.0], ["M9", 510.36, 275.0], ["M9", 560.36, 17.0], ["M9", 560.36, 21.0],
+  ["M9", 560.36, 25.0], ["M9", 560.36, 29.0], ["M9", 560.36, 33.0], ["M9", 560.36, 67.0], ["M9", 560.36, 71.0],
+  ["M9", 560.36, 75.0], ["M9", 560.36, 79.0], ["M9", 560.36, 83.0], ["M9", 560.36, 117.0], ["M9", 560.36, 121.0],
+  ["M9", 560.36, 125.0], ["M9", 560.36, 129.0], ["M9", 560.36, 133.0], ["M9", 560.36, 167.0], ["M9", 560.36, 171.0],
+  ["M9", 560.36, 175.0], ["M9", 560.36, 179.0], ["M9", 560.36, 183.0], ["M9", 560.36, 217.0], ["M9", 560.36, 221.0],
+  ["M9", 560.36, 225.0], ["M9", 560.36, 229.0], ["M9", 560.36, 233.0], ["M9", 560.36, 267.0], ["M9", 560.36, 271.0],
+  ["M9", 560.36, 275.0],
 ]
 sources.VSS = [
   ["M9", 32.16, 42.0], ["M9", 32.16, 46.0], ["M9", 32.16, 50.0], ["M9", 32.16, 54.0], ["M9", 32.16, 58.0],

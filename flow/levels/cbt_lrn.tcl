@@ -69,4 +69,6 @@ set repair_on_global_routes 0
 set eco_repair 1
 set eco_reroute all
 set eco_max_utilization 75
-set eco_congestion_iterations 5
+# The WAY's detailed route after a repair with 5 rounds of overflow repair stalled at 360 to 620
+# violations for 80 minutes; its route stage, which converged, uses 30.
+set eco_congestion_iterations 30
