@@ -59,10 +59,12 @@ module cbt_way
 );
 
   // RESET
-  logic rst_q_n;
-  logic reset;
-  logic flags_reset_q;
-  logic flags_reset;
+  localparam int FLAG_RESETS = WAY_ENTRIES / 64;
+
+  logic                   rst_q_n;
+  logic                   reset;
+  logic [FLAG_RESETS-1:0] flags_reset_q;    // one for every four flag banks
+  logic [FLAG_RESETS-1:0] flags_reset;
 
   always_ff @(posedge clk) begin
     rst_q_n <= rst_n;
@@ -70,13 +72,16 @@ module cbt_way
 
   assign reset = !(rst_q_n || test_mode);
 
-  // The flag array has its own reset register, stored inverted so that synthesis does
-  // not merge it with rst_q_n. That splits the reset fanout in two.
-  always_ff @(posedge clk) begin
-    flags_reset_q <= !rst_n;
+  // The flag array has its own reset registers, stored inverted so that synthesis does
+  // not merge them with rst_q_n. Each of them resets four banks of the array, and they
+  // are kept, because synthesis would otherwise merge them into one.
+  for (genvar copy = 0; copy < FLAG_RESETS; copy++) begin : flags_reset_copy
+    (* keep *) always_ff @(posedge clk) begin
+      flags_reset_q[copy] <= !rst_n;
+    end
   end
 
-  assign flags_reset = flags_reset_q && !test_mode;
+  assign flags_reset = flags_reset_q & {FLAG_RESETS{!test_mode}};
 
   // Scan chains are stitched by the flow.
   assign scan_out = '0;

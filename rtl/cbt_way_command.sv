@@ -64,6 +64,10 @@ module cbt_way_command
 );
 
   localparam int MACRO_BITS = INDEX_BITS - 8;
+  localparam int SLICE_BITS = 16;
+  localparam int WORD_SLICES = WORD_BITS / SLICE_BITS;
+  localparam int KEY_SLICES = (KEY_BITS + SLICE_BITS - 1) / SLICE_BITS;
+  localparam int VALID_COPIES = WORD_SLICES + KEY_SLICES;
   localparam int SWEEP_BITS = INDEX_BITS + 1;
   localparam int AGE_SLOTS = 5;
   localparam int SLOT_BITS = $clog2(AGE_SLOTS);
@@ -420,10 +424,7 @@ module cbt_way_command
   // READ PIPELINE
   // Stage 1 holds the read in the macro, stage 2 the selected word, stage 3 the
   // syndrome, stage 4 the corrected entry with its valid and hit bits.
-  logic [MACRO_BITS-1:0] s1_macro;
   logic                  hit_now;
-
-  assign s1_macro = s1_index[INDEX_BITS-1:8];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -449,11 +450,6 @@ module cbt_way_command
     s2_index <= s1_index;
     s2_copy <= s1_copy;
     s2_second <= s1_second;
-    if (s1_copy) begin
-      s2_word <= rdata_b[s1_macro * WORD_BITS +: WORD_BITS];
-    end else begin
-      s2_word <= rdata_a[s1_macro * WORD_BITS +: WORD_BITS];
-    end
 
     s3_aging <= s2_aging;
     s3_index <= s2_index;
@@ -462,16 +458,39 @@ module cbt_way_command
     s3_check <= s2_word[DATA_BITS +: CHECK_BITS];
 
     s4_aging <= s3_aging;
-    s4_index <= s3_index;
     s4_copy <= s3_copy;
     s4_second <= s3_second;
     s4_check <= s3_check;
     s4_data <= decoded_data;
     s4_sbe <= decoded_sbe;
     s4_dbe <= decoded_dbe;
-    s4_valid_group <= flag_valid;
     s4_hit_group <= flag_hit;
     s4_hit_forward <= src_hit_set && src_hit_index == s3_index || dst_hit_set && dst_hit_index == s3_index;
+  end
+
+  // WORD SELECT COPIES
+  // The copy and macro selects of stage 1 are registered once for every 16 bits of the
+  // word, so that each copy drives only its own slice of the read data multiplexer.
+  // Synthesis would merge the copies back into one register, so they are kept.
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : word_slice
+    logic                  copy_select;
+    logic [MACRO_BITS-1:0] macro_select;
+    logic [SLICE_BITS-1:0] word;
+
+    (* keep *) always_ff @(posedge clk) begin
+      copy_select <= read_go_b;
+      macro_select <= port_index[INDEX_BITS-1:8];
+    end
+
+    always_ff @(posedge clk) begin
+      if (copy_select) begin
+        word <= rdata_b[macro_select * WORD_BITS + slice * SLICE_BITS +: SLICE_BITS];
+      end else begin
+        word <= rdata_a[macro_select * WORD_BITS + slice * SLICE_BITS +: SLICE_BITS];
+      end
+    end
+
+    assign s2_word[slice * SLICE_BITS +: SLICE_BITS] = word;
   end
 
   cbt_secded_decode u_decode (
@@ -490,6 +509,29 @@ module cbt_way_command
   // one-hot row register beside s3_index.
   always_ff @(posedge clk) begin
     flag_row <= FLAG_ROWS'(1) << s2_index[INDEX_BITS-1:4];
+  end
+
+  // STAGE 4 VALID COPIES
+  // The valid group and the entry's column are registered once for the control logic
+  // and once more for every 16 bits of the read-back word and of the report key, so
+  // that each wide register picks its own valid bit. All are kept apart in synthesis.
+  logic [VALID_COPIES-1:0] copy_entry_valid;
+
+  (* keep *) always_ff @(posedge clk) begin
+    s4_index <= s3_index;
+    s4_valid_group <= flag_valid;
+  end
+
+  for (genvar copy = 0; copy < VALID_COPIES; copy++) begin : valid_copy
+    logic [15:0] valid_group;
+    logic [3:0]  column;
+
+    (* keep *) always_ff @(posedge clk) begin
+      valid_group <= flag_valid;
+      column <= s3_index[3:0];
+    end
+
+    assign copy_entry_valid[copy] = valid_group[column];
   end
 
   assign s4_entry_valid = s4_valid_group[s4_index[3:0]];
@@ -811,6 +853,13 @@ module cbt_way_command
   end
 
   // READ-BACK REGISTER
+  logic                 readback_clear;
+  logic [WORD_BITS-1:0] readback_entry;
+  logic [WORD_BITS-1:0] readback_word;
+
+  assign readback_entry = {s4_check, s4_data};
+  assign readback_clear = command_state == COMMAND_FINISH && (command_op == UP_WRITE || command_op == UP_RAW_WRITE || command_op == UP_INVALIDATE);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       rb_valid <= 1'b0;
@@ -820,8 +869,6 @@ module cbt_way_command
       rb_sbe <= 1'b0;
       rb_dbe <= 1'b0;
       rb_index <= '0;
-      rb_data <= '0;
-      rb_check <= '0;
     end else begin
       rb_valid <= 1'b0;
       if (command_result && !command_retry) begin
@@ -832,9 +879,7 @@ module cbt_way_command
         rb_sbe <= s4_entry_valid && s4_sbe;
         rb_dbe <= command_both_bad;
         rb_index <= command_index;
-        rb_data <= s4_data;
-        rb_check <= s4_check;
-      end else if (command_state == COMMAND_FINISH && (command_op == UP_WRITE || command_op == UP_RAW_WRITE || command_op == UP_INVALIDATE)) begin
+      end else if (readback_clear) begin
         rb_valid <= 1'b1;
         rb_done <= 1'b1;
         rb_match <= 1'b0;
@@ -842,11 +887,32 @@ module cbt_way_command
         rb_sbe <= 1'b0;
         rb_dbe <= 1'b0;
         rb_index <= command_index;
-        rb_data <= '0;
-        rb_check <= '0;
       end
     end
   end
+
+  // Each slice of the read-back word loads on its own copy of the entry's valid bit.
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : readback_slice
+    logic                  retry;
+    logic [SLICE_BITS-1:0] bits;
+
+    assign retry = copy_entry_valid[slice] && s4_dbe && !s4_second;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        bits <= '0;
+      end else if (command_result && !retry) begin
+        bits <= readback_entry[slice * SLICE_BITS +: SLICE_BITS];
+      end else if (readback_clear) begin
+        bits <= '0;
+      end
+    end
+
+    assign readback_word[slice * SLICE_BITS +: SLICE_BITS] = bits;
+  end
+
+  assign rb_data = readback_word[DATA_BITS-1:0];
+  assign rb_check = readback_word[DATA_BITS +: CHECK_BITS];
 
   // AGE-OUT REPORT
   logic report_answer;
@@ -870,12 +936,31 @@ module cbt_way_command
     if (reset) begin
       ao_kind <= 1'b0;
       ao_index <= '0;
-      ao_key <= '0;
     end else if (!ao_valid) begin
       ao_kind <= age_uncorrectable;
       ao_index <= s4_index;
-      ao_key <= age_uncorrectable ? '0 : s4_entry.key;
     end
+  end
+
+  // Each slice of the report key, like the read-back word, has its own valid bit copy.
+  for (genvar slice = 0; slice < KEY_SLICES; slice++) begin : report_slice
+    localparam int LSB = slice * SLICE_BITS;
+    localparam int WIDTH = KEY_BITS - LSB < SLICE_BITS ? KEY_BITS - LSB : SLICE_BITS;
+
+    logic             uncorrectable;
+    logic [WIDTH-1:0] bits;
+
+    assign uncorrectable = copy_entry_valid[WORD_SLICES + slice] && s4_dbe && s4_second;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        bits <= '0;
+      end else if (!ao_valid) begin
+        bits <= uncorrectable ? '0 : s4_entry.key[LSB +: WIDTH];
+      end
+    end
+
+    assign ao_key[LSB +: WIDTH] = bits;
   end
 
 endmodule

@@ -3,7 +3,7 @@ module cbt_way_flags
   import cbt_pkg::*;
 (
   input  logic                  clk,
-  input  logic                  reset,
+  input  logic [WAY_ENTRIES/64-1:0] reset,    // one for every four banks
   input  logic                  scan_en,
 
   // LOOKUP HITS
@@ -33,6 +33,8 @@ module cbt_way_flags
   localparam int GROUPS = WAY_ENTRIES / GROUP_SIZE;
   localparam int ROW_BITS = INDEX_BITS - 4;
   localparam int ROWS = 2 ** ROW_BITS;
+  localparam int RESETS = WAY_ENTRIES / 64;
+  localparam int BANKS_PER_RESET = GROUPS / RESETS;
 
   logic [WAY_ENTRIES-1:0] valid_bits;
   logic [WAY_ENTRIES-1:0] hit_bits;
@@ -45,29 +47,33 @@ module cbt_way_flags
   logic [GROUPS-1:0]      clear_row;
   logic [GROUP_SIZE-1:0]  src_column;
   logic [GROUP_SIZE-1:0]  dst_column;
-  logic [GROUP_SIZE-1:0]  event_column;
-  logic                   valid_value;
+  logic [GROUP_SIZE-1:0]  event_column [RESETS];
+  logic [RESETS-1:0]      valid_value;
   logic [GROUPS-1:0]      valid_enable;
   logic [GROUPS-1:0]      hit_enable;
 
   // ADDRESS DECODE
   // Reset is folded into the row and column selects, so it writes zero to every bit
-  // through the same path as a command.
+  // through the same path as a command. Each reset copy has its own event columns and
+  // valid value for its four banks.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      src_row[g] = src_set && !reset && src_set_index[INDEX_BITS-1:4] == ROW_BITS'(g);
-      dst_row[g] = dst_set && !reset && dst_set_index[INDEX_BITS-1:4] == ROW_BITS'(g);
-      valid_row[g] = reset || event_enable && (event_set_valid || event_clear_valid) && event_index[INDEX_BITS-1:4] == ROW_BITS'(g);
-      clear_row[g] = reset || event_enable && event_clear_hit && event_index[INDEX_BITS-1:4] == ROW_BITS'(g);
+      src_row[g] = src_set && !reset[g / BANKS_PER_RESET] && src_set_index[INDEX_BITS-1:4] == ROW_BITS'(g);
+      dst_row[g] = dst_set && !reset[g / BANKS_PER_RESET] && dst_set_index[INDEX_BITS-1:4] == ROW_BITS'(g);
+      valid_row[g] = reset[g / BANKS_PER_RESET] || event_enable && (event_set_valid || event_clear_valid) && event_index[INDEX_BITS-1:4] == ROW_BITS'(g);
+      clear_row[g] = reset[g / BANKS_PER_RESET] || event_enable && event_clear_hit && event_index[INDEX_BITS-1:4] == ROW_BITS'(g);
     end
     for (int c = 0; c < GROUP_SIZE; c++) begin
       src_column[c] = src_set_index[3:0] == 4'(c);
       dst_column[c] = dst_set_index[3:0] == 4'(c);
-      event_column[c] = reset || event_index[3:0] == 4'(c);
+    end
+    for (int r = 0; r < RESETS; r++) begin
+      for (int c = 0; c < GROUP_SIZE; c++) begin
+        event_column[r][c] = reset[r] || event_index[3:0] == 4'(c);
+      end
+      valid_value[r] = event_set_valid && !reset[r];
     end
   end
-
-  assign valid_value = event_set_valid && !reset;
 
   // NEXT STATE
   // A lookup hit wins over a clear in the same cycle, so a hit during an aging step survives it.
@@ -76,10 +82,10 @@ module cbt_way_flags
       logic valid_here;
       logic set_here;
       logic clear_here;
-      valid_here = valid_row[j / GROUP_SIZE] && event_column[j % GROUP_SIZE];
+      valid_here = valid_row[j / GROUP_SIZE] && event_column[j / GROUP_SIZE / BANKS_PER_RESET][j % GROUP_SIZE];
       set_here = src_row[j / GROUP_SIZE] && src_column[j % GROUP_SIZE] || dst_row[j / GROUP_SIZE] && dst_column[j % GROUP_SIZE];
-      clear_here = clear_row[j / GROUP_SIZE] && event_column[j % GROUP_SIZE];
-      valid_next[j] = valid_here ? valid_value : valid_bits[j];
+      clear_here = clear_row[j / GROUP_SIZE] && event_column[j / GROUP_SIZE / BANKS_PER_RESET][j % GROUP_SIZE];
+      valid_next[j] = valid_here ? valid_value[j / GROUP_SIZE / BANKS_PER_RESET] : valid_bits[j];
       hit_next[j] = set_here || hit_bits[j] && !clear_here;
     end
   end

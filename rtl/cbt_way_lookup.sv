@@ -32,6 +32,9 @@ module cbt_way_lookup
 
   localparam int MACRO_BITS = INDEX_BITS - 8;
 
+  // A lookup corrects the key, tag and access point, and leaves the MAC and age.
+  localparam logic [DATA_BITS-1:0] CORRECTED = {{(DATA_BITS - AGE_LSB){1'b0}}, {(AGE_LSB - TAG_LSB){1'b1}}, {(TAG_LSB - KEY_BITS){1'b0}}, {KEY_BITS{1'b1}}};
+
   logic [INDEX_BITS-1:0]      index;
   logic [MACROS_PER_COPY-1:0] macro_select;
   logic [MACRO_BITS-1:0]      macro;
@@ -112,7 +115,9 @@ module cbt_way_lookup
   end
 
   // CYCLE 4: SYNDROME
-  cbt_secded_decode u_decode (
+  cbt_secded_decode #(
+    .CORRECTED(CORRECTED)
+  ) u_decode (
     .clk (clk),
     .word(word3),
     .data(data5),
