@@ -38,6 +38,14 @@ The mutant check runs in CI from the landing whose bench first passed. Each leve
      - b7165ef
      - 26 of 30
      - 15 of 20
+   * - ``cbt_way``
+     - 65885be
+     - 25 of 30
+     - 18 of 20
+   * - ``cbt_way``
+     - bench after 65885be
+     - 30 of 30
+     - 18 of 20
 
 WAY. The first survivors were in the hit bits that lookups set and the aging sweep reads. The bench then gained keys hit only as source or only as destination in every block of way 0 (they must never age out), keys hit once (the hit bit must show and then clear, and the key must age out a sweep later), lookups of aged-out keys (they must miss) and errors planted in copy B. Survivors left: the valid bit of one index stuck at 1, the sweep's read of the second copy, the reset term of the source-hit row, two single-index hit and valid updates, and the read decision of INVALIDATE.
 
@@ -74,6 +82,41 @@ The top, which draws over every level, keeps these survivors:
 - In control logic, the expiry flag of stash slot 6 never set (``cbt_lrn_stash.sv`` line 136). The residents in slot 6 are retried into a way before they expire, because the way entries of their set age out first.
 - In control logic, the index of WRITE, RAW_WRITE and INVALIDATE answers not updated (``cbt_way_command.sv`` line 837). The sequencer uses its own index for these commands and does not read it.
 - In control logic, the carry flag of the lower half of ``CNT_LOOKUP_SBE`` inverted (``cbt_regs.sv`` line 301), which shows only past 65,520 counts, and the same tick and hit survivor as in the LRN, in slot 1.
+
+Select copies
+-------------
+
+Copying the wide select registers of the WAY (65885be) moved the draw. It caught 25 of 30 over all modules, one short of the bar. Four survivors were in the write decode of the flag array and one was the sweep's second-copy flag:
+
+- the valid bit of index 80 written by every valid event of its bank of 16, and the event column of index 96 inverted, so that its own write missed it and every other write of its bank set it
+- the source-hit row of bank 3 inverted, and the source-hit term of index 51 inverted, so that every hit enable of bank 3 set that entry's hit bit
+- the retry flag of a sweep read carried on to the next index (``s1_aging`` inverted in ``request_second``), so that the index after a read retried in the other copy was also read from that copy alone and taken as its second read
+
+The keys of ``+test=aging`` lay at random columns of their blocks, so no idle entry sat at index 51 and source hits at a column were not kept away from other blocks. The keys now take fixed columns: in block b the key hit once takes column b mod 16, the source key the next column, and the destination key column 0 after the source key has written the block. Every key must be learned into way 0. In ``+test=ecc`` two neighbours in way 0 carry a double error, the first in copy A and the second in copy B, and the first sweep must scrub both without a report. Each check was seen to fail with its mutant on before the whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Failure
+   * - valid bit of index 80
+     - ``+test=aging``
+     - destination key of block 5 not placed in way 0
+   * - event column of index 96
+     - ``+test=aging``
+     - destination key of block 6 not placed in way 0
+   * - source-hit row of bank 3
+     - ``+test=aging``
+     - key hit once at index 51 never aged out
+   * - source-hit term of index 51
+     - ``+test=aging``
+     - key hit once at index 51 never aged out
+   * - retry flag carried on
+     - ``+test=ecc``
+     - UNCORRECTABLE for way 0 index 257, the next lookup misses, ``CNT_UNCORRECTABLE`` reads 5
+
+The two control survivors are the same as before the copies. The ``cbt_way:mutants:all`` row leaves pending. The new checks add about 1,500 core cycles to ``+test=ecc`` and 100 to ``+test=aging``, so the ten runs simulate 204 us instead of 202 us. On a loaded machine they took 40.6 s for ``cbt_way`` (40.1 s before) and 33.6 s for ``cbt`` (33.4 s).
 
 Bench run time
 --------------

@@ -2108,6 +2108,27 @@ module cbt_tb;
     return '0;
   endfunction
 
+  // A key whose way 0 candidate is the given index and whose other candidates are unused
+  function automatic logic [43:0] index_key(int index, int salt);
+    logic [43:0] key;
+    bit clear;
+    for (int attempt = 0; attempt < 100_000; attempt++) begin
+      key = {12'hE20 + 12'(salt), 32'(attempt) * 32'h9E37_79B1 ^ 32'h4B1D_0000};
+      clear = int'(cbt_index(2'd0, key)) == index;
+      for (int way = 1; way < way_total; way++) begin
+        clear &= !ecc_used[way][cbt_index(2'(way), key)];
+      end
+      if (clear) begin
+        for (int way = 0; way < way_total; way++) begin
+          ecc_used[way][cbt_index(2'(way), key)] = 1'b1;
+        end
+        return key;
+      end
+    end
+    fail($sformatf("bench error: no key for way 0 index %0d", index));
+    return '0;
+  endfunction
+
   task automatic test_ecc();
     logic [3:0] kind;
     logic [1:0] way;
@@ -2123,9 +2144,43 @@ module cbt_tb;
     int marker;
     logic [119:0] data;
     longint enabled;
+    logic [43:0] sweep_pair[2];
 
     watchdog_cycles = 150_000;
     mark_ecc_used();
+
+    // Two neighbours in the way 0 macro whose copy A the lookups below leave free, the first with a
+    // double error in copy A and the second with one in copy B. The sweep must read the first again
+    // from copy B and the second from copy A, so both are scrubbed and neither is reported. No case
+    // key has a candidate at either index.
+    begin
+      int macro;
+      int pair;
+      macro = (int'(error_cases[4][266:256]) / 256 + 1) % MACROS_PER_COPY;
+      pair = -1;
+      for (int first = 256 * macro; first < 256 * macro + 255 && pair < 0; first++) begin
+        bit clear;
+        clear = !ecc_used[0][first] && !ecc_used[0][first + 1];
+        for (int i = 0; i < case_total; i++) begin
+          clear &= int'(cbt_index(2'd0, error_cases[i][43:0])) != first
+                   && int'(cbt_index(2'd0, error_cases[i][43:0])) != first + 1;
+        end
+        if (clear) begin
+          pair = first;
+        end
+      end
+      if (pair < 0) begin
+        fail("bench error: no two free neighbours for the sweep retry");
+        pair = 256 * macro;
+      end
+      for (int n = 0; n < 2; n++) begin
+        sweep_pair[n] = index_key(pair + n, n);
+        data = entry(sweep_pair[n], mac_of(sweep_pair[n]), 16'(16'h7A70 + n), 10'(70 + n), 2'd3);
+        raw_write(2'd0, 11'(pair + n), data, secded_check(data), 2'b11);
+        raw_write(2'd0, 11'(pair + n), data ^ (120'd3 << 40), secded_check(data), n == 0 ? 2'b01 : 2'b10);
+        make_present(sweep_pair[n], 16'(16'h7A70 + n), 10'(70 + n), 3);
+      end
+    end
 
     // Clean entries in every way, each followed by an error in one copy, seen by the lookups that
     // read it. Parity errors and mixed double errors go to copy B, the others to copy A, so that both
@@ -2263,6 +2318,7 @@ module cbt_tb;
       end
       lookup_once(key, key);
     end
+    lookup_once(sweep_pair[0], sweep_pair[1]);
     expect_counter(REG_CNT_LOOKUP_SBE, sbe, "CNT_LOOKUP_SBE after the sweep");
     expect_counter(REG_CNT_LOOKUP_DBE, dbe, "CNT_LOOKUP_DBE after the sweep");
     foreach (readback_second[n]) begin
@@ -2447,6 +2503,21 @@ module cbt_tb;
     return '0;
   endfunction
 
+  // the same for one column of a block of 16, or for any free index of the block if that one is taken
+  function automatic logic [43:0] block_key(int block, int column, int salt);
+    logic [43:0] key;
+    int index;
+    index = 16 * block + column;
+    for (int attempt = 0; attempt < 100_000 && !taken[index]; attempt++) begin
+      key = {WORK_VLANS[attempt % 8], 32'hB000_0000 ^ (32'(salt) << 20) ^ 32'(attempt) * 32'h0001_0DCD};
+      if (int'(cbt_index(2'd0, key)) == index) begin
+        taken[index] = 1'b1;
+        return key;
+      end
+    end
+    return way0_key(16 * block, 16 * block + 16, salt);
+  endfunction
+
   task automatic test_aging();
     logic [43:0] keys[8];
     logic [43:0] alive[2];
@@ -2492,6 +2563,10 @@ module cbt_tb;
 
     // Keys looked up only as source or only as destination, one of each in every block of 16 indices
     // of way 0, so that every idle way 0 entry above shares its block with entries that are hit.
+    // In block b the warmed key takes column b mod 16 and the source key the next column, so each
+    // idle warmed entry has source hits in its column in other blocks. The destination key takes
+    // column 0 (8 where a block key has that) after the source key has written the block, so it finds
+    // its candidate free only if that write left the neighbours alone.
     foreach (taken[i]) begin
       taken[i] = 1'b0;
     end
@@ -2509,12 +2584,14 @@ module cbt_tb;
     end
     for (int side = 0; side < 2; side++) begin
       for (int block = 0; block < WAY_ENTRIES / 16; block++) begin
-        one_sided[side][block] = way0_key(16 * block, 16 * block + 16, side);
+        int column;
+        column = side == 0 ? (block + 1) % 16 : block % 16 == 0 || block % 16 == 15 ? 8 : 0;
+        one_sided[side][block] = block_key(block, column, side);
         send_event(one_sided[side][block], 10'(block));
       end
     end
     foreach (warmed[block]) begin
-      warmed[block] = way0_key(16 * block, 16 * block + 16, 2);
+      warmed[block] = block_key(block, block % 16, 2);
       warmed_aged_at[block] = -1;
       send_event(warmed[block], 10'(block));
     end
@@ -2526,6 +2603,11 @@ module cbt_tb;
           fail($sformatf("key %h with a free way 0 candidate was not placed in way 0", one_sided[side][block]));
         end
         side_pool[side].push_back(one_sided[side][block]);
+      end
+    end
+    foreach (warmed[block]) begin
+      if (!is_present(warmed[block]) || bindings[warmed[block]].in_stash || bindings[warmed[block]].way != 2'd0) begin
+        fail($sformatf("key %h with a free way 0 candidate was not placed in way 0", warmed[block]));
       end
     end
 

@@ -27,7 +27,7 @@ Timing is at SS (0.63 V, 100 C) unless a corner is named. Figures from the first
 | Static IR drop | 3% per rail | WAY passes `signoff` ir; LRN 1.04% VDD against its block limit of 1%; top not run | `signoff run signoff/cbt_way.toml` |
 | DRC and LVS | no class of error beyond a stock block's | WAY passes drc and lvs, with 4 router spacing violations left at one SRAM pin edge; LRN 12 M4 errors and 44 shorts where 752 router violations were left | `signoff run` of each partition |
 | Scan shift | every chain | WAY 3 chains of 1,345 flops, LRN 2 chains of 2,760 flops shift through the final netlists (`scripts/scan_shift.sh`); top not run | first pass |
-| Mutants | 85% of 30, 70% of 20 in control | WAY passes in its sign-off run; `cbt_lrn` 26 of 30 and 18 of 20; `cbt` 26 of 30 and 15 of 20 | `signoff run ... --only mutants` (294f380) |
+| Mutants | 85% of 30, 70% of 20 in control | `cbt_way` 30 of 30 and 18 of 20; `cbt_lrn` 26 of 30 and 18 of 20; `cbt` 26 of 30 and 15 of 20 | `signoff run ... --only mutants` (294f380) |
 | Bench run time | under 40 s for all runs | 30 to 35 s on an idle machine, up to 44 s beside the physical flow | same runs |
 
 ## Status
