@@ -19,7 +19,8 @@ module cbt_secded_decode
   logic [DATA_BITS-1:0] data_q;
   logic [6:0]           syndrome_q;
   logic                 parity_q;
-  logic [SLICES-1:0]    parity_copy;
+  logic [SLICES-1:0]    parity_copy;  // registered copies, in the used slices only
+  logic [SLICES-1:0]    parity_pick;  // the parity each slice's correction reads
   logic [6:0]           syndrome;
 
   function automatic logic [6:0] code_position(input int bit_index);
@@ -55,8 +56,9 @@ module cbt_secded_decode
       (* keep *) always_ff @(posedge clk) begin
         parity_copy[slice] <= ^word;
       end
+      assign parity_pick[slice] = parity_copy[slice];
     end else begin : unused
-      assign parity_copy[slice] = parity_q;
+      assign parity_pick[slice] = parity_q;
     end
   end
 
@@ -64,7 +66,7 @@ module cbt_secded_decode
   // An odd parity error whose syndrome names a check position leaves the data as stored.
   always_comb begin
     for (int j = 0; j < DATA_BITS; j++) begin
-      flip[j] = parity_copy[j / SLICE_BITS] && syndrome_q == code_position(j);
+      flip[j] = parity_pick[j / SLICE_BITS] && syndrome_q == code_position(j);
     end
   end
 
