@@ -5,7 +5,7 @@
 # tree alone. Either the top's tree or a partition's chain is then delayed until the
 # partitions' registers, through their pins, meet the mean arrival of the top's registers at
 # SS. The latencies come from the partitions' views, where the abstract step writes them.
-set partition_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set partition_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set root_buffer [$block findInst clkbuf_0_clk]
 
 # CLOCK PORT
@@ -41,7 +41,7 @@ $root_net setSigType CLOCK
 $branch setLocation $root_x $root_y
 $branch setPlacementStatus PLACED
 
-set repeater_reach [expr {100 * $dbu}]
+set repeater_reach [expr {150 * $dbu}]
 set partition_pins {}
 set index 0
 foreach {iterm old_net} $partition_clocks {
