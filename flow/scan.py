@@ -8,6 +8,7 @@ from openroad import Design, Tech
 PLAIN_FLOP = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$")
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_\w+$")
 FIRST_SYNC_STAGE = re.compile(r"sync_stage1")
+GATE_MASTER = "AND2x2_ASAP7_75t_R"
 
 
 def natural_key(name):
@@ -45,6 +46,25 @@ def output_net(block, inst, pin):
         net = odb.dbNet_create(block, f"{inst.getName()}_{pin}_scan")
         iterm.connect(net)
     return net
+
+
+def enable_gate(block, name, source, target, location):
+    """An AND gate with scan_en between a chain's end and its port. The scan ports are timed in the
+    functional mode too, where scan_en is held low, so the gate makes them constant there; in the
+    shift mode it passes the chain."""
+    gate = odb.dbInst_create(block, tech.getDB().findMaster(GATE_MASTER), name)
+    gate.findITerm("A").connect(source)
+    gate.findITerm("B").connect(port_net(block, "scan_en"))
+    gate.findITerm("Y").connect(target)
+    gate.setLocation(*location)
+    gate.setPlacementStatus("PLACED")
+    return target
+
+
+def pin_location(inst, iterm):
+    """The middle of a block pin, where the gate beside it starts before legalization."""
+    box = iterm.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
 def clock_root(block, net, seen=None):
@@ -117,7 +137,7 @@ def serpentine(flops, band):
     return sorted(flops, key=key)
 
 
-def stitch(design, block, chains_by_clock):
+def stitch(design, block, chains_by_clock, gated):
     dbu = block.getDbUnitsPerMicron()
     db = design.getTech().getDB()
     flops = [i for i in block.getInsts() if SCAN_FLOP.match(i.getMaster().getName())]
@@ -151,22 +171,28 @@ def stitch(design, block, chains_by_clock):
                         break
 
             previous = port_net(block, f"scan_in[{chain}]")
+            if gated:
+                previous = enable_gate(block, f"scan_in_gate_{chain}", previous,
+                                       odb.dbNet_create(block, f"scan_in_gated_{chain}"),
+                                       part[0].getLocation())
             for flop in part:
                 flop.findITerm("SI").connect(previous)
                 previous = output_net(block, flop, "QN")
 
             out_net = free_scan_output(block, chain)
-            driver = odb.dbInst_create(block, buffer_master, f"scan_out_buffer_{chain}")
-            driver.findITerm("A").connect(previous)
-            driver.findITerm("Y").connect(out_net)
-            location = part[-1].getLocation()
-            driver.setLocation(*location)
-            driver.setPlacementStatus("PLACED")
+            if gated:
+                enable_gate(block, f"scan_out_gate_{chain}", previous, out_net, part[-1].getLocation())
+            else:
+                driver = odb.dbInst_create(block, buffer_master, f"scan_out_buffer_{chain}")
+                driver.findITerm("A").connect(previous)
+                driver.findITerm("Y").connect(out_net)
+                driver.setLocation(*part[-1].getLocation())
+                driver.setPlacementStatus("PLACED")
             print(f"SCAN chain {chain}: {len(part)} flops on {root}, "
                   f"from {part[0].getName()} to {part[-1].getName()}")
 
 
-def connect_partitions(design, block):
+def connect_partitions(design, block, gated):
     """Chains that run inside a partition end on the top's scan output of the same number."""
     for name in design.evalTclString("dict keys $scan_partitions").split():
         inst = block.findInst(name)
@@ -177,7 +203,20 @@ def connect_partitions(design, block):
             if partition_out.getNet() is not None:
                 print(f"SCAN {name}/scan_out[{index}] already drives a net")
                 sys.exit(1)
-            partition_out.connect(out_net)
+            if gated:
+                location = pin_location(inst, partition_out)
+                chain_end = odb.dbNet_create(block, f"{name}_scan_out_{index}")
+                partition_out.connect(chain_end)
+                enable_gate(block, f"scan_out_gate_{chain}", chain_end, out_net, location)
+                partition_in = inst.findITerm(f"scan_in[{index}]")
+                port = partition_in.getNet()
+                partition_in.disconnect()
+                chain_start = odb.dbNet_create(block, f"{name}_scan_in_{index}")
+                partition_in.connect(chain_start)
+                enable_gate(block, f"scan_in_gate_{chain}", port, chain_start,
+                            pin_location(inst, partition_in))
+            else:
+                partition_out.connect(out_net)
             print(f"SCAN chain {chain}: through {name} from scan_in[{chain}] to scan_out[{chain}]")
 
 
@@ -201,9 +240,14 @@ elif step == "stitch":
     for clock in design.evalTclString("dict keys $scan_chains").split():
         numbers = design.evalTclString(f"dict get $scan_chains {clock}").split()
         chains_by_clock[clock] = [int(n) for n in numbers]
-    stitch(design, block, chains_by_clock)
+    # scan_port_gates: the level gates its scan ports with scan_en (the top, whose scan pins stand
+    # far from the chain ends).
+    gated = design.evalTclString("expr {[info exists scan_port_gates] && $scan_port_gates}") == "1"
+    stitch(design, block, chains_by_clock, gated)
     if design.evalTclString("info exists scan_partitions") == "1":
-        connect_partitions(design, block)
+        connect_partitions(design, block, gated)
+    if gated:
+        print("SCAN scan ports gated with scan_en")
 else:
     print(f"SCAN unknown step {step}")
     sys.exit(1)

@@ -566,6 +566,10 @@ class Trace:
                 node = pins.get(cell.gate_clock_pin)
                 if node is None:
                     return ("undriven", f"{path}/{cell.gate_clock_pin}", inversions)
+            elif cell.kind == "logic" and self.shift_pass(cell, pins) is not None:
+                data_pin, inverts = self.shift_pass(cell, pins)
+                node = pins[data_pin]
+                inversions += inverts
             elif cell.kind == "flop":
                 return ("flop", index, inversions)
             elif cell.kind == "tie":
@@ -574,6 +578,29 @@ class Trace:
             else:
                 return ("cell", f"{path} ({cell_type})", inversions)
         return ("loop", node, inversions)
+
+    def shift_pass(self, cell, pins):
+        """(data pin, inverts) for a two-input gate that scan_en opens in shift mode, such as the
+        AND gate that holds a scan port constant in the functional mode; else None."""
+        inputs = cell.inputs()
+        outputs = cell.outputs()
+        if len(inputs) != 2 or len(outputs) != 1 or outputs[0] not in cell.functions:
+            return None
+        if any(pin not in pins for pin in inputs):
+            return None
+        function = Expression(cell.functions[outputs[0]])
+        for enable_pin, data_pin in (inputs, inputs[::-1]):
+            kind, what, inverted = self.back(pins[enable_pin])
+            if (kind, what) != ("port", "scan_en"):
+                continue
+            enable = 1 - inverted % 2
+            low = function.evaluate({enable_pin: enable, data_pin: 0})
+            high = function.evaluate({enable_pin: enable, data_pin: 1})
+            if (low, high) == (0, 1):
+                return data_pin, 0
+            if (low, high) == (1, 0):
+                return data_pin, 1
+        return None
 
     def describe(self, source):
         kind, what, _ = source
