@@ -2087,13 +2087,13 @@ module cbt_tb;
     end
   endfunction
 
-  // A key whose four candidates are all unused. A macro of 0 or more also fixes its macro in way 0.
-  function automatic logic [43:0] quiet_key(int salt, int macro, bit claim);
+  // A key whose four candidates are all unused. A macro of 0 or more also fixes its macro in the given way.
+  function automatic logic [43:0] quiet_key(int salt, int macro, bit claim, int macro_way = 0);
     logic [43:0] key;
     bit clear;
     for (int attempt = 0; attempt < 100_000; attempt++) begin
       key = {12'hE00 + 12'(salt), 32'(attempt) * 32'h9E37_79B1 ^ 32'h0F1E_2D3C};
-      clear = macro < 0 || int'(cbt_index(2'd0, key)) / 256 == macro;
+      clear = macro < 0 || int'(cbt_index(2'(macro_way), key)) / 256 == macro;
       for (int way = 0; way < way_total; way++) begin
         clear &= !ecc_used[way][cbt_index(2'(way), key)];
       end
@@ -2128,6 +2128,22 @@ module cbt_tb;
     fail($sformatf("bench error: no key for way 0 index %0d", index));
     return '0;
   endfunction
+
+  // Lookups that take the macro of a single-copy RAW_WRITE in the copy it leaves alone and keep
+  // its own copy's macro free, so the write goes while the other copy is read.
+  task automatic press_other_copy(input logic [1:0] way, input int macro, input logic [1:0] copy);
+    side_pool[0].delete();
+    side_pool[1].delete();
+    side_pool[0].push_back(quiet_key(8, copy == 2'b10 ? macro : (macro + 1) % MACROS_PER_COPY, 1'b0, way));
+    side_pool[1].push_back(quiet_key(9, copy == 2'b01 ? macro : (macro + 1) % MACROS_PER_COPY, 1'b0, way));
+    lookup_on = 1'b1;
+  endtask
+
+  task automatic release_copies();
+    lookup_on = 1'b0;
+    side_pool[0].delete();
+    side_pool[1].delete();
+  endtask
 
   task automatic test_ecc();
     logic [3:0] kind;
@@ -2184,7 +2200,9 @@ module cbt_tb;
 
     // Clean entries in every way, each followed by an error in one copy, seen by the lookups that
     // read it. Parity errors and mixed double errors go to copy B, the others to copy A, so that both
-    // copies meet single and double errors in every way.
+    // copies meet single and double errors in every way. Each error is planted while lookups read
+    // the same macro in the other copy.
+    absent_every = 0;
     foreach (error_cases[i]) begin
       logic [1:0] copy;
       {kind, way, index, bad_check, bad, good} = {error_cases[i][279:276], error_cases[i][273:272],
@@ -2202,7 +2220,9 @@ module cbt_tb;
       end
       key = good[43:0];
       copy = kind == 3 || kind == 5 ? 2'b10 : 2'b01;
+      press_other_copy(way, int'(index) / 256, copy);
       raw_write(way, index, bad, bad_check, copy);
+      release_copies();
       planted[i] = copy;
       if (kind >= 4) begin
         b = bindings[key];
@@ -2211,13 +2231,19 @@ module cbt_tb;
         bindings[key] = b;
       end
     end
+    // three passes, so that both counters carry out of their low four bits
     sbe = planted_errors(1'b0);
     dbe = planted_errors(1'b1);
-    foreach (error_cases[i]) begin
-      lookup_once(error_cases[i][43:0], error_cases[i][43:0]);
+    if (dbe < 8) begin
+      fail($sformatf("bench error: only %0d double errors planted", dbe));
     end
-    expect_counter(REG_CNT_LOOKUP_SBE, sbe, "CNT_LOOKUP_SBE");
-    expect_counter(REG_CNT_LOOKUP_DBE, dbe, "CNT_LOOKUP_DBE");
+    for (int pass = 0; pass < 3; pass++) begin
+      foreach (error_cases[i]) begin
+        lookup_once(error_cases[i][43:0], error_cases[i][43:0]);
+      end
+    end
+    expect_counter(REG_CNT_LOOKUP_SBE, 3 * sbe, "CNT_LOOKUP_SBE");
+    expect_counter(REG_CNT_LOOKUP_DBE, 3 * dbe, "CNT_LOOKUP_DBE");
 
     // Until the sweep below has ended, lookups of unused candidates keep copy A of the way 0
     // macro of case 4 busy and copy B free, so reads of its copy B error start in copy B.
