@@ -52,7 +52,8 @@
       "tests/cases/collide.hex",
       "tests/cases/walk_expect.hex",
       "tests/cases/frames.hex",
-      "tests/cases/errors.hex"
+      "tests/cases/errors.hex",
+      "tests/cases/blocks.hex"
     ],
     "seconds": 40,
     "plusargs": [

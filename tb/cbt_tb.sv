@@ -1237,9 +1237,15 @@ module cbt_tb;
   logic [55:0] walk_cases[11];
   logic [639:0] frame_cases[64];
   logic [279:0] error_cases[20];
+  logic [111:0] block_cases[2 * WAY_ENTRIES / 16];
 
   function automatic logic [43:0] collide_key(int set, int member);
     return collide_cases[16 * set + member][43:0];
+  endfunction
+
+  // member of a set of blocks.hex, which shares the offsets and VLANs of the colliding sets
+  function automatic logic [43:0] block_set_key(int set, int member);
+    return block_cases[set][43:0] ^ collide_key(0, member) ^ collide_key(0, 0);
   endfunction
 
   task automatic load_cases();
@@ -1253,6 +1259,7 @@ module cbt_tb;
     $readmemh("tests/cases/walk_expect.hex", walk_cases);
     $readmemh("tests/cases/frames.hex", frame_cases);
     $readmemh("tests/cases/errors.hex", error_cases);
+    $readmemh("tests/cases/blocks.hex", block_cases);
     case_total = $size(error_cases);
     way_total = WAYS;
 
@@ -1273,6 +1280,16 @@ module cbt_tb;
       for (int way = 0; way < WAYS; way++) begin
         if (cbt_index(2'(way), collide_cases[i][43:0]) != collide_cases[i][48 + 16 * way +: INDEX_BITS]) begin
           fail($sformatf("collision key %h does not land on its listed index", collide_cases[i][43:0]));
+        end
+      end
+    end
+    foreach (block_cases[set]) begin
+      for (int member = 0; member < WAYS; member++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          if (cbt_index(2'(way), block_set_key(set, member)) != block_cases[set][48 + 16 * way +: INDEX_BITS]
+              || int'(block_cases[set][48 + 16 * way +: INDEX_BITS]) / 16 != set % (WAY_ENTRIES / 16)) begin
+            fail($sformatf("block set %0d does not land on its listed indices", set));
+          end
         end
       end
     end
@@ -2564,6 +2581,7 @@ module cbt_tb;
     logic [1:0] status;
     int marker;
     int stash_aged;
+    bit set_released;
 
     watchdog_cycles = 200_000;
     program_collide_vlans(0, 10);
@@ -2582,9 +2600,14 @@ module cbt_tb;
     end
 
     // Ten keys of one colliding set leave six residents, one in each slot a resident can take.
-    // Residents age in the stash like any other entry.
+    // The set's way entries are looked up until the residents have aged out of their own slots,
+    // so that no removal owes them a retry.
     for (int i = 0; i < 10; i++) begin
       learn_and_wait(collide_key(0, i), 10'(i + 20));
+      set_learn(collide_key(0, i));
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      lookup_pool.push_back(set_way[way]);
     end
 
     // Keys looked up only as source or only as destination, one of each in every block of 16 indices
@@ -2608,6 +2631,9 @@ module cbt_tb;
     for (int i = 0; i < 3; i++) begin
       taken[cbt_index(2'd0, {12'h0C0 + 12'(i), 32'hD00D_0000 + 32'(i * 7)})] = 1'b1;
     end
+    foreach (block_cases[set]) begin
+      taken[block_cases[set][48 +: INDEX_BITS]] = 1'b1;
+    end
     for (int side = 0; side < 2; side++) begin
       for (int block = 0; block < WAY_ENTRIES / 16; block++) begin
         int column;
@@ -2621,7 +2647,26 @@ module cbt_tb;
       warmed_aged_at[block] = -1;
       send_event(warmed[block], 10'(block));
     end
+
+    // Four keys of each set of blocks.hex, learned in turn, take ways 0 to 3 at indices in one block
+    // of 16. The first half of the sets is looked up only as source and the second only as
+    // destination, so every block of every way holds an entry that only one side hits.
+    foreach (block_cases[set]) begin
+      for (int member = 0; member < WAYS; member++) begin
+        send_event(block_set_key(set, member), 10'(member));
+      end
+    end
     wait_quiet();
+    foreach (block_cases[set]) begin
+      for (int member = 0; member < WAYS; member++) begin
+        logic [43:0] key;
+        key = block_set_key(set, member);
+        if (!is_present(key) || bindings[key].in_stash || bindings[key].way != 2'(member)) begin
+          fail($sformatf("key %0d of block set %0d was not placed in way %0d", member, set, member));
+        end
+        side_pool[set / (WAY_ENTRIES / 16)].push_back(key);
+      end
+    end
     for (int side = 0; side < 2; side++) begin
       for (int block = 0; block < WAY_ENTRIES / 16; block++) begin
         if (!is_present(one_sided[side][block]) || bindings[one_sided[side][block]].in_stash
@@ -2663,9 +2708,21 @@ module cbt_tb;
     absent_every = 2;
     lookup_on = 1'b1;
     warm_checked = 1'b0;
+    set_released = 1'b0;
     while (cycle < enabled + 7 * age_interval) begin
       bit done;
       wait_cycles(32);
+
+      // residents gone, so the set's way entries are deleted
+      if (!set_released) begin
+        set_released = 1'b1;
+        foreach (set_slot_resident[slot]) begin
+          set_released &= !(set_slot_resident[slot] && is_present(set_slot[slot]));
+        end
+        for (int way = 0; way < WAYS && set_released; way++) begin
+          cpu_delete(set_way[way], status);
+        end
+      end
 
       // The first sweep has refreshed the entries that were hit and cleared their hit bits, and the
       // second has not started.
@@ -2736,11 +2793,28 @@ module cbt_tb;
     end
     for (int i = 0; i < 10; i++) begin
       if (is_present(collide_key(0, i))) begin
-        fail($sformatf("colliding key %h never aged out", collide_key(0, i)));
+        fail($sformatf("colliding key %h is still held", collide_key(0, i)));
       end
     end
     if (stash_aged == 0) begin
       fail("no stash entry aged out");
+    end
+    foreach (set_slot_resident[slot]) begin
+      int found;
+      found = -1;
+      for (int i = marker; i < notes.size(); i++) begin
+        if (found < 0 && notes[i].kind == NT_AGED_OUT && notes[i].key == set_slot[slot]) begin
+          found = i;
+        end
+      end
+      if (!set_slot_resident[slot]) begin
+        continue;
+      end else if (found < 0) begin
+        fail($sformatf("resident %h of stash slot %0d never aged out", set_slot[slot], slot));
+      end else if (!notes[found].in_stash || notes[found].index != 11'(slot)) begin
+        fail($sformatf("resident %h of stash slot %0d aged out from stash %0d way %0d index %0d", set_slot[slot], slot,
+                       notes[found].in_stash, notes[found].way, notes[found].index));
+      end
     end
     foreach (alive[i]) begin
       if (!is_present(alive[i])) begin
@@ -2752,6 +2826,14 @@ module cbt_tb;
         if (!is_present(one_sided[side][block])) begin
           fail($sformatf("key %h aged out although looked up as %s", one_sided[side][block],
                          side == 0 ? "source" : "destination"));
+        end
+      end
+    end
+    foreach (block_cases[set]) begin
+      for (int member = 0; member < WAYS; member++) begin
+        if (!is_present(block_set_key(set, member))) begin
+          fail($sformatf("key %h of way %0d aged out although looked up as %s", block_set_key(set, member), member,
+                         set < WAY_ENTRIES / 16 ? "source" : "destination"));
         end
       end
     end
