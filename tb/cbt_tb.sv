@@ -1586,6 +1586,29 @@ module cbt_tb;
     end
   endfunction
 
+  // A core reset empties the table, so every key held before it misses after it
+  task automatic reset_empties_table();
+    logic [43:0] held[$];
+    foreach (bindings[key]) begin
+      if (bindings[key].present) begin
+        held.push_back(key);
+      end
+    end
+    core_reset(40);
+    @(posedge clk);
+    #0.3ns;
+    rst_n = 1'b1;
+    in_core_reset = 1'b0;
+    droppable_window = 1'b1;
+    lookup_pool = held;
+    pool_next = 0;
+    absent_every = 0;
+    lookup_on = 1'b1;
+    wait_cycles(20);
+    droppable_window = 1'b0;
+    wait_cycles(held.size() / 2 + held.size() / 8 + 2 * latency);
+  endtask
+
   task automatic test_workload();
     int target;
     longint lifetime;
@@ -1715,6 +1738,8 @@ module cbt_tb;
     expect_counter(REG_CNT_LOOKUP_SBE, 0, "CNT_LOOKUP_SBE");
     expect_counter(REG_CNT_LOOKUP_DBE, 0, "CNT_LOOKUP_DBE");
     expect_counter(REG_CNT_UNCORRECTABLE, 0, "CNT_UNCORRECTABLE");
+
+    reset_empties_table();
   endtask
 
   // ROAM
@@ -2606,6 +2631,9 @@ module cbt_tb;
       learn_and_wait(collide_key(0, i), 10'(i + 20));
       set_learn(collide_key(0, i));
     end
+    if (set_residents() != STASH_RESIDENTS_MAX) begin
+      fail("bench error: the set model holds no six residents");
+    end
     for (int way = 0; way < WAYS; way++) begin
       lookup_pool.push_back(set_way[way]);
     end
@@ -2801,15 +2829,16 @@ module cbt_tb;
     end
     foreach (set_slot_resident[slot]) begin
       int found;
+      if (!set_slot_resident[slot]) begin
+        continue;
+      end
       found = -1;
       for (int i = marker; i < notes.size(); i++) begin
         if (found < 0 && notes[i].kind == NT_AGED_OUT && notes[i].key == set_slot[slot]) begin
           found = i;
         end
       end
-      if (!set_slot_resident[slot]) begin
-        continue;
-      end else if (found < 0) begin
+      if (found < 0) begin
         fail($sformatf("resident %h of stash slot %0d never aged out", set_slot[slot], slot));
       end else if (!notes[found].in_stash || notes[found].index != 11'(slot)) begin
         fail($sformatf("resident %h of stash slot %0d aged out from stash %0d way %0d index %0d", set_slot[slot], slot,
@@ -2944,6 +2973,11 @@ module cbt_tb;
     lookup_once(refused_by_hit, refused_by_insert);
     lookup_once(accepted, accepted);
     expect_counter(REG_CNT_AGED, note_count[NT_AGED_OUT], "CNT_AGED");
+
+    // the table holds entries in every block of every way here
+    side_pool[0].delete();
+    side_pool[1].delete();
+    reset_empties_table();
   endtask
 
   // RESETS
