@@ -46,6 +46,14 @@ The mutant check runs in CI from the landing whose bench first passed. Each leve
      - bench after 65885be
      - 30 of 30
      - 18 of 20
+   * - ``cbt``
+     - e8f40a8
+     - 27 of 30
+     - 13 of 20
+   * - ``cbt``
+     - 232e397
+     - 27 of 30
+     - 18 of 20
 
 WAY. The first survivors were in the hit bits that lookups set and the aging sweep reads. The bench then gained keys hit only as source or only as destination in every block of way 0 (they must never age out), keys hit once (the hit bit must show and then clear, and the key must age out a sweep later), lookups of aged-out keys (they must miss) and errors planted in copy B. Survivors left: the valid bit of one index stuck at 1, the sweep's read of the second copy, the reset term of the source-hit row, two single-index hit and valid updates, and the read decision of INVALIDATE.
 
@@ -170,3 +178,71 @@ At c2b824a the ten runs simulated 239 us of core time and took 38.9 s. Most runs
      - 202
 
 The wall time follows the load of the machine. The runs of b7165ef in the table at the top took 35.2 s and 33.9 s while the flow ran beside them, and a bench of 200 us, one check short of b7165ef, took 30.3 s on a quieter machine.
+
+Top control survivors
+---------------------
+
+At e8f40a8 the top caught 27 of 30 over all modules but only 13 of 20 in control logic (65%, bar 70%), in a run of 1,513 s. Five of the seven control survivors sat in parts that the bench reached only in way 0 or not at all:
+
+- copy B's write of macro 1 in ``u_way3`` held off by a copy A lookup of the same macro (``cbt_way.sv`` line 308)
+- the expiry flag of stash slot 6 cleared in every cycle without a fill (``cbt_lrn_stash.sv`` line 136)
+- the carry flag of the lower half of ``CNT_LOOKUP_SBE`` inverted (``cbt_regs.sv`` line 301)
+- destination hits lost in one bank of 16 in ``u_way2`` and in one of ``u_way1`` (``cbt_way_flags.sv`` line 62)
+
+The earlier record put the counter's carry flag past 65,520 counts. It shows at the first carry out of the low four bits, so a count of 16 is enough.
+
+We added these checks:
+
+- ``+test=ecc`` plants every single-copy error while lookups of keys without an entry read the same macro in the other copy and leave the written copy's macro free. The lookups of the cases run three times, 39 single errors and at least 24 double errors, so both lookup counters carry out of their low four bits.
+- ``+test=aging`` learns four keys of each of 64 sets in ``tests/cases/blocks.hex``, which ``model/gen_cases.py`` writes. Like the colliding sets, the keys of a set share their index in every way, and all four indices of a set lie in one block of 16, so its keys take ways 0 to 3 in turn. Half the sets are looked up only as source and half only as destination, so every block of every way holds an entry that one side alone keeps alive.
+- ``+test=aging`` looks up the way entries of its colliding set until all six residents have aged out, and then deletes them. Each resident must be reported AGED_OUT from the stash slot that the set model gives it (slots 1 to 6). Before, the way entries aged out first and their removal moved the residents into the ways.
+- ``+test=workload`` and ``+test=aging`` end with a core reset. Every key held before it is looked up after it and must miss, over the full table and over a table with entries in every block of every way.
+
+Each check was seen to fail with its mutant on before the whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Failure
+   * - copy B write held off
+     - ``+test=ecc``
+     - ``CNT_LOOKUP_SBE`` reads 36, expected 39
+   * - carry flag of ``CNT_LOOKUP_SBE``
+     - ``+test=ecc``
+     - ``CNT_LOOKUP_SBE`` reads 131,111, expected 39
+   * - expiry of slot 6
+     - ``+test=aging``
+     - resident of stash slot 6 never aged out
+   * - destination hits in ``u_way2``
+     - ``+test=aging``
+     - AGED_OUT for a way 2 key 316 cycles after its last lookup
+   * - destination hits in ``u_way1``
+     - ``+test=aging``
+     - AGED_OUT for a way 1 key 266 cycles after its last lookup
+
+These control survivors are left:
+
+- The valid bit of way 3 index 428 keeping its value on its own write and on a reset and taking the value of every other valid event of its bank of 16 (``cbt_way_flags.sv`` line 88). It shows only when that index is the first write of its bank, holds a looked-up key when a neighbour is removed, or holds a key at a core reset, and no run puts a key there. To catch it at any index of any way, every entry would have to be written and then cleared beside a neighbour, about 2,000 table writes at some 300 core cycles each over APB.
+- The same tick and hit survivor in stash slot 1 as before (``cbt_lrn_stash.sv`` line 173).
+
+The three survivors over all modules are those listed for the top above (``cbt_lrn_seq.sv`` line 363, ``cbt_way_command.sv`` line 285, ``cbt_lrn_seq.sv`` line 867).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - All (85% needed)
+     - Control (70% needed)
+     - Core cycles of the ten runs
+   * - e8f40a8
+     - 27 of 30
+     - 13 of 20
+     - 246,307
+   * - 232e397
+     - 27 of 30
+     - 18 of 20
+     - 256,834
+
+The runs simulate 4.3% more core cycles, most of them the 256 learns and the extra sweep of ``+test=aging`` (55,207 cycles instead of 46,145). Beside the physical flow the ten runs took 36.2 s at 562287e, against 31.2 s at e8f40a8 under a similar load, and 53 s in the final run at 232e397, while the machine was busier still. That run caught 27 of 30 and 18 of 20 in 1,744 s.

@@ -28,7 +28,7 @@ Timing is at SS (0.63 V, 100 C) unless a corner is named. Figures from the first
 | DRC and LVS | no class of error beyond a stock block's | WAY passes drc and lvs, with 4 router spacing violations left at one SRAM pin edge; LRN 12 M4 errors and 44 shorts where 752 router violations were left; top: `drc` and gate-level simulation not reached (the second-pass sign-off run was cut off by a machine stop before them), LVS 4 shorts (one VDD to VSS) | `signoff run` of each level |
 | Scan shift | every chain | all 16 top chains shift through the final netlists of all levels: 12 WAY chains of 1,344 or 1,345 flops, 2 LRN chains of 2,760, the top's 3,301 on `clk` and 87 on `apb_pclk` (`scripts/scan_shift.sh --level cbt`) | second pass |
 | SLVT share | at most 25% | `cbt` 9.5%, `cbt_way` 6.3%, `cbt_lrn` 3.5%, all levels 6.2% (`scripts/measure.py slvt`) | second pass |
-| Mutants | 85% of 30, 70% of 20 in control | `cbt_way` 30 of 30 and 18 of 20; `cbt_lrn` 26 of 30 and 18 of 20; `cbt` 26 of 30 and 15 of 20 | `signoff run ... --only mutants` (294f380) |
+| Mutants | 85% of 30, 70% of 20 in control | `cbt_way` 30 of 30 and 18 of 20; `cbt_lrn` 26 of 30 and 18 of 20 (294f380); `cbt` 27 of 30 and 18 of 20 (232e397) | `signoff run ... --only mutants` |
 | Bench run time | under 40 s for all runs | 30 to 35 s on an idle machine, up to 44 s beside the physical flow | same runs |
 
 ## Status
