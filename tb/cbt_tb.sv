@@ -1237,9 +1237,15 @@ module cbt_tb;
   logic [55:0] walk_cases[11];
   logic [639:0] frame_cases[64];
   logic [279:0] error_cases[20];
+  logic [111:0] block_cases[2 * WAY_ENTRIES / 16];
 
   function automatic logic [43:0] collide_key(int set, int member);
     return collide_cases[16 * set + member][43:0];
+  endfunction
+
+  // member of a set of blocks.hex, which shares the offsets and VLANs of the colliding sets
+  function automatic logic [43:0] block_set_key(int set, int member);
+    return block_cases[set][43:0] ^ collide_key(0, member) ^ collide_key(0, 0);
   endfunction
 
   task automatic load_cases();
@@ -1253,6 +1259,7 @@ module cbt_tb;
     $readmemh("tests/cases/walk_expect.hex", walk_cases);
     $readmemh("tests/cases/frames.hex", frame_cases);
     $readmemh("tests/cases/errors.hex", error_cases);
+    $readmemh("tests/cases/blocks.hex", block_cases);
     case_total = $size(error_cases);
     way_total = WAYS;
 
@@ -1273,6 +1280,16 @@ module cbt_tb;
       for (int way = 0; way < WAYS; way++) begin
         if (cbt_index(2'(way), collide_cases[i][43:0]) != collide_cases[i][48 + 16 * way +: INDEX_BITS]) begin
           fail($sformatf("collision key %h does not land on its listed index", collide_cases[i][43:0]));
+        end
+      end
+    end
+    foreach (block_cases[set]) begin
+      for (int member = 0; member < WAYS; member++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          if (cbt_index(2'(way), block_set_key(set, member)) != block_cases[set][48 + 16 * way +: INDEX_BITS]
+              || int'(block_cases[set][48 + 16 * way +: INDEX_BITS]) / 16 != set % (WAY_ENTRIES / 16)) begin
+            fail($sformatf("block set %0d does not land on its listed indices", set));
+          end
         end
       end
     end
@@ -1569,6 +1586,29 @@ module cbt_tb;
     end
   endfunction
 
+  // A core reset empties the table, so every key held before it misses after it
+  task automatic reset_empties_table();
+    logic [43:0] held[$];
+    foreach (bindings[key]) begin
+      if (bindings[key].present) begin
+        held.push_back(key);
+      end
+    end
+    core_reset(40);
+    @(posedge clk);
+    #0.3ns;
+    rst_n = 1'b1;
+    in_core_reset = 1'b0;
+    droppable_window = 1'b1;
+    lookup_pool = held;
+    pool_next = 0;
+    absent_every = 0;
+    lookup_on = 1'b1;
+    wait_cycles(20);
+    droppable_window = 1'b0;
+    wait_cycles(held.size() / 2 + held.size() / 8 + 2 * latency);
+  endtask
+
   task automatic test_workload();
     int target;
     longint lifetime;
@@ -1698,6 +1738,8 @@ module cbt_tb;
     expect_counter(REG_CNT_LOOKUP_SBE, 0, "CNT_LOOKUP_SBE");
     expect_counter(REG_CNT_LOOKUP_DBE, 0, "CNT_LOOKUP_DBE");
     expect_counter(REG_CNT_UNCORRECTABLE, 0, "CNT_UNCORRECTABLE");
+
+    reset_empties_table();
   endtask
 
   // ROAM
@@ -2087,13 +2129,13 @@ module cbt_tb;
     end
   endfunction
 
-  // A key whose four candidates are all unused. A macro of 0 or more also fixes its macro in way 0.
-  function automatic logic [43:0] quiet_key(int salt, int macro, bit claim);
+  // A key whose four candidates are all unused. A macro of 0 or more also fixes its macro in the given way.
+  function automatic logic [43:0] quiet_key(int salt, int macro, bit claim, int macro_way = 0);
     logic [43:0] key;
     bit clear;
     for (int attempt = 0; attempt < 100_000; attempt++) begin
       key = {12'hE00 + 12'(salt), 32'(attempt) * 32'h9E37_79B1 ^ 32'h0F1E_2D3C};
-      clear = macro < 0 || int'(cbt_index(2'd0, key)) / 256 == macro;
+      clear = macro < 0 || int'(cbt_index(2'(macro_way), key)) / 256 == macro;
       for (int way = 0; way < way_total; way++) begin
         clear &= !ecc_used[way][cbt_index(2'(way), key)];
       end
@@ -2128,6 +2170,22 @@ module cbt_tb;
     fail($sformatf("bench error: no key for way 0 index %0d", index));
     return '0;
   endfunction
+
+  // Lookups that take the macro of a single-copy RAW_WRITE in the copy it leaves alone and keep
+  // its own copy's macro free, so the write goes while the other copy is read.
+  task automatic press_other_copy(input logic [1:0] way, input int macro, input logic [1:0] copy);
+    side_pool[0].delete();
+    side_pool[1].delete();
+    side_pool[0].push_back(quiet_key(8, copy == 2'b10 ? macro : (macro + 1) % MACROS_PER_COPY, 1'b0, way));
+    side_pool[1].push_back(quiet_key(9, copy == 2'b01 ? macro : (macro + 1) % MACROS_PER_COPY, 1'b0, way));
+    lookup_on = 1'b1;
+  endtask
+
+  task automatic release_copies();
+    lookup_on = 1'b0;
+    side_pool[0].delete();
+    side_pool[1].delete();
+  endtask
 
   task automatic test_ecc();
     logic [3:0] kind;
@@ -2184,7 +2242,9 @@ module cbt_tb;
 
     // Clean entries in every way, each followed by an error in one copy, seen by the lookups that
     // read it. Parity errors and mixed double errors go to copy B, the others to copy A, so that both
-    // copies meet single and double errors in every way.
+    // copies meet single and double errors in every way. Each error is planted while lookups read
+    // the same macro in the other copy.
+    absent_every = 0;
     foreach (error_cases[i]) begin
       logic [1:0] copy;
       {kind, way, index, bad_check, bad, good} = {error_cases[i][279:276], error_cases[i][273:272],
@@ -2202,7 +2262,9 @@ module cbt_tb;
       end
       key = good[43:0];
       copy = kind == 3 || kind == 5 ? 2'b10 : 2'b01;
+      press_other_copy(way, int'(index) / 256, copy);
       raw_write(way, index, bad, bad_check, copy);
+      release_copies();
       planted[i] = copy;
       if (kind >= 4) begin
         b = bindings[key];
@@ -2211,13 +2273,19 @@ module cbt_tb;
         bindings[key] = b;
       end
     end
+    // three passes, so that both counters carry out of their low four bits
     sbe = planted_errors(1'b0);
     dbe = planted_errors(1'b1);
-    foreach (error_cases[i]) begin
-      lookup_once(error_cases[i][43:0], error_cases[i][43:0]);
+    if (dbe < 8) begin
+      fail($sformatf("bench error: only %0d double errors planted", dbe));
     end
-    expect_counter(REG_CNT_LOOKUP_SBE, sbe, "CNT_LOOKUP_SBE");
-    expect_counter(REG_CNT_LOOKUP_DBE, dbe, "CNT_LOOKUP_DBE");
+    for (int pass = 0; pass < 3; pass++) begin
+      foreach (error_cases[i]) begin
+        lookup_once(error_cases[i][43:0], error_cases[i][43:0]);
+      end
+    end
+    expect_counter(REG_CNT_LOOKUP_SBE, 3 * sbe, "CNT_LOOKUP_SBE");
+    expect_counter(REG_CNT_LOOKUP_DBE, 3 * dbe, "CNT_LOOKUP_DBE");
 
     // Until the sweep below has ended, lookups of unused candidates keep copy A of the way 0
     // macro of case 4 busy and copy B free, so reads of its copy B error start in copy B.
@@ -2538,6 +2606,7 @@ module cbt_tb;
     logic [1:0] status;
     int marker;
     int stash_aged;
+    bit set_released;
 
     watchdog_cycles = 200_000;
     program_collide_vlans(0, 10);
@@ -2556,9 +2625,17 @@ module cbt_tb;
     end
 
     // Ten keys of one colliding set leave six residents, one in each slot a resident can take.
-    // Residents age in the stash like any other entry.
+    // The set's way entries are looked up until the residents have aged out of their own slots,
+    // so that no removal owes them a retry.
     for (int i = 0; i < 10; i++) begin
       learn_and_wait(collide_key(0, i), 10'(i + 20));
+      set_learn(collide_key(0, i));
+    end
+    if (set_residents() != STASH_RESIDENTS_MAX) begin
+      fail("bench error: the set model holds no six residents");
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      lookup_pool.push_back(set_way[way]);
     end
 
     // Keys looked up only as source or only as destination, one of each in every block of 16 indices
@@ -2582,6 +2659,9 @@ module cbt_tb;
     for (int i = 0; i < 3; i++) begin
       taken[cbt_index(2'd0, {12'h0C0 + 12'(i), 32'hD00D_0000 + 32'(i * 7)})] = 1'b1;
     end
+    foreach (block_cases[set]) begin
+      taken[block_cases[set][48 +: INDEX_BITS]] = 1'b1;
+    end
     for (int side = 0; side < 2; side++) begin
       for (int block = 0; block < WAY_ENTRIES / 16; block++) begin
         int column;
@@ -2595,7 +2675,26 @@ module cbt_tb;
       warmed_aged_at[block] = -1;
       send_event(warmed[block], 10'(block));
     end
+
+    // Four keys of each set of blocks.hex, learned in turn, take ways 0 to 3 at indices in one block
+    // of 16. The first half of the sets is looked up only as source and the second only as
+    // destination, so every block of every way holds an entry that only one side hits.
+    foreach (block_cases[set]) begin
+      for (int member = 0; member < WAYS; member++) begin
+        send_event(block_set_key(set, member), 10'(member));
+      end
+    end
     wait_quiet();
+    foreach (block_cases[set]) begin
+      for (int member = 0; member < WAYS; member++) begin
+        logic [43:0] key;
+        key = block_set_key(set, member);
+        if (!is_present(key) || bindings[key].in_stash || bindings[key].way != 2'(member)) begin
+          fail($sformatf("key %0d of block set %0d was not placed in way %0d", member, set, member));
+        end
+        side_pool[set / (WAY_ENTRIES / 16)].push_back(key);
+      end
+    end
     for (int side = 0; side < 2; side++) begin
       for (int block = 0; block < WAY_ENTRIES / 16; block++) begin
         if (!is_present(one_sided[side][block]) || bindings[one_sided[side][block]].in_stash
@@ -2637,9 +2736,21 @@ module cbt_tb;
     absent_every = 2;
     lookup_on = 1'b1;
     warm_checked = 1'b0;
+    set_released = 1'b0;
     while (cycle < enabled + 7 * age_interval) begin
       bit done;
       wait_cycles(32);
+
+      // residents gone, so the set's way entries are deleted
+      if (!set_released) begin
+        set_released = 1'b1;
+        foreach (set_slot_resident[slot]) begin
+          set_released &= !(set_slot_resident[slot] && is_present(set_slot[slot]));
+        end
+        for (int way = 0; way < WAYS && set_released; way++) begin
+          cpu_delete(set_way[way], status);
+        end
+      end
 
       // The first sweep has refreshed the entries that were hit and cleared their hit bits, and the
       // second has not started.
@@ -2710,11 +2821,29 @@ module cbt_tb;
     end
     for (int i = 0; i < 10; i++) begin
       if (is_present(collide_key(0, i))) begin
-        fail($sformatf("colliding key %h never aged out", collide_key(0, i)));
+        fail($sformatf("colliding key %h is still held", collide_key(0, i)));
       end
     end
     if (stash_aged == 0) begin
       fail("no stash entry aged out");
+    end
+    foreach (set_slot_resident[slot]) begin
+      int found;
+      if (!set_slot_resident[slot]) begin
+        continue;
+      end
+      found = -1;
+      for (int i = marker; i < notes.size(); i++) begin
+        if (found < 0 && notes[i].kind == NT_AGED_OUT && notes[i].key == set_slot[slot]) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("resident %h of stash slot %0d never aged out", set_slot[slot], slot));
+      end else if (!notes[found].in_stash || notes[found].index != 11'(slot)) begin
+        fail($sformatf("resident %h of stash slot %0d aged out from stash %0d way %0d index %0d", set_slot[slot], slot,
+                       notes[found].in_stash, notes[found].way, notes[found].index));
+      end
     end
     foreach (alive[i]) begin
       if (!is_present(alive[i])) begin
@@ -2726,6 +2855,14 @@ module cbt_tb;
         if (!is_present(one_sided[side][block])) begin
           fail($sformatf("key %h aged out although looked up as %s", one_sided[side][block],
                          side == 0 ? "source" : "destination"));
+        end
+      end
+    end
+    foreach (block_cases[set]) begin
+      for (int member = 0; member < WAYS; member++) begin
+        if (!is_present(block_set_key(set, member))) begin
+          fail($sformatf("key %h of way %0d aged out although looked up as %s", block_set_key(set, member), member,
+                         set < WAY_ENTRIES / 16 ? "source" : "destination"));
         end
       end
     end
@@ -2836,6 +2973,11 @@ module cbt_tb;
     lookup_once(refused_by_hit, refused_by_insert);
     lookup_once(accepted, accepted);
     expect_counter(REG_CNT_AGED, note_count[NT_AGED_OUT], "CNT_AGED");
+
+    // the table holds entries in every block of every way here
+    side_pool[0].delete();
+    side_pool[1].delete();
+    reset_empties_table();
   endtask
 
   // RESETS
