@@ -55,7 +55,7 @@ foreach net [$block getNets] {
     dict set pins [$net getName] [net_pins $net]
   }
 }
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -121,6 +121,14 @@ dict for {name net} $touched {
 global_route -end_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations \
   -congestion_report_file $build/5_eco_congestion.rpt
 puts "ECO [llength $changed] cells new, resized or moved, [dict size $touched] nets routed again"
+
+# With every net to route again, the incremental route's guides left the LRN's detailed router
+# at 1,560 violations after 9 rounds, where the route stage's reached 79 after 4. Those nets
+# get a whole global route with the route stage's overflow repair instead.
+if {$eco_reroute eq "all"} {
+  global_route -guide_file $build/5_eco.guide -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $build/5_eco_congestion.rpt
+}
 
 # The detailed router routes again every net that has a guide, so only the touched nets keep theirs.
 set cleared 0
