@@ -56,7 +56,9 @@ set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.1}
 set congestion_iterations 30
 set droute_end_iter 30
 set follow_registers {}
-set repair_on_global_routes 1
+# Repair on global routes had not finished its first round over 205 endpoints after 47 minutes
+# (-174 ps); the ECO stage repairs on extracted parasitics instead.
+set repair_on_global_routes 0
 
 # ECO
 set eco_repair 1
