@@ -1,18 +1,18 @@
 name,figure,value
 cbt_lrn,bench_learn_interval_cycles,61
 cbt_lrn,bench_lookup_latency_cycles,8
-cbt_lrn,cell_area_um2,4088.29
+cbt_lrn,cell_area_um2,4068.83
 cbt_lrn,core_area_um2,13877.4
 cbt_lrn,die_area_um2,15032.6
 cbt_lrn,excepted_endpoints,0
 cbt_lrn,exceptions,4
-cbt_lrn,hold_slack_ns,-0.064281
+cbt_lrn,hold_slack_ns,-0.01773
 cbt_lrn,period_ns,0.833
-cbt_lrn,power_mw,41.9558
-cbt_lrn,setup_slack_ns,-0.249333
-cbt_lrn,synth_cells,19243
+cbt_lrn,power_mw,41.9682
+cbt_lrn,setup_slack_ns,-0.112194
+cbt_lrn,synth_cells,19134
 cbt_lrn,timed_endpoints,24472
-cbt_lrn,wire_length_um,283084
+cbt_lrn,wire_length_um,273098
 cbt_way,bench_learn_interval_cycles,61
 cbt_way,bench_lookup_latency_cycles,8
 cbt_way,cell_area_um2,3687.84
