@@ -112,7 +112,7 @@ Ports                                           Clock      Input, output
 ``scan_in[15]``, ``scan_out[15]``               apb_pclk   5 ns
 =============================================== ========== ==============
 
-In functional mode ``scan_en`` is held low, and the top gates every ``scan_in`` and ``scan_out`` with it, so their budgets bind only in shift mode. The partitions' chain ends lie up to 250 um from the scan pins on the north edge, which no buffering brings within 417 ps.
+In functional mode ``scan_en`` is held low, and every level gates the scan ports of its own chains with it, so their budgets bind only in shift mode. A partition's gates sit inside it, so its timing view has no functional-mode arcs on its scan ports, and its scan inputs stay equal to the top's scan ports. The partitions' chain ends lie up to 250 um from the scan pins on the north edge, which no buffering brings within 417 ps.
 
 In shift mode every port gets half the period of its clock, 5 ns. The minimum
 delays are 0 throughout, so each level keeps its own hold margin at its ports.

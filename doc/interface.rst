@@ -235,7 +235,7 @@ Clock, reset and scan
      - north
      - half the period in ``shift``
 
-Chains 0 to 11 run through the ways (three each, way 0 first), 12 and 13 through the LRN, and 14 through the top's ``clk`` flops. Chain 15 runs on ``apb_pclk`` and the other 15 on ``clk``. The scan flops have only an inverted output, so a bit is inverted once for each flop it passes on its way to ``scan_out``. Each ``scan_in`` and ``scan_out`` of the top is gated with ``scan_en`` beside its chain end, so ``scan_out`` reads 0 whenever ``scan_en`` is low, and the chains see 0 at their inputs.
+Chains 0 to 11 run through the ways (three each, way 0 first), 12 and 13 through the LRN, and 14 through the top's ``clk`` flops. Chain 15 runs on ``apb_pclk`` and the other 15 on ``clk``. The scan flops have only an inverted output, so a bit is inverted once for each flop it passes on its way to ``scan_out``. Every chain is gated with ``scan_en`` at both ends, inside the level whose flops it links, so ``scan_out`` reads 0 whenever ``scan_en`` is low, and the chains see 0 at their inputs.
 
 APB registers
 -------------

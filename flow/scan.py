@@ -61,12 +61,6 @@ def enable_gate(block, name, source, target, location):
     return target
 
 
-def pin_location(inst, iterm):
-    """The middle of a block pin, where the gate beside it starts before legalization."""
-    box = iterm.getBBox()
-    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
-
-
 def clock_root(block, net, seen=None):
     """Follow a clock net back through buffers, inverters and clock gates to its port."""
     seen = seen or set()
@@ -192,7 +186,7 @@ def stitch(design, block, chains_by_clock, gated):
                   f"from {part[0].getName()} to {part[-1].getName()}")
 
 
-def connect_partitions(design, block, gated):
+def connect_partitions(design, block):
     """Chains that run inside a partition end on the top's scan output of the same number."""
     for name in design.evalTclString("dict keys $scan_partitions").split():
         inst = block.findInst(name)
@@ -203,20 +197,7 @@ def connect_partitions(design, block, gated):
             if partition_out.getNet() is not None:
                 print(f"SCAN {name}/scan_out[{index}] already drives a net")
                 sys.exit(1)
-            if gated:
-                location = pin_location(inst, partition_out)
-                chain_end = odb.dbNet_create(block, f"{name}_scan_out_{index}")
-                partition_out.connect(chain_end)
-                enable_gate(block, f"scan_out_gate_{chain}", chain_end, out_net, location)
-                partition_in = inst.findITerm(f"scan_in[{index}]")
-                port = partition_in.getNet()
-                partition_in.disconnect()
-                chain_start = odb.dbNet_create(block, f"{name}_scan_in_{index}")
-                partition_in.connect(chain_start)
-                enable_gate(block, f"scan_in_gate_{chain}", port, chain_start,
-                            pin_location(inst, partition_in))
-            else:
-                partition_out.connect(out_net)
+            partition_out.connect(out_net)
             print(f"SCAN chain {chain}: through {name} from scan_in[{chain}] to scan_out[{chain}]")
 
 
@@ -240,12 +221,12 @@ elif step == "stitch":
     for clock in design.evalTclString("dict keys $scan_chains").split():
         numbers = design.evalTclString(f"dict get $scan_chains {clock}").split()
         chains_by_clock[clock] = [int(n) for n in numbers]
-    # scan_port_gates: the level gates its scan ports with scan_en (the top, whose scan pins stand
-    # far from the chain ends).
+    # scan_port_gates: the level gates the scan ports of its own chains with scan_en. A partition's
+    # gates are inside it, so its view has no functional-mode arcs on them.
     gated = design.evalTclString("expr {[info exists scan_port_gates] && $scan_port_gates}") == "1"
     stitch(design, block, chains_by_clock, gated)
     if design.evalTclString("info exists scan_partitions") == "1":
-        connect_partitions(design, block, gated)
+        connect_partitions(design, block)
     if gated:
         print("SCAN scan ports gated with scan_en")
 else:

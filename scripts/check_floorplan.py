@@ -15,6 +15,7 @@ LAYER_LIMITS = {
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_\w+$")
 FIRST_SYNC_STAGE = re.compile(r"sync_stage1")
 PASS_THROUGH_CELLS = re.compile(r"^(BUF|HB\dx|INV)")
+SCAN_PORT_GATE = re.compile(r"^AND2x")
 HOLD_BUFFERS_PER_INPUT = 5
 HOLD_BUFFER = "BUFx2_ASAP7_75t_L"
 LOCAL_DENSITY = 0.7
@@ -330,6 +331,25 @@ def loads(net):
     return [it for it in net.getITerms() if it.isInputSignal()] if net else []
 
 
+def data_inputs(inst):
+    """The inputs a chain passes through: a buffer's or inverter's input, or the input of a scan
+    port gate that is not scan_en. None for any other cell."""
+    inputs = [it for it in inst.getITerms() if it.isInputSignal()]
+    if PASS_THROUGH_CELLS.match(inst.getMaster().getName()):
+        return inputs
+    if SCAN_PORT_GATE.match(inst.getMaster().getName()) and len(inputs) == 2:
+        data = [it for it in inputs if driver_port(it.getNet()) != "scan_en"]
+        if len(data) == 1:
+            return data
+    return None
+
+
+def passes(inst, iterm):
+    """True when a chain entering inst at iterm comes out of its output."""
+    data = data_inputs(inst)
+    return data is not None and iterm.getMTerm().getName() in [it.getMTerm().getName() for it in data]
+
+
 def follow(net, parity=0, depth=0):
     """Scan inputs reached from a net, through buffers and inverters that repair may add."""
     found = []
@@ -338,7 +358,7 @@ def follow(net, parity=0, depth=0):
         master = inst.getMaster().getName()
         if SCAN_FLOP.match(master) and iterm.getMTerm().getName() == "SI":
             found.append((inst, parity))
-        elif PASS_THROUGH_CELLS.match(master) and depth < 20:
+        elif passes(inst, iterm) and depth < 20:
             output = [it for it in inst.getITerms() if it.isOutputSignal()][0].getNet()
             found += follow(output, parity ^ master.startswith("INV"), depth + 1)
     return found
@@ -351,7 +371,7 @@ def reaches_port(net, port, depth=0):
         return True
     for iterm in loads(net):
         inst = iterm.getInst()
-        if PASS_THROUGH_CELLS.match(inst.getMaster().getName()):
+        if passes(inst, iterm):
             output = [it for it in inst.getITerms() if it.isOutputSignal()][0].getNet()
             if reaches_port(output, port, depth + 1):
                 return True
@@ -364,9 +384,9 @@ def driver_port(net, depth=0):
         for bterm in net.getBTerms():
             return bterm.getName()
         drivers = [it for it in net.getITerms() if it.isOutputSignal()]
-        if not drivers or not PASS_THROUGH_CELLS.match(drivers[0].getInst().getMaster().getName()):
+        if not drivers or data_inputs(drivers[0].getInst()) is None:
             return None
-        inputs = [it for it in drivers[0].getInst().getITerms() if it.isInputSignal()]
+        inputs = data_inputs(drivers[0].getInst())
         net = inputs[0].getNet() if inputs else None
         depth += 1
     return None

@@ -46,10 +46,9 @@ set pdn_top_pitch 25.0
 # Chains 0 to 13 run inside the partitions from port to port. The top stitches its own flops.
 set scan_chains {clk {14} apb_pclk {15}}
 set scan_partitions {u_way0 {0 1 2} u_way1 {3 4 5} u_way2 {6 7 8} u_way3 {9 10 11} u_lrn {12 13}}
-# The locked port budgets time the scan ports in the functional mode too, and the partitions'
-# chain ends lie up to 250 um from the scan pins on the north edge (the LRN's scan_out 775 ps
-# after its clock pin). Each scan port is gated with scan_en beside its chain end, so that the
-# functional mode, where scan_en is held low, sees constants there; the shift mode passes.
+# The locked port budgets time the scan ports in the functional mode too, and the chain ends lie
+# up to 250 um from the scan pins on the north edge. Every level gates the scan ports of its own
+# chains with scan_en, so the functional mode, where scan_en is held low, sees constants there.
 set scan_port_gates 1
 
 # ROUTING

@@ -32,6 +32,7 @@ set pdn_strap_pitch 5.4
 
 # SCAN
 set scan_chains {clk {0 1 2}}
+set scan_port_gates 1          ;# scan ports held constant in the functional mode, as at the top
 
 # ROUTING
 set min_routing_layer M2
