@@ -123,3 +123,57 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - 288
      - not run
      - not recorded
+   * - third pass (e8f40a8)
+     - ``cbt_way``
+     - placement
+     - 4.5
+     - 0
+     - 11.1
+     - not measured
+     - not run
+     - 49.6% of the core
+   * - third pass (727252e)
+     - ``cbt_way``
+     - global route
+     - -174
+     - -10.0
+     - -129
+     - 760
+     - not run
+     - 50.9% of the core after the tree
+   * - third pass (e8f40a8)
+     - ``cbt_lrn``
+     - placement
+     - 3.6
+     - 0
+     - 12.6
+     - not measured
+     - not run
+     - 51.2% of the core
+   * - third pass (6f6a92b)
+     - ``cbt_lrn``
+     - routed, ECO, GDS
+     - -113
+     - -1.02
+     - -17.7 at FF
+     - 0 (global route)
+     - 0 (router), drc passes
+     - 4,069 cells, 55.0% of the core
+   * - third pass (b5d5f0f)
+     - ``cbt``
+     - placement
+     - -32.2
+     - -1.37
+     - 31.8
+     - not measured
+     - not run
+     - 63.6% of the core with partitions
+   * - third pass (bd3fd03)
+     - ``cbt``
+     - global route
+     - -284
+     - -42.6
+     - -159
+     - 1,145
+     - 0 (router)
+     - not recorded
