@@ -108,7 +108,7 @@ The worst paths are now the pass-through outputs. The slew repair put a BUFx2 at
 
 The plan's 150 ps for this wire assumes a strong driver. The next top run needs the drivers of these nets kept strong through the repair, or the wires on a wider rule.
 
-The GDS step stopped, because the WAY has no final GDS to stream in. The top's sign-off run covered the checks that need no GDS. Structure, crossings, placement and grid pass. Equivalence and the RTL match fail on the 14 gated partition scan inputs described above.
+The GDS step stopped, because the WAY has no final GDS to stream in. The top's sign-off run (``--only``, output ``build/signoff/cbt_third``) covered the checks that need no GDS. Structure, crossings, placement, grid, parasitics, corners, sdc, constrained, exceptions and clocks pass; the port skew at the pass-through stage-2 registers, 127 ps in the second pass, is now within its 42 ps. Slack is open (-206 ps on 185 pass-through outputs, -79 ps on 86 register endpoints from ``u_way2``'s lookup results into the hub, hold -22.9 ps on 4 scan links), and so is electrical (slew up to 1.00 ns on 804 port buffer inputs). Power and IR drop stop without the WAY's GDS. Equivalence and the RTL match fail on the 14 gated partition scan inputs described above.
 
 Not run
 -------

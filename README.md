@@ -49,7 +49,7 @@ Open (`signoff/pending` has each with its figure):
 
 - WAY: setup -166 ps after routing on the first-pass RTL. With the copied select registers the WAY met timing after its tree (-11 ps) but its global route ends with 760 overflow at -174 ps, and its detailed route was still converging (101 violations after 25 rounds) at the end of the third pass. It has had no ECO round, final database or sign-off run since.
 - LRN: setup -113 ps on the snoop inputs, whose FF hold buffers take the setup margin at SS; hold -17.7 ps at FF after the ECO's full reroute; port skew 58 ps on the gated `frame_q`; IR drop 1.04% at the notification register file
-- top: the pass-through outputs miss by 206 ps and their port buffers see up to 1.0 ns of slew, with a BUFx2 driving the 240 um wire to each; equivalence and RTL match fail on 14 partition scan inputs that this top gated outside the partitions (the gates now sit inside them, not yet built); the third-pass top reads the partitions' tree-stage views and has no GDS (the WAY has none), so it has no drc, lvs, gate-level, flat-timing or scan-shift run; the second-pass figures for IR drop at the partitions' pins and port skew at the pass-through registers have not been measured again
+- top: the pass-through outputs miss by 206 ps and their port buffers see up to 1.0 ns of slew, with a BUFx2 driving the 240 um wire to each; equivalence and RTL match fail on 14 partition scan inputs that this top gated outside the partitions (the gates now sit inside them, not yet built); the third-pass top reads the partitions' tree-stage views and has no GDS (the WAY has none), so it has no drc, lvs, gate-level, flat-timing or scan-shift run; IR drop at the partitions' pins (second pass) has not been measured again; port skew at the pass-through registers now passes
 - clock skew over all levels 215 ps and insertion up to 658 ps against 100 and 595 (second pass); the top's own registers now arrive at 502.8 to 599.6 ps at SS
 - the wide spine channels against the 12 um limit, which the 2:1 outline forces with the present partition shapes
 - the ECO revision
