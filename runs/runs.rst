@@ -177,3 +177,12 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - 1,145
      - 0 (router)
      - not recorded
+   * - third pass (727252e)
+     - ``cbt_way``
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 760 (global route)
+     - 88 (router)
+     - 50.9% of the core

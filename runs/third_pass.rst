@@ -61,7 +61,7 @@ The sign-off run now passes routing, drc, lvs, electrical, gatesim, equiv, rtl, 
 WAY
 ---
 
-The WAY met timing after its tree (-11.0 ps setup, +2.6 ps hold, 2,574 hold buffers, registers at 194.8 to 300.8 ps), but its global route ended with 760 overflow, 591 of it on M2 in the logic corner beside the pin edge, at -173.8 ps setup. Repair on the global routes had not finished its first round over 205 endpoints after 47 minutes and was stopped, so the WAY now leaves that repair to the ECO stage. The detailed router fell from 19,474 violations to 121 after 19 rounds of about 8 minutes each. The WAY has no ECO round, final database or sign-off run in this pass, so its first-pass results stand in the README.
+The WAY met timing after its tree (-11.0 ps setup, +2.6 ps hold, 2,574 hold buffers, registers at 194.8 to 300.8 ps), but its global route ended with 760 overflow, 591 of it on M2 in the logic corner beside the pin edge, at -173.8 ps setup. Repair on the global routes had not finished its first round over 205 endpoints after 47 minutes and was stopped, so the WAY now leaves that repair to the ECO stage. The detailed router fell from 19,474 violations to 121 after 19 rounds of about 8 minutes each, and ended its 30 rounds after 3.3 hours with 88 violations. The routed database is 50.9% utilized (``scripts/measure.py utilization``, window 50 to 54%). The WAY has no ECO round, final database or sign-off run in this pass, so its first-pass results stand in the README.
 
 Top clock tree
 --------------

@@ -21,7 +21,7 @@ Timing is at SS (0.63 V, 100 C) unless a corner is named. Figures from the first
 | LRN cells | about 20,000 | 19,134 synthesized | `signoff run signoff/cbt_lrn.toml` (`synth_cells`), third pass |
 | Placed slack | -42 ps at every level | `cbt_way` +4.5 ps, `cbt_lrn` +3.6 ps, `cbt` -32.2 ps | third pass, placement stage logs |
 | Top cells of its own | about 11,000 | 8,870 | trial synthesis (511d66a) |
-| Utilization | 52% WAY, 54% LRN at the routed database | WAY 50.9% routed (first pass), 50.9% at the tree stage (stage log, third pass); LRN 55.0% routed (`scripts/measure.py utilization`) | first and third pass |
+| Utilization | 52% WAY, 54% LRN at the routed database | WAY 50.9% routed in the first pass and again in the third (route stage); LRN 55.0% routed (`scripts/measure.py utilization`) | first and third pass |
 | Outline | 2:1 | 561.2 x 280.8 um (2.0:1) | first pass |
 | Channels | at most 12 um | 10 um between the WAYs and at the die edges; the spine channels beside the LRN are 75 um wide (open). `scripts/measure.py channels` passes because it counts the spine regions as placement areas, not as channels | second pass, final database |
 | Clock skew and insertion, all registers | 100 ps, 595 ps | `clk`: 24,957 registers of all levels, insertion 442.8 to 658.0 ps (mean 501.2), skew 215.2 ps, the latest the LRN's gated `frame_q`; `apb_pclk`: 87 registers, 206.4 to 208.6 ps | `scripts/flat_timing.sh --clock`, second pass |
@@ -47,7 +47,7 @@ Closed:
 
 Open (`signoff/pending` has each with its figure):
 
-- WAY: setup -166 ps after routing on the first-pass RTL. With the copied select registers the WAY met timing after its tree (-11 ps) but its global route ends with 760 overflow at -174 ps, and its detailed route was still converging (101 violations after 25 rounds) at the end of the third pass. It has had no ECO round, final database or sign-off run since.
+- WAY: setup -166 ps after routing on the first-pass RTL. With the copied select registers the WAY met timing after its tree (-11 ps) but its global route ends with 760 overflow at -174 ps, and its detailed route ended its 30 rounds with 88 violations after 3.3 hours (50.9% utilized). It has had no ECO round, final database or sign-off run since.
 - LRN: setup -113 ps on the snoop inputs, whose FF hold buffers take the setup margin at SS; hold -17.7 ps at FF after the ECO's full reroute; port skew 58 ps on the gated `frame_q`; IR drop 1.04% at the notification register file
 - top: the pass-through outputs miss by 206 ps and their port buffers see up to 1.0 ns of slew, with a BUFx2 driving the 240 um wire to each; equivalence and RTL match fail on 14 partition scan inputs that this top gated outside the partitions (the gates now sit inside them, not yet built); the third-pass top reads the partitions' tree-stage views and has no GDS (the WAY has none), so it has no drc, lvs, gate-level, flat-timing or scan-shift run; IR drop at the partitions' pins (second pass) has not been measured again; port skew at the pass-through registers now passes
 - clock skew over all levels 215 ps and insertion up to 658 ps against 100 and 595 (second pass); the top's own registers now arrive at 502.8 to 599.6 ps at SS
