@@ -6,12 +6,16 @@ set min_logic_band 36.72         ;# rows south of the macro row, for the wires f
 
 # MACROS
 # Copy A west of copy B, given west to east as orientation and gap. Copy A's two macros face
-# one pin channel. Copy B's first macro has a narrower channel to itself, and its second
-# faces the logic corner, so that the band under the row carries the wires of three macros.
+# one pin channel. Copy B's first macro has a channel to itself, and its second faces the logic
+# corner, so that the band under the row carries the wires of three macros. Copy B's first
+# channel was 10.8 um: the nets from the corner to it had no room to turn down it, crossed the
+# second macro, where only M5 runs, and the third pass's global route overflowed by 760 there.
+# At 18 um it routed with no overflow; copy B's macros facing one channel left the band to
+# carry all four macros, and its overflow was still not repaired after 90 rounds.
 set macro_master fakeram_256x128
 set macro_copy_a {^copy_a}
 set macro_copy_b {^copy_b}
-set macro_row {MY 18.0 R0 1.08 MY 10.8 MY}
+set macro_row {MY 18.0 R0 1.08 MY 18.0 MY}
 set macro_halo 1.0
 set hold_buffer_room 2.0         ;# keep-out strip beside each macro pin edge, released for hold buffers
 set spine_corner 40.0            ;# least width east of the row, by the spine, for the port logic
