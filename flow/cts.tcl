@@ -249,34 +249,49 @@ estimate_parasitics -placement
 # to its flops. Each of their buffers is moved to the tree net nearby, above the leaf buffers,
 # whose arrival plus the delay measured from the first net brings the SRAM or a gated flop
 # closest to the registers' mean arrival at SS, and back if that came out worse.
-proc slow_arrival {pin_name} {
-  return [get_property [lindex [get_pins $pin_name] 0] arrival_max_rise]
+proc slow_arrival {pin_names} {
+  set total 0.0
+  foreach pin_name $pin_names {
+    set total [expr {$total + [get_property [lindex [get_pins $pin_name] 0] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pin_names]}]
 }
 
+if {![info exists gate_sample]} {
+  set gate_sample all
+}
 set balanced {}
 for {set index 0} {$index < $count} {incr index} {
   set buffer [$block findInst clkbuf_sram_$index]
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if {[$iterm getInst] ne $buffer} {
-      lappend balanced $buffer [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      lappend balanced $buffer [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
 }
 for {set index 0} {$index < $gate_groups} {incr index} {
   set buffer [$block findInst clkbuf_gate_$index]
-  set gated_sink ""
+  # A group stands for the mean arrival of all the registers behind its gates (gate_sample all).
+  # With gate_sample first, it stands for the first sequential pin on a gated net, as in the
+  # third pass, and that pin can be the gate's own output.
+  set gated_sinks {}
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm getInst] eq $buffer || $gated_sink ne ""} {
+    if {[$iterm getInst] eq $buffer || ($gate_sample eq "first" && [llength $gated_sinks] > 0)} {
       continue
     }
     foreach sink [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
-      if {[[[$sink getInst] getMaster] isSequential] && $gated_sink eq ""} {
-        set gated_sink [[$sink getInst] getName]/[[$sink getMTerm] getName]
+      set master [[$sink getInst] getMaster]
+      if {$gate_sample eq "first"} {
+        if {[$master isSequential] && [llength $gated_sinks] == 0} {
+          lappend gated_sinks [[$sink getInst] getName]/[[$sink getMTerm] getName]
+        }
+      } elseif {[$sink isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend gated_sinks [[$sink getInst] getName]/[[$sink getMTerm] getName]
       }
     }
   }
-  if {$gated_sink ne ""} {
-    lappend balanced $buffer $gated_sink
+  if {[llength $gated_sinks] > 0} {
+    lappend balanced $buffer $gated_sinks
   }
 }
 
@@ -337,7 +352,7 @@ foreach {buffer pin} $balanced {
     estimate_parasitics -placement
     set best $feed
   }
-  puts "CTS [$buffer getName] for $pin from [$best getName], [format %.1f [slow_arrival $pin]] ps against the registers' mean of [format %.1f $mean] ps at SS"
+  puts "CTS [$buffer getName] for [lindex $pin 0] and [expr {[llength $pin] - 1}] more from [$best getName], [format %.1f [slow_arrival $pin]] ps against the registers' mean of [format %.1f $mean] ps at SS"
 }
 
 if {[llength $partition_clocks] > 0} {

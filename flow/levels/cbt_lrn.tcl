@@ -57,6 +57,11 @@ set place_congestion_check 1
 set cts_cluster_size 16
 set cts_cluster_diameter 25
 set clock_balance_reach 200      ;# um, the whole block, since the gates by the snoop pins need the upper nets
+# Each clock gate group is balanced on the first sequential pin of its gated nets, as in the
+# third pass. Balanced on the mean of all its registers, the snoop groups went to the root net
+# 200 um away, their registers came 340 ps late at global route, hold repair put in 8,103
+# buffers against 3,988, and global routing overflowed by 4,259.
+set gate_sample first
 set hold_margin 6                ;# flat timing read hold inside a block a few ps worse than alone
 
 # ROUTING STAGE
