@@ -604,7 +604,7 @@ The die is a 2:1 rectangle, long west to east. The four WAYs stand in a two-by-t
 
 The WAYs set the die's height, and the spine takes the width that a 2:1 die leaves. It is wider than the LRN, so the pass-through stages stand in the spine on either side of the LRN, where their flops have room and their wires stay short.
 
-Inside a WAY, in its own R0 frame, the four macros stand in one row along the north edge, which is the die edge for every copy. From the west they are copy A's two macros (MY and R0) facing one 18 um pin channel, copy B's first macro (MY) with a 10.8 um channel of its own, and copy B's second macro (MY), whose pins face the logic directly. The logic sits in the 36.7 um band south of the row and in the corner next to the spine, where the pins are. Each pin edge keeps a 2 um strip for about five hold buffers on each macro input. The band carries the read data and the inputs of three macros to the corner. With two shared channels and a 28 um band it overflowed at global placement, so the WAY was made taller, not denser (see the run records).
+Inside a WAY, in its own R0 frame, the four macros stand in one row along the north edge, which is the die edge for every copy. From the west they are copy A's two macros (MY and R0) facing one 18 um pin channel, copy B's first macro (MY) with an 18 um channel of its own, and copy B's second macro (MY), whose pins face the logic directly. At 10.8 um the nets from the corner to copy B's first channel could not turn down it and crossed the second macro, where only M5 is free, and global routing overflowed; with copy B's macros facing one shared channel the band carried all four macros and overflowed too (fourth-pass record). The logic sits in the 36.7 um band south of the row and in the corner next to the spine, where the pins are. Each pin edge keeps a 2 um strip for about five hold buffers on each macro input. The band carries the read data and the inputs of three macros to the corner. With two shared channels and a 28 um band it overflowed at global placement, so the WAY was made taller, not denser (see the run records).
 
 Pass-through bits run straight west to east on M6 over the WAYs, each bit at its own height. Stage 1 flops stand in the spine west of the LRN and stage 2 east of it, about 190 um from their pins. Port buffers stand in the die margins. The update, read-back and lookup buses run north to south on M7 and in the spine.
 

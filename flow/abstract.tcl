@@ -35,6 +35,41 @@ rename set_driving_cell_kept set_driving_cell
 # is known once the block has its own tree.
 if {$corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  # The obstructions cover the core only, which left the 2.16 um margin inside the block open:
+  # the top's global router ran a pass-through bit 235 um on M2 in u_way2's margin ring. They
+  # are widened to the whole block on every layer the block routes on.
+  source [file dirname [info script]]/levels/$level.tcl
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set full [format "RECT 0 0 %.3f %.3f ;" [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set top_level [[[[ord::get_db] getTech] findLayer $max_routing_layer] getRoutingLevel]
+  set stream [open $build/$level.lef]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set in_obs 0
+  set layer ""
+  set widened 0
+  set out {}
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && [string trim $line] eq "END"} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$in_obs && [regexp {^(\s*)RECT } $line -> indent]} {
+      set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+      if {$tech_layer ne "NULL" && [$tech_layer getRoutingLevel] > 0 && [$tech_layer getRoutingLevel] <= $top_level} {
+        set line "$indent$full"
+        incr widened
+      }
+    }
+    lappend out $line
+  }
+  set stream [open $build/$level.lef w]
+  puts -nonewline $stream [join $out "\n"]
+  close $stream
+  puts "ABSTRACT $widened routing-layer obstructions widened to the whole block"
 }
 if {$corners eq "slow" && $::env(ABSTRACT_SOURCE) ne "3_place"} {
   set times {}

@@ -59,14 +59,79 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+if {[info procs region_adjustments] ne ""} {
+  region_adjustments $block
+}
 global_route -start_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
 
 # REPAIR
 # Hold repair comes last, so that setup repair cannot undo it. Unchanged cells are locked while
 # the new and resized ones are legalized.
 repair_design -max_utilization $eco_max_utilization
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $eco_max_utilization -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -max_utilization $eco_max_utilization -max_buffer_percent 40
+# Buffer removal needs the route tree of the net it would merge, which the incremental route of a
+# routed database lacks: the LRN's repair stopped with RSZ-0074 on a fanout net whose route
+# reached 1 of its 24 pins, and again with a crash in the same move.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $eco_max_utilization -skip_gate_cloning \
+  -skip_buffer_removal
+
+# LONG WIRES
+# No cell can stand over a partition, so a net that crosses one is driven from its end. The
+# repair buffers such a net where its driver stands and may pick a small cell: in the third
+# pass a BUFx2 drove each 240 um pass-through wire to its port buffer (1.0 ns slew, -206 ps).
+# A buffer or inverter driving a net that spans more than long_wire_length takes the strongest
+# cell of its kind, in its own threshold flavour. Clock tree buffers keep their size.
+set long_wire_drivers 0
+if {[info exists long_wire_length]} {
+  set long_wire [expr {round($long_wire_length * $dbu)}]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {$driver eq "" || [llength $xs] < 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set master [[$driver getMaster] getName]
+    if {$span <= $long_wire || [string match clk* [$driver getName]]
+        || ![regexp {^(BUF|INV)x([0-9]+)[a-z]*_ASAP7_75t_([LRS]+)$} $master -> kind drive flavour]} {
+      continue
+    }
+    set strongest [dict get {BUF 16 INV 13} $kind]
+    if {$drive < $strongest} {
+      replace_cell [$driver getName] [dict get {BUF BUFx16f INV INVx13} $kind]_ASAP7_75t_$flavour
+      incr long_wire_drivers
+    }
+  }
+}
+puts "ECO $long_wire_drivers drivers of long wires sized up"
+
+# The full reroute after the repair moves wires that the repair timed. In the third pass the LRN
+# came out 17.7 ps short of hold at FF on the extractor's scan links after a repair to 6 ps, so
+# a level may give the ECO a wider margin than the tree stage.
+set eco_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
+repair_timing -hold -hold_margin $eco_hold -max_utilization $eco_max_utilization -max_buffer_percent 40
 
 set changed {}
 set locked {}
@@ -118,13 +183,13 @@ if {$eco_reroute eq "all"} {
 dict for {name net} $touched {
   odb::dbWire_destroy [$net getWire]
 }
-global_route -end_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations \
-  -congestion_report_file $build/5_eco_congestion.rpt
 puts "ECO [llength $changed] cells new, resized or moved, [dict size $touched] nets routed again"
 
 # With every net to route again, the incremental route's guides left the LRN's detailed router
 # at 1,560 violations after 9 rounds, where the route stage's reached 79 after 4. Those nets
 # get a whole global route with the route stage's overflow repair instead.
+global_route -end_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations \
+  -congestion_report_file $build/5_eco_congestion.rpt
 if {$eco_reroute eq "all"} {
   global_route -guide_file $build/5_eco.guide -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $build/5_eco_congestion.rpt

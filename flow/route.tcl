@@ -55,6 +55,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+if {[info procs region_adjustments] ne ""} {
+  region_adjustments $block
+}
 global_route -guide_file $build/5_route.guide -congestion_iterations $congestion_iterations -verbose -allow_congestion \
   -congestion_report_file $build/5_route_congestion.rpt
 puts "ROUTE global route took [expr {[clock seconds] - $started}] s"

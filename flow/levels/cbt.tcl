@@ -73,6 +73,32 @@ set hold_margin 6
 
 # ROUTING STAGE
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+# Over a partition only M6 and M7 are free, so the channel between two partitions of one column
+# leads nowhere below M6; only tap cells stand in it. The global router still took it for long
+# wires: a pass-through bit ran 168 um on M2 between u_way2 and u_way3 (-242 ps at global
+# route), where the plan has it on M6 over the WAYs. The route and ECO stages call this before
+# each global route, and it takes those layers' capacity out of both channels.
+proc region_adjustments {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set parts {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fake* [$master getName]]} {
+      lappend parts [$inst getBBox]
+    }
+  }
+  foreach lower $parts {
+    foreach upper $parts {
+      if {[$lower xMin] == [$upper xMin] && [$lower xMax] == [$upper xMax] && [$upper yMin] > [$lower yMax]} {
+        set box [lmap value [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]] {expr {double($value) / $dbu}}]
+        foreach layer {M2 M3 M4 M5} {
+          set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
+        }
+        puts "ROUTE channel $box closed below M6"
+      }
+    }
+  }
+}
 # Each round of overflow repair took 3 minutes on the top's grid, and 30 rounds still left 288, which the detailed router then cleared.
 set congestion_iterations 8
 set droute_end_iter 30
@@ -83,4 +109,9 @@ set repair_on_global_routes 0
 set eco_repair 1
 set eco_reroute all
 set eco_max_utilization 75
+set eco_hold_margin 20            ;# hold margin of the ECO repair, for the wires its reroute moves
 set eco_congestion_iterations 5
+# Nets over 200 um cross a partition or a whole channel with no cell on the way: their buffer
+# or inverter driver is sized to the strongest of its kind after the repair (third pass: 426
+# such nets, among them the pass-through wires to the east port buffers).
+set long_wire_length 200

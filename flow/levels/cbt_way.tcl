@@ -69,6 +69,7 @@ set repair_on_global_routes 0
 set eco_repair 1
 set eco_reroute all
 set eco_max_utilization 75
+set eco_hold_margin 10            ;# hold margin of the ECO repair, for the wires its reroute moves (at 20, 6,486 LRN endpoints)
 # The WAY's detailed route after a repair with 5 rounds of overflow repair stalled at 360 to 620
 # violations for 80 minutes; its route stage, which converged, uses 30.
 set eco_congestion_iterations 30
