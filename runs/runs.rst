@@ -186,3 +186,48 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - 760 (global route)
      - 88 (router)
      - 50.9% of the core
+   * - fourth pass (61b9b78)
+     - ``cbt_way``
+     - global route
+     - -373
+     - -14.4
+     - -56
+     - 0
+     - not run
+     - 50.5% of the core after the tree
+   * - fourth pass (9a76650)
+     - ``cbt_way``
+     - routed, ECO, GDS
+     - -200
+     - -12.1
+     - -48 at FF
+     - 0 (global route)
+     - 15 (router), drc 4, lvs 5 shorts
+     - 51.1% of the core
+   * - fourth pass (7054b21)
+     - ``cbt_lrn``
+     - global route
+     - -32.6
+     - -1.54
+     - -70
+     - 0
+     - not run
+     - 53.6% of the core after the tree
+   * - fourth pass (9a76650)
+     - ``cbt_lrn``
+     - routed, ECO, GDS
+     - -166
+     - -2.25
+     - -29 at FF
+     - 0 (global route)
+     - 13 (router), drc passes, lvs 2 shorts
+     - 55.5% of the core
+   * - fourth pass (9a76650)
+     - ``cbt``
+     - detailed route
+     - -244 (global route)
+     - -14.4
+     - -57
+     - 2,002 (M6 1,936)
+     - 0 (router)
+     - 63.6% of the core with partitions (placed)
