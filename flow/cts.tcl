@@ -3,6 +3,7 @@ source [file dirname [info script]]/platform.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source [file dirname [info script]]/levels/$level.tcl
+source [file dirname [info script]]/procs.tcl
 
 read_db $build/3_place.odb
 read_sdc $::env(SDC)
@@ -226,21 +227,7 @@ report_worst_slack -min -digits 1
 # CLOCK GATES
 # Each gate drives its flops directly, so it is upsized until they see 55 ps at SS, which keeps
 # them under the 60 ps limit at TT.
-set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-set resized 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(ICGx\d)_ASAP7_75t_(\w+)$} $master -> size flavor]} {
-    continue
-  }
-  set pin [get_pins [$inst getName]/GCLK]
-  set step [lsearch $gate_sizes $size]
-  while {[get_property $pin slew_max] > 55 && $step < [llength $gate_sizes] - 1} {
-    incr step
-    replace_cell [$inst getName] [lindex $gate_sizes $step]_ASAP7_75t_$flavor
-    incr resized
-  }
-}
+set resized [size_clock_gates $block 55]
 puts "CTS $resized clock gate upsizing steps"
 estimate_parasitics -placement
 

@@ -3,13 +3,9 @@ source [file dirname [info script]]/platform.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source [file dirname [info script]]/levels/$level.tcl
+source [file dirname [info script]]/procs.tcl
 
-read_db $build/5_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
-# The platform's bars do not travel with the database.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* SDFL* ICGx*DC*}
+eco_open $build/5_route.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set started [clock seconds]
@@ -21,47 +17,13 @@ if {!$eco_repair} {
 }
 
 # EXTRACTED TIMING
-# The platform gives M8 and M9 no resistance, which stops extraction with straps there.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.1
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_eco_routed.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/5_eco_routed.spef
-}
-proc eco_summary {label} {
-  puts "ECO $label: worst setup [format %.1f [sta::worst_slack -max]] ps,\
-    tns [format %.1f [sta::total_negative_slack -max]] ps, worst hold [format %.1f [sta::worst_slack -min]] ps"
-}
-eco_summary "routed"
+eco_extract $build/5_eco_routed.spef
+timing_summary ECO "routed"
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
-# Repair removes buffers and swaps pins as well, so a net is routed again when its pins change,
-# not only when one of its cells does.
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-}
-set masters {}
-set places {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set places [$inst getName] [$inst getLocation]
-}
-set pins {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins [$net getName] [net_pins $net]
-  }
-}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-if {[info procs region_adjustments] ne ""} {
-  region_adjustments $block
-}
+eco_record $block
+routing_layers $block
 global_route -start_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
 
 # REPAIR
@@ -133,43 +95,10 @@ puts "ECO $long_wire_drivers drivers of long wires sized up"
 set eco_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 repair_timing -hold -hold_margin $eco_hold -max_utilization $eco_max_utilization -max_buffer_percent 40
 
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
-      || [dict get $places $name] ne [$inst getLocation]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement $legalize_displacement
-set_placement_padding -global -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+set changed [eco_legalize $block]
 
 # Every net on a new, resized or moved cell is routed again, and every net whose pins changed.
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched $name]
-      && (![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net])} {
-    dict set touched $name $net
-  }
-}
+set touched [eco_touched $block $changed]
 # Keeping the other nets' wires needs no more than the touched nets' detours, but new cells
 # can land on them, and the router cannot route again a net that has no guide. On the WAY that
 # left 1,049 nets open and 1.4 million violations, so a level can route every net again instead.
@@ -207,14 +136,8 @@ puts "ECO guides cleared on $cleared routed nets"
 
 # DETAILED ROUTE
 set detailed_started [clock seconds]
-detailed_route -output_drc $build/5_eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+set violations [route_detailed $build/5_eco_drc.rpt $droute_end_iter]
 puts "ECO detailed route took [expr {[clock seconds] - $detailed_started}] s"
-set violations 0
-if {[file exists $build/5_eco_drc.rpt]} {
-  set report [open $build/5_eco_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $report]]
-  close $report
-}
 puts "ECO $violations violations left by the detailed router"
 puts "ECO took [expr {[clock seconds] - $started}] s"
 write_db $build/5_eco.odb

@@ -4,7 +4,8 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source [file dirname [info script]]/levels/$level.tcl
 
-read_db $build/5_eco.odb
+# The database of the last ECO round.
+read_db $build/[expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "5_eco"}].odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl

@@ -3,6 +3,7 @@ source [file dirname [info script]]/platform.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source [file dirname [info script]]/levels/$level.tcl
+source [file dirname [info script]]/procs.tcl
 
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
@@ -51,13 +52,7 @@ puts "ROUTE $followers cells moved beside their register"
 
 # GLOBAL ROUTE
 # The macro row leaves M5 nearly unused in a partition, so it keeps more of its tracks.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-if {[info procs region_adjustments] ne ""} {
-  region_adjustments $block
-}
+routing_layers $block
 global_route -guide_file $build/5_route.guide -congestion_iterations $congestion_iterations -verbose -allow_congestion \
   -congestion_report_file $build/5_route_congestion.rpt
 puts "ROUTE global route took [expr {[clock seconds] - $started}] s"
@@ -89,20 +84,13 @@ if {$repair_on_global_routes} {
 }
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
-puts "ROUTE on global routes: worst setup [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps, worst hold [format %.1f [sta::worst_slack -min]] ps"
+timing_summary ROUTE "on global routes"
 
 # DETAILED ROUTE
 # The run stops early, at its iteration limit, rather than grind on a layout that does not converge.
 set detailed_started [clock seconds]
-detailed_route -output_drc $build/5_route_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+set violations [route_detailed $build/5_route_drc.rpt $droute_end_iter]
 puts "ROUTE detailed route took [expr {[clock seconds] - $detailed_started}] s"
-
-set violations 0
-if {[file exists $build/5_route_drc.rpt]} {
-  set report [open $build/5_route_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $report]]
-  close $report
-}
 puts "ROUTE $violations violations left by the detailed router"
 puts "ROUTE took [expr {[clock seconds] - $started}] s"
 

@@ -30,7 +30,7 @@ export EXTRA_LEFS = $(PARTITION_LEFS)
 export EXTRA_LIBS = $(PARTITION_LIBS)
 endif
 
-FLOW_COMMON = flow/stages.mk flow/platform.tcl flow/levels/$(LEVEL).tcl $(PARTITION_LEFS) $(PARTITION_LIBS)
+FLOW_COMMON = flow/stages.mk flow/platform.tcl flow/procs.tcl flow/levels/$(LEVEL).tcl $(PARTITION_LEFS) $(PARTITION_LIBS)
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.py flow/pins.py flow/scan.py flow/pdn.tcl
 GPL_INPUTS = $(BUILD_DIR)/2_floorplan.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl flow/scan.py
 PLACE_INPUTS = $(BUILD_DIR)/3_1_gpl.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl flow/picture.py
@@ -38,9 +38,10 @@ PLACE_INPUTS = $(BUILD_DIR)/3_1_gpl.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tc
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(SDC_FUNC) $(FLOW_COMMON) flow/cts.tcl $(if $(filter cbt,$(LEVEL)),flow/cts_top.tcl)
 ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb $(SDC_FUNC) $(FLOW_COMMON) flow/route.tcl
 ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco.tcl
-FINAL_INPUTS = $(BUILD_DIR)/5_eco.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
+ECO2_INPUTS = $(BUILD_DIR)/5_eco.odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco_incremental.tcl
+FINAL_INPUTS = $(BUILD_DIR)/5_eco2.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
 
-.PHONY: floorplan gpl place cts route eco final abstract check_floorplan check_floorplan_cases stage_force
+.PHONY: floorplan gpl place cts route eco eco2 final abstract check_floorplan check_floorplan_cases stage_force
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 gpl: $(BUILD_DIR)/3_1_gpl.odb
@@ -48,6 +49,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_eco.odb
+eco2: $(BUILD_DIR)/5_eco2.odb
 final: $(BUILD_DIR)/6_final.gds
 
 stage_force:
@@ -73,7 +75,10 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/4_cts.odb stage_force
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_route.odb stage_force
 	@$(PYTHON) scripts/stamp.py $@ $(ECO_INPUTS)
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_eco.odb stage_force
+$(BUILD_DIR)/eco2.stamp: $(BUILD_DIR)/5_eco.odb stage_force
+	@$(PYTHON) scripts/stamp.py $@ $(ECO2_INPUTS)
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_eco2.odb stage_force
 	@$(PYTHON) scripts/stamp.py $@ $(FINAL_INPUTS)
 
 # FLOORPLAN
@@ -115,6 +120,11 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.stamp
 	$(call run_logged,$(STAGE_ENV) $(OPENROAD_TCL) flow/eco.tcl,5_2_eco)
 	@grep "^ECO" $(LOG_DIR)/5_2_eco.log
 
+# A second round repairs on the new extraction and routes again only what it changed.
+$(BUILD_DIR)/5_eco2.odb: $(BUILD_DIR)/eco2.stamp
+	$(call run_logged,$(STAGE_ENV) $(OPENROAD_TCL) flow/eco_incremental.tcl,5_3_eco2)
+	@grep "^ECO2" $(LOG_DIR)/5_3_eco2.log
+
 # FINAL DATABASE AND GDS
 # The platform's layer file names its LEFs relative to the DEF, so the stream step reads a copy
 # that names them by full path. Without them the GDS loses its vias with only a warning.
@@ -123,7 +133,7 @@ STREAM_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS)
 STREAM_GDS = $(SC_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp
-	$(call run_logged,$(STAGE_ENV) $(OPENROAD_TCL) flow/final.tcl,6_1_final)
+	$(call run_logged,$(STAGE_ENV) ECO_DB=5_eco2 $(OPENROAD_TCL) flow/final.tcl,6_1_final)
 	@grep "^FINAL" $(LOG_DIR)/6_1_final.log
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb

@@ -111,6 +111,8 @@ set eco_reroute all
 set eco_max_utilization 75
 set eco_hold_margin 20            ;# hold margin of the ECO repair, for the wires its reroute moves
 set eco_congestion_iterations 5
+# The top's detailed route takes an hour and 20 GB, so its ECO ends with the first round.
+set eco2_round 0
 # Nets over 200 um cross a partition or a whole channel with no cell on the way: their buffer
 # or inverter driver is sized to the strongest of its kind after the repair (third pass: 426
 # such nets, among them the pass-through wires to the east port buffers).

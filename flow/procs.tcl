@@ -1,0 +1,158 @@
+# Procedures that several stages share. A stage sources this after platform.tcl and its level's
+# settings, whose variables the procedures read as globals.
+
+# The worst slacks in one line, which the make rule picks out by its tag.
+proc timing_summary {tag label} {
+  puts "$tag $label: worst setup [format %.1f [sta::worst_slack -max]] ps,\
+    tns [format %.1f [sta::total_negative_slack -max]] ps, worst hold [format %.1f [sta::worst_slack -min]] ps"
+}
+
+# ROUTING LAYERS
+# The level's layers and capacity adjustments, and its own adjustments over regions if it has any.
+proc routing_layers {block} {
+  global min_routing_layer max_routing_layer min_clock_routing_layer layer_adjustments
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {[info procs ::region_adjustments] ne ""} {
+    ::region_adjustments $block
+  }
+}
+
+# Detailed route into its report, and the number of violations the router left there.
+proc route_detailed {report end_iter} {
+  detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1
+  set violations 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    set violations [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+  }
+  return $violations
+}
+
+# CLOCK GATES
+# Each gate drives its flops directly, so it is upsized until its output slew at the loaded
+# corners is at most limit (ps). Returns the number of upsizing steps.
+proc size_clock_gates {block limit} {
+  set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(ICGx\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavor]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/GCLK]
+    set step [lsearch $gate_sizes $size]
+    while {[get_property $pin slew_max] > $limit && $step < [llength $gate_sizes] - 1} {
+      incr step
+      replace_cell [$inst getName] [lindex $gate_sizes $step]_ASAP7_75t_$flavor
+      incr resized
+    }
+  }
+  return $resized
+}
+
+# ECO ROUNDS
+# A round opens a routed database and times it from its own extraction, written to spef.
+proc eco_open {database} {
+  global platform
+  read_db $database
+  set ::clock_tree_built 1
+  # The constraints and the platform's wire values are read at the global level, as in a stage.
+  uplevel #0 [list read_sdc $::env(SDC)]
+  uplevel #0 [list source $platform/setRC.tcl]
+  # The platform's bars do not travel with the database.
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* SDFL* ICGx*DC*}
+}
+
+proc eco_extract {spef} {
+  global platform corners
+  # The platform gives M8 and M9 no resistance, which stops extraction with straps there.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.1
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+
+# The cells and nets before the repair. Repair removes buffers and swaps pins as well, so a net
+# is routed again when its pins change, not only when one of its cells does.
+proc eco_record {block} {
+  set ::eco_masters {}
+  set ::eco_places {}
+  foreach inst [$block getInsts] {
+    dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
+    dict set ::eco_places [$inst getName] [$inst getLocation]
+  }
+  set ::eco_pins {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::eco_pins [$net getName] [net_pins $net]
+    }
+  }
+}
+
+proc eco_is_changed {inst} {
+  set name [$inst getName]
+  return [expr {![dict exists $::eco_masters $name] || [dict get $::eco_masters $name] ne [[$inst getMaster] getName]
+    || [dict get $::eco_places $name] ne [$inst getLocation]}]
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized. Returns the cells that
+# are new, resized or moved, counted after legalization.
+proc eco_legalize {block} {
+  global legalize_displacement
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![eco_is_changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement -max_displacement $legalize_displacement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[eco_is_changed $inst]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# The routed nets on the changed cells, and those whose pins changed: a dict of name to net.
+# The second count goes to ::eco_by_pins.
+proc eco_touched {block changed} {
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set ::eco_by_pins 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched $name]
+        && (![dict exists $::eco_pins $name] || [dict get $::eco_pins $name] ne [net_pins $net])} {
+      dict set touched $name $net
+      incr ::eco_by_pins
+    }
+  }
+  return $touched
+}
