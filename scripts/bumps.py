@@ -3,7 +3,7 @@
 # both directions. M9 runs north to south, so each bump stands on a strap of its rail: the
 # top's grid puts VDD straps at x = 10.36 + 25k and VSS straps at x = 7.16 + 25k, and the
 # bumps take VDD at x = 10.36 + 50k and VSS at x = 32.16 + 50k, VSS half a pitch up in y.
-# The straps end at the core's edge, so feed points beyond it are left out.
+# The straps end at the core's edge, so feed points beyond it, in x and in y, are left out.
 import argparse
 
 
@@ -28,7 +28,7 @@ def main():
     for net, (first_x, first_y) in rails.items():
         points = []
         x = first_x
-        while x < args.width:
+        while x < args.width - args.margin:
             for y in range(first_y, int(args.height), args.pitch):
                 points += [(x, y + offset) for offset in offsets
                            if args.margin < y + offset < args.height - args.margin]

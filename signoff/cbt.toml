@@ -50,6 +50,12 @@ reason = "The flow swaps the flops for scan flops and stitches the top's two cha
 
 # CROSSINGS
 [[crossing]]
+scheme = "static"
+from = ["u_lrn.scan_out", "u_way*.scan_out"]
+to = ["scan_out"]
+reason = "Each partition ends its chains on a scan port gate, an AND with scan_en, inside the partition. In the functional mode scan_en is held at 0, so the partition's scan outputs are constant and its timing view has no arc to them; the top's scan outputs only pass them on through port buffers. Shift through these pins is checked by scripts/scan_shift.sh on the final netlists of all levels."
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
@@ -154,13 +160,7 @@ sources.VDD = [
   ["M9", 510.36, 117.0], ["M9", 510.36, 121.0], ["M9", 510.36, 125.0], ["M9", 510.36, 129.0], ["M9", 510.36, 133.0],
   ["M9", 510.36, 167.0], ["M9", 510.36, 171.0], ["M9", 510.36, 175.0], ["M9", 510.36, 179.0], ["M9", 510.36, 183.0],
   ["M9", 510.36, 217.0], ["M9", 510.36, 221.0], ["M9", 510.36, 225.0], ["M9", 510.36, 229.0], ["M9", 510.36, 233.0],
-  ["M9", 510.36, 267.0], ["M9", 510.36, 271.0], ["M9", 510.36, 275.0], ["M9", 560.36, 17.0], ["M9", 560.36, 21.0],
-  ["M9", 560.36, 25.0], ["M9", 560.36, 29.0], ["M9", 560.36, 33.0], ["M9", 560.36, 67.0], ["M9", 560.36, 71.0],
-  ["M9", 560.36, 75.0], ["M9", 560.36, 79.0], ["M9", 560.36, 83.0], ["M9", 560.36, 117.0], ["M9", 560.36, 121.0],
-  ["M9", 560.36, 125.0], ["M9", 560.36, 129.0], ["M9", 560.36, 133.0], ["M9", 560.36, 167.0], ["M9", 560.36, 171.0],
-  ["M9", 560.36, 175.0], ["M9", 560.36, 179.0], ["M9", 560.36, 183.0], ["M9", 560.36, 217.0], ["M9", 560.36, 221.0],
-  ["M9", 560.36, 225.0], ["M9", 560.36, 229.0], ["M9", 560.36, 233.0], ["M9", 560.36, 267.0], ["M9", 560.36, 271.0],
-  ["M9", 560.36, 275.0],
+  ["M9", 510.36, 267.0], ["M9", 510.36, 271.0], ["M9", 510.36, 275.0],
 ]
 sources.VSS = [
   ["M9", 32.16, 42.0], ["M9", 32.16, 46.0], ["M9", 32.16, 50.0], ["M9", 32.16, 54.0], ["M9", 32.16, 58.0],
