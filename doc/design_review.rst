@@ -63,12 +63,12 @@ Bench runs are named by their ``+test=`` argument. ``make model`` in ``model/mur
      - medium
      - An ``ICGx1`` driving 32 flops has about 120 ps output slew at TT against the 60 ps limit, and adds about 115 ps at SS to most of a WAY's registers.
      - Gate fan-out is limited to keep the slew under 60 ps (or a buffer follows the gate), and the tree balances gated and ungated registers.
-     - ``make signoff`` (clock checks at every level). In the first pass the WAY's clock slew was over 60 ps on 393 of 4,034 clock pins at TT and the LRN's on 13, both open
+     - ``signoff run`` clocks check at every level, and the clock gate sizing for 55 ps at SS in ``flow/cts.tcl``. Fourth pass: the WAY's clock slew was 67.8 ps at TT on 57 of 4,295 clock pins (393 of 4,034 in the first pass) and the LRN's 67 ps on 9; both open. Fifth pass: the top's clocks check passes
    * - R11
      - medium
      - Delaying the top's registers to match the partitions' latency at SS leaves them about 55 ps early at FF, so hub to WAY paths fail hold.
      - Hold buffers are planned on the hub and partition port paths at FF, and the partition port budgets leave room for them.
-     - ``make signoff`` (hold at FF at every level) and ``scripts/flat_timing.sh --corner fast``. Neither has run on the top, which stopped after global routing in the first pass
+     - ``signoff run`` slack (hold at FF at every level) and ``scripts/flat_timing.sh --corner fast``. Fifth pass: the top's own run holds at FF but for 24 pass-through inputs (-17 ps); flat timing at FF reads no hold miss on the paths between the hub and the partitions (the crossing group's worst hold +1.8 ps); the worst hold is inside each WAY (-47.7 ps, copy A's macro enables), open
    * - R12
      - high
      - A WAY reports a key aged out, a learn then renews it (or a lookup hits it), and the AGE_DELETE that follows removes the renewed binding. Found by the message model.

@@ -231,3 +231,30 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - 2,002 (M6 1,936)
      - 0 (router)
      - 63.6% of the core with partitions (placed)
+   * - fifth pass (ff20b71)
+     - ``cbt``
+     - ECO, GDS
+     - -271 (final database), -252 (``signoff run``)
+     - -20.0
+     - -2.4 (final database), -17 at FF (``signoff run``)
+     - 0 (router)
+     - 0 (router); drc 545 M6.W.2, 51 V7.M7.EN.1, 2 M4.S.1 on 331 of 1,653 windows; lvs passes
+     - not measured
+   * - fifth pass (ff20b71)
+     - ``cbt_way``
+     - second ECO round, stopped in detailed route
+     - +0.1 (repair estimate)
+     - 0.0 (estimate)
+     - +6.0 (estimate)
+     - not run (incremental)
+     - 2,899 at round 18 (335 at round 16)
+     - not measured
+   * - fifth pass (ff20b71)
+     - ``cbt_lrn``
+     - second ECO round, stopped in detailed route by the memory guard
+     - +1.3 (repair estimate)
+     - 0.0 (estimate)
+     - +6.0 (estimate)
+     - not run (incremental)
+     - 5,082 at round 5
+     - not measured
