@@ -3,10 +3,14 @@
 # The first round repairs on the routed database, then routes every net again from a new global
 # route, whose other detours move the wires it had timed: the WAY's repair reached +0.04 ps and
 # came out at -200 ps, its hold repair reached +10 ps and came out at -48 ps. This round repairs on
-# the new extraction, gives only the changed nets new guides, and routes every net again along its
-# guide. Keeping the other nets' wires failed here: the detailed router's first round counted
-# 450,000 violations on the LRN and 365,000 on the WAY with the kept wires, with or without their
-# guides, where a whole route starts at about 15,000.
+# the new extraction and keeps the wire of every net it does not change, so the timing it repaired
+# is the timing that the router leaves.
+#
+# Routed again are the nets on new, resized or moved cells, the nets whose pins changed, the nets
+# named in the first round's router violations, and the nets that the incremental global route
+# gave a new guide. On the fourth-pass databases with no change at all, keeping the other wires
+# started the detailed router at 177 violations (WAY) and 202 (LRN); routing every net again
+# along its guide started at 18,839 and 8,816 and had not converged after 16 rounds.
 set corners {slow fast}
 source [file dirname [info script]]/platform.tcl
 set level $::env(LEVEL)
@@ -34,6 +38,12 @@ report_checks -path_delay min -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
 eco_record $block
+set guides_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set guides_before [$net getName] [guide_signature $net]
+  }
+}
 routing_layers $block
 global_route -start_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
 
@@ -68,6 +78,13 @@ puts "ECO2 $port_buffers scan output port buffers"
 set resized [size_clock_gates $block 55]
 puts "ECO2 $resized clock gate upsizing steps"
 
+# SHIFT PATHS
+# The functional constraints hold scan_en and test_mode at 0, which leaves the scan links between
+# flops untimed, and the shift mode found hold misses on them. The repair sees both modes: the two
+# inputs are left free, and their setup, judged in the shift mode at 10 ns, is not repaired here.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
 # REPAIR
 repair_design -max_utilization $eco_max_utilization
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $eco_max_utilization -skip_gate_cloning \
@@ -78,28 +95,46 @@ timing_summary ECO2 "repaired (estimate)"
 set changed [eco_legalize $block]
 
 # NETS TO ROUTE AGAIN
-# The incremental global route gives the new and changed nets their guides; every other net keeps
-# the guide of the route that drew its wires. Then every wire goes, and the detailed router
-# routes all nets along their guides.
-set touched [dict size [eco_touched $block $changed]]
+set touched [eco_touched $block $changed]
+set by_cells [expr {[dict size $touched] - $::eco_by_pins}]
+set by_violations 0
+if {[file exists $build/5_eco_drc.rpt]} {
+  set stream [open $build/5_eco_drc.rpt]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr by_violations
+    }
+  }
+  close $stream
+}
 global_route -end_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations \
   -congestion_report_file $build/5_eco2_congestion.rpt
-set rerouted 0
-set unguided 0
+set by_guides 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched $name]} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unguided
+  if {![dict exists $guides_before $name] || [dict get $guides_before $name] ne [guide_signature $net]} {
+    dict set touched $name $net
+    incr by_guides
   }
 }
-puts "ECO2 [llength $changed] cells new, resized or moved, $touched of their nets\
-  changed; $rerouted nets routed again along their guides, $unguided nets without a guide"
+# The incremental global route has already taken the wires off some of the nets it routed again.
+set without_wire 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  } else {
+    incr without_wire
+  }
+}
+puts "ECO2 [llength $changed] cells new, resized or moved; nets routed again: [dict size $touched]\
+  ($by_cells on changed cells, $::eco_by_pins with changed pins, $by_violations in router violations,\
+  $by_guides with a new guide; $without_wire of them had lost their wire to the global route)"
 
 # DETAILED ROUTE
 set detailed_started [clock seconds]

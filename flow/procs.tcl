@@ -55,8 +55,11 @@ proc size_clock_gates {block limit} {
 
 # ECO ROUNDS
 # A round opens a routed database and times it from its own extraction, written to spef.
+set ::flow_dir [file dirname [file normalize [info script]]]
+
 proc eco_open {database} {
   global platform
+  set ::eco_database $database
   read_db $database
   set ::clock_tree_built 1
   # The constraints and the platform's wire values are read at the global level, as in a stage.
@@ -66,14 +69,16 @@ proc eco_open {database} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* SDFL* ICGx*DC*}
 }
 
+# The database is extracted by flow/extract.tcl in a process of its own, which leaves this
+# session's wires as the router drew them.
 proc eco_extract {spef} {
-  global platform corners
-  # The platform gives M8 and M9 no resistance, which stops extraction with straps there.
-  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.1
-  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.1
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+  global corners
+  if {[catch {exec env EXTRACT_DB=$::eco_database EXTRACT_SPEF=$spef \
+      openroad -exit -no_init -threads 1 $::flow_dir/extract.tcl > $spef.log 2>@1} message]
+      || ![file exists $spef]} {
+    puts "ECO extraction failed: $message (see $spef.log)"
+    exit 1
+  }
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
@@ -155,4 +160,12 @@ proc eco_touched {block changed} {
     }
   }
   return $touched
+}
+
+# A net's guide as text, to find the nets that an incremental global route gave a new one.
+proc guide_signature {net} {
+  return [lsort [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    string cat [[$guide getLayer] getName] " " [$box xMin] " " [$box yMin] " " [$box xMax] " " [$box yMax]
+  }]]
 }
