@@ -12,6 +12,11 @@ set_clock_uncertainty -hold 8 [get_clocks apb_pclk]
 set_case_analysis 0 [get_ports scan_en]
 # Functional mode: the reset synchronizers and clock gates work as in the RTL.
 set_case_analysis 0 [get_ports test_mode]
+# Functional mode: each partition ends its chains on a scan port gate (an AND with scan_en) inside
+# the partition, so its scan outputs are 0 while scan_en is 0. The partitions' timing views carry
+# the shift paths, and a view's arcs have no function through which the top's scan_en could hold
+# the pins, so the mode holds them here as the gates do.
+set_case_analysis 0 [get_pins {u_way*/scan_out[*] u_lrn/scan_out[*]}]
 
 # CLOCK CROSSINGS
 # clk and apb_pclk are asynchronous. Every crossing ends in a two-flop synchronizer or carries data

@@ -29,6 +29,10 @@ proc set_driving_cell {args} {}
 read_sdc $::env(SDC)
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
+# The views carry the shift paths too. With scan_en and test_mode held at 0, as the functional
+# constraints hold them, the scan outputs behind their port gates had no arc at all, and the top
+# left them unconstrained in both modes (fifth pass). The top's own modes hold the two pins.
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # VIEWS
 # The top's tree reaches the clock pin early by the mean arrival at the registers inside, which
@@ -37,7 +41,10 @@ if {$corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
   # The obstructions cover the core only, which left the 2.16 um margin inside the block open:
   # the top's global router ran a pass-through bit 235 um on M2 in u_way2's margin ring. They
-  # are widened to the whole block on every layer the block routes on.
+  # are widened to the whole block on every layer the block routes on. The threshold-implant
+  # layers' obstructions follow the cells of each flavour, so every ECO that swaps a cell's
+  # flavour changed them, and the top's database then held other masters than the final files
+  # (macros check, fifth pass); they are widened to the whole block as well.
   source [file dirname [info script]]/levels/$level.tcl
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -59,7 +66,7 @@ if {$corners eq "slow"} {
     } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
     } elseif {$in_obs && [regexp {^(\s*)RECT } $line -> indent]} {
       set tech_layer [[[ord::get_db] getTech] findLayer $layer]
-      if {$tech_layer ne "NULL" && [$tech_layer getRoutingLevel] > 0 && [$tech_layer getRoutingLevel] <= $top_level} {
+      if {$tech_layer ne "NULL" && [$tech_layer getRoutingLevel] <= $top_level} {
         set line "$indent$full"
         incr widened
       }
@@ -69,7 +76,7 @@ if {$corners eq "slow"} {
   set stream [open $build/$level.lef w]
   puts -nonewline $stream [join $out "\n"]
   close $stream
-  puts "ABSTRACT $widened routing-layer obstructions widened to the whole block"
+  puts "ABSTRACT $widened routing-layer and implant obstructions widened to the whole block"
 }
 if {$corners eq "slow" && $::env(ABSTRACT_SOURCE) ne "3_place"} {
   set times {}

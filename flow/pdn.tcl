@@ -30,11 +30,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # TOP STRAPS
 # The top carries its supply on M8 and M9 over the partitions. The via arrays are spread to the
-# cut pitches that the rule deck wants for V6 and V8.
+# cut pitches that the rule deck wants for V6 and V8. A stack from M5 to M8 lands on M6 and M7 as
+# tall as the 1.6 um M8 strap, where the deck allows M6 0.64 um (M6.W.2), and its 21 rows of V7
+# overran the 20 rows of its M7 landing (V7.M7.EN.1): 545 and 51 markers in the fifth pass.
+# Six rows (0.44 um) keep every landing within the rule and the rows of each layer aligned.
+set stack_rows 6
 if {$pdn_top_layer eq "M9"} {
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $pdn_top_pitch -offset 5.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $pdn_top_pitch -offset 5.0
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 }
 
@@ -50,7 +54,7 @@ foreach master [lsort -unique $macro_masters] {
   define_pdn_grid -name macro_$master -voltage_domains CORE -macro -cells $master \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
   if {[string match cbt_* $master]} {
-    add_pdn_connect -grid macro_$master -layers {M5 M8} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid macro_$master -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
   } else {
     add_pdn_connect -grid macro_$master -layers {M4 M5}
   }

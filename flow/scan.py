@@ -9,6 +9,7 @@ PLAIN_FLOP = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$")
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_\w+$")
 FIRST_SYNC_STAGE = re.compile(r"sync_stage1")
 GATE_MASTER = "AND2x2_ASAP7_75t_R"
+PORT_BUFFER_MASTER = "BUFx4f_ASAP7_75t_R"
 
 
 def natural_key(name):
@@ -175,7 +176,16 @@ def stitch(design, block, chains_by_clock, gated):
 
             out_net = free_scan_output(block, chain)
             if gated:
-                enable_gate(block, f"scan_out_gate_{chain}", previous, out_net, part[-1].getLocation())
+                # The gate drives a port buffer beside the port, as every other output has: the
+                # fourth and fifth passes, with the gate on the port, broke the slew limit there.
+                gated_net = odb.dbNet_create(block, f"scan_out_gated_{chain}")
+                enable_gate(block, f"scan_out_gate_{chain}", previous, gated_net, part[-1].getLocation())
+                port_box = block.findBTerm(f"scan_out[{chain}]").getBBox()
+                driver = odb.dbInst_create(block, db.findMaster(PORT_BUFFER_MASTER), f"scan_out_buffer_{chain}")
+                driver.findITerm("A").connect(gated_net)
+                driver.findITerm("Y").connect(out_net)
+                driver.setLocation(port_box.xCenter(), port_box.yCenter())
+                driver.setPlacementStatus("PLACED")
             else:
                 driver = odb.dbInst_create(block, buffer_master, f"scan_out_buffer_{chain}")
                 driver.findITerm("A").connect(previous)

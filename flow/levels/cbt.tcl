@@ -113,7 +113,9 @@ set eco_hold_margin 20            ;# hold margin of the ECO repair, for the wire
 set eco_congestion_iterations 5
 # The top's detailed route takes an hour and 20 GB, so its ECO ends with the first round.
 set eco2_round 0
-# Nets over 200 um cross a partition or a whole channel with no cell on the way: their buffer
+# Nets over 100 um cross a partition or a whole channel with no cell on the way: their buffer
 # or inverter driver is sized to the strongest of its kind after the repair (third pass: 426
-# such nets, among them the pass-through wires to the east port buffers).
-set long_wire_length 200
+# such nets, among them the pass-through wires to the east port buffers). At 200 um the fifth
+# pass left a BUFx2 at u_way2's west edge driving 170 um to a pass-through port buffer, and
+# 557 such buffer inputs at up to 0.91 ns of slew.
+set long_wire_length 100
