@@ -17,6 +17,9 @@ set_case_analysis 0 [get_ports test_mode]
 # the shift paths, and a view's arcs have no function through which the top's scan_en could hold
 # the pins, so the mode holds them here as the gates do.
 set_case_analysis 0 [get_pins {u_way*/scan_out[*] u_lrn/scan_out[*]}]
+# Functional mode: each partition's scan inputs enter the same kind of gate, which passes nothing
+# while scan_en is 0, so the views' setup checks at those pins do not apply in this mode.
+set_case_analysis 0 [get_pins {u_way*/scan_in[*] u_lrn/scan_in[*]}]
 
 # CLOCK CROSSINGS
 # clk and apb_pclk are asynchronous. Every crossing ends in a two-flop synchronizer or carries data

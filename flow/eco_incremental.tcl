@@ -122,6 +122,40 @@ foreach net [$block getNets] {
     incr by_guides
   }
 }
+# NEIGHBOURS
+# A new or moved cell can take the access point of a pin beside it: the WAY's router stopped
+# with DRT-1231 on a flop's SI pin whose net was not touched. So the nets of every unchanged
+# cell within eco_neighbour_reach of a changed one in its row are routed again too.
+set reach [expr {round($eco_neighbour_reach * $dbu)}]
+set by_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set by_neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  if {![dict exists $by_row [$box yMin]]} {
+    continue
+  }
+  foreach entry [dict get $by_row [$box yMin]] {
+    lassign $entry x0 x1 other
+    if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach || [eco_is_changed $other]} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr by_neighbours
+      }
+    }
+  }
+}
+
 # The incremental global route has already taken the wires off some of the nets it routed again.
 set without_wire 0
 dict for {name net} $touched {
@@ -134,7 +168,9 @@ dict for {name net} $touched {
 }
 puts "ECO2 [llength $changed] cells new, resized or moved; nets routed again: [dict size $touched]\
   ($by_cells on changed cells, $::eco_by_pins with changed pins, $by_violations in router violations,\
-  $by_guides with a new guide; $without_wire of them had lost their wire to the global route)"
+  $by_guides with a new guide, $by_neighbours beside changed cells; $without_wire of them had lost their\
+  wire to the global route)"
+write_db $build/5_eco2_unrouted.odb
 
 # DETAILED ROUTE
 set detailed_started [clock seconds]

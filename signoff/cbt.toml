@@ -50,12 +50,6 @@ reason = "The flow swaps the flops for scan flops and stitches the top's two cha
 
 # CROSSINGS
 [[crossing]]
-scheme = "static"
-from = ["u_lrn.scan_out", "u_way*.scan_out"]
-to = ["scan_out"]
-reason = "Each partition ends its chains on a scan port gate, an AND with scan_en, inside the partition. In the functional mode scan_en is held at 0, so the partition's scan outputs are constant; the functional constraints hold the pins at 0 by case analysis, since the partition's view carries the shift arcs to them and has no function through which scan_en could hold them. The top's scan outputs only pass them on through port buffers. Shift through these pins is checked by scripts/scan_shift.sh on the final netlists of all levels."
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
