@@ -207,7 +207,17 @@ def connect_partitions(design, block):
             if partition_out.getNet() is not None:
                 print(f"SCAN {name}/scan_out[{index}] already drives a net")
                 sys.exit(1)
-            partition_out.connect(out_net)
+            # A port buffer stands between the partition's pin and the port: the sixth pass, with
+            # the pin on the port, failed the port buffer check on all 14 such outputs.
+            pin_net = odb.dbNet_create(block, f"scan_out_partition_{chain}")
+            partition_out.connect(pin_net)
+            port_box = block.findBTerm(f"scan_out[{chain}]").getBBox()
+            driver = odb.dbInst_create(block, tech.getDB().findMaster(PORT_BUFFER_MASTER),
+                                       f"scan_out_buffer_{chain}")
+            driver.findITerm("A").connect(pin_net)
+            driver.findITerm("Y").connect(out_net)
+            driver.setLocation(port_box.xCenter(), port_box.yCenter())
+            driver.setPlacementStatus("PLACED")
             print(f"SCAN chain {chain}: through {name} from scan_in[{chain}] to scan_out[{chain}]")
 
 
