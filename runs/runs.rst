@@ -258,3 +258,48 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - not run (incremental)
      - 5,082 at round 5
      - not measured
+   * - sixth pass (458a49a)
+     - ``cbt``
+     - route stage
+     - -377.2 (global routes)
+     - -13.9
+     - -52.9
+     - 0
+     - 0 router violations
+     - not measured
+   * - sixth pass (458a49a)
+     - ``cbt``
+     - ECO round and final
+     - -249.9
+     - -9.7
+     - -14.7
+     - not run (whole reroute)
+     - 0 router violations
+     - not measured
+   * - sixth pass (7f043f1)
+     - ``cbt_way``
+     - second ECO round, kept wires, stopped with DRT-1231 in router round 3
+     - +0.1 (repair estimate)
+     - 0.0 (estimate)
+     - +6.0 (estimate)
+     - not run (incremental)
+     - 14,829 and 3,398 in rounds 1 and 2
+     - not measured
+   * - sixth pass (ec17291)
+     - ``cbt_way``
+     - second ECO round, kept wires and neighbours' nets, stopped with DRT-1231 in router round 3
+     - +0.1 (repair estimate)
+     - 0.0 (estimate)
+     - +6.0 (estimate)
+     - not run (incremental)
+     - 28,282 and 5,608 in rounds 1 and 2
+     - not measured
+   * - sixth pass (7f043f1)
+     - ``cbt_lrn``
+     - second ECO round, kept wires, stopped with DRT-1231 after router round 1
+     - +1.3 (repair estimate)
+     - 0.0 (estimate)
+     - +6.0 (estimate)
+     - not run (incremental)
+     - 5,947 in round 1
+     - not measured

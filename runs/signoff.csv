@@ -1,19 +1,19 @@
 name,figure,value
 cbt,bench_learn_interval_cycles,61
 cbt,bench_lookup_latency_cycles,8
-cbt,cell_area_um2,3655.66
+cbt,cell_area_um2,3713.38
 cbt,core_area_um2,153957
 cbt,die_area_um2,157576
 cbt,excepted_endpoints,332
-cbt,exceptions,20
-cbt,hold_slack_ns,-0.017361
+cbt,exceptions,21
+cbt,hold_slack_ns,-0.016676
 cbt,max_delays_ns,0.833
 cbt,period_ns,0.833
-cbt,power_mw,224.998
-cbt,setup_slack_ns,-0.252265
+cbt,power_mw,226.472
+cbt,setup_slack_ns,-0.252067
 cbt,synth_cells,9359
-cbt,timed_endpoints,20182
-cbt,wire_length_um,1.03872e+06
+cbt,timed_endpoints,20224
+cbt,wire_length_um,1.02281e+06
 cbt_lrn,bench_learn_interval_cycles,61
 cbt_lrn,bench_lookup_latency_cycles,8
 cbt_lrn,cell_area_um2,4127.32

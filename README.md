@@ -2,11 +2,11 @@
 
 Aplite-CBT is the wireless client binding table of the campus switch ASIC, in ASAP7 at 1.2 GHz. For every packet it looks up the source and the destination key (a 12-bit VLAN and an IPv4 address) and returns a hit bit, a 16-bit group tag and a 10-bit access point eight cycles later. The bindings sit in a four-way cuckoo table of 2,048 entries with an eight-entry stash, and new bindings are learned from snooped DHCP, ARP and roam frames. The block also carries the parser's 576-bit pass-through bus across the die. It is built as a top (`cbt`) with two hardened partitions: `cbt_way`, placed four times, and `cbt_lrn`, the learner.
 
-The design is not signed off. Every level has been routed and streamed and has had a whole `signoff` run. In the fourth pass (`runs/fourth_pass.rst`) both partitions were built again with their own scan port gates, to GDS, with a whole `signoff` run each. In the fifth pass (`runs/fifth_pass.rst`) the top's ECO round on the partitions' routed views was run to its end, and the top reached its final database and GDS on the fourth-pass partitions and had a whole `signoff run`; a second ECO round for the partitions was written and tried, and did not converge in the time. `signoff/pending` lists every open check with its figure and cause.
+The design is not signed off. Every level has been routed and streamed and has had a whole `signoff` run. In the fourth pass (`runs/fourth_pass.rst`) both partitions were built again with their own scan port gates, to GDS, with a whole `signoff` run each. In the fifth pass (`runs/fifth_pass.rst`) the top's ECO round on the partitions' routed views was run to its end, and the top reached its final database and GDS on the fourth-pass partitions and had a whole `signoff run`; a second ECO round for the partitions was written and tried, and did not converge in the time. In the sixth pass (`runs/sixth_pass.rst`) the top was built again from its floorplan on the fourth-pass partitions, with the grid's M5-to-M8 stacks cut to six rows, port buffers after the scan port gates, partition views with the shift arcs and abstracts that no longer follow the cells, and had a whole `signoff run`; the partitions' second ECO round now keeps the wires it does not change, after the ECO's extraction was found to rewrite them, and stopped on a pin without an access point (DRT-1231). `signoff/pending` lists every open check with its figure and cause.
 
 <img src="runs/cbt_final.png" width="480" alt="Top level, final database">
 
-The top's final database (561.2 x 280.8 um, fifth pass). The four WAYs stand in two columns and the LRN at the north end of the spine, with the hub's cells south of it. The pass-through stage-1 registers line the WAYs' spine edge and the stage-2 registers the LRN's east edge. The spine channels beside the LRN are wide and nearly empty.
+The top's final database (561.2 x 280.8 um, sixth pass). The four WAYs stand in two columns and the LRN at the north end of the spine, with the hub's cells south of it. The pass-through stage-1 registers line the WAYs' spine edge and the stage-2 registers the LRN's east edge. The spine channels beside the LRN are wide and nearly empty.
 
 ## Targets and results
 
@@ -14,8 +14,8 @@ Timing is at SS (0.63 V, 100 C) unless a corner is named. Figures from the first
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, routed | 833 ps, slack at least 0 | `cbt_way` setup -200 ps, hold -48 ps at FF; `cbt_lrn` setup -165 ps (snoop inputs), hold -29 ps at FF (fourth pass); `cbt` setup -252 ps at SS on the snoop header bits into `u_lrn` (262 endpoints), output setup -138 ps on the pass-through outputs (107 of 731), hold -7 ps at SS and -17 ps at FF on pass-through inputs (24 endpoints), on the partitions' views (fifth pass) | `signoff run` of each level, fourth pass at 9a76650, fifth at ff20b71 |
-| Flat timing, all levels | slack at least 0 | setup -256.3 ps at SS on the snoop header bits to `u_lrn/frame_q` (the worst path of the top's own run, through the LRN's netlist); inside each WAY -199.5 ps, inside the LRN -101.9 ps; hold -42.2 ps at SS on the pass-through inputs (-7.0 ps in the top's own `signoff` run; the difference has not been traced), and -47.7 ps at FF inside each WAY (copy A's macro enables), the WAY's own figure | `scripts/flat_timing.sh --corner slow` and `--corner fast`, fifth pass (top) on the fourth-pass partitions |
+| Core clock, routed | 833 ps, slack at least 0 | `cbt_way` setup -200 ps, hold -48 ps at FF; `cbt_lrn` setup -165 ps (snoop inputs), hold -29 ps at FF (fourth pass); `cbt` setup -252 ps at SS on the snoop header bits into `u_lrn` (262 endpoints), output setup -138 ps on the pass-through outputs (107 of 731), hold -7 ps at SS and -17 ps at FF on pass-through inputs (24 endpoints), on the partitions' views (fifth pass); sixth pass: setup -197 ps at SS on `scan_in[9]` into `u_way3`'s scan input in the functional mode (now held at 0, not yet run), output setup -252 ps on `nt_data[58]` (36 of 731), hold -16 ps at SS and -17 ps at FF on pass-through inputs | `signoff run` of each level, fourth pass at 9a76650, fifth at ff20b71, sixth at 458a49a |
+| Flat timing, all levels | slack at least 0 | sixth pass: setup -261.8 ps at SS on `u_lrn/nt_data[58]` to its port; inside each WAY -199.5 ps, inside the LRN -101.9 ps, the top's own -163.8 ps; hold -42.8 ps at SS on the pass-through inputs, -47.7 ps at FF inside each WAY. Fifth pass: setup -256.3 ps at SS on the snoop header bits to `u_lrn/frame_q` (the worst path of the top's own run, through the LRN's netlist); inside each WAY -199.5 ps, inside the LRN -101.9 ps; hold -42.2 ps at SS on the pass-through inputs (-7.0 ps in the top's own `signoff` run; the difference has not been traced), and -47.7 ps at FF inside each WAY (copy A's macro enables), the WAY's own figure | `scripts/flat_timing.sh --corner slow` and `--corner fast`, fifth and sixth pass (top) on the fourth-pass partitions |
 | Lookup latency | at most 10 cycles, 8 planned | 8 cycles, checked on every response | `signoff run signoff/cbt_way.toml` (bench) |
 | Learn rate at 70% occupancy | one per 64 cycles | 61 cycles per new key | same run |
 | WAY cells | about 20,000 | 21,764 synthesized; 22,781 with the copied select registers | first pass (`synth_cells`); third pass (e8f40a8) |
@@ -25,11 +25,11 @@ Timing is at SS (0.63 V, 100 C) unless a corner is named. Figures from the first
 | Utilization | 52% WAY, 54% LRN at the routed database | WAY 51.1%, LRN 55.5% at the final database (`scripts/measure.py utilization`) | fourth pass |
 | Outline | 2:1 | 561.2 x 280.8 um (2.0:1) | first pass |
 | Channels | at most 12 um | 8.7 to 10.8 um between the WAYs and at the die edges; the spine channels beside the LRN are about 75 um wide (open). `scripts/measure.py channels` passes because it counts the spine regions as placement areas, not as channels | fifth pass, top final database |
-| Clock skew and insertion, all registers | 100 ps, 595 ps | `clk`: 26,001 registers of all levels, insertion 421.1 to 647.9 ps (mean 486.9), skew 226.8 ps, the latest in the WAYs' flag bank (`u_way0/u_flags.bank[24]`) and the earliest in the LRN's sequencer; `apb_pclk`: 87 registers, 194.6 to 196.7 ps. The top's own `signoff` clocks check passes | `scripts/flat_timing.sh --clock`, fifth pass (top) on the fourth-pass partitions |
-| Static IR drop | 3% per rail | WAY passes `signoff` ir; LRN 1.04% VDD against its block limit of 1%; top VDD 22.4% and VSS 21.3% at the LRN's supply pins, where the block's whole current enters at one point of its M5 straps | partitions' fourth-pass runs; top `signoff run --only crossings,ir`, fifth pass |
-| DRC and LVS | no class of error beyond a stock block's | WAY: drc 4 errors and lvs 5 shorts at one SRAM pin edge, where the ECO's router left 17 violations; LRN: drc passes, lvs 2 shorts at one SRAM pin edge (13 router violations) (fourth pass); top: lvs passes (traced to the cells' pins), drc 545 M6.W.2 and 51 V7.M7.EN.1 at the grid's M5-to-M8 via stacks and the WAY's 2 M4.S.1, on 331 of 1,653 windows (fifth pass) | `signoff run` of each level |
-| Scan shift | every chain | all 16 top chains (12 through the WAYs of 1,431 and 1,432 flops, 2 through the LRN of 2,760, the top's 3,301 on `clk` and 87 on `apb_pclk`) shift through the final netlists of all levels and every scan port gate (`scripts/scan_shift.sh --level cbt`) | fifth pass (top) on the fourth-pass partitions |
-| SLVT share | at most 25% | `cbt_way` 4.7%, `cbt_lrn` 3.5%, `cbt` 16.6%, all levels 6.3% (10,164 of 161,353 cells, the WAY counted four times) (`scripts/measure.py slvt`) | fifth pass (top) on the fourth-pass partitions |
+| Clock skew and insertion, all registers | 100 ps, 595 ps | sixth pass: `clk` 26,001 registers, insertion 462.9 to 684.4 ps (mean 520.8), skew 221.5 ps; `apb_pclk` 209.8 to 212.5 ps. The top's own `signoff` clocks check fails on port skew (43 ps against 41.65 on the pass-through output registers). Fifth pass: `clk`: 26,001 registers of all levels, insertion 421.1 to 647.9 ps (mean 486.9), skew 226.8 ps, the latest in the WAYs' flag bank (`u_way0/u_flags.bank[24]`) and the earliest in the LRN's sequencer; `apb_pclk`: 87 registers, 194.6 to 196.7 ps. The top's own `signoff` clocks check passes | `scripts/flat_timing.sh --clock`, fifth and sixth pass (top) on the fourth-pass partitions |
+| Static IR drop | 3% per rail | WAY passes `signoff` ir; LRN 1.04% VDD against its block limit of 1%; top VDD 24.0% and VSS 22.9% at the LRN's supply pins (sixth pass; 22.4% and 21.3% in the fifth), where the solver takes the block's whole current at one point of its M5 straps | partitions' fourth-pass runs; top `signoff run`, sixth pass |
+| DRC and LVS | no class of error beyond a stock block's | WAY: drc 4 errors and lvs 5 shorts at one SRAM pin edge, where the ECO's router left 17 violations; LRN: drc passes, lvs 2 shorts at one SRAM pin edge (13 router violations) (fourth pass); top: lvs passes (traced to the cells' pins), drc only the WAY's 2 M4.S.1 on 331 of 1,653 windows (sixth pass; the fifth pass also had 545 M6.W.2 and 51 V7.M7.EN.1 at the grid's M5-to-M8 stacks) | `signoff run` of each level |
+| Scan shift | every chain | all 16 top chains (12 through the WAYs of 1,431 and 1,432 flops, 2 through the LRN of 2,760, the top's 3,301 on `clk` and 87 on `apb_pclk`) shift through the final netlists of all levels and every scan port gate (`scripts/scan_shift.sh --level cbt`) | fifth and sixth pass (top) on the fourth-pass partitions (all 16 chains pass in both) |
+| SLVT share | at most 25% | `cbt_way` 4.7%, `cbt_lrn` 3.5%, `cbt` 8.0%, all levels 4.9% (7,854 of 158,962 cells, the WAY counted four times) (`scripts/measure.py slvt`) | sixth pass (top) on the fourth-pass partitions |
 | Mutants | 85% of 30, 70% of 20 in control | `cbt_way` 30 of 30 and 18 of 20; `cbt_lrn` 26 of 30 and 18 of 20 (294f380); `cbt` 27 of 30 and 18 of 20 (232e397) | `signoff run ... --only mutants` |
 | Bench run time | under 40 s for all runs | 30 to 35 s on an idle machine, up to 44 s beside the physical flow | same runs |
 
@@ -44,16 +44,17 @@ Closed:
 - floorplan, power grid, scan and placement of every level, checked by `scripts/check_floorplan.py`, which fails on a closed scan port gate (`tests/cases/check_floorplan_closed_gate.sh`)
 - every level routed, streamed and run through `signoff`; the partitions again in the fourth pass, with their own scan port gates: structure, equivalence, RTL match, gate-level simulation, crossings, grid, placement, macros, power, parasitics, corners, constraints and the bench pass at both, drc at the LRN, IR drop at the WAY
 - the top to GDS on the partitions' routed views (fifth pass), with a whole `signoff` run in which size, structure, design, equivalence, RTL match, coverage, placement, bench, gate-level simulation, grid, LVS, power, parasitics, corners, clocks, routing, constraints (sdc, exceptions) and mutants pass
+- the top again from floorplan (sixth pass), with a whole `signoff` run in which, beside the checks above, constraints and macros now pass (the partitions' views carry the shift arcs, and their abstracts no longer follow the cells)
 - placed timing within -42 ps at every level
 - the WAY's floorplan: copy B's first pin channel at 18 um, with which its global route has no overflow
 - scan shift through every chain of both partitions and of the assembled design, on the final netlists of all levels; SLVT share at every level and overall (6.3%); pins on their edges at every level
 
 Open (`signoff/pending` has each with its figure):
 
-- WAY and LRN: the first ECO round repairs the routed database and then routes every net again from a new global route, and the reroute undoes much of the repair: WAY -200 ps setup and -48 ps hold at FF, LRN -165 ps (snoop inputs) and -29 ps; each router left 13 to 17 violations at one SRAM pin edge, which give the WAY's drc errors and both levels' LVS shorts. The second round (`flow/eco_incremental.tcl`, fifth pass) keeps the other nets' guides; it did not converge in the time (WAY 335 router violations after 16 rounds, then 2,899), and keeping wires instead gave the router hundreds of thousands of violations.
+- WAY and LRN: the first ECO round repairs the routed database and then routes every net again from a new global route, and the reroute undoes much of the repair: WAY -200 ps setup and -48 ps hold at FF, LRN -165 ps (snoop inputs) and -29 ps; each router left 13 to 17 violations at one SRAM pin edge, which give the WAY's drc errors and both levels' LVS shorts. The second round (`flow/eco_incremental.tcl`) now keeps every wire it does not change, since the ECO's extraction was found to rewrite the wires it read (sixth pass); the router then starts at 14,829 (WAY) and 5,947 (LRN) violations instead of 1.5 million, but stops with DRT-1231 (a pin without an access point) on an unchanged flop beside a new cell, even with the neighbours' nets routed again. Catching that error and routing again with the named cell's nets is not written yet.
 - WAY and LRN: their scan outputs come straight from the scan port gates, with no port buffer (electrical; the second round adds it); port skew 60 ps (WAY, one register) and 75 ps (LRN, `frame_q` behind its gates); the LRN's IR drop 1.04% at the notification register file
-- top: setup -252 ps on the snoop header bits into the LRN, which come from the LRN's late `frame_q` clock through hold buffers at both levels; -138 ps on pass-through outputs, whose output buffers see 0.91 ns slew over the 240 um wire; hold -7 to -17 ps on 24 pass-through inputs; 14 scan outputs unconstrained, since the partitions' views carry no scan arcs; the top's own two scan outputs without port buffers; its LEF masters date from the tree-stage views; drc at the grid's M5-to-M8 via stacks (M6 width, V7 enclosure); VDD and VSS drop 22.4% and 21.3% at the LRN's supply pins
-- clock skew over all levels 227 ps and insertion up to 648 ps against 100 and 595 (fifth pass)
+- top (sixth pass): setup -197 ps on a partition scan input in the functional mode (the constraints now hold those pins, not yet run); output setup -252 ps on the LRN's notification outputs (`nt_data`), and slew up to 0.97 ns at the pass-through and notification output buffers, whose 237 um wires cross a WAY from a buffer at the spine; hold -16 to -17 ps on pass-through inputs; port skew 43 ps on the pass-through output registers; the 14 partition scan outputs without a port buffer at the top (`flow/scan.py` now adds it, not yet built); VDD and VSS drop 24.0% and 22.9% at the LRN's supply pins, where the solver takes the block's whole current at one point; drc only the WAY's own 2 M4.S.1 (the grid's stacks now pass)
+- clock skew over all levels 221.5 ps and insertion up to 684.4 ps against 100 and 595 (sixth pass)
 - the wide spine channels against the 12 um limit, which the 2:1 outline forces with the present partition shapes
 - the ECO revision
 
@@ -69,4 +70,4 @@ Open (`signoff/pending` has each with its figure):
 
 ## Running
 
-`make ci` runs the checks of continuous integration (CI runs `.ci/run`, which calls it). `make LEVEL=cbt_way final` builds one level to GDS under `build/`, and `make signoff` builds every level, writes the partitions' views and runs the sign-off and the project's own scripts (`scripts/signoff.sh`). The last runs outside CI and has not been timed as one run. In the fourth pass the WAY took about 4.5 hours from floorplan to GDS at 4 threads (detailed routing 1.8 hours in the route stage and 1.6 in the ECO, at 6 threads), the LRN about 2.5 hours, the top's route stage 1.5 hours, and each partition's `signoff run` about 40 minutes at 3 threads. In the fifth pass the top's ECO round took 54 minutes at 6 threads (detailed route 47), its final stage and GDS about 10 minutes, and its `signoff run` 2.5 hours at 3 threads, drc most of it. The second ECO round, now part of `make final` for the partitions, has not been seen to end.
+`make ci` runs the checks of continuous integration (CI runs `.ci/run`, which calls it). `make LEVEL=cbt_way final` builds one level to GDS under `build/`, and `make signoff` builds every level, writes the partitions' views and runs the sign-off and the project's own scripts (`scripts/signoff.sh`). The last runs outside CI and has not been timed as one run. In the fourth pass the WAY took about 4.5 hours from floorplan to GDS at 4 threads (detailed routing 1.8 hours in the route stage and 1.6 in the ECO, at 6 threads), the LRN about 2.5 hours, the top's route stage 1.5 hours, and each partition's `signoff run` about 40 minutes at 3 threads. In the fifth pass the top's ECO round took 54 minutes at 6 threads (detailed route 47), its final stage and GDS about 10 minutes, and its `signoff run` 2.5 hours at 3 threads, drc most of it. The second ECO round, now part of `make final` for the partitions, has not been seen to end. In the sixth pass the top took about 2 hours 20 minutes from floorplan to GDS at 6 threads (route stage 61 minutes, detailed route 53 of them; ECO round 63 minutes, detailed route 55), and its `signoff run` 2.5 hours (9,172 s) at 3 threads.
