@@ -15,6 +15,12 @@ if {!$eco_repair} {
   puts "ECO no repair at this level"
   exit
 }
+# A level may leave the repair to the second round, which keeps the wires it does not change.
+if {[info exists eco_first_round] && !$eco_first_round} {
+  write_db $build/5_eco.odb
+  puts "ECO no first round at this level: the second round repairs the routed database"
+  exit
+}
 
 # EXTRACTED TIMING
 eco_extract $build/5_eco_routed.spef

@@ -1,4 +1,5 @@
-# Second ECO round, on the database that the first round routed again in full.
+# Second ECO round, on the database that the first round routed again in full, or on the routed
+# database itself where a level has no first round (eco_first_round 0).
 #
 # The first round repairs on the routed database, then routes every net again from a new global
 # route, whose other detours move the wires it had timed: the WAY's repair reached +0.04 ps and
@@ -98,8 +99,11 @@ set changed [eco_legalize $block]
 set touched [eco_touched $block $changed]
 set by_cells [expr {[dict size $touched] - $::eco_by_pins}]
 set by_violations 0
-if {[file exists $build/5_eco_drc.rpt]} {
-  set stream [open $build/5_eco_drc.rpt]
+# The router violations of the database this round starts from: the first round's, or the route
+# stage's where a level has no first round.
+set drc_report [expr {[file exists $build/5_eco_drc.rpt] ? "$build/5_eco_drc.rpt" : "$build/5_route_drc.rpt"}]
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
   foreach {- name} [regexp -all -inline {net:(\S+)} [read $stream]] {
     set net [$block findNet [string map {\\ {}} $name]]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
@@ -173,9 +177,10 @@ puts "ECO2 [llength $changed] cells new, resized or moved; nets routed again: [d
 write_db $build/5_eco2_unrouted.odb
 
 # DETAILED ROUTE
+# In processes of their own, which start again from the unrouted database when the router stops
+# with DRT-1231 (flow/eco_route.tcl); they write 5_eco2.odb.
 set detailed_started [clock seconds]
-set violations [route_detailed $build/5_eco2_drc.rpt $droute_end_iter]
+set violations [eco_route_retry $build/5_eco2_unrouted.odb $build/5_eco2.odb $build/5_eco2_drc.rpt 6]
 puts "ECO2 detailed route took [expr {[clock seconds] - $detailed_started}] s"
 puts "ECO2 $violations violations left by the detailed router"
 puts "ECO2 took [expr {[clock seconds] - $started}] s"
-write_db $build/5_eco2.odb

@@ -169,3 +169,47 @@ proc guide_signature {net} {
     string cat [[$guide getLayer] getName] " " [$box xMin] " " [$box yMin] " " [$box xMax] " " [$box yMax]
   }]]
 }
+
+# Detailed route of an ECO round from its unrouted database, in processes of their own
+# (flow/eco_route.tcl). The router can stop with DRT-1231 on a pin of an unchanged cell beside a
+# new one; the cell it names joins the list whose nets are routed again, and the route starts
+# again from the same database, at most attempts times. Returns the violations the router left.
+proc eco_route_retry {unrouted routed report attempts} {
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  set base [file rootname $routed]
+  set names {}
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set stream [open ${base}_drt1231.txt w]
+    puts -nonewline $stream [join $names "\n"]
+    close $stream
+    file delete -force $routed
+    set log ${base}_route_$attempt.log
+    set failed [catch {exec env LEVEL=$::env(LEVEL) ECO_ROUTE_IN=$unrouted ECO_ROUTE_OUT=$routed \
+      ECO_ROUTE_DRC=$report ECO_ROUTE_INSTS=${base}_drt1231.txt \
+      openroad -exit -no_init -threads $threads $::flow_dir/eco_route.tcl > $log 2>@1} message]
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    if {!$failed && [file exists $routed] && [regexp {ECO_ROUTE (\d+) violations} $text -> violations]} {
+      puts "ECO_ROUTE attempt $attempt routed with [llength $names] cells named by DRT-1231: $violations violations"
+      return $violations
+    }
+    set new {}
+    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $text] {
+      foreach {- inst} [regexp -all -inline {(\S+)/[^/\s]+} $line] {
+        set inst [string map {\\ {}} $inst]
+        if {[lsearch -exact $names $inst] < 0 && [lsearch -exact $new $inst] < 0} {
+          lappend new $inst
+        }
+      }
+    }
+    if {![llength $new]} {
+      puts "ECO_ROUTE attempt $attempt failed without a DRT-1231 cell to free: $message (see $log)"
+      exit 1
+    }
+    puts "ECO_ROUTE attempt $attempt stopped with DRT-1231 on [join $new {, }]"
+    lappend names {*}$new
+  }
+  puts "ECO_ROUTE no attempt of $attempts routed (see ${base}_route_*.log)"
+  exit 1
+}

@@ -38,7 +38,7 @@ PLACE_INPUTS = $(BUILD_DIR)/3_1_gpl.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tc
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(SDC_FUNC) $(FLOW_COMMON) flow/cts.tcl $(if $(filter cbt,$(LEVEL)),flow/cts_top.tcl)
 ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb $(SDC_FUNC) $(FLOW_COMMON) flow/route.tcl
 ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl
-ECO2_INPUTS = $(BUILD_DIR)/5_eco.odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco_incremental.tcl flow/extract.tcl
+ECO2_INPUTS = $(BUILD_DIR)/5_eco.odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco_incremental.tcl flow/eco_route.tcl flow/extract.tcl
 FINAL_INPUTS = $(BUILD_DIR)/5_eco2.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
 
 .PHONY: floorplan gpl place cts route eco eco2 final abstract check_floorplan check_floorplan_cases stage_force

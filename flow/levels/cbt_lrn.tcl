@@ -73,6 +73,10 @@ set repair_on_global_routes 0
 
 # ECO
 set eco_repair 1
+# The first round's whole reroute (1.6 hours of detailed routing in the WAY) moved the wires its
+# repair had timed. Since ECO rounds extract in a process of their own, keeping wires works, so
+# the second round repairs the routed database itself and routes again only what it changes.
+set eco_first_round 0
 set eco_reroute all
 set eco_max_utilization 75
 set eco_hold_margin 10            ;# hold margin of the ECO repair, for the wires its reroute moves (at 20, 6,486 LRN endpoints)
