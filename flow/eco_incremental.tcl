@@ -129,7 +129,8 @@ foreach net [$block getNets] {
 # NEIGHBOURS
 # A new or moved cell can take the access point of a pin beside it: the WAY's router stopped
 # with DRT-1231 on a flop's SI pin whose net was not touched. So the nets of every unchanged
-# cell within eco_neighbour_reach of a changed one in its row are routed again too.
+# cell within eco_neighbour_reach of a changed one in its row are routed again too. A reach of 0
+# takes none, and leaves DRT-1231 to eco_route_retry.
 set reach [expr {round($eco_neighbour_reach * $dbu)}]
 set by_row {}
 foreach inst [$block getInsts] {
@@ -140,7 +141,7 @@ foreach inst [$block getInsts] {
   dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
 set by_neighbours 0
-foreach inst $changed {
+foreach inst [expr {$eco_neighbour_reach > 0 ? $changed : {}}] {
   set box [$inst getBBox]
   if {![dict exists $by_row [$box yMin]]} {
     continue

@@ -77,6 +77,8 @@ set eco_hold_margin 10            ;# hold margin of the ECO repair, for the wire
 # The WAY's detailed route after a repair with 5 rounds of overflow repair stalled at 360 to 620
 # violations for 80 minutes; its route stage, which converged, uses 30.
 set eco_congestion_iterations 30
-# The second ECO round routes again the nets of unchanged cells this close (um) to a changed one
-# in its row, whose pins' access points a new neighbour can take (DRT-1231).
-set eco_neighbour_reach 1.0
+# The second ECO round can route again the nets of unchanged cells this close (um) to a changed
+# one in its row, whose pins' access points a new neighbour can take (DRT-1231). At 1.0 um the
+# LRN's router started at 27,923 violations and stood at 4,739 after eight rounds; the round now
+# frees only the cells that DRT-1231 names, and starts the router again.
+set eco_neighbour_reach 0.0
