@@ -49,13 +49,16 @@ step scan-cbt_lrn scripts/scan_shift.sh --level cbt_lrn --netlist build/cbt_lrn/
 step scan-cbt scripts/scan_shift.sh --level cbt --netlist build/cbt/6_final.v \
   --netlist build/cbt_way/6_final.v --netlist build/cbt_lrn/6_final.v
 step reset-x scripts/reset_x.sh
+# The command's ir check takes each partition's whole power at one node of its supply pin, so
+# the top's grid is judged here as well, with each partition's current spread over its pins.
+step ir-grid scripts/ir_grid.sh --db build/cbt/6_final.odb --spef build/cbt/6_final.spef --out build/ir
 
 # SUMMARY
 # A sign-off run passes here when its verdict is PASS, or OPEN with every miss on the pending list.
 failed=0
 for status in "$log_dir"/*.status; do
   name=$(basename "$status" .status)
-  verdict=$(grep -h "^SIGNOFF\|^MEASURE \(PASS\|FAIL\)$\|^FLAT \(PASS\|FAIL\)\|^CLOCK \(PASS\|FAIL\)\|^SCAN SHIFT \(PASS\|FAIL\)\|^RESET X" \
+  verdict=$(grep -h "^SIGNOFF\|^MEASURE \(PASS\|FAIL\)$\|^FLAT \(PASS\|FAIL\)\|^CLOCK \(PASS\|FAIL\)\|^SCAN SHIFT \(PASS\|FAIL\)\|^RESET X\|^PASS ir_grid\|^FAIL ir_grid" \
     "$log_dir/$name.log" | tail -n 1)
   if [ "$(cat "$status")" = 0 ]; then
     echo "passed $name: $verdict"
