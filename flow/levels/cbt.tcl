@@ -33,6 +33,13 @@ set pin_edges {* north lk_* south clk south rst_n south pt_in_* west pt_out_* ea
 set pin_span {south {0.0 0.5} north {0.15 0.85}}
 set pin_layer M6
 set pin_layer_vertical M7
+# The notification pins stand as one group in the middle of the north edge, over the LRN that
+# drives them. Last in the north order, they stood at x = 440 to 477 um, 120 to 235 um east of
+# the LRN, and the sixth pass missed output setup by 252 ps on nt_data (380 ps of route).
+set pin_center {nt_valid nt_ready}
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend pin_center "nt_data\[$bit\]"
+}
 set pin_order {apb_* scan_en test_mode scan_in scan_out sn_valid sn_ready sn_meta sn_header
   nt_valid nt_ready nt_data pt_in_side pt_in_data pt_out_side pt_out_data
   lk_req_valid lk_req_src_key lk_req_dst_key lk_rsp_* clk rst_n}
