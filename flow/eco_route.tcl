@@ -21,7 +21,11 @@ foreach name [split [string trim [read $stream]] "\n"] {
   if {$name eq ""} {
     continue
   }
+  # The router names the cell as the database stores it, with its brackets escaped or not.
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+  }
   if {$inst eq "NULL"} {
     puts "ECO_ROUTE cell $name not found"
     exit 1
