@@ -179,7 +179,8 @@ write_db $build/5_eco2_unrouted.odb
 
 # DETAILED ROUTE
 # In processes of their own, which start again from the unrouted database when the router stops
-# with DRT-1231 (flow/eco_route.tcl); they write 5_eco2.odb.
+# with DRT-1231 (flow/eco_route.tcl); they write 5_eco2.odb. A level with eco_route_mode fresh
+# routes the whole block again there instead of keeping the unchanged wires.
 set detailed_started [clock seconds]
 set violations [eco_route_retry $build/5_eco2_unrouted.odb $build/5_eco2.odb $build/5_eco2_drc.rpt 6]
 puts "ECO2 detailed route took [expr {[clock seconds] - $detailed_started}] s"

@@ -41,6 +41,29 @@ foreach name [split [string trim [read $stream]] "\n"] {
 close $stream
 puts "ECO_ROUTE wires taken off $freed nets on the cells named after DRT-1231"
 
+# FRESH ROUTE
+# With eco_route_mode fresh, every wire and guide is taken off and the block is routed as in the
+# route stage. Kept wires left the WAY's router at 4,101 violations after seven rounds, and the
+# ECO's own guides left the LRN's at 11,892 after two, where a fresh global route converges. The
+# repair's wires move with it, so its timing is judged again at the final stage.
+if {[info exists eco_route_mode] && $eco_route_mode eq "fresh"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    $net clearGuides
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  set started [clock seconds]
+  global_route -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file [file rootname $::env(ECO_ROUTE_OUT)]_congestion.rpt
+  puts "ECO_ROUTE fresh global route of $cleared nets took [expr {[clock seconds] - $started}] s"
+}
+
 set started [clock seconds]
 set violations [route_detailed $::env(ECO_ROUTE_DRC) $droute_end_iter]
 puts "ECO_ROUTE detailed route took [expr {[clock seconds] - $started}] s"

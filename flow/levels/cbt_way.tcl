@@ -82,3 +82,5 @@ set eco_congestion_iterations 30
 # LRN's router started at 27,923 violations and stood at 4,739 after eight rounds; the round now
 # frees only the cells that DRT-1231 names, and starts the router again.
 set eco_neighbour_reach 0.0
+# The round's detailed route: kept (every unchanged wire stays) or fresh (a new global route).
+set eco_route_mode fresh
