@@ -303,3 +303,66 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - not run (incremental)
      - 5,947 in round 1
      - not measured
+   * - seventh pass (2edf2b0)
+     - ``cbt_way``
+     - route stage, on global routes and after detailed route
+     - -406.8 (global routes)
+     - -19.3
+     - -85.5 (SS, global routes)
+     - not read
+     - 5 router violations after 30 rounds
+     - not measured
+   * - seventh pass (2edf2b0)
+     - ``cbt_lrn``
+     - route stage, on global routes and after detailed route
+     - -37.5 (global routes)
+     - -1.4
+     - -65.8 (SS, global routes)
+     - not read
+     - 0 router violations after 8 rounds
+     - not measured
+   * - seventh pass (7b8d4be)
+     - ``cbt_way``
+     - ECO round, repair on the routed database, kept wires
+     - 0.0 (repair estimate)
+     - 0.0 (estimate)
+     - +6.0 (estimate)
+     - not run (incremental)
+     - 4,101 after 7 rounds (stopped)
+     - not measured
+   * - seventh pass (7b8d4be)
+     - ``cbt_lrn``
+     - ECO round, repair on the routed database, kept wires
+     - +2.1 (repair estimate)
+     - 0.0 (estimate)
+     - +6.0 (estimate)
+     - not run (incremental)
+     - 8,849 after 2 rounds, then DRT-1231 (stopped)
+     - not measured
+   * - seventh pass (1b82a7a)
+     - ``cbt_way``
+     - ECO round, fresh route of the repaired block
+     - see ``runs/seventh_pass.rst``
+     -
+     -
+     - not read
+     - 134 after 14 rounds (running)
+     - not measured
+   * - seventh pass (1b82a7a)
+     - ``cbt_lrn``
+     - ECO round, fresh route of the repaired block
+     - not measured
+     -
+     -
+     - not read
+     - 3,975 after 6 rounds (running)
+     - not measured
+   * - seventh pass, trial (4_cts views)
+     - ``cbt``
+     - placement and clock tree
+     - -36.2 (placement, ideal), -54.4 (tree)
+     - -1.4 (placement), -1.7 (tree)
+     - +31.7 (placement), +5.0 (tree)
+     - not run
+     - not run
+     - not measured

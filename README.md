@@ -2,7 +2,7 @@
 
 Aplite-CBT is the wireless client binding table of the campus switch ASIC, in ASAP7 at 1.2 GHz. For every packet it looks up the source and the destination key (a 12-bit VLAN and an IPv4 address) and returns a hit bit, a 16-bit group tag and a 10-bit access point eight cycles later. The bindings sit in a four-way cuckoo table of 2,048 entries with an eight-entry stash, and new bindings are learned from snooped DHCP, ARP and roam frames. The block also carries the parser's 576-bit pass-through bus across the die. It is built as a top (`cbt`) with two hardened partitions: `cbt_way`, placed four times, and `cbt_lrn`, the learner.
 
-The design is not signed off. Every level has been routed and streamed and has had a whole `signoff` run. In the fourth pass (`runs/fourth_pass.rst`) both partitions were built again with their own scan port gates, to GDS, with a whole `signoff` run each. In the fifth pass (`runs/fifth_pass.rst`) the top's ECO round on the partitions' routed views was run to its end, and the top reached its final database and GDS on the fourth-pass partitions and had a whole `signoff run`; a second ECO round for the partitions was written and tried, and did not converge in the time. In the sixth pass (`runs/sixth_pass.rst`) the top was built again from its floorplan on the fourth-pass partitions, with the grid's M5-to-M8 stacks cut to six rows, port buffers after the scan port gates, partition views with the shift arcs and abstracts that no longer follow the cells, and had a whole `signoff run`; the partitions' second ECO round now keeps the wires it does not change, after the ECO's extraction was found to rewrite them, and stopped on a pin without an access point (DRT-1231). `signoff/pending` lists every open check with its figure and cause.
+The design is not signed off. Every level has been routed and streamed and has had a whole `signoff` run. In the fourth pass (`runs/fourth_pass.rst`) both partitions were built again with their own scan port gates, to GDS, with a whole `signoff` run each. In the fifth pass (`runs/fifth_pass.rst`) the top's ECO round on the partitions' routed views was run to its end, and the top reached its final database and GDS on the fourth-pass partitions and had a whole `signoff run`; a second ECO round for the partitions was written and tried, and did not converge in the time. In the sixth pass (`runs/sixth_pass.rst`) the top was built again from its floorplan on the fourth-pass partitions, with the grid's M5-to-M8 stacks cut to six rows, port buffers after the scan port gates, partition views with the shift arcs and abstracts that no longer follow the cells, and had a whole `signoff run`; the partitions' second ECO round now keeps the wires it does not change, after the ECO's extraction was found to rewrite them, and stopped on a pin without an access point (DRT-1231). In the seventh pass (`runs/seventh_pass.rst`) both partitions were built again from synthesis on a new machine; their ECO round now repairs the routed database itself and routes the repaired block afresh, after kept wires left the routers at thousands of violations, and the top was taken to its clock tree as a trial on the partitions' clock-tree views, with the notification pins moved over the LRN. The top's grid has an IR check of its own (`scripts/ir_grid.sh`), since `signoff`'s ir check takes a partition's whole power at one node. `signoff/pending` lists every open check with its figure and cause.
 
 <img src="runs/cbt_final.png" width="480" alt="Top level, final database">
 
@@ -26,7 +26,7 @@ Timing is at SS (0.63 V, 100 C) unless a corner is named. Figures from the first
 | Outline | 2:1 | 561.2 x 280.8 um (2.0:1) | first pass |
 | Channels | at most 12 um | 8.7 to 10.8 um between the WAYs and at the die edges; the spine channels beside the LRN are about 75 um wide (open). `scripts/measure.py channels` passes because it counts the spine regions as placement areas, not as channels | fifth pass, top final database |
 | Clock skew and insertion, all registers | 100 ps, 595 ps | sixth pass: `clk` 26,001 registers, insertion 462.9 to 684.4 ps (mean 520.8), skew 221.5 ps; `apb_pclk` 209.8 to 212.5 ps. The top's own `signoff` clocks check fails on port skew (43 ps against 41.65 on the pass-through output registers). Fifth pass: `clk`: 26,001 registers of all levels, insertion 421.1 to 647.9 ps (mean 486.9), skew 226.8 ps, the latest in the WAYs' flag bank (`u_way0/u_flags.bank[24]`) and the earliest in the LRN's sequencer; `apb_pclk`: 87 registers, 194.6 to 196.7 ps. The top's own `signoff` clocks check passes | `scripts/flat_timing.sh --clock`, fifth and sixth pass (top) on the fourth-pass partitions |
-| Static IR drop | 3% per rail | WAY passes `signoff` ir; LRN 1.04% VDD against its block limit of 1%; top VDD 24.0% and VSS 22.9% at the LRN's supply pins (sixth pass; 22.4% and 21.3% in the fifth), where the solver takes the block's whole current at one point of its M5 straps | partitions' fourth-pass runs; top `signoff run`, sixth pass |
+| Static IR drop | 3% per rail | WAY passes `signoff` ir; LRN 1.04% VDD against its block limit of 1%; top VDD 24.0% and VSS 22.9% at the LRN's supply pins (sixth pass; 22.4% and 21.3% in the fifth), where the command takes the block's whole current at one point of its M5 straps (a 'tool:' row). With each partition's power spread over its pins, the top's grid drops VDD 4.41% and VSS 3.23% against 2%, at the die's east edge and south strip, which the bump array leaves without a bump of the rail | partitions' fourth-pass runs; top `signoff run`, sixth pass; `scripts/ir_grid.sh` on the seventh pass's trial placement of the top |
 | DRC and LVS | no class of error beyond a stock block's | WAY: drc 4 errors and lvs 5 shorts at one SRAM pin edge, where the ECO's router left 17 violations; LRN: drc passes, lvs 2 shorts at one SRAM pin edge (13 router violations) (fourth pass); top: lvs passes (traced to the cells' pins), drc only the WAY's 2 M4.S.1 on 331 of 1,653 windows (sixth pass; the fifth pass also had 545 M6.W.2 and 51 V7.M7.EN.1 at the grid's M5-to-M8 stacks) | `signoff run` of each level |
 | Scan shift | every chain | all 16 top chains (12 through the WAYs of 1,431 and 1,432 flops, 2 through the LRN of 2,760, the top's 3,301 on `clk` and 87 on `apb_pclk`) shift through the final netlists of all levels and every scan port gate (`scripts/scan_shift.sh --level cbt`) | fifth and sixth pass (top) on the fourth-pass partitions (all 16 chains pass in both) |
 | SLVT share | at most 25% | `cbt_way` 4.7%, `cbt_lrn` 3.5%, `cbt` 8.0%, all levels 4.9% (7,854 of 158,962 cells, the WAY counted four times) (`scripts/measure.py slvt`) | sixth pass (top) on the fourth-pass partitions |
@@ -51,9 +51,9 @@ Closed:
 
 Open (`signoff/pending` has each with its figure):
 
-- WAY and LRN: the first ECO round repairs the routed database and then routes every net again from a new global route, and the reroute undoes much of the repair: WAY -200 ps setup and -48 ps hold at FF, LRN -165 ps (snoop inputs) and -29 ps; each router left 13 to 17 violations at one SRAM pin edge, which give the WAY's drc errors and both levels' LVS shorts. The second round (`flow/eco_incremental.tcl`) now keeps every wire it does not change, since the ECO's extraction was found to rewrite the wires it read (sixth pass); the router then starts at 14,829 (WAY) and 5,947 (LRN) violations instead of 1.5 million, but stops with DRT-1231 (a pin without an access point) on an unchanged flop beside a new cell, even with the neighbours' nets routed again. Catching that error and routing again with the named cell's nets is not written yet.
+- WAY and LRN: the ECO round. Kept wires (`eco_route_mode kept`) left the seventh pass's routers at 4,101 (WAY) and 4,739 (LRN) violations after seven rounds, with DRT-1231 on unchanged scan flops beside new cells, which the round now frees and routes again. The partitions now route the repaired block afresh, so the repair's wires move and its timing is judged again only at the final stage. The seventh pass's fresh routes are recorded in `runs/seventh_pass.rst`; the LRN's converges far slower than its route stage did (4,324 after five rounds against 5). The fourth-pass databases, on which the top's sixth pass stands, have WAY -200 ps setup and -48 ps hold at FF, LRN -165 ps and -29 ps, and 13 to 17 router violations at one SRAM pin edge each (the WAY's drc errors, both levels' LVS shorts)
 - WAY and LRN: their scan outputs come straight from the scan port gates, with no port buffer (electrical; the second round adds it); port skew 60 ps (WAY, one register) and 75 ps (LRN, `frame_q` behind its gates); the LRN's IR drop 1.04% at the notification register file
-- top (sixth pass): setup -197 ps on a partition scan input in the functional mode (the constraints now hold those pins, not yet run); output setup -252 ps on the LRN's notification outputs (`nt_data`), and slew up to 0.97 ns at the pass-through and notification output buffers, whose 237 um wires cross a WAY from a buffer at the spine; hold -16 to -17 ps on pass-through inputs; port skew 43 ps on the pass-through output registers; the 14 partition scan outputs without a port buffer at the top (`flow/scan.py` now adds it, not yet built); VDD and VSS drop 24.0% and 22.9% at the LRN's supply pins, where the solver takes the block's whole current at one point; drc only the WAY's own 2 M4.S.1 (the grid's stacks now pass)
+- top (sixth pass): setup -197 ps on a partition scan input in the functional mode (the constraints now hold those pins, not yet run); output setup -252 ps on the LRN's notification outputs (`nt_data`; the pins now stand over the LRN, one 52.9 ps buffer from its pins on the seventh pass's trial placement, not yet routed), and slew up to 0.97 ns at the pass-through and notification output buffers, whose 237 um wires cross a WAY from a buffer at the spine; hold -16 to -17 ps on pass-through inputs; port skew 43 ps on the pass-through output registers; the 14 partition scan outputs without a port buffer at the top (`flow/scan.py` now adds it, not yet built); VDD and VSS drop 24.0% and 22.9% at the LRN's supply pins, where the command takes the block's whole current at one point, and 4.41% and 3.23% with the current spread (`scripts/ir_grid.sh`, trial placement); drc only the WAY's own 2 M4.S.1 (the grid's stacks now pass)
 - clock skew over all levels 221.5 ps and insertion up to 684.4 ps against 100 and 595 (sixth pass)
 - the wide spine channels against the 12 um limit, which the 2:1 outline forces with the present partition shapes
 - the ECO revision
@@ -61,6 +61,7 @@ Open (`signoff/pending` has each with its figure):
 ## Tools
 
 - `signoff`, installed on the machine, is the project's sign-off (`signoff help`)
+- `scripts/ir_grid.sh` stands in for `signoff`'s ir check at the top, which takes a partition's whole power at one node of its supply pin; it fails on too few bumps and stops on a bump off its strap (`tests/cases/ir_grid_*.sh`, which need a placed top)
 - Yosys with its built-in `read_slang`, for synthesis
 - OpenROAD, with its Python interface for the OpenDB scripts
 - Verilator for the testbench, and Icarus Verilog for `scripts/reset_x.sh`
