@@ -355,7 +355,7 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      -
      -
      - not read
-     - 3,975 after 6 rounds (running)
+     - 3,798 after 7 rounds (stopped)
      - not measured
    * - seventh pass, trial (4_cts views)
      - ``cbt``

@@ -83,8 +83,9 @@ again from ``5_eco2_unrouted.odb`` with the cell that DRT-1231 names freed. The 
      - 12,982, 5,368, 4,739, 1,490, 873, 652, 499, 402, 317, 242, 207, 200, 185, 134, ...
      - converging like the route stage (12,133, 4,950, 4,272, 1,043, 576, 434 ...); see the end
    * - LRN, fresh global route (234 s) and detailed route
-     - 14,922, 7,437, 7,123, 4,821, 4,324, 3,975, ...
-     - far slower than its route stage (7,108, 1,784, 1,397, 66, 5, 3, 3, 0); see the end
+     - 14,922, 7,437, 7,123, 4,821, 4,324, 3,975, 3,798
+     - far slower than its route stage (7,108, 1,784, 1,397, 66, 5, 3, 3, 0); stopped after
+       round 6 to leave the machine to the WAY's run
 
 Kept wires start the router far higher than the route stage's fresh route and then fall by a few
 per cent a round, so the partitions now route the repaired block afresh (``eco_route_mode
