@@ -71,4 +71,4 @@ Open (`signoff/pending` has each with its figure):
 
 ## Running
 
-`make ci` runs the checks of continuous integration (CI runs `.ci/run`, which calls it). `make LEVEL=cbt_way final` builds one level to GDS under `build/`, and `make signoff` builds every level, writes the partitions' views and runs the sign-off and the project's own scripts (`scripts/signoff.sh`). The last runs outside CI and has not been timed as one run. In the fourth pass the WAY took about 4.5 hours from floorplan to GDS at 4 threads (detailed routing 1.8 hours in the route stage and 1.6 in the ECO, at 6 threads), the LRN about 2.5 hours, the top's route stage 1.5 hours, and each partition's `signoff run` about 40 minutes at 3 threads. In the fifth pass the top's ECO round took 54 minutes at 6 threads (detailed route 47), its final stage and GDS about 10 minutes, and its `signoff run` 2.5 hours at 3 threads, drc most of it. The second ECO round, now part of `make final` for the partitions, has not been seen to end. In the sixth pass the top took about 2 hours 20 minutes from floorplan to GDS at 6 threads (route stage 61 minutes, detailed route 53 of them; ECO round 63 minutes, detailed route 55), and its `signoff run` 2.5 hours (9,172 s) at 3 threads. In the seventh pass, on an empty build folder, synthesis of all three levels took under a minute, each partition's floorplan to clock tree about 15 minutes, and the route stage 2 hours 2 minutes for the WAY at 8 threads (detailed route 7,143 s) and 25 minutes for the LRN at 6 threads; the ECO round's fresh route of the WAY ran about 2 hours, and the LRN's did not converge in the time.
+`make ci` runs the checks of continuous integration (CI runs `.ci/run`, which calls it). `make LEVEL=cbt_way final` builds one level to GDS under `build/`, and `make signoff` builds every level, writes the partitions' views and runs the sign-off and the project's own scripts (`scripts/signoff.sh`). The last runs outside CI and has not been timed as one run. In the fourth pass the WAY took about 4.5 hours from floorplan to GDS at 4 threads (detailed routing 1.8 hours in the route stage and 1.6 in the ECO, at 6 threads), the LRN about 2.5 hours, the top's route stage 1.5 hours, and each partition's `signoff run` about 40 minutes at 3 threads. In the fifth pass the top's ECO round took 54 minutes at 6 threads (detailed route 47), its final stage and GDS about 10 minutes, and its `signoff run` 2.5 hours at 3 threads, drc most of it. The second ECO round, now part of `make final` for the partitions, has not been seen to end. In the sixth pass the top took about 2 hours 20 minutes from floorplan to GDS at 6 threads (route stage 61 minutes, detailed route 53 of them; ECO round 63 minutes, detailed route 55), and its `signoff run` 2.5 hours (9,172 s) at 3 threads. In the seventh pass, on an empty build folder, synthesis of all three levels took under a minute, each partition's floorplan to clock tree about 15 minutes, and the route stage 2 hours 2 minutes for the WAY at 8 threads (detailed route 7,143 s) and 25 minutes for the LRN at 6 threads; the ECO round's fresh route of the WAY had run 1 hour 40 minutes (124 violations after 16 rounds) when this was written, and the LRN's was stopped after 6 rounds at 3,798.
