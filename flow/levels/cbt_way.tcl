@@ -41,7 +41,10 @@ set scan_port_gates 1          ;# scan ports held constant in the functional mod
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M5
-set min_clock_routing_layer M2
+# Clock nets route on M4 and M5, where the tree was built for (set_wire_rc -clock -layer M5).
+# Routed from M2, the LRN's root net reached the snoop register's gate buffer in 139.9 ps at FF
+# (seventh pass, clkbuf_gate_2), 73 ps after the registers' mean, and 2,081 endpoints missed hold.
+set min_clock_routing_layer M4
 set routing_adjustment 0.25
 
 # PLACEMENT
