@@ -221,14 +221,16 @@ Power feed
 ----------
 
 The chip feeds VDD and VSS through bumps on M9, each rail every 50 um in both
-directions, VSS offset from VDD by 25 um in x and in y. The top's sign-off
-takes these bumps as its power sources, so the top's M9 straps, which run north
-to south, must pass under them: VDD at x = 25 + 50k um and VSS at
-x = 50 + 50k um. M9 is thin, and a bump taken as a single point overstates the
-drop near it, so each bump feeds its strap at five points 4 um apart under its
-16 um pad. ``scripts/bumps.py`` prints the list for a given die size. The list
-in ``signoff/cbt.toml`` is for the first estimate of 540 x 270 um and must be
-printed again for the die at 512 entries, which is being redrawn.
+directions. The top's sign-off takes these bumps as its power sources, so the
+top's M9 straps, which run north to south every 12.5 um, must pass under them:
+VDD bumps at x = 35.36 + 50k um, y = 25 + 50k um, and VSS bumps at
+x = 7.16 + 50k um, y = 15 + 50k um, from the die's south-west corner. This
+offset leaves no die edge more than 36 um from a bump of either rail; with VDD
+at x = 10.36 + 50k um the east 51 um of the die had no VDD column. M9 is thin,
+and a bump taken as a single point overstates the drop near it, so each bump
+feeds its strap at five points 4 um apart under its 16 um pad.
+``scripts/bumps.py`` prints the list for a given die size, and the list in
+``signoff/cbt.toml`` is its output for the die of 561.2 x 280.8 um.
 
 Static IR drop is shared between the levels because their drops add: 2% to the
 top and 1% to each partition. The partitions take 3 mW for each

@@ -93,123 +93,140 @@ reason = "The bridge starts an access from apb_psel in its setup phase and canno
 # Each bump feeds its strap at five points under its 16 um pad.
 [power]
 sources.VDD = [
-  ["M9", 10.36, 17.0], ["M9", 10.36, 21.0], ["M9", 10.36, 25.0], ["M9", 10.36, 29.0], ["M9", 10.36, 33.0],
-  ["M9", 10.36, 67.0], ["M9", 10.36, 71.0], ["M9", 10.36, 75.0], ["M9", 10.36, 79.0], ["M9", 10.36, 83.0],
-  ["M9", 10.36, 117.0], ["M9", 10.36, 121.0], ["M9", 10.36, 125.0], ["M9", 10.36, 129.0], ["M9", 10.36, 133.0],
-  ["M9", 10.36, 167.0], ["M9", 10.36, 171.0], ["M9", 10.36, 175.0], ["M9", 10.36, 179.0], ["M9", 10.36, 183.0],
-  ["M9", 10.36, 217.0], ["M9", 10.36, 221.0], ["M9", 10.36, 225.0], ["M9", 10.36, 229.0], ["M9", 10.36, 233.0],
-  ["M9", 10.36, 267.0], ["M9", 10.36, 271.0], ["M9", 10.36, 275.0], ["M9", 60.36, 17.0], ["M9", 60.36, 21.0],
-  ["M9", 60.36, 25.0], ["M9", 60.36, 29.0], ["M9", 60.36, 33.0], ["M9", 60.36, 67.0], ["M9", 60.36, 71.0],
-  ["M9", 60.36, 75.0], ["M9", 60.36, 79.0], ["M9", 60.36, 83.0], ["M9", 60.36, 117.0], ["M9", 60.36, 121.0],
-  ["M9", 60.36, 125.0], ["M9", 60.36, 129.0], ["M9", 60.36, 133.0], ["M9", 60.36, 167.0], ["M9", 60.36, 171.0],
-  ["M9", 60.36, 175.0], ["M9", 60.36, 179.0], ["M9", 60.36, 183.0], ["M9", 60.36, 217.0], ["M9", 60.36, 221.0],
-  ["M9", 60.36, 225.0], ["M9", 60.36, 229.0], ["M9", 60.36, 233.0], ["M9", 60.36, 267.0], ["M9", 60.36, 271.0],
-  ["M9", 60.36, 275.0], ["M9", 110.36, 17.0], ["M9", 110.36, 21.0], ["M9", 110.36, 25.0], ["M9", 110.36, 29.0],
-  ["M9", 110.36, 33.0], ["M9", 110.36, 67.0], ["M9", 110.36, 71.0], ["M9", 110.36, 75.0], ["M9", 110.36, 79.0],
-  ["M9", 110.36, 83.0], ["M9", 110.36, 117.0], ["M9", 110.36, 121.0], ["M9", 110.36, 125.0], ["M9", 110.36, 129.0],
-  ["M9", 110.36, 133.0], ["M9", 110.36, 167.0], ["M9", 110.36, 171.0], ["M9", 110.36, 175.0], ["M9", 110.36, 179.0],
-  ["M9", 110.36, 183.0], ["M9", 110.36, 217.0], ["M9", 110.36, 221.0], ["M9", 110.36, 225.0], ["M9", 110.36, 229.0],
-  ["M9", 110.36, 233.0], ["M9", 110.36, 267.0], ["M9", 110.36, 271.0], ["M9", 110.36, 275.0], ["M9", 160.36, 17.0],
-  ["M9", 160.36, 21.0], ["M9", 160.36, 25.0], ["M9", 160.36, 29.0], ["M9", 160.36, 33.0], ["M9", 160.36, 67.0],
-  ["M9", 160.36, 71.0], ["M9", 160.36, 75.0], ["M9", 160.36, 79.0], ["M9", 160.36, 83.0], ["M9", 160.36, 117.0],
-  ["M9", 160.36, 121.0], ["M9", 160.36, 125.0], ["M9", 160.36, 129.0], ["M9", 160.36, 133.0], ["M9", 160.36, 167.0],
-  ["M9", 160.36, 171.0], ["M9", 160.36, 175.0], ["M9", 160.36, 179.0], ["M9", 160.36, 183.0], ["M9", 160.36, 217.0],
-  ["M9", 160.36, 221.0], ["M9", 160.36, 225.0], ["M9", 160.36, 229.0], ["M9", 160.36, 233.0], ["M9", 160.36, 267.0],
-  ["M9", 160.36, 271.0], ["M9", 160.36, 275.0], ["M9", 210.36, 17.0], ["M9", 210.36, 21.0], ["M9", 210.36, 25.0],
-  ["M9", 210.36, 29.0], ["M9", 210.36, 33.0], ["M9", 210.36, 67.0], ["M9", 210.36, 71.0], ["M9", 210.36, 75.0],
-  ["M9", 210.36, 79.0], ["M9", 210.36, 83.0], ["M9", 210.36, 117.0], ["M9", 210.36, 121.0], ["M9", 210.36, 125.0],
-  ["M9", 210.36, 129.0], ["M9", 210.36, 133.0], ["M9", 210.36, 167.0], ["M9", 210.36, 171.0], ["M9", 210.36, 175.0],
-  ["M9", 210.36, 179.0], ["M9", 210.36, 183.0], ["M9", 210.36, 217.0], ["M9", 210.36, 221.0], ["M9", 210.36, 225.0],
-  ["M9", 210.36, 229.0], ["M9", 210.36, 233.0], ["M9", 210.36, 267.0], ["M9", 210.36, 271.0], ["M9", 210.36, 275.0],
-  ["M9", 260.36, 17.0], ["M9", 260.36, 21.0], ["M9", 260.36, 25.0], ["M9", 260.36, 29.0], ["M9", 260.36, 33.0],
-  ["M9", 260.36, 67.0], ["M9", 260.36, 71.0], ["M9", 260.36, 75.0], ["M9", 260.36, 79.0], ["M9", 260.36, 83.0],
-  ["M9", 260.36, 117.0], ["M9", 260.36, 121.0], ["M9", 260.36, 125.0], ["M9", 260.36, 129.0], ["M9", 260.36, 133.0],
-  ["M9", 260.36, 167.0], ["M9", 260.36, 171.0], ["M9", 260.36, 175.0], ["M9", 260.36, 179.0], ["M9", 260.36, 183.0],
-  ["M9", 260.36, 217.0], ["M9", 260.36, 221.0], ["M9", 260.36, 225.0], ["M9", 260.36, 229.0], ["M9", 260.36, 233.0],
-  ["M9", 260.36, 267.0], ["M9", 260.36, 271.0], ["M9", 260.36, 275.0], ["M9", 310.36, 17.0], ["M9", 310.36, 21.0],
-  ["M9", 310.36, 25.0], ["M9", 310.36, 29.0], ["M9", 310.36, 33.0], ["M9", 310.36, 67.0], ["M9", 310.36, 71.0],
-  ["M9", 310.36, 75.0], ["M9", 310.36, 79.0], ["M9", 310.36, 83.0], ["M9", 310.36, 117.0], ["M9", 310.36, 121.0],
-  ["M9", 310.36, 125.0], ["M9", 310.36, 129.0], ["M9", 310.36, 133.0], ["M9", 310.36, 167.0], ["M9", 310.36, 171.0],
-  ["M9", 310.36, 175.0], ["M9", 310.36, 179.0], ["M9", 310.36, 183.0], ["M9", 310.36, 217.0], ["M9", 310.36, 221.0],
-  ["M9", 310.36, 225.0], ["M9", 310.36, 229.0], ["M9", 310.36, 233.0], ["M9", 310.36, 267.0], ["M9", 310.36, 271.0],
-  ["M9", 310.36, 275.0], ["M9", 360.36, 17.0], ["M9", 360.36, 21.0], ["M9", 360.36, 25.0], ["M9", 360.36, 29.0],
-  ["M9", 360.36, 33.0], ["M9", 360.36, 67.0], ["M9", 360.36, 71.0], ["M9", 360.36, 75.0], ["M9", 360.36, 79.0],
-  ["M9", 360.36, 83.0], ["M9", 360.36, 117.0], ["M9", 360.36, 121.0], ["M9", 360.36, 125.0], ["M9", 360.36, 129.0],
-  ["M9", 360.36, 133.0], ["M9", 360.36, 167.0], ["M9", 360.36, 171.0], ["M9", 360.36, 175.0], ["M9", 360.36, 179.0],
-  ["M9", 360.36, 183.0], ["M9", 360.36, 217.0], ["M9", 360.36, 221.0], ["M9", 360.36, 225.0], ["M9", 360.36, 229.0],
-  ["M9", 360.36, 233.0], ["M9", 360.36, 267.0], ["M9", 360.36, 271.0], ["M9", 360.36, 275.0], ["M9", 410.36, 17.0],
-  ["M9", 410.36, 21.0], ["M9", 410.36, 25.0], ["M9", 410.36, 29.0], ["M9", 410.36, 33.0], ["M9", 410.36, 67.0],
-  ["M9", 410.36, 71.0], ["M9", 410.36, 75.0], ["M9", 410.36, 79.0], ["M9", 410.36, 83.0], ["M9", 410.36, 117.0],
-  ["M9", 410.36, 121.0], ["M9", 410.36, 125.0], ["M9", 410.36, 129.0], ["M9", 410.36, 133.0], ["M9", 410.36, 167.0],
-  ["M9", 410.36, 171.0], ["M9", 410.36, 175.0], ["M9", 410.36, 179.0], ["M9", 410.36, 183.0], ["M9", 410.36, 217.0],
-  ["M9", 410.36, 221.0], ["M9", 410.36, 225.0], ["M9", 410.36, 229.0], ["M9", 410.36, 233.0], ["M9", 410.36, 267.0],
-  ["M9", 410.36, 271.0], ["M9", 410.36, 275.0], ["M9", 460.36, 17.0], ["M9", 460.36, 21.0], ["M9", 460.36, 25.0],
-  ["M9", 460.36, 29.0], ["M9", 460.36, 33.0], ["M9", 460.36, 67.0], ["M9", 460.36, 71.0], ["M9", 460.36, 75.0],
-  ["M9", 460.36, 79.0], ["M9", 460.36, 83.0], ["M9", 460.36, 117.0], ["M9", 460.36, 121.0], ["M9", 460.36, 125.0],
-  ["M9", 460.36, 129.0], ["M9", 460.36, 133.0], ["M9", 460.36, 167.0], ["M9", 460.36, 171.0], ["M9", 460.36, 175.0],
-  ["M9", 460.36, 179.0], ["M9", 460.36, 183.0], ["M9", 460.36, 217.0], ["M9", 460.36, 221.0], ["M9", 460.36, 225.0],
-  ["M9", 460.36, 229.0], ["M9", 460.36, 233.0], ["M9", 460.36, 267.0], ["M9", 460.36, 271.0], ["M9", 460.36, 275.0],
-  ["M9", 510.36, 17.0], ["M9", 510.36, 21.0], ["M9", 510.36, 25.0], ["M9", 510.36, 29.0], ["M9", 510.36, 33.0],
-  ["M9", 510.36, 67.0], ["M9", 510.36, 71.0], ["M9", 510.36, 75.0], ["M9", 510.36, 79.0], ["M9", 510.36, 83.0],
-  ["M9", 510.36, 117.0], ["M9", 510.36, 121.0], ["M9", 510.36, 125.0], ["M9", 510.36, 129.0], ["M9", 510.36, 133.0],
-  ["M9", 510.36, 167.0], ["M9", 510.36, 171.0], ["M9", 510.36, 175.0], ["M9", 510.36, 179.0], ["M9", 510.36, 183.0],
-  ["M9", 510.36, 217.0], ["M9", 510.36, 221.0], ["M9", 510.36, 225.0], ["M9", 510.36, 229.0], ["M9", 510.36, 233.0],
-  ["M9", 510.36, 267.0], ["M9", 510.36, 271.0], ["M9", 510.36, 275.0],
+  ["M9", 35.36, 17.0], ["M9", 35.36, 21.0], ["M9", 35.36, 25.0], ["M9", 35.36, 29.0], ["M9", 35.36, 33.0],
+  ["M9", 35.36, 67.0], ["M9", 35.36, 71.0], ["M9", 35.36, 75.0], ["M9", 35.36, 79.0], ["M9", 35.36, 83.0],
+  ["M9", 35.36, 117.0], ["M9", 35.36, 121.0], ["M9", 35.36, 125.0], ["M9", 35.36, 129.0], ["M9", 35.36, 133.0],
+  ["M9", 35.36, 167.0], ["M9", 35.36, 171.0], ["M9", 35.36, 175.0], ["M9", 35.36, 179.0], ["M9", 35.36, 183.0],
+  ["M9", 35.36, 217.0], ["M9", 35.36, 221.0], ["M9", 35.36, 225.0], ["M9", 35.36, 229.0], ["M9", 35.36, 233.0],
+  ["M9", 35.36, 267.0], ["M9", 35.36, 271.0], ["M9", 35.36, 275.0], ["M9", 85.36, 17.0], ["M9", 85.36, 21.0],
+  ["M9", 85.36, 25.0], ["M9", 85.36, 29.0], ["M9", 85.36, 33.0], ["M9", 85.36, 67.0], ["M9", 85.36, 71.0],
+  ["M9", 85.36, 75.0], ["M9", 85.36, 79.0], ["M9", 85.36, 83.0], ["M9", 85.36, 117.0], ["M9", 85.36, 121.0],
+  ["M9", 85.36, 125.0], ["M9", 85.36, 129.0], ["M9", 85.36, 133.0], ["M9", 85.36, 167.0], ["M9", 85.36, 171.0],
+  ["M9", 85.36, 175.0], ["M9", 85.36, 179.0], ["M9", 85.36, 183.0], ["M9", 85.36, 217.0], ["M9", 85.36, 221.0],
+  ["M9", 85.36, 225.0], ["M9", 85.36, 229.0], ["M9", 85.36, 233.0], ["M9", 85.36, 267.0], ["M9", 85.36, 271.0],
+  ["M9", 85.36, 275.0], ["M9", 135.36, 17.0], ["M9", 135.36, 21.0], ["M9", 135.36, 25.0], ["M9", 135.36, 29.0],
+  ["M9", 135.36, 33.0], ["M9", 135.36, 67.0], ["M9", 135.36, 71.0], ["M9", 135.36, 75.0], ["M9", 135.36, 79.0],
+  ["M9", 135.36, 83.0], ["M9", 135.36, 117.0], ["M9", 135.36, 121.0], ["M9", 135.36, 125.0], ["M9", 135.36, 129.0],
+  ["M9", 135.36, 133.0], ["M9", 135.36, 167.0], ["M9", 135.36, 171.0], ["M9", 135.36, 175.0], ["M9", 135.36, 179.0],
+  ["M9", 135.36, 183.0], ["M9", 135.36, 217.0], ["M9", 135.36, 221.0], ["M9", 135.36, 225.0], ["M9", 135.36, 229.0],
+  ["M9", 135.36, 233.0], ["M9", 135.36, 267.0], ["M9", 135.36, 271.0], ["M9", 135.36, 275.0], ["M9", 185.36, 17.0],
+  ["M9", 185.36, 21.0], ["M9", 185.36, 25.0], ["M9", 185.36, 29.0], ["M9", 185.36, 33.0], ["M9", 185.36, 67.0],
+  ["M9", 185.36, 71.0], ["M9", 185.36, 75.0], ["M9", 185.36, 79.0], ["M9", 185.36, 83.0], ["M9", 185.36, 117.0],
+  ["M9", 185.36, 121.0], ["M9", 185.36, 125.0], ["M9", 185.36, 129.0], ["M9", 185.36, 133.0], ["M9", 185.36, 167.0],
+  ["M9", 185.36, 171.0], ["M9", 185.36, 175.0], ["M9", 185.36, 179.0], ["M9", 185.36, 183.0], ["M9", 185.36, 217.0],
+  ["M9", 185.36, 221.0], ["M9", 185.36, 225.0], ["M9", 185.36, 229.0], ["M9", 185.36, 233.0], ["M9", 185.36, 267.0],
+  ["M9", 185.36, 271.0], ["M9", 185.36, 275.0], ["M9", 235.36, 17.0], ["M9", 235.36, 21.0], ["M9", 235.36, 25.0],
+  ["M9", 235.36, 29.0], ["M9", 235.36, 33.0], ["M9", 235.36, 67.0], ["M9", 235.36, 71.0], ["M9", 235.36, 75.0],
+  ["M9", 235.36, 79.0], ["M9", 235.36, 83.0], ["M9", 235.36, 117.0], ["M9", 235.36, 121.0], ["M9", 235.36, 125.0],
+  ["M9", 235.36, 129.0], ["M9", 235.36, 133.0], ["M9", 235.36, 167.0], ["M9", 235.36, 171.0], ["M9", 235.36, 175.0],
+  ["M9", 235.36, 179.0], ["M9", 235.36, 183.0], ["M9", 235.36, 217.0], ["M9", 235.36, 221.0], ["M9", 235.36, 225.0],
+  ["M9", 235.36, 229.0], ["M9", 235.36, 233.0], ["M9", 235.36, 267.0], ["M9", 235.36, 271.0], ["M9", 235.36, 275.0],
+  ["M9", 285.36, 17.0], ["M9", 285.36, 21.0], ["M9", 285.36, 25.0], ["M9", 285.36, 29.0], ["M9", 285.36, 33.0],
+  ["M9", 285.36, 67.0], ["M9", 285.36, 71.0], ["M9", 285.36, 75.0], ["M9", 285.36, 79.0], ["M9", 285.36, 83.0],
+  ["M9", 285.36, 117.0], ["M9", 285.36, 121.0], ["M9", 285.36, 125.0], ["M9", 285.36, 129.0], ["M9", 285.36, 133.0],
+  ["M9", 285.36, 167.0], ["M9", 285.36, 171.0], ["M9", 285.36, 175.0], ["M9", 285.36, 179.0], ["M9", 285.36, 183.0],
+  ["M9", 285.36, 217.0], ["M9", 285.36, 221.0], ["M9", 285.36, 225.0], ["M9", 285.36, 229.0], ["M9", 285.36, 233.0],
+  ["M9", 285.36, 267.0], ["M9", 285.36, 271.0], ["M9", 285.36, 275.0], ["M9", 335.36, 17.0], ["M9", 335.36, 21.0],
+  ["M9", 335.36, 25.0], ["M9", 335.36, 29.0], ["M9", 335.36, 33.0], ["M9", 335.36, 67.0], ["M9", 335.36, 71.0],
+  ["M9", 335.36, 75.0], ["M9", 335.36, 79.0], ["M9", 335.36, 83.0], ["M9", 335.36, 117.0], ["M9", 335.36, 121.0],
+  ["M9", 335.36, 125.0], ["M9", 335.36, 129.0], ["M9", 335.36, 133.0], ["M9", 335.36, 167.0], ["M9", 335.36, 171.0],
+  ["M9", 335.36, 175.0], ["M9", 335.36, 179.0], ["M9", 335.36, 183.0], ["M9", 335.36, 217.0], ["M9", 335.36, 221.0],
+  ["M9", 335.36, 225.0], ["M9", 335.36, 229.0], ["M9", 335.36, 233.0], ["M9", 335.36, 267.0], ["M9", 335.36, 271.0],
+  ["M9", 335.36, 275.0], ["M9", 385.36, 17.0], ["M9", 385.36, 21.0], ["M9", 385.36, 25.0], ["M9", 385.36, 29.0],
+  ["M9", 385.36, 33.0], ["M9", 385.36, 67.0], ["M9", 385.36, 71.0], ["M9", 385.36, 75.0], ["M9", 385.36, 79.0],
+  ["M9", 385.36, 83.0], ["M9", 385.36, 117.0], ["M9", 385.36, 121.0], ["M9", 385.36, 125.0], ["M9", 385.36, 129.0],
+  ["M9", 385.36, 133.0], ["M9", 385.36, 167.0], ["M9", 385.36, 171.0], ["M9", 385.36, 175.0], ["M9", 385.36, 179.0],
+  ["M9", 385.36, 183.0], ["M9", 385.36, 217.0], ["M9", 385.36, 221.0], ["M9", 385.36, 225.0], ["M9", 385.36, 229.0],
+  ["M9", 385.36, 233.0], ["M9", 385.36, 267.0], ["M9", 385.36, 271.0], ["M9", 385.36, 275.0], ["M9", 435.36, 17.0],
+  ["M9", 435.36, 21.0], ["M9", 435.36, 25.0], ["M9", 435.36, 29.0], ["M9", 435.36, 33.0], ["M9", 435.36, 67.0],
+  ["M9", 435.36, 71.0], ["M9", 435.36, 75.0], ["M9", 435.36, 79.0], ["M9", 435.36, 83.0], ["M9", 435.36, 117.0],
+  ["M9", 435.36, 121.0], ["M9", 435.36, 125.0], ["M9", 435.36, 129.0], ["M9", 435.36, 133.0], ["M9", 435.36, 167.0],
+  ["M9", 435.36, 171.0], ["M9", 435.36, 175.0], ["M9", 435.36, 179.0], ["M9", 435.36, 183.0], ["M9", 435.36, 217.0],
+  ["M9", 435.36, 221.0], ["M9", 435.36, 225.0], ["M9", 435.36, 229.0], ["M9", 435.36, 233.0], ["M9", 435.36, 267.0],
+  ["M9", 435.36, 271.0], ["M9", 435.36, 275.0], ["M9", 485.36, 17.0], ["M9", 485.36, 21.0], ["M9", 485.36, 25.0],
+  ["M9", 485.36, 29.0], ["M9", 485.36, 33.0], ["M9", 485.36, 67.0], ["M9", 485.36, 71.0], ["M9", 485.36, 75.0],
+  ["M9", 485.36, 79.0], ["M9", 485.36, 83.0], ["M9", 485.36, 117.0], ["M9", 485.36, 121.0], ["M9", 485.36, 125.0],
+  ["M9", 485.36, 129.0], ["M9", 485.36, 133.0], ["M9", 485.36, 167.0], ["M9", 485.36, 171.0], ["M9", 485.36, 175.0],
+  ["M9", 485.36, 179.0], ["M9", 485.36, 183.0], ["M9", 485.36, 217.0], ["M9", 485.36, 221.0], ["M9", 485.36, 225.0],
+  ["M9", 485.36, 229.0], ["M9", 485.36, 233.0], ["M9", 485.36, 267.0], ["M9", 485.36, 271.0], ["M9", 485.36, 275.0],
+  ["M9", 535.36, 17.0], ["M9", 535.36, 21.0], ["M9", 535.36, 25.0], ["M9", 535.36, 29.0], ["M9", 535.36, 33.0],
+  ["M9", 535.36, 67.0], ["M9", 535.36, 71.0], ["M9", 535.36, 75.0], ["M9", 535.36, 79.0], ["M9", 535.36, 83.0],
+  ["M9", 535.36, 117.0], ["M9", 535.36, 121.0], ["M9", 535.36, 125.0], ["M9", 535.36, 129.0], ["M9", 535.36, 133.0],
+  ["M9", 535.36, 167.0], ["M9", 535.36, 171.0], ["M9", 535.36, 175.0], ["M9", 535.36, 179.0], ["M9", 535.36, 183.0],
+  ["M9", 535.36, 217.0], ["M9", 535.36, 221.0], ["M9", 535.36, 225.0], ["M9", 535.36, 229.0], ["M9", 535.36, 233.0],
+  ["M9", 535.36, 267.0], ["M9", 535.36, 271.0], ["M9", 535.36, 275.0],
 ]
 sources.VSS = [
-  ["M9", 32.16, 42.0], ["M9", 32.16, 46.0], ["M9", 32.16, 50.0], ["M9", 32.16, 54.0], ["M9", 32.16, 58.0],
-  ["M9", 32.16, 92.0], ["M9", 32.16, 96.0], ["M9", 32.16, 100.0], ["M9", 32.16, 104.0], ["M9", 32.16, 108.0],
-  ["M9", 32.16, 142.0], ["M9", 32.16, 146.0], ["M9", 32.16, 150.0], ["M9", 32.16, 154.0], ["M9", 32.16, 158.0],
-  ["M9", 32.16, 192.0], ["M9", 32.16, 196.0], ["M9", 32.16, 200.0], ["M9", 32.16, 204.0], ["M9", 32.16, 208.0],
-  ["M9", 32.16, 242.0], ["M9", 32.16, 246.0], ["M9", 32.16, 250.0], ["M9", 32.16, 254.0], ["M9", 32.16, 258.0],
-  ["M9", 82.16, 42.0], ["M9", 82.16, 46.0], ["M9", 82.16, 50.0], ["M9", 82.16, 54.0], ["M9", 82.16, 58.0],
-  ["M9", 82.16, 92.0], ["M9", 82.16, 96.0], ["M9", 82.16, 100.0], ["M9", 82.16, 104.0], ["M9", 82.16, 108.0],
-  ["M9", 82.16, 142.0], ["M9", 82.16, 146.0], ["M9", 82.16, 150.0], ["M9", 82.16, 154.0], ["M9", 82.16, 158.0],
-  ["M9", 82.16, 192.0], ["M9", 82.16, 196.0], ["M9", 82.16, 200.0], ["M9", 82.16, 204.0], ["M9", 82.16, 208.0],
-  ["M9", 82.16, 242.0], ["M9", 82.16, 246.0], ["M9", 82.16, 250.0], ["M9", 82.16, 254.0], ["M9", 82.16, 258.0],
-  ["M9", 132.16, 42.0], ["M9", 132.16, 46.0], ["M9", 132.16, 50.0], ["M9", 132.16, 54.0], ["M9", 132.16, 58.0],
-  ["M9", 132.16, 92.0], ["M9", 132.16, 96.0], ["M9", 132.16, 100.0], ["M9", 132.16, 104.0], ["M9", 132.16, 108.0],
-  ["M9", 132.16, 142.0], ["M9", 132.16, 146.0], ["M9", 132.16, 150.0], ["M9", 132.16, 154.0], ["M9", 132.16, 158.0],
-  ["M9", 132.16, 192.0], ["M9", 132.16, 196.0], ["M9", 132.16, 200.0], ["M9", 132.16, 204.0], ["M9", 132.16, 208.0],
-  ["M9", 132.16, 242.0], ["M9", 132.16, 246.0], ["M9", 132.16, 250.0], ["M9", 132.16, 254.0], ["M9", 132.16, 258.0],
-  ["M9", 182.16, 42.0], ["M9", 182.16, 46.0], ["M9", 182.16, 50.0], ["M9", 182.16, 54.0], ["M9", 182.16, 58.0],
-  ["M9", 182.16, 92.0], ["M9", 182.16, 96.0], ["M9", 182.16, 100.0], ["M9", 182.16, 104.0], ["M9", 182.16, 108.0],
-  ["M9", 182.16, 142.0], ["M9", 182.16, 146.0], ["M9", 182.16, 150.0], ["M9", 182.16, 154.0], ["M9", 182.16, 158.0],
-  ["M9", 182.16, 192.0], ["M9", 182.16, 196.0], ["M9", 182.16, 200.0], ["M9", 182.16, 204.0], ["M9", 182.16, 208.0],
-  ["M9", 182.16, 242.0], ["M9", 182.16, 246.0], ["M9", 182.16, 250.0], ["M9", 182.16, 254.0], ["M9", 182.16, 258.0],
-  ["M9", 232.16, 42.0], ["M9", 232.16, 46.0], ["M9", 232.16, 50.0], ["M9", 232.16, 54.0], ["M9", 232.16, 58.0],
-  ["M9", 232.16, 92.0], ["M9", 232.16, 96.0], ["M9", 232.16, 100.0], ["M9", 232.16, 104.0], ["M9", 232.16, 108.0],
-  ["M9", 232.16, 142.0], ["M9", 232.16, 146.0], ["M9", 232.16, 150.0], ["M9", 232.16, 154.0], ["M9", 232.16, 158.0],
-  ["M9", 232.16, 192.0], ["M9", 232.16, 196.0], ["M9", 232.16, 200.0], ["M9", 232.16, 204.0], ["M9", 232.16, 208.0],
-  ["M9", 232.16, 242.0], ["M9", 232.16, 246.0], ["M9", 232.16, 250.0], ["M9", 232.16, 254.0], ["M9", 232.16, 258.0],
-  ["M9", 282.16, 42.0], ["M9", 282.16, 46.0], ["M9", 282.16, 50.0], ["M9", 282.16, 54.0], ["M9", 282.16, 58.0],
-  ["M9", 282.16, 92.0], ["M9", 282.16, 96.0], ["M9", 282.16, 100.0], ["M9", 282.16, 104.0], ["M9", 282.16, 108.0],
-  ["M9", 282.16, 142.0], ["M9", 282.16, 146.0], ["M9", 282.16, 150.0], ["M9", 282.16, 154.0], ["M9", 282.16, 158.0],
-  ["M9", 282.16, 192.0], ["M9", 282.16, 196.0], ["M9", 282.16, 200.0], ["M9", 282.16, 204.0], ["M9", 282.16, 208.0],
-  ["M9", 282.16, 242.0], ["M9", 282.16, 246.0], ["M9", 282.16, 250.0], ["M9", 282.16, 254.0], ["M9", 282.16, 258.0],
-  ["M9", 332.16, 42.0], ["M9", 332.16, 46.0], ["M9", 332.16, 50.0], ["M9", 332.16, 54.0], ["M9", 332.16, 58.0],
-  ["M9", 332.16, 92.0], ["M9", 332.16, 96.0], ["M9", 332.16, 100.0], ["M9", 332.16, 104.0], ["M9", 332.16, 108.0],
-  ["M9", 332.16, 142.0], ["M9", 332.16, 146.0], ["M9", 332.16, 150.0], ["M9", 332.16, 154.0], ["M9", 332.16, 158.0],
-  ["M9", 332.16, 192.0], ["M9", 332.16, 196.0], ["M9", 332.16, 200.0], ["M9", 332.16, 204.0], ["M9", 332.16, 208.0],
-  ["M9", 332.16, 242.0], ["M9", 332.16, 246.0], ["M9", 332.16, 250.0], ["M9", 332.16, 254.0], ["M9", 332.16, 258.0],
-  ["M9", 382.16, 42.0], ["M9", 382.16, 46.0], ["M9", 382.16, 50.0], ["M9", 382.16, 54.0], ["M9", 382.16, 58.0],
-  ["M9", 382.16, 92.0], ["M9", 382.16, 96.0], ["M9", 382.16, 100.0], ["M9", 382.16, 104.0], ["M9", 382.16, 108.0],
-  ["M9", 382.16, 142.0], ["M9", 382.16, 146.0], ["M9", 382.16, 150.0], ["M9", 382.16, 154.0], ["M9", 382.16, 158.0],
-  ["M9", 382.16, 192.0], ["M9", 382.16, 196.0], ["M9", 382.16, 200.0], ["M9", 382.16, 204.0], ["M9", 382.16, 208.0],
-  ["M9", 382.16, 242.0], ["M9", 382.16, 246.0], ["M9", 382.16, 250.0], ["M9", 382.16, 254.0], ["M9", 382.16, 258.0],
-  ["M9", 432.16, 42.0], ["M9", 432.16, 46.0], ["M9", 432.16, 50.0], ["M9", 432.16, 54.0], ["M9", 432.16, 58.0],
-  ["M9", 432.16, 92.0], ["M9", 432.16, 96.0], ["M9", 432.16, 100.0], ["M9", 432.16, 104.0], ["M9", 432.16, 108.0],
-  ["M9", 432.16, 142.0], ["M9", 432.16, 146.0], ["M9", 432.16, 150.0], ["M9", 432.16, 154.0], ["M9", 432.16, 158.0],
-  ["M9", 432.16, 192.0], ["M9", 432.16, 196.0], ["M9", 432.16, 200.0], ["M9", 432.16, 204.0], ["M9", 432.16, 208.0],
-  ["M9", 432.16, 242.0], ["M9", 432.16, 246.0], ["M9", 432.16, 250.0], ["M9", 432.16, 254.0], ["M9", 432.16, 258.0],
-  ["M9", 482.16, 42.0], ["M9", 482.16, 46.0], ["M9", 482.16, 50.0], ["M9", 482.16, 54.0], ["M9", 482.16, 58.0],
-  ["M9", 482.16, 92.0], ["M9", 482.16, 96.0], ["M9", 482.16, 100.0], ["M9", 482.16, 104.0], ["M9", 482.16, 108.0],
-  ["M9", 482.16, 142.0], ["M9", 482.16, 146.0], ["M9", 482.16, 150.0], ["M9", 482.16, 154.0], ["M9", 482.16, 158.0],
-  ["M9", 482.16, 192.0], ["M9", 482.16, 196.0], ["M9", 482.16, 200.0], ["M9", 482.16, 204.0], ["M9", 482.16, 208.0],
-  ["M9", 482.16, 242.0], ["M9", 482.16, 246.0], ["M9", 482.16, 250.0], ["M9", 482.16, 254.0], ["M9", 482.16, 258.0],
-  ["M9", 532.16, 42.0], ["M9", 532.16, 46.0], ["M9", 532.16, 50.0], ["M9", 532.16, 54.0], ["M9", 532.16, 58.0],
-  ["M9", 532.16, 92.0], ["M9", 532.16, 96.0], ["M9", 532.16, 100.0], ["M9", 532.16, 104.0], ["M9", 532.16, 108.0],
-  ["M9", 532.16, 142.0], ["M9", 532.16, 146.0], ["M9", 532.16, 150.0], ["M9", 532.16, 154.0], ["M9", 532.16, 158.0],
-  ["M9", 532.16, 192.0], ["M9", 532.16, 196.0], ["M9", 532.16, 200.0], ["M9", 532.16, 204.0], ["M9", 532.16, 208.0],
-  ["M9", 532.16, 242.0], ["M9", 532.16, 246.0], ["M9", 532.16, 250.0], ["M9", 532.16, 254.0], ["M9", 532.16, 258.0],
+  ["M9", 7.16, 7.0], ["M9", 7.16, 11.0], ["M9", 7.16, 15.0], ["M9", 7.16, 19.0], ["M9", 7.16, 23.0],
+  ["M9", 7.16, 57.0], ["M9", 7.16, 61.0], ["M9", 7.16, 65.0], ["M9", 7.16, 69.0], ["M9", 7.16, 73.0],
+  ["M9", 7.16, 107.0], ["M9", 7.16, 111.0], ["M9", 7.16, 115.0], ["M9", 7.16, 119.0], ["M9", 7.16, 123.0],
+  ["M9", 7.16, 157.0], ["M9", 7.16, 161.0], ["M9", 7.16, 165.0], ["M9", 7.16, 169.0], ["M9", 7.16, 173.0],
+  ["M9", 7.16, 207.0], ["M9", 7.16, 211.0], ["M9", 7.16, 215.0], ["M9", 7.16, 219.0], ["M9", 7.16, 223.0],
+  ["M9", 7.16, 257.0], ["M9", 7.16, 261.0], ["M9", 7.16, 265.0], ["M9", 7.16, 269.0], ["M9", 7.16, 273.0],
+  ["M9", 57.16, 7.0], ["M9", 57.16, 11.0], ["M9", 57.16, 15.0], ["M9", 57.16, 19.0], ["M9", 57.16, 23.0],
+  ["M9", 57.16, 57.0], ["M9", 57.16, 61.0], ["M9", 57.16, 65.0], ["M9", 57.16, 69.0], ["M9", 57.16, 73.0],
+  ["M9", 57.16, 107.0], ["M9", 57.16, 111.0], ["M9", 57.16, 115.0], ["M9", 57.16, 119.0], ["M9", 57.16, 123.0],
+  ["M9", 57.16, 157.0], ["M9", 57.16, 161.0], ["M9", 57.16, 165.0], ["M9", 57.16, 169.0], ["M9", 57.16, 173.0],
+  ["M9", 57.16, 207.0], ["M9", 57.16, 211.0], ["M9", 57.16, 215.0], ["M9", 57.16, 219.0], ["M9", 57.16, 223.0],
+  ["M9", 57.16, 257.0], ["M9", 57.16, 261.0], ["M9", 57.16, 265.0], ["M9", 57.16, 269.0], ["M9", 57.16, 273.0],
+  ["M9", 107.16, 7.0], ["M9", 107.16, 11.0], ["M9", 107.16, 15.0], ["M9", 107.16, 19.0], ["M9", 107.16, 23.0],
+  ["M9", 107.16, 57.0], ["M9", 107.16, 61.0], ["M9", 107.16, 65.0], ["M9", 107.16, 69.0], ["M9", 107.16, 73.0],
+  ["M9", 107.16, 107.0], ["M9", 107.16, 111.0], ["M9", 107.16, 115.0], ["M9", 107.16, 119.0], ["M9", 107.16, 123.0],
+  ["M9", 107.16, 157.0], ["M9", 107.16, 161.0], ["M9", 107.16, 165.0], ["M9", 107.16, 169.0], ["M9", 107.16, 173.0],
+  ["M9", 107.16, 207.0], ["M9", 107.16, 211.0], ["M9", 107.16, 215.0], ["M9", 107.16, 219.0], ["M9", 107.16, 223.0],
+  ["M9", 107.16, 257.0], ["M9", 107.16, 261.0], ["M9", 107.16, 265.0], ["M9", 107.16, 269.0], ["M9", 107.16, 273.0],
+  ["M9", 157.16, 7.0], ["M9", 157.16, 11.0], ["M9", 157.16, 15.0], ["M9", 157.16, 19.0], ["M9", 157.16, 23.0],
+  ["M9", 157.16, 57.0], ["M9", 157.16, 61.0], ["M9", 157.16, 65.0], ["M9", 157.16, 69.0], ["M9", 157.16, 73.0],
+  ["M9", 157.16, 107.0], ["M9", 157.16, 111.0], ["M9", 157.16, 115.0], ["M9", 157.16, 119.0], ["M9", 157.16, 123.0],
+  ["M9", 157.16, 157.0], ["M9", 157.16, 161.0], ["M9", 157.16, 165.0], ["M9", 157.16, 169.0], ["M9", 157.16, 173.0],
+  ["M9", 157.16, 207.0], ["M9", 157.16, 211.0], ["M9", 157.16, 215.0], ["M9", 157.16, 219.0], ["M9", 157.16, 223.0],
+  ["M9", 157.16, 257.0], ["M9", 157.16, 261.0], ["M9", 157.16, 265.0], ["M9", 157.16, 269.0], ["M9", 157.16, 273.0],
+  ["M9", 207.16, 7.0], ["M9", 207.16, 11.0], ["M9", 207.16, 15.0], ["M9", 207.16, 19.0], ["M9", 207.16, 23.0],
+  ["M9", 207.16, 57.0], ["M9", 207.16, 61.0], ["M9", 207.16, 65.0], ["M9", 207.16, 69.0], ["M9", 207.16, 73.0],
+  ["M9", 207.16, 107.0], ["M9", 207.16, 111.0], ["M9", 207.16, 115.0], ["M9", 207.16, 119.0], ["M9", 207.16, 123.0],
+  ["M9", 207.16, 157.0], ["M9", 207.16, 161.0], ["M9", 207.16, 165.0], ["M9", 207.16, 169.0], ["M9", 207.16, 173.0],
+  ["M9", 207.16, 207.0], ["M9", 207.16, 211.0], ["M9", 207.16, 215.0], ["M9", 207.16, 219.0], ["M9", 207.16, 223.0],
+  ["M9", 207.16, 257.0], ["M9", 207.16, 261.0], ["M9", 207.16, 265.0], ["M9", 207.16, 269.0], ["M9", 207.16, 273.0],
+  ["M9", 257.16, 7.0], ["M9", 257.16, 11.0], ["M9", 257.16, 15.0], ["M9", 257.16, 19.0], ["M9", 257.16, 23.0],
+  ["M9", 257.16, 57.0], ["M9", 257.16, 61.0], ["M9", 257.16, 65.0], ["M9", 257.16, 69.0], ["M9", 257.16, 73.0],
+  ["M9", 257.16, 107.0], ["M9", 257.16, 111.0], ["M9", 257.16, 115.0], ["M9", 257.16, 119.0], ["M9", 257.16, 123.0],
+  ["M9", 257.16, 157.0], ["M9", 257.16, 161.0], ["M9", 257.16, 165.0], ["M9", 257.16, 169.0], ["M9", 257.16, 173.0],
+  ["M9", 257.16, 207.0], ["M9", 257.16, 211.0], ["M9", 257.16, 215.0], ["M9", 257.16, 219.0], ["M9", 257.16, 223.0],
+  ["M9", 257.16, 257.0], ["M9", 257.16, 261.0], ["M9", 257.16, 265.0], ["M9", 257.16, 269.0], ["M9", 257.16, 273.0],
+  ["M9", 307.16, 7.0], ["M9", 307.16, 11.0], ["M9", 307.16, 15.0], ["M9", 307.16, 19.0], ["M9", 307.16, 23.0],
+  ["M9", 307.16, 57.0], ["M9", 307.16, 61.0], ["M9", 307.16, 65.0], ["M9", 307.16, 69.0], ["M9", 307.16, 73.0],
+  ["M9", 307.16, 107.0], ["M9", 307.16, 111.0], ["M9", 307.16, 115.0], ["M9", 307.16, 119.0], ["M9", 307.16, 123.0],
+  ["M9", 307.16, 157.0], ["M9", 307.16, 161.0], ["M9", 307.16, 165.0], ["M9", 307.16, 169.0], ["M9", 307.16, 173.0],
+  ["M9", 307.16, 207.0], ["M9", 307.16, 211.0], ["M9", 307.16, 215.0], ["M9", 307.16, 219.0], ["M9", 307.16, 223.0],
+  ["M9", 307.16, 257.0], ["M9", 307.16, 261.0], ["M9", 307.16, 265.0], ["M9", 307.16, 269.0], ["M9", 307.16, 273.0],
+  ["M9", 357.16, 7.0], ["M9", 357.16, 11.0], ["M9", 357.16, 15.0], ["M9", 357.16, 19.0], ["M9", 357.16, 23.0],
+  ["M9", 357.16, 57.0], ["M9", 357.16, 61.0], ["M9", 357.16, 65.0], ["M9", 357.16, 69.0], ["M9", 357.16, 73.0],
+  ["M9", 357.16, 107.0], ["M9", 357.16, 111.0], ["M9", 357.16, 115.0], ["M9", 357.16, 119.0], ["M9", 357.16, 123.0],
+  ["M9", 357.16, 157.0], ["M9", 357.16, 161.0], ["M9", 357.16, 165.0], ["M9", 357.16, 169.0], ["M9", 357.16, 173.0],
+  ["M9", 357.16, 207.0], ["M9", 357.16, 211.0], ["M9", 357.16, 215.0], ["M9", 357.16, 219.0], ["M9", 357.16, 223.0],
+  ["M9", 357.16, 257.0], ["M9", 357.16, 261.0], ["M9", 357.16, 265.0], ["M9", 357.16, 269.0], ["M9", 357.16, 273.0],
+  ["M9", 407.16, 7.0], ["M9", 407.16, 11.0], ["M9", 407.16, 15.0], ["M9", 407.16, 19.0], ["M9", 407.16, 23.0],
+  ["M9", 407.16, 57.0], ["M9", 407.16, 61.0], ["M9", 407.16, 65.0], ["M9", 407.16, 69.0], ["M9", 407.16, 73.0],
+  ["M9", 407.16, 107.0], ["M9", 407.16, 111.0], ["M9", 407.16, 115.0], ["M9", 407.16, 119.0], ["M9", 407.16, 123.0],
+  ["M9", 407.16, 157.0], ["M9", 407.16, 161.0], ["M9", 407.16, 165.0], ["M9", 407.16, 169.0], ["M9", 407.16, 173.0],
+  ["M9", 407.16, 207.0], ["M9", 407.16, 211.0], ["M9", 407.16, 215.0], ["M9", 407.16, 219.0], ["M9", 407.16, 223.0],
+  ["M9", 407.16, 257.0], ["M9", 407.16, 261.0], ["M9", 407.16, 265.0], ["M9", 407.16, 269.0], ["M9", 407.16, 273.0],
+  ["M9", 457.16, 7.0], ["M9", 457.16, 11.0], ["M9", 457.16, 15.0], ["M9", 457.16, 19.0], ["M9", 457.16, 23.0],
+  ["M9", 457.16, 57.0], ["M9", 457.16, 61.0], ["M9", 457.16, 65.0], ["M9", 457.16, 69.0], ["M9", 457.16, 73.0],
+  ["M9", 457.16, 107.0], ["M9", 457.16, 111.0], ["M9", 457.16, 115.0], ["M9", 457.16, 119.0], ["M9", 457.16, 123.0],
+  ["M9", 457.16, 157.0], ["M9", 457.16, 161.0], ["M9", 457.16, 165.0], ["M9", 457.16, 169.0], ["M9", 457.16, 173.0],
+  ["M9", 457.16, 207.0], ["M9", 457.16, 211.0], ["M9", 457.16, 215.0], ["M9", 457.16, 219.0], ["M9", 457.16, 223.0],
+  ["M9", 457.16, 257.0], ["M9", 457.16, 261.0], ["M9", 457.16, 265.0], ["M9", 457.16, 269.0], ["M9", 457.16, 273.0],
+  ["M9", 507.16, 7.0], ["M9", 507.16, 11.0], ["M9", 507.16, 15.0], ["M9", 507.16, 19.0], ["M9", 507.16, 23.0],
+  ["M9", 507.16, 57.0], ["M9", 507.16, 61.0], ["M9", 507.16, 65.0], ["M9", 507.16, 69.0], ["M9", 507.16, 73.0],
+  ["M9", 507.16, 107.0], ["M9", 507.16, 111.0], ["M9", 507.16, 115.0], ["M9", 507.16, 119.0], ["M9", 507.16, 123.0],
+  ["M9", 507.16, 157.0], ["M9", 507.16, 161.0], ["M9", 507.16, 165.0], ["M9", 507.16, 169.0], ["M9", 507.16, 173.0],
+  ["M9", 507.16, 207.0], ["M9", 507.16, 211.0], ["M9", 507.16, 215.0], ["M9", 507.16, 219.0], ["M9", 507.16, 223.0],
+  ["M9", 507.16, 257.0], ["M9", 507.16, 261.0], ["M9", 507.16, 265.0], ["M9", 507.16, 269.0], ["M9", 507.16, 273.0],
+  ["M9", 557.16, 7.0], ["M9", 557.16, 11.0], ["M9", 557.16, 15.0], ["M9", 557.16, 19.0], ["M9", 557.16, 23.0],
+  ["M9", 557.16, 57.0], ["M9", 557.16, 61.0], ["M9", 557.16, 65.0], ["M9", 557.16, 69.0], ["M9", 557.16, 73.0],
+  ["M9", 557.16, 107.0], ["M9", 557.16, 111.0], ["M9", 557.16, 115.0], ["M9", 557.16, 119.0], ["M9", 557.16, 123.0],
+  ["M9", 557.16, 157.0], ["M9", 557.16, 161.0], ["M9", 557.16, 165.0], ["M9", 557.16, 169.0], ["M9", 557.16, 173.0],
+  ["M9", 557.16, 207.0], ["M9", 557.16, 211.0], ["M9", 557.16, 215.0], ["M9", 557.16, 219.0], ["M9", 557.16, 223.0],
+  ["M9", 557.16, 257.0], ["M9", 557.16, 261.0], ["M9", 557.16, 265.0], ["M9", 557.16, 269.0], ["M9", 557.16, 273.0],
 ]

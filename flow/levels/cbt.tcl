@@ -47,7 +47,10 @@ set pin_order {apb_* scan_en test_mode scan_in scan_out sn_valid sn_ready sn_met
 # POWER
 set pdn_top_layer M9
 set pdn_strap_pitch 5.4
-set pdn_top_pitch 25.0
+# M8 and M9 straps every 12.5 um: the top's cells reach an M8 strap over half the M5 length they
+# had at 25 um. On the seventh pass's trial placement, with the bumps of scripts/bumps.py, the
+# top's own IR check read VDD 2.97% and VSS 2.45% at 25 um, and 1.47% and 1.27% at 12.5 um.
+set pdn_top_pitch 12.5
 
 # SCAN
 # Chains 0 to 13 run inside the partitions from port to port. The top stitches its own flops.
