@@ -19,21 +19,28 @@ set build $::env(BUILD_DIR)
 source [file dirname [info script]]/levels/$level.tcl
 source [file dirname [info script]]/procs.tcl
 
-eco_open $build/5_eco.odb
+# The third round (ECO_ROUND 3) runs this again on the second round's database, with the
+# unchanged wires kept, for the few misses that the second round's fresh route leaves.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 2}]
+set tag ECO$round
+set input [dict get {2 5_eco 3 5_eco2} $round]
+set output 5_eco$round
+eco_open $build/$input.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set started [clock seconds]
 
 # A level may end its ECO with the first round (eco2_round 0).
 if {!$eco_repair || ([info exists eco2_round] && !$eco2_round)} {
-  write_db $build/5_eco2.odb
-  puts "ECO2 no second round at this level"
+  write_db $build/$output.odb
+  file delete -force $build/${output}_drc.rpt
+  puts "$tag no round $round at this level"
   exit
 }
 
 # EXTRACTED TIMING
-eco_extract $build/5_eco2_routed.spef
-timing_summary ECO2 "routed"
+eco_extract $build/${output}_routed.spef
+timing_summary $tag "routed"
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -violators
@@ -71,13 +78,13 @@ foreach bterm [$block getBTerms] {
     incr port_buffers
   }
 }
-puts "ECO2 $port_buffers scan output port buffers"
+puts "$tag $port_buffers scan output port buffers"
 
 # CLOCK GATES
 # The tree stage sized each gate for 55 ps at SS on placement estimates, which keeps its flops
 # under the 60 ps limit at TT; the routed wires are longer, so the sizes are checked again.
 set resized [size_clock_gates $block 55]
-puts "ECO2 $resized clock gate upsizing steps"
+puts "$tag $resized clock gate upsizing steps"
 
 # SHIFT PATHS
 # The functional constraints hold scan_en and test_mode at 0, which leaves the scan links between
@@ -91,7 +98,7 @@ repair_design -max_utilization $eco_max_utilization
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $eco_max_utilization -skip_gate_cloning \
   -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_utilization $eco_max_utilization -max_buffer_percent 20
-timing_summary ECO2 "repaired (estimate)"
+timing_summary $tag "repaired (estimate)"
 
 set changed [eco_legalize $block]
 
@@ -101,7 +108,8 @@ set by_cells [expr {[dict size $touched] - $::eco_by_pins}]
 set by_violations 0
 # The router violations of the database this round starts from: the first round's, or the route
 # stage's where a level has no first round.
-set drc_report [expr {[file exists $build/5_eco_drc.rpt] ? "$build/5_eco_drc.rpt" : "$build/5_route_drc.rpt"}]
+set drc_report [expr {$round == 3 ? "$build/5_eco2_drc.rpt" :
+  [file exists $build/5_eco_drc.rpt] ? "$build/5_eco_drc.rpt" : "$build/5_route_drc.rpt"}]
 if {[file exists $drc_report]} {
   set stream [open $drc_report]
   foreach {- name} [regexp -all -inline {net:(\S+)} [read $stream]] {
@@ -114,7 +122,7 @@ if {[file exists $drc_report]} {
   close $stream
 }
 global_route -end_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations \
-  -congestion_report_file $build/5_eco2_congestion.rpt
+  -congestion_report_file $build/${output}_congestion.rpt
 set by_guides 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -171,18 +179,18 @@ dict for {name net} $touched {
     incr without_wire
   }
 }
-puts "ECO2 [llength $changed] cells new, resized or moved; nets routed again: [dict size $touched]\
+puts "$tag [llength $changed] cells new, resized or moved; nets routed again: [dict size $touched]\
   ($by_cells on changed cells, $::eco_by_pins with changed pins, $by_violations in router violations,\
   $by_guides with a new guide, $by_neighbours beside changed cells; $without_wire of them had lost their\
   wire to the global route)"
-write_db $build/5_eco2_unrouted.odb
+write_db $build/${output}_unrouted.odb
 
 # DETAILED ROUTE
 # In processes of their own, which start again from the unrouted database when the router stops
-# with DRT-1231 (flow/eco_route.tcl); they write 5_eco2.odb. A level with eco_route_mode fresh
+# with DRT-1231 (flow/eco_route.tcl). In the second round, a level with eco_route_mode fresh
 # routes the whole block again there instead of keeping the unchanged wires.
 set detailed_started [clock seconds]
-set violations [eco_route_retry $build/5_eco2_unrouted.odb $build/5_eco2.odb $build/5_eco2_drc.rpt 6]
-puts "ECO2 detailed route took [expr {[clock seconds] - $detailed_started}] s"
-puts "ECO2 $violations violations left by the detailed router"
-puts "ECO2 took [expr {[clock seconds] - $started}] s"
+set violations [eco_route_retry $build/${output}_unrouted.odb $build/$output.odb $build/${output}_drc.rpt 6]
+puts "$tag detailed route took [expr {[clock seconds] - $detailed_started}] s"
+puts "$tag $violations violations left by the detailed router"
+puts "$tag took [expr {[clock seconds] - $started}] s"

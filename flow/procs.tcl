@@ -173,11 +173,11 @@ proc guide_signature {net} {
 # Detailed route of an ECO round from its unrouted database, in processes of their own
 # (flow/eco_route.tcl). The router can stop with DRT-1231 on a pin of an unchanged cell beside a
 # new one; the cell it names joins the list whose nets are routed again, and the route starts
-# again from the same database, at most attempts times. Returns the violations the router left.
-proc eco_route_retry {unrouted routed report attempts} {
+# again from the same database, at most attempts times. names starts the list. Returns the
+# violations the router left.
+proc eco_route_retry {unrouted routed report attempts {names {}}} {
   set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
   set base [file rootname $routed]
-  set names {}
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set stream [open ${base}_drt1231.txt w]
     puts -nonewline $stream [join $names "\n"]

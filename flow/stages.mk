@@ -39,9 +39,11 @@ CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(SDC_FUNC) $(FLOW_COMMON) flow/cts.tcl $(
 ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb $(SDC_FUNC) $(FLOW_COMMON) flow/route.tcl
 ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl
 ECO2_INPUTS = $(BUILD_DIR)/5_eco.odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco_incremental.tcl flow/eco_route.tcl flow/extract.tcl
-FINAL_INPUTS = $(BUILD_DIR)/5_eco2.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
+ECO3_INPUTS = $(BUILD_DIR)/5_eco2.odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco_incremental.tcl flow/eco_route.tcl flow/extract.tcl
+CLEANUP_INPUTS = $(BUILD_DIR)/5_eco3.odb $(FLOW_COMMON) flow/eco_cleanup.tcl flow/eco_route.tcl
+FINAL_INPUTS = $(BUILD_DIR)/5_clean.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
 
-.PHONY: floorplan gpl place cts route eco eco2 final abstract check_floorplan check_floorplan_cases stage_force
+.PHONY: floorplan gpl place cts route eco eco2 eco3 cleanup final abstract check_floorplan check_floorplan_cases stage_force
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 gpl: $(BUILD_DIR)/3_1_gpl.odb
@@ -50,6 +52,8 @@ cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_eco.odb
 eco2: $(BUILD_DIR)/5_eco2.odb
+eco3: $(BUILD_DIR)/5_eco3.odb
+cleanup: $(BUILD_DIR)/5_clean.odb
 final: $(BUILD_DIR)/6_final.gds
 
 stage_force:
@@ -78,7 +82,13 @@ $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_route.odb stage_force
 $(BUILD_DIR)/eco2.stamp: $(BUILD_DIR)/5_eco.odb stage_force
 	@$(PYTHON) scripts/stamp.py $@ $(ECO2_INPUTS)
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_eco2.odb stage_force
+$(BUILD_DIR)/eco3.stamp: $(BUILD_DIR)/5_eco2.odb stage_force
+	@$(PYTHON) scripts/stamp.py $@ $(ECO3_INPUTS)
+
+$(BUILD_DIR)/cleanup.stamp: $(BUILD_DIR)/5_eco3.odb stage_force
+	@$(PYTHON) scripts/stamp.py $@ $(CLEANUP_INPUTS)
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_clean.odb stage_force
 	@$(PYTHON) scripts/stamp.py $@ $(FINAL_INPUTS)
 
 # FLOORPLAN
@@ -124,6 +134,15 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.stamp
 $(BUILD_DIR)/5_eco2.odb: $(BUILD_DIR)/eco2.stamp
 	$(call run_logged,$(STAGE_ENV) $(OPENROAD_TCL) flow/eco_incremental.tcl,5_3_eco2)
 	@grep "^ECO2" $(LOG_DIR)/5_3_eco2.log
+# A third round, with every unchanged wire kept, mends what the second round's route left.
+$(BUILD_DIR)/5_eco3.odb: $(BUILD_DIR)/eco3.stamp
+	$(call run_logged,$(STAGE_ENV) ECO_ROUND=3 $(OPENROAD_TCL) flow/eco_incremental.tcl,5_4_eco3)
+	@grep "^ECO3" $(LOG_DIR)/5_4_eco3.log
+
+# The nets of the cells in the last round's router violations are routed again, the rest kept.
+$(BUILD_DIR)/5_clean.odb: $(BUILD_DIR)/cleanup.stamp
+	$(call run_logged,$(STAGE_ENV) ECO_ROUTE_MODE=kept $(OPENROAD_TCL) flow/eco_cleanup.tcl,5_5_cleanup)
+	@grep "^CLEANUP\|^ECO_ROUTE" $(LOG_DIR)/5_5_cleanup.log
 
 # FINAL DATABASE AND GDS
 # The platform's layer file names its LEFs relative to the DEF, so the stream step reads a copy
@@ -133,7 +152,7 @@ STREAM_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS)
 STREAM_GDS = $(SC_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp
-	$(call run_logged,$(STAGE_ENV) ECO_DB=5_eco2 $(OPENROAD_TCL) flow/final.tcl,6_1_final)
+	$(call run_logged,$(STAGE_ENV) ECO_DB=5_clean $(OPENROAD_TCL) flow/final.tcl,6_1_final)
 	@grep "^FINAL" $(LOG_DIR)/6_1_final.log
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
