@@ -366,3 +366,30 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - not run
      - not run
      - not measured
+   * - eighth pass, clock nets on M4 (second ECO round)
+     - ``cbt_lrn``
+     - final, ``signoff run``
+     - -3.4
+     - -0.003
+     - -5.4 (FF)
+     - 0
+     - 0 router violations; drc passes
+     - 3,988
+   * - eighth pass, third ECO round and cleanup
+     - ``cbt_lrn``
+     - final
+     - -0.5
+     - -0.0005
+     - -2.8 (FF)
+     - 0
+     - 0 router violations; no ``signoff run``
+     - not measured
+   * - eighth pass, fresh ECO route with clock nets on M4
+     - ``cbt_way``
+     - second ECO round
+     - -323.1 (extracted)
+     - -13.6
+     - -8.4 (FF)
+     - not read
+     - 21 router violations after 30 rounds
+     - not measured
