@@ -1,17 +1,30 @@
-# Router cleanup after the last ECO round. The third round's router can end with a few
-# violations between kept wires and new ones (the LRN's ended with 2 after 30 rounds). Every cell
-# on a net in those violations has its nets routed again, with all other wires kept and no timing
-# repair, so the netlist stays as the round left it.
+# Router cleanup after the last ECO round, and the memories' centre straps.
+#
+# The third round's router can end with a few violations between kept wires and new ones (the
+# LRN's ended with 2 after 30 rounds). Every cell on a net in those violations has its nets routed
+# again, with all other wires kept and no timing repair, so the netlist stays as the round left it.
+#
+# A memory draws its current from the middle of its array, along its M4 supply pins. Where the
+# grid's M5 pair passes far from that middle, the current runs sideways along the thin pins: the
+# LRN's register files, 8.4 um wide between straps 5.4 um apart, dropped 1.04% of VDD at their
+# centres, 2.5 um from the nearest strap (eighth pass). Such a register file gets a pair of full-height
+# M5 straps over its centre, made pins like the grid's own, with vias on each of its M4 supply
+# pins. The few signal wires on M5 in their way are taken off and routed again with the rest.
+#
+# A second pass (CLEANUP_IN=5_eco4, CLEANUP_OUT=5_clean2) does the same after the fourth ECO
+# round; the straps are there by then, so it adds none.
 source [file dirname [info script]]/levels/$::env(LEVEL).tcl
 source [file dirname [info script]]/procs.tcl
 set build $::env(BUILD_DIR)
+set input [expr {[info exists ::env(CLEANUP_IN)] ? $::env(CLEANUP_IN) : "5_eco3"}]
+set output [expr {[info exists ::env(CLEANUP_OUT)] ? $::env(CLEANUP_OUT) : "5_clean"}]
 
-read_db $build/5_eco3.odb
+read_db $build/$input.odb
 set block [ord::get_db_block]
 
 # CELLS ON THE VIOLATING NETS
 set names {}
-set report $build/5_eco3_drc.rpt
+set report $build/${input}_drc.rpt
 if {[file exists $report]} {
   set stream [open $report]
   foreach {- name} [regexp -all -inline {net:(\S+)} [read $stream]] {
@@ -29,15 +42,183 @@ if {[file exists $report]} {
   close $stream
 }
 puts "CLEANUP [llength $names] cells on the nets in router violations"
-if {![llength $names]} {
-  write_db $build/5_clean.odb
-  file delete -force $build/5_clean_drc.rpt
+
+# MEMORY CENTRE STRAPS
+# Only the register files need them: each draws 7.6 mW at SS (signoff's power, eighth pass)
+# through 18 supply pins a net, where an SRAM spreads its current over 109. The LRN's and the
+# WAY's SRAMs pass their blocks' limits with the grid alone.
+# reach: the farthest a memory's centre may lie from an M5 strap of each supply net (DBU).
+set strap_masters {fakeregfile_64x64}
+set reach 2000
+set m4 [[ord::get_db_tech] findLayer M4]
+set m5 [[ord::get_db_tech] findLayer M5]
+set die [$block getDieArea]
+
+# The grid's full-height M5 straps, and the M4-to-M5 vias that join them to the memories' pins.
+foreach supply {VDD VSS} {
+  set net [$block findNet $supply]
+  set straps($supply) {}
+  set vias($supply) {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          continue
+        }
+        if {[[$via getBottomLayer] getName] eq "M4" && [[$via getTopLayer] getName] eq "M5"} {
+          lappend vias($supply) [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}] $via]
+        }
+      } elseif {[$box getTechLayer] eq $m5 && [$box getDY] > [$die dy] / 2} {
+        lappend straps($supply) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {![llength $straps($supply)]} {
+    puts "CLEANUP no full-height M5 strap on $supply"
+    exit 1
+  }
+}
+
+# A memory's supply pins are on M4; a partition's, on M5, are joined by the top's own grid.
+set memories {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set layers {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          lappend layers [[$geometry getTechLayer] getName]
+        }
+      }
+    }
+  }
+  if {[lsort -unique $layers] eq "M4"} {
+    lappend memories $inst
+  }
+}
+
+# The pair as the grid lays it: 0.12 um straps, 0.072 um apart, VDD at the centre, VSS west.
+set added {}
+foreach inst $memories {
+  if {[lsearch -exact $strap_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set bbox [$inst getBBox]
+  set centre [expr {(([$bbox xMin] + [$bbox xMax]) / 2) / 4 * 4}]
+  set near 1
+  foreach supply {VDD VSS} {
+    set distance [$die dx]
+    foreach strap $straps($supply) {
+      set distance [expr {min($distance, abs(([lindex $strap 0] + [lindex $strap 2]) / 2 - $centre))}]
+    }
+    if {$distance > $reach} {
+      set near 0
+    }
+  }
+  if {$near} {
+    continue
+  }
+  foreach supply {VDD VSS} x [list $centre [expr {$centre - 192}]] {
+    set strap [lindex $straps($supply) 0]
+    set box [list [expr {$x - 60}] [lindex $strap 1] [expr {$x + 60}] [lindex $strap 3]]
+    lappend straps($supply) $box
+    lappend added [list $supply {*}$box]
+    puts "CLEANUP $supply strap at x [expr {$x / 1000.0}] um for [$inst getName]"
+  }
+}
+
+# Each new strap is a pin like the grid's own, with a via on every M4 supply pin of the same net
+# that it crosses, in the rows of the grid's own vias there.
+foreach strap $added {
+  lassign $strap supply x1 y1 x2 y2
+  set net [$block findNet $supply]
+  set swire [lindex [$net getSWires] 0]
+  odb::dbSBox_create $swire $m5 $x1 $y1 $x2 $y2 STRIPE
+  set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
+  odb::dbBox_create $pin $m5 $x1 $y1 $x2 $y2
+  $pin setPlacementStatus FIRM
+  set x [expr {($x1 + $x2) / 2}]
+  foreach inst $memories {
+    set bbox [$inst getBBox]
+    if {$x1 < [$bbox xMin] + 200 || $x2 > [$bbox xMax] - 200} {
+      continue
+    }
+    set rows {}
+    foreach via $vias($supply) {
+      lassign $via vx vy block_via
+      if {$vx > [$bbox xMin] && $vx < [$bbox xMax] && $vy > [$bbox yMin] && $vy < [$bbox yMax]
+          && [lsearch -exact $rows $vy] < 0} {
+        lappend rows $vy
+        odb::dbSBox_create $swire $block_via $x $vy STRIPE
+      }
+    }
+    if {![llength $rows]} {
+      puts "CLEANUP no M4-to-M5 via of $supply on [$inst getName] to copy"
+      exit 1
+    }
+    puts "CLEANUP $supply strap at x [expr {$x / 1000.0}] um: [llength $rows] vias on [$inst getName]"
+  }
+}
+
+# Signal wires on M5, or vias onto it, within 0.1 um of a new strap are taken off.
+set freed {}
+if {[llength $added]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $itr begin [$net getWire]
+    set hit 0
+    while {!$hit && [$itr getNextPath $path]} {
+      while {[$itr getNextShape $shape]} {
+        set s [$shape cget -shape]
+        if {[$s isVia]} {
+          set via [$s getTechVia]
+          if {$via eq "NULL"} {
+            set via [$s getVia]
+          }
+          set on_m5 [expr {$via ne "NULL" && [[$via getTopLayer] getName] eq "M5"}]
+        } else {
+          set on_m5 [expr {[$s getTechLayer] eq $m5}]
+        }
+        if {!$on_m5} {
+          continue
+        }
+        foreach strap $added {
+          lassign $strap - x1 y1 x2 y2
+          if {[$s xMax] > $x1 - 100 && [$s xMin] < $x2 + 100 && [$s yMax] > $y1 && [$s yMin] < $y2} {
+            set hit 1
+          }
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy [$net getWire]
+      lappend freed [$net getName]
+    }
+  }
+  puts "CLEANUP [llength $added] straps added, wires taken off [llength $freed] signal nets in their way"
+}
+
+if {![llength $names] && ![llength $freed]} {
+  write_db $build/$output.odb
+  file delete -force $build/${output}_drc.rpt
   puts "CLEANUP nothing to route again"
   exit
 }
 
 # DETAILED ROUTE
 set started [clock seconds]
-set violations [eco_route_retry $build/5_eco3.odb $build/5_clean.odb $build/5_clean_drc.rpt 3 $names]
+write_db $build/${output}_in.odb
+set violations [eco_route_retry $build/${output}_in.odb $build/$output.odb $build/${output}_drc.rpt 3 $names]
 puts "CLEANUP detailed route took [expr {[clock seconds] - $started}] s"
 puts "CLEANUP $violations violations left by the detailed router"

@@ -21,9 +21,16 @@ source [file dirname [info script]]/procs.tcl
 
 # The third round (ECO_ROUND 3) runs this again on the second round's database, with the
 # unchanged wires kept, for the few misses that the second round's fresh route leaves.
+# The fourth (ECO_ROUND 4) runs on the router cleanup's database, with small margins over the
+# misses that the extraction still finds: the LRN's third round left -0.5 ps of setup on one
+# endpoint, -2.8 ps of hold at FF on two scan links and two pins at 0.334 and 0.354 ns of slew
+# against 0.32, which the round's repair, without margins, had left as it found them.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 2}]
 set tag ECO$round
-set input [dict get {2 5_eco 3 5_eco2} $round]
+set input [dict get {2 5_eco 3 5_eco2 4 5_clean} $round]
+set setup_margin [expr {$round == 4 ? 2 : 0}]
+set slew_margin [expr {$round == 4 ? 10 : 0}]
+set round_hold_margin [expr {$round == 4 ? $eco_hold_margin : $hold_margin}]
 set output 5_eco$round
 eco_open $build/$input.odb
 set block [ord::get_db_block]
@@ -94,10 +101,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # REPAIR
-repair_design -max_utilization $eco_max_utilization
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $eco_max_utilization -skip_gate_cloning \
+repair_design -max_utilization $eco_max_utilization -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $eco_max_utilization -skip_gate_cloning \
   -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -max_utilization $eco_max_utilization -max_buffer_percent 20
+repair_timing -hold -hold_margin $round_hold_margin -max_utilization $eco_max_utilization -max_buffer_percent 20
 timing_summary $tag "repaired (estimate)"
 
 set changed [eco_legalize $block]
@@ -108,7 +115,7 @@ set by_cells [expr {[dict size $touched] - $::eco_by_pins}]
 set by_violations 0
 # The router violations of the database this round starts from: the first round's, or the route
 # stage's where a level has no first round.
-set drc_report [expr {$round == 3 ? "$build/5_eco2_drc.rpt" :
+set drc_report [expr {$round == 4 ? "$build/5_clean_drc.rpt" : $round == 3 ? "$build/5_eco2_drc.rpt" :
   [file exists $build/5_eco_drc.rpt] ? "$build/5_eco_drc.rpt" : "$build/5_route_drc.rpt"}]
 if {[file exists $drc_report]} {
   set stream [open $drc_report]

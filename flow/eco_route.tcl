@@ -46,9 +46,9 @@ puts "ECO_ROUTE wires taken off $freed nets on the cells named after DRT-1231"
 # route stage. Kept wires left the WAY's router at 4,101 violations after seven rounds, and the
 # ECO's own guides left the LRN's at 11,892 after two, where a fresh global route converges. The
 # repair's wires move with it, so its timing is judged again at the final stage.
-# The third round and the router cleanup change a few cells, so they keep the unchanged wires
-# at every level.
-if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 3} {
+# The third and fourth rounds and the router cleanup change a few cells, so they keep the
+# unchanged wires at every level.
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) >= 3} {
   set eco_route_mode kept
 }
 if {[info exists ::env(ECO_ROUTE_MODE)]} {

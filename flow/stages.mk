@@ -41,9 +41,11 @@ ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco.tcl fl
 ECO2_INPUTS = $(BUILD_DIR)/5_eco.odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco_incremental.tcl flow/eco_route.tcl flow/extract.tcl
 ECO3_INPUTS = $(BUILD_DIR)/5_eco2.odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco_incremental.tcl flow/eco_route.tcl flow/extract.tcl
 CLEANUP_INPUTS = $(BUILD_DIR)/5_eco3.odb $(FLOW_COMMON) flow/eco_cleanup.tcl flow/eco_route.tcl
-FINAL_INPUTS = $(BUILD_DIR)/5_clean.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
+ECO4_INPUTS = $(BUILD_DIR)/5_clean.odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco_incremental.tcl flow/eco_route.tcl flow/extract.tcl
+CLEANUP2_INPUTS = $(BUILD_DIR)/5_eco4.odb $(FLOW_COMMON) flow/eco_cleanup.tcl flow/eco_route.tcl
+FINAL_INPUTS = $(BUILD_DIR)/5_clean2.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
 
-.PHONY: floorplan gpl place cts route eco eco2 eco3 cleanup final abstract check_floorplan check_floorplan_cases stage_force
+.PHONY: floorplan gpl place cts route eco eco2 eco3 cleanup eco4 cleanup2 final abstract check_floorplan check_floorplan_cases stage_force
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 gpl: $(BUILD_DIR)/3_1_gpl.odb
@@ -54,6 +56,8 @@ eco: $(BUILD_DIR)/5_eco.odb
 eco2: $(BUILD_DIR)/5_eco2.odb
 eco3: $(BUILD_DIR)/5_eco3.odb
 cleanup: $(BUILD_DIR)/5_clean.odb
+eco4: $(BUILD_DIR)/5_eco4.odb
+cleanup2: $(BUILD_DIR)/5_clean2.odb
 final: $(BUILD_DIR)/6_final.gds
 
 stage_force:
@@ -88,7 +92,13 @@ $(BUILD_DIR)/eco3.stamp: $(BUILD_DIR)/5_eco2.odb stage_force
 $(BUILD_DIR)/cleanup.stamp: $(BUILD_DIR)/5_eco3.odb stage_force
 	@$(PYTHON) scripts/stamp.py $@ $(CLEANUP_INPUTS)
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_clean.odb stage_force
+$(BUILD_DIR)/eco4.stamp: $(BUILD_DIR)/5_clean.odb stage_force
+	@$(PYTHON) scripts/stamp.py $@ $(ECO4_INPUTS)
+
+$(BUILD_DIR)/cleanup2.stamp: $(BUILD_DIR)/5_eco4.odb stage_force
+	@$(PYTHON) scripts/stamp.py $@ $(CLEANUP2_INPUTS)
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_clean2.odb stage_force
 	@$(PYTHON) scripts/stamp.py $@ $(FINAL_INPUTS)
 
 # FLOORPLAN
@@ -144,6 +154,16 @@ $(BUILD_DIR)/5_clean.odb: $(BUILD_DIR)/cleanup.stamp
 	$(call run_logged,$(STAGE_ENV) ECO_ROUTE_MODE=kept $(OPENROAD_TCL) flow/eco_cleanup.tcl,5_5_cleanup)
 	@grep "^CLEANUP\|^ECO_ROUTE" $(LOG_DIR)/5_5_cleanup.log
 
+# A fourth round repairs the cleanup's database with small margins, and a second cleanup pass
+# routes again what its router left.
+$(BUILD_DIR)/5_eco4.odb: $(BUILD_DIR)/eco4.stamp
+	$(call run_logged,$(STAGE_ENV) ECO_ROUND=4 $(OPENROAD_TCL) flow/eco_incremental.tcl,5_6_eco4)
+	@grep "^ECO4" $(LOG_DIR)/5_6_eco4.log
+
+$(BUILD_DIR)/5_clean2.odb: $(BUILD_DIR)/cleanup2.stamp
+	$(call run_logged,$(STAGE_ENV) ECO_ROUTE_MODE=kept CLEANUP_IN=5_eco4 CLEANUP_OUT=5_clean2 $(OPENROAD_TCL) flow/eco_cleanup.tcl,5_7_cleanup2)
+	@grep "^CLEANUP\|^ECO_ROUTE" $(LOG_DIR)/5_7_cleanup2.log
+
 # FINAL DATABASE AND GDS
 # The platform's layer file names its LEFs relative to the DEF, so the stream step reads a copy
 # that names them by full path. Without them the GDS loses its vias with only a warning.
@@ -152,7 +172,7 @@ STREAM_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS)
 STREAM_GDS = $(SC_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp
-	$(call run_logged,$(STAGE_ENV) ECO_DB=5_clean $(OPENROAD_TCL) flow/final.tcl,6_1_final)
+	$(call run_logged,$(STAGE_ENV) ECO_DB=5_clean2 $(OPENROAD_TCL) flow/final.tcl,6_1_final)
 	@grep "^FINAL" $(LOG_DIR)/6_1_final.log
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
