@@ -173,14 +173,20 @@ def place_partitions():
         print(f"MACROS {name} {inst.getOrient()} at {box.xMin() / dbu:.3f} {box.yMin() / dbu:.3f}")
 
     # REGIONS
-    # The hub's logic stays at the south end of the spine under the LRN. The pass-through
-    # stages stand in the spine beside it, stage 1 west of the LRN and stage 2 east of it.
+    # The pass-through stages stand in strips along the WAY columns' spine edges, stage 1 in the
+    # west and stage 2 in the east, and the hub's logic takes the whole spine between them south
+    # of the LRN. With the hub under the LRN alone (77 x 63 um, 8,207 cells) the trial top read
+    # -54.4 ps after its tree and 264 global-route overflows; across the spine (182 x 63 um),
+    # with the stage registers at their ports' height, -48.4 ps and 82 (ninth pass).
     boxes = {column + "_" + row: block.findInst(name).getBBox() for name, _, column, row in places}
     spine = boxes["spine_north"]
+    strip = int(round(float(setting("stage_strip")) * dbu))
+    west = boxes["west_north"].xMax()
+    east = boxes["east_north"].xMin()
     areas = {
-        "hub": (spine.xMin(), core.yMin(), spine.xMax(), spine.yMin() - channel),
-        "spine_west": (boxes["west_north"].xMax(), core.yMin(), spine.xMin(), core.yMax()),
-        "spine_east": (spine.xMax(), core.yMin(), boxes["east_north"].xMin(), core.yMax()),
+        "hub": (west + strip, core.yMin(), east - strip, spine.yMin() - channel),
+        "spine_west": (west, core.yMin(), west + strip, core.yMax()),
+        "spine_east": (east - strip, core.yMin(), east, core.yMax()),
     }
     rules = design.evalTclString("join $cell_regions \\n").split("\n")
     rules = list(zip(rules[0::2], rules[1::2]))

@@ -38,6 +38,66 @@ if {$stage eq "gpl"} {
     odb::dbGroup_destroy $group
   }
 
+  # PASS-THROUGH ROWS
+  # Each pass-through bit runs straight from its west pin to its east pin at its own height, so
+  # every stage register stands at its port's height, found through at most four single-fanout
+  # buffers or inverters. Global placement left the east stage's registers in a heap by the hub,
+  # 82 um from their ports' height at the median, when its strip ran beside the hub's region.
+  if {[info exists aligned_registers]} {
+    set block [ord::get_db_block]
+    set aligned 0
+    set matched 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set match 0
+      foreach pattern $aligned_registers {
+        if {[string match $pattern [$inst getName]]} {
+          set match 1
+        }
+      }
+      if {!$match} {
+        continue
+      }
+      incr matched
+      set port ""
+      foreach {pin direction} {D input QN output Q output} {
+        set iterm [$inst findITerm $pin]
+        set steps 0
+        while {$port eq "" && $iterm ne "NULL" && [$iterm getNet] ne "NULL" && $steps < 4} {
+          set net [$iterm getNet]
+          if {[llength [$net getBTerms]] == 1} {
+            set port [lindex [$net getBTerms] 0]
+            break
+          }
+          set next NULL
+          foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell eq $inst || [llength [$cell getITerms]] > 4} {
+              continue
+            }
+            if {$direction eq "input" && [$other isOutputSignal]} {
+              set next [$cell findITerm A]
+            } elseif {$direction eq "output" && [$other isInputSignal] && [llength [$net getITerms]] == 2} {
+              set next [$cell findITerm Y]
+            }
+          }
+          set iterm $next
+          incr steps
+        }
+      }
+      if {$port eq ""} {
+        continue
+      }
+      set box [[lindex [$port getBPins] 0] getBBox]
+      lassign [$inst getLocation] x y
+      $inst setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr aligned
+    }
+    puts "GPL $aligned of $matched pass-through registers at their ports' height"
+  }
+
   # Timing-driven placement keeps its buffers wherever it put them, pin channels included, so the
   # result is legalized before scan stitching and the floorplan check read it. A buffer between
   # two macros may have to move the height of a macro to reach a row.

@@ -18,6 +18,11 @@ set partition_places {
   u_lrn  R0   spine north
 }
 set macro_halo 1.0
+set stage_strip 20.0             ;# um, the pass-through stages' strips along the WAY columns
+
+# PASS-THROUGH REGISTERS
+# Each stage register stands at the height of its port, so that every bit runs straight across.
+set aligned_registers {u_passthrough.stage1_* pt_out_data* pt_out_side*}
 
 # REGIONS
 # The first pattern that matches a cell's name picks its region.
