@@ -48,8 +48,9 @@ The same run (first cleanup with the straps, 1 router violation left):
    * - every other check
      - passes: lock, size, structure, design, equiv, parasitics, corners, crossings, placement,
        grid, power, rtl, bench, macros, exceptions, clocks, constrained, sdc, coverage, gatesim,
-       drc and mutants (``signoff run signoff/cbt_lrn.toml -j 3 --record``, flow at cf5ef83 less
-       the second cleanup's input names, 49 minutes at 3 threads)
+       drc and mutants (``signoff run signoff/cbt_lrn.toml -j 3 --record``, 50 minutes at 3
+       threads, on the database of the cleanup stage as committed in cf5ef83; the stage ran
+       before its file took the second pass's names, which leave the first pass as it was)
 
 Fourth ECO round
 ----------------
