@@ -59,6 +59,41 @@ clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -repair_clock_nets
+# TREE BUFFERS TO THEIR LOADS
+# The tree builder places a branch where its loads balance, and the legalizer then moves it off a
+# partition to the nearest row. At the top, level-4 buffers of the east stage strip stood at
+# x = 239 um, west of the LRN, and fed their leaf buffers across 136 um of M4 and M5: one leaf
+# came 243 ps after its level-4 buffer and its neighbour 96 ps, and hold on the strip's scan
+# links read -126.1 ps at global route. A level with tree_buffer_reach moves every tree buffer
+# that stands farther than that (um, Manhattan) from the middle of its loads to that middle, so
+# the long wire feeds one buffer input and not a leaf net. On the trial top: hold -42.7 ps,
+# setup -171.3 ps (tns -4.6 ns against -7.2), 67 overflows against 82 (ninth pass).
+if {[info exists tree_buffer_reach]} {
+  set reach [expr {round($tree_buffer_reach * $dbu)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_[0-9]+_} [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads [[$iterm getInst] getLocation]
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    lassign [$inst getLocation] x0 y0
+    if {abs($x - $x0) + abs($y - $y0) > $reach} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "CTS $moved tree buffers moved to the middle of their loads"
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement $legalize_displacement
 set_placement_padding -global -left 0 -right 0

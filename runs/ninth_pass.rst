@@ -92,6 +92,11 @@ Trials of the top to global route on the partitions' clock-tree views, from copi
      - (same tree)
      - -226.4 ps, hold -56.0 ps
      - 45 (39)
+   * - the third row, with tree buffers more than 60 um from the middle of their loads moved
+       there (``tree_buffer_reach``)
+     - -33.5 ps, tns -0.75 ns; registers 458.8 to 607.8 ps at SS (437.6 to 574.4 before)
+     - -171.3 ps, tns -4.60 ns, hold -42.7 ps
+     - 67 (59)
 
 In the second trial global placement left the east stage's registers in a heap at the south end
 of their strip, 82 um from their ports' height at the median (212 um at the 90th percentile),
@@ -104,7 +109,10 @@ buffers left at x = 239 um, west of the LRN, across 136 um of M4 and M5, and one
 243 ps after its level-4 buffer where its neighbour arrives 96 ps after its own. Clock nets
 from M6 up cut that to -56 ps, but took the M6 tracks of the outputs beside the strip: one
 output net that ran 184 um straight on M6 detoured 550 um over M6 and M7 (478 ps). That trial
-is not kept. The third row is the committed floorplan. It also changes the channels figure:
+is not kept. Moving each tree buffer that stood more than 60 um from the middle of its loads
+there instead (15 buffers, among them the two level-4 buffers of the strip, now at x = 374 um)
+put the long wire on one buffer input: hold -42.7 ps, and the register spread at the tree grew
+from 137 to 149 ps. The third row's floorplan and the last row's tree are committed. It also changes the channels figure:
 the LRN's sides now face 55 um of empty spine, where the old regions filled it.
 
 WAY: SRAM clock arrival and hold buffers
@@ -126,7 +134,7 @@ Open
 ----
 
 - LRN: the fourth round and the second cleanup, then final, views and ``signoff run``.
-- Top: the east strip's clock (level-4 buffers west of the LRN), then a rebuild on the final
-  views.
+- Top: hold at global route (-42.7 ps) and the tree's register spread (149 ps at the tree),
+  then a rebuild on the final views.
 - WAY: the route stage again with clock nets on M4 (its database has M2's), then the ECO rounds;
   its SRAM clock arrival against its hold buffers.

@@ -85,6 +85,7 @@ set cts_cluster_size 16
 set cts_cluster_diameter 25
 set clock_balance_reach 80      ;# um, tree nets a buffer may move to, around it
 set hold_margin 6
+set tree_buffer_reach 60        ;# um, tree buffers farther than this from their loads move to them
 
 # ROUTING STAGE
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}

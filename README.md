@@ -54,7 +54,7 @@ Open (`signoff/pending` has each with its figure):
 - LRN (ninth pass, first cleanup's database): 1 router short (routing, lvs), setup -0.5 ps on 1 endpoint, hold -2.8 ps at FF on 2 scan links, slew 0.354 and 0.334 ns on 2 pins; the fourth ECO round (2 ps, 10 ps and 10% margins) and the second cleanup pass have no `signoff run` yet
 - WAY: its route stage was started again in the ninth pass with clock nets on M4, and its ECO rounds follow; its SRAMs' clock arrives 37 to 45 ps after the registers' mean (copy A), and the hold chains at their data inputs follow that arrival (`runs/ninth_pass.rst`). The eighth pass's third ECO round was still routing (162 violations) when its session ended. Before that, the ECO round. Kept wires (`eco_route_mode kept`) left the seventh pass's routers at 4,101 (WAY) and 4,739 (LRN) violations after seven rounds, with DRT-1231 on unchanged scan flops beside new cells, which the round now frees and routes again. The partitions now route the repaired block afresh, so the repair's wires move and its timing is judged again only at the final stage. The seventh pass's fresh routes are recorded in `runs/seventh_pass.rst`; the LRN's converges far slower than its route stage did (4,324 after five rounds against 5). The fourth-pass databases, on which the top's sixth pass stands, have WAY -200 ps setup and -48 ps hold at FF, LRN -165 ps and -29 ps, and 13 to 17 router violations at one SRAM pin edge each (the WAY's drc errors, both levels' LVS shorts)
 - WAY and LRN: their scan outputs come straight from the scan port gates, with no port buffer (electrical; the second round adds it); port skew 60 ps (WAY, one register; the LRN's passes in the eighth pass)
-- top (ninth pass, trials to global route): with the hub across the spine and the stage registers at their ports' heights, -157.6 ps setup, 82 overflows, and hold -126.1 ps on scan links in the east stage strip, whose leaf buffers are fed from level-4 tree buffers west of the LRN
+- top (ninth pass, trials to global route): with the hub across the spine and the stage registers at their ports' heights, and tree buffers moved to the middle of their loads, -171.3 ps setup (tns -4.6 ns), 67 overflows and hold -42.7 ps; the tree's register spread is 149 ps
 - top (sixth pass): setup -197 ps on a partition scan input in the functional mode (the constraints now hold those pins, not yet run); output setup -252 ps on the LRN's notification outputs (`nt_data`; the pins now stand over the LRN, one 52.9 ps buffer from its pins on the seventh pass's trial placement, not yet routed), and slew up to 0.97 ns at the pass-through and notification output buffers, whose 237 um wires cross a WAY from a buffer at the spine; hold -16 to -17 ps on pass-through inputs; port skew 43 ps on the pass-through output registers; the 14 partition scan outputs without a port buffer at the top (`flow/scan.py` now adds it, not yet built); VDD and VSS drop 24.0% and 22.9% at the LRN's supply pins, where the command takes the block's whole current at one point, and 4.41% and 3.23% with the current spread (`scripts/ir_grid.sh`, trial placement), 1.47% and 1.27% with the new grid pitch and bumps on the same placement; drc only the WAY's own 2 M4.S.1 (the grid's stacks now pass)
 - clock skew over all levels 221.5 ps and insertion up to 684.4 ps against 100 and 595 (sixth pass)
 - the wide spine channels against the 12 um limit, which the 2:1 outline forces with the present partition shapes
