@@ -62,6 +62,14 @@ routes the last round's router violations again; a second cleanup pass follows. 
 found 3 slew nets (2 buffers), 2 setup endpoints (2 Vt swaps) and 798 endpoints under the hold
 margin (809 hold buffers): 815 cells, 797 nets routed again, estimate +3.0 ps and +10.0 ps.
 
+Its kept-wire route stopped once on DRT-1231 (``u_seq.slot_data[96]``'s SE pin) and started
+again with that cell's 5 nets freed. The second attempt went 6,272, 2,212, 1,925 ... 453, 440,
+401 in its first 17 rounds, jumped to 2,469 and then 833 and 496, at 5 to 10 minutes a round
+(6 threads), and was still routing when this was written. Its 809 hold buffers came from the
+10 ps margin, against the third round's 6 ps: a margin that small changes still touches every
+endpoint under it, and the router's time follows the number of cells. The fourth round has no
+final database or ``signoff run`` yet.
+
 Top: the hub across the spine
 -----------------------------
 
@@ -115,6 +123,15 @@ put the long wire on one buffer input: hold -42.7 ps, and the register spread at
 from 137 to 149 ps. The third row's floorplan and the last row's tree are committed. It also changes the channels figure:
 the LRN's sides now face 55 um of empty spine, where the old regions filled it.
 
+WAY: route stage with clock nets on M4
+--------------------------------------
+
+The WAY's route stage ran again from its clock-tree database with clock nets on M4 and M5, as
+the committed flow has it (its build folder had M2's from the seventh pass): global route
+-341.9 ps setup (tns -16.2 ns), -38.9 ps hold, then 3 router violations after 13 rounds
+(6,101 s at 8 threads, 6,523 s for the stage). Its second ECO round, which repairs this routed
+database and routes it afresh, was running when this was written.
+
 WAY: SRAM clock arrival and hold buffers
 ----------------------------------------
 
@@ -133,8 +150,9 @@ channel. Neither setting was kept.
 Open
 ----
 
-- LRN: the fourth round and the second cleanup, then final, views and ``signoff run``.
+- LRN: the fourth round's route and the second cleanup, then final, views and ``signoff run``;
+  a smaller hold margin for that round, since its 809 buffers slow the route.
 - Top: hold at global route (-42.7 ps) and the tree's register spread (149 ps at the tree),
   then a rebuild on the final views.
-- WAY: the route stage again with clock nets on M4 (its database has M2's), then the ECO rounds;
-  its SRAM clock arrival against its hold buffers.
+- WAY: the ECO rounds on the new route stage, then final, views and ``signoff run``; its SRAM
+  clock arrival against its hold buffers.

@@ -393,3 +393,39 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - not read
      - 21 router violations after 30 rounds
      - not measured
+   * - ninth pass, register-file straps in the first cleanup
+     - ``cbt_lrn``
+     - final, ``signoff run``
+     - -0.5
+     - -0.0005
+     - -2.8 (FF)
+     - 0
+     - 1 router short; drc passes; IR 0.75%
+     - 4,006
+   * - ninth pass, trial: hub across the spine, stage registers at their ports' height
+     - ``cbt``
+     - global route
+     - -157.6
+     - -7.23
+     - -126.1
+     - 82
+     - not run
+     - not measured
+   * - ninth pass, trial: the same with tree buffers moved to their loads (committed)
+     - ``cbt``
+     - global route
+     - -171.3
+     - -4.60
+     - -42.7
+     - 67
+     - not run
+     - not measured
+   * - ninth pass, route stage with clock nets on M4
+     - ``cbt_way``
+     - route
+     - -341.9 (global route)
+     - -16.2
+     - -38.9
+     - not read
+     - 3 router violations after 13 rounds
+     - not measured
