@@ -30,7 +30,12 @@ set tag ECO$round
 set input [dict get {2 5_eco 3 5_eco2 4 5_clean} $round]
 set setup_margin [expr {$round == 4 ? 2 : 0}]
 set slew_margin [expr {$round == 4 ? 10 : 0}]
-set round_hold_margin [expr {$round == 4 ? $eco_hold_margin : $hold_margin}]
+# The fourth round's hold margin is 6 ps: on the LRN's cleanup database (extracted, FF) 799
+# endpoints lay under 10 ps and 46 under 6, and the 809 buffers of a 10 ps margin slowed the
+# kept-wire route to 284 violations after 23 rounds (three hours at 8 threads). Hold inside a
+# partition reads 4 to 6 ps worse in flat timing than alone, so the margin is kept at that.
+set eco4_hold_margin 6
+set round_hold_margin [expr {$round == 4 ? $eco4_hold_margin : $hold_margin}]
 set output 5_eco$round
 eco_open $build/$input.odb
 set block [ord::get_db_block]
