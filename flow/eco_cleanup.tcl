@@ -12,20 +12,138 @@
 # pins. The few signal wires on M5 in their way are taken off and routed again with the rest.
 #
 # A second pass (CLEANUP_IN=5_eco4, CLEANUP_OUT=5_clean2) does the same after the fourth ECO
-# round; the straps are there by then, so it adds none.
+# round; the straps are there by then, so it adds none. It also mends two things that the rounds
+# leave (ninth and tenth passes, LRN):
+# - Pin access. The fourth round left 4 violations, all between the two nets on the B1 and B2 pins
+#   of one AO222x2 among the read-back registers' hold buffers. Routing every cell on both nets
+#   again (27 cells, one net of 25 pins) ended at 14 violations after 30 rounds. Where the nets of
+#   a violation meet at the pins of exactly one cell, that cell is mirrored in place, which turns
+#   its pin row round, and only its own nets are routed again.
+# - Slew. The round's repair_design sees no wire (EST-0027, no estimated parasitics), so a pin that
+#   is over the slew limit on the extraction stays as it is: the LRN's victim register d[22], a
+#   two-pin net of 11 um between its pins, was routed 105 um round the crowd and reached 0.354 ns
+#   against 0.32. The database is extracted here, and the driver of each net with a pin over the
+#   limit has its nets routed again.
+# A third pass (CLEANUP_IN=5_clean2, CLEANUP_OUT=5_clean3, CLEANUP_SLEW=swap) follows the second.
+# The second pass's route of d[22] came out as long as before (0.357 ns), so the third swaps such
+# a driver to the next faster flavour of the same cell (RVT to LVT, LVT to SLVT), whose footprint
+# and pins are the same, and moves no wire. It also mirrors the cells beside a signal wire that
+# the router left shorted to a supply net's via stack (below).
 source [file dirname [info script]]/levels/$::env(LEVEL).tcl
 source [file dirname [info script]]/procs.tcl
 set build $::env(BUILD_DIR)
 set input [expr {[info exists ::env(CLEANUP_IN)] ? $::env(CLEANUP_IN) : "5_eco3"}]
 set output [expr {[info exists ::env(CLEANUP_OUT)] ? $::env(CLEANUP_OUT) : "5_clean"}]
 
-read_db $build/$input.odb
+# The passes after the fourth round (CLEANUP_IN 5_eco4 or 5_clean2) load the timing as well.
+set second_pass [expr {$input in {5_eco4 5_clean2}}]
+if {$second_pass} {
+  set corners {slow fast}
+  source [file dirname [info script]]/platform.tcl
+  eco_open $build/$input.odb
+} else {
+  read_db $build/$input.odb
+}
 set block [ord::get_db_block]
 
 # CELLS ON THE VIOLATING NETS
 set names {}
 set report $build/${input}_drc.rpt
-if {[file exists $report]} {
+if {$second_pass && [file exists $report]} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set mirrored {}
+  set others 0
+  set supply_freed {}
+  set violations [regexp -all {violation type} $text]
+  set entries [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text]
+  if {[llength $entries] != 6 * $violations} {
+    puts "CLEANUP read [expr {[llength $entries] / 6}] of the $violations violations in $report"
+    exit 1
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {- sources x1 y1 x2 y2} $entries {
+    set nets {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    set common {}
+    if {[llength $nets] == 2} {
+      foreach first [[lindex $nets 0] getITerms] {
+        foreach other [[lindex $nets 1] getITerms] {
+          set inst [$first getInst]
+          if {$inst eq [$other getInst] && ![[$inst getMaster] isBlock]
+              && [lsearch -exact $common [$inst getName]] < 0} {
+            lappend common [$inst getName]
+          }
+        }
+      }
+      if {[llength $common] != 1} {
+        set common {}
+      }
+    }
+    # SUPPLY SHORTS: a signal wire against a supply net's via stack (the third pass's input had
+    # three, where one net's M3 wire ran over a stack's landing pads beside two AO222x2 whose
+    # A2 pins stand 0.07 um from them). Each cell with a pin of the signal net within 0.1 um of
+    # the violation is mirrored, which moves that pin to the cell's other side.
+    if {[llength $nets] == 1 && [regexp -all {net:} $sources] == 2} {
+      foreach iterm [[lindex $nets 0] getITerms] {
+        set inst [$iterm getInst]
+        set box [$iterm getBBox]
+        if {![[$inst getMaster] isBlock]
+            && [$box xMin] < ($x2 + 0.1) * $dbu && [$box xMax] > ($x1 - 0.1) * $dbu
+            && [$box yMin] < ($y2 + 0.1) * $dbu && [$box yMax] > ($y1 - 0.1) * $dbu
+            && [lsearch -exact $common [$inst getName]] < 0} {
+          lappend common [$inst getName]
+        }
+      }
+    }
+    foreach name $common {
+      if {[lsearch -exact $mirrored $name] < 0} {
+        # PIN ACCESS: mirrored where it stands, in the orientation its row allows.
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+        $inst setLocation $x $y
+        lappend mirrored $name
+        puts "CLEANUP $name ([[$inst getMaster] getName]) mirrored to [$inst getOrient] for its pins' access"
+      }
+      if {[lsearch -exact $names $name] < 0} {
+        lappend names $name
+      }
+    }
+    if {[llength $common]} {
+      continue
+    }
+    # A supply short with no pin beside it: the signal net's wire alone is taken off.
+    if {[llength $nets] == 1 && [regexp -all {net:} $sources] == 2} {
+      set net [lindex $nets 0]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[lsearch -exact $supply_freed [$net getName]] < 0} {
+        lappend supply_freed [$net getName]
+      }
+      continue
+    }
+    incr others
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] && [lsearch -exact $names [$inst getName]] < 0} {
+          lappend names [$inst getName]
+        }
+      }
+    }
+  }
+  puts "CLEANUP [llength $mirrored] cells mirrored for pin access, wires taken off [llength $supply_freed] nets in supply shorts, $others other violations"
+} elseif {[file exists $report]} {
   set stream [open $report]
   foreach {- name} [regexp -all -inline {net:(\S+)} [read $stream]] {
     set net [$block findNet [string map {\\ {}} $name]]
@@ -42,6 +160,62 @@ if {[file exists $report]} {
   close $stream
 }
 puts "CLEANUP [llength $names] cells on the nets in router violations"
+
+# NETS OVER THE SLEW LIMIT (second pass)
+if {$second_pass} {
+  eco_extract $build/${output}_slew.spef
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers 0
+  set parsed 0
+  set swapped {}
+  set slew_mend [expr {[info exists ::env(CLEANUP_SLEW)] ? $::env(CLEANUP_SLEW) : "route"}]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      puts "CLEANUP slew pin $inst_name/$pin_name not found"
+      exit 1
+    }
+    incr parsed
+    set net [[$inst findITerm $pin_name] getNet]
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$driver getMaster] isBlock]} {
+        continue
+      }
+      set master [[$driver getMaster] getName]
+      if {$slew_mend eq "swap" && [regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> cell flavour]} {
+        # The same cell in the next faster flavour: same footprint and pins, so no wire moves.
+        set faster [[ord::get_db] findMaster ${cell}_ASAP7_75t_[dict get {R L L SL} $flavour]]
+        if {$faster ne "NULL" && [lsearch -exact $swapped [$driver getName]] < 0} {
+          $driver swapMaster $faster
+          lappend swapped [$driver getName]
+          incr drivers
+          puts "CLEANUP [$driver getName] drives [$net getName] over the slew limit (swapped from $master to [$faster getName])"
+        }
+      } elseif {$slew_mend eq "swap"} {
+        puts "CLEANUP [$driver getName] ($master) drives [$net getName] over the slew limit and has no faster flavour"
+      } elseif {$slew_mend eq "route" && [lsearch -exact $names [$driver getName]] < 0} {
+        lappend names [$driver getName]
+        incr drivers
+        puts "CLEANUP [$driver getName] drives [$net getName] over the slew limit ([$net getName] routed again)"
+      }
+    }
+  }
+  set listed [regexp -all {\(VIOLATED\)} $text]
+  if {$listed != $parsed} {
+    puts "CLEANUP read $parsed of the $listed slew violations that the report lists"
+    exit 1
+  }
+  puts "CLEANUP $parsed pins over the slew limit, $drivers drivers"
+}
 
 # MEMORY CENTRE STRAPS
 # Only the register files need them: each draws 7.6 mW at SS (signoff's power, eighth pass)
@@ -167,7 +341,7 @@ foreach strap $added {
 }
 
 # Signal wires on M5, or vias onto it, within 0.1 um of a new strap are taken off.
-set freed {}
+set freed [expr {[info exists supply_freed] ? $supply_freed : {}}]
 if {[llength $added]} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
