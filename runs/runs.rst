@@ -429,3 +429,57 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - not read
      - 3 router violations after 13 rounds
      - not measured
+   * - tenth pass, fourth ECO round at a 6 ps hold margin (before repair, extracted)
+     - ``cbt_lrn``
+     - eco4
+     - -0.5
+     - -0.0005
+     - -2.8 (FF)
+     - not read
+     - 4 router violations after 25 rounds
+     - not measured
+   * - tenth pass, second cleanup freeing every cell on the violating nets, final stage
+     - ``cbt_lrn``
+     - final, ``signoff run``
+     - +3.5
+     - 0.0
+     - +5.5 (FF)
+     - not read
+     - 14 router violations; drc 6 M4.AUX.3
+     - 4,009.5 (``signoff`` cell area)
+   * - tenth pass, second cleanup mirroring the cell at the violations
+     - ``cbt_lrn``
+     - cleanup2
+     - not read
+     - not read
+     - not read
+     - not read
+     - 3 router violations after 30 rounds
+     - not measured
+   * - tenth pass, second ECO round (before repair, extracted)
+     - ``cbt_way``
+     - eco2
+     - -407.1
+     - -21.3
+     - -29.8 (FF)
+     - not read
+     - 81 router violations after 30 rounds (fresh route)
+     - not measured
+   * - tenth pass, third ECO round (before repair, extracted)
+     - ``cbt_way``
+     - eco3
+     - -273.1
+     - -11.0
+     - -41.9 (FF)
+     - not read
+     - route running
+     - not measured
+   * - tenth pass, third cleanup (mirrored cells, LVT driver), final stage and ``signoff run``
+     - ``cbt_lrn``
+     - final, ``signoff run``
+     - +3.5
+     - 0.0
+     - +5.5 (FF)
+     - not read
+     - 6 router violations; drc 2 M4.S.1
+     - not measured

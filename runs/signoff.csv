@@ -16,18 +16,18 @@ cbt,timed_endpoints,20224
 cbt,wire_length_um,1.02281e+06
 cbt_lrn,bench_learn_interval_cycles,61
 cbt_lrn,bench_lookup_latency_cycles,8
-cbt_lrn,cell_area_um2,4005.93
+cbt_lrn,cell_area_um2,4009.53
 cbt_lrn,core_area_um2,13877.4
 cbt_lrn,die_area_um2,15032.6
 cbt_lrn,excepted_endpoints,0
 cbt_lrn,exceptions,4
-cbt_lrn,hold_slack_ns,-0.002824
+cbt_lrn,hold_slack_ns,0.005539
 cbt_lrn,period_ns,0.833
-cbt_lrn,power_mw,41.909
-cbt_lrn,setup_slack_ns,-0.000525
+cbt_lrn,power_mw,41.9108
+cbt_lrn,setup_slack_ns,0.003479
 cbt_lrn,synth_cells,19134
 cbt_lrn,timed_endpoints,24468
-cbt_lrn,wire_length_um,278507
+cbt_lrn,wire_length_um,279132
 cbt_way,bench_learn_interval_cycles,61
 cbt_way,bench_lookup_latency_cycles,8
 cbt_way,cell_area_um2,3878.82
