@@ -29,6 +29,9 @@
 # a driver to the next faster flavour of the same cell (RVT to LVT, LVT to SLVT), whose footprint
 # and pins are the same, and moves no wire. It also mirrors the cells beside a signal wire that
 # the router left shorted to a supply net's via stack (below).
+# A fourth pass (CLEANUP_IN=5_clean3, CLEANUP_OUT=5_clean4, CLEANUP_SUPPLY=move) moves the cells
+# whose pins of a net shorted to a via stack stand under the strap, by whole sites along their
+# rows (below).
 source [file dirname [info script]]/levels/$::env(LEVEL).tcl
 source [file dirname [info script]]/procs.tcl
 set build $::env(BUILD_DIR)
@@ -36,7 +39,10 @@ set input [expr {[info exists ::env(CLEANUP_IN)] ? $::env(CLEANUP_IN) : "5_eco3"
 set output [expr {[info exists ::env(CLEANUP_OUT)] ? $::env(CLEANUP_OUT) : "5_clean"}]
 
 # The passes after the fourth round (CLEANUP_IN 5_eco4 or 5_clean2) load the timing as well.
-set second_pass [expr {$input in {5_eco4 5_clean2}}]
+set second_pass [expr {$input in {5_eco4 5_clean2 5_clean3}}]
+# How a signal wire shorted to a supply net's via stack is mended: mirror (the cells beside it) or
+# move (the cells whose pins of that net stand under the strap; fourth pass).
+set supply_mend [expr {[info exists ::env(CLEANUP_SUPPLY)] ? $::env(CLEANUP_SUPPLY) : "mirror"}]
 if {$second_pass} {
   set corners {slow fast}
   source [file dirname [info script]]/platform.tcl
@@ -85,6 +91,11 @@ if {$second_pass && [file exists $report]} {
       if {[llength $common] != 1} {
         set common {}
       }
+    }
+    # With CLEANUP_SUPPLY=move, supply violations are gathered here and mended below.
+    if {$supply_mend eq "move" && [llength $nets] == 1 && [regexp -all {net:} $sources] == 2} {
+      lappend supply_violations [list [lindex $nets 0] $x1 $y1 $x2 $y2]
+      continue
     }
     # SUPPLY SHORTS: a signal wire against a supply net's via stack (the third pass's input had
     # three, where one net's M3 wire ran over a stack's landing pads beside two AO222x2 whose
@@ -143,6 +154,159 @@ if {$second_pass && [file exists $report]} {
     }
   }
   puts "CLEANUP [llength $mirrored] cells mirrored for pin access, wires taken off [llength $supply_freed] nets in supply shorts, $others other violations"
+
+  # SUPPLY COLUMNS (fourth pass). In the third pass's output one read-back select net ran on M3
+  # at x = 68.409 um straight over five via stacks of the M5 VSS strap at 68.40 to 68.52 um, whose
+  # M3 landing pads reach 3 nm into that track, because four of its AO222x2 had their B1 pins
+  # under the strap pair; mirroring two of them had only moved the pins (third pass). Here each
+  # cell with a pin of such a net under an M5 strap (within one site of it), within 1 um of the
+  # violation, is moved along its row by whole sites to the nearest free place where no pin of
+  # that net stands under a strap. Its nets are routed again. A violation with no such pin has
+  # the net's wire alone taken off, as above.
+  if {[info exists supply_violations] && [llength $supply_violations]} {
+    set die [$block getDieArea]
+    set m5 [[ord::get_db_tech] findLayer M5]
+    set columns {}
+    foreach supply {VDD VSS} {
+      foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box getDY] > [$die dy] / 2} {
+            lappend columns [list [$box xMin] [$box xMax]]
+          }
+        }
+      }
+    }
+    if {![llength $columns]} {
+      puts "CLEANUP no full-height M5 strap to keep pins from"
+      exit 1
+    }
+    set row_list [$block getRows]
+    set site [[[lindex $row_list 0] getSite] getWidth]
+    # under: 1 when a pin box's centre lies under a strap, or within one site of it.
+    proc under_strap {columns site xlo xhi} {
+      set centre [expr {($xlo + $xhi) / 2}]
+      foreach column $columns {
+        lassign $column c1 c2
+        if {$centre > $c1 - $site && $centre < $c2 + $site} {
+          return 1
+        }
+      }
+      return 0
+    }
+    set moved {}
+    set moved_nets {}
+    foreach violation $supply_violations {
+      lassign $violation net x1 y1 x2 y2
+      set near {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set box [$iterm getBBox]
+        if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"
+            && [$box yMin] < ($y2 + 1.0) * $dbu && [$box yMax] > ($y1 - 1.0) * $dbu
+            && [$box xMin] < ($x2 + 1.0) * $dbu && [$box xMax] > ($x1 - 1.0) * $dbu
+            && [under_strap $columns $site [$box xMin] [$box xMax]]
+            && [lsearch -exact $moved [$inst getName]] < 0} {
+          lappend near $iterm
+        }
+      }
+      if {![llength $near] && [lsearch -exact $moved_nets [$net getName]] >= 0} {
+        continue
+      }
+      if {![llength $near]} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        if {[lsearch -exact $supply_freed [$net getName]] < 0} {
+          lappend supply_freed [$net getName]
+        }
+        continue
+      }
+      if {[lsearch -exact $moved_nets [$net getName]] < 0} {
+        lappend moved_nets [$net getName]
+      }
+      foreach iterm $near {
+        set inst [$iterm getInst]
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set width [$box getDX]
+        # The row the cell stands in, and every other cell that shares its height band.
+        set row NULL
+        foreach candidate $row_list {
+          set rbox [$candidate getBBox]
+          if {[$rbox yMin] == $y0 && [$rbox xMin] <= $x0 && [$rbox xMax] >= $x0 + $width} {
+            set row $candidate
+          }
+        }
+        if {$row eq "NULL"} {
+          puts "CLEANUP [$inst getName] stands in no row"
+          exit 1
+        }
+        set rbox [$row getBBox]
+        set taken {}
+        foreach other [$block getInsts] {
+          set obox [$other getBBox]
+          if {$other ne $inst && [$obox yMin] < $y0 + [$box getDY] && [$obox yMax] > $y0} {
+            lappend taken [list [$obox xMin] [$obox xMax]]
+          }
+        }
+        foreach blockage [$block getBlockages] {
+          set bbox [$blockage getBBox]
+          if {[$bbox yMin] < $y0 + [$box getDY] && [$bbox yMax] > $y0} {
+            lappend taken [list [$bbox xMin] [$bbox xMax]]
+          }
+        }
+        # The offsets of the net's pins from the cell's edge.
+        set offsets {}
+        foreach pin [$inst getITerms] {
+          if {[$pin getNet] eq $net} {
+            set pbox [$pin getBBox]
+            lappend offsets [list [expr {[$pbox xMin] - $x0}] [expr {[$pbox xMax] - $x0}]]
+          }
+        }
+        set found {}
+        for {set step 1} {$step <= 40 && $found eq ""} {incr step} {
+          foreach sign {1 -1} {
+            set x [expr {$x0 + $sign * $step * $site}]
+            if {$found ne "" || $x < [$rbox xMin] || $x + $width > [$rbox xMax]} {
+              continue
+            }
+            set clear 1
+            foreach span $taken {
+              if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+                set clear 0
+                break
+              }
+            }
+            foreach offset $offsets {
+              if {$clear && [under_strap $columns $site [expr {$x + [lindex $offset 0]}] [expr {$x + [lindex $offset 1]}]]} {
+                set clear 0
+              }
+            }
+            if {$clear} {
+              set found $x
+            }
+          }
+        }
+        if {$found eq ""} {
+          puts "CLEANUP [$inst getName] has no free place within 40 sites clear of the straps"
+          exit 1
+        }
+        $inst setLocation $found $y0
+        lappend moved [$inst getName]
+        if {[lsearch -exact $names [$inst getName]] < 0} {
+          lappend names [$inst getName]
+        }
+        puts "CLEANUP [$inst getName] ([[$inst getMaster] getName]) moved [expr {($found - $x0) / double($dbu)}] um along its row, its [$net getName] pin clear of the straps"
+      }
+    }
+    puts "CLEANUP [llength $moved] cells moved from under the straps, wires taken off [llength $supply_freed] nets in supply violations"
+    # The moves must leave a legal placement.
+    if {[catch {check_placement -verbose} message]} {
+      puts "CLEANUP placement after the moves is not legal: $message"
+      exit 1
+    }
+  }
 } elseif {[file exists $report]} {
   set stream [open $report]
   foreach {- name} [regexp -all -inline {net:(\S+)} [read $stream]] {

@@ -44,9 +44,10 @@ CLEANUP_INPUTS = $(BUILD_DIR)/5_eco3.odb $(FLOW_COMMON) flow/eco_cleanup.tcl flo
 ECO4_INPUTS = $(BUILD_DIR)/5_clean.odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco_incremental.tcl flow/eco_route.tcl flow/extract.tcl
 CLEANUP2_INPUTS = $(BUILD_DIR)/5_eco4.odb $(FLOW_COMMON) flow/eco_cleanup.tcl flow/eco_route.tcl flow/extract.tcl
 CLEANUP3_INPUTS = $(BUILD_DIR)/5_clean2.odb $(FLOW_COMMON) flow/eco_cleanup.tcl flow/eco_route.tcl flow/extract.tcl
-FINAL_INPUTS = $(BUILD_DIR)/5_clean3.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
+CLEANUP4_INPUTS = $(BUILD_DIR)/5_clean3.odb $(FLOW_COMMON) flow/eco_cleanup.tcl flow/eco_route.tcl flow/extract.tcl
+FINAL_INPUTS = $(BUILD_DIR)/5_clean4.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
 
-.PHONY: floorplan gpl place cts route eco eco2 eco3 cleanup eco4 cleanup2 cleanup3 final abstract check_floorplan check_floorplan_cases stage_force
+.PHONY: floorplan gpl place cts route eco eco2 eco3 cleanup eco4 cleanup2 cleanup3 cleanup4 final abstract check_floorplan check_floorplan_cases stage_force
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 gpl: $(BUILD_DIR)/3_1_gpl.odb
@@ -60,6 +61,7 @@ cleanup: $(BUILD_DIR)/5_clean.odb
 eco4: $(BUILD_DIR)/5_eco4.odb
 cleanup2: $(BUILD_DIR)/5_clean2.odb
 cleanup3: $(BUILD_DIR)/5_clean3.odb
+cleanup4: $(BUILD_DIR)/5_clean4.odb
 final: $(BUILD_DIR)/6_final.gds
 
 stage_force:
@@ -103,7 +105,10 @@ $(BUILD_DIR)/cleanup2.stamp: $(BUILD_DIR)/5_eco4.odb stage_force
 $(BUILD_DIR)/cleanup3.stamp: $(BUILD_DIR)/5_clean2.odb stage_force
 	@$(PYTHON) scripts/stamp.py $@ $(CLEANUP3_INPUTS)
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_clean3.odb stage_force
+$(BUILD_DIR)/cleanup4.stamp: $(BUILD_DIR)/5_clean3.odb stage_force
+	@$(PYTHON) scripts/stamp.py $@ $(CLEANUP4_INPUTS)
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_clean4.odb stage_force
 	@$(PYTHON) scripts/stamp.py $@ $(FINAL_INPUTS)
 
 # FLOORPLAN
@@ -173,6 +178,11 @@ $(BUILD_DIR)/5_clean3.odb: $(BUILD_DIR)/cleanup3.stamp
 	$(call run_logged,$(STAGE_ENV) ECO_ROUTE_MODE=kept CLEANUP_IN=5_clean2 CLEANUP_OUT=5_clean3 CLEANUP_SLEW=swap $(OPENROAD_TCL) flow/eco_cleanup.tcl,5_8_cleanup3)
 	@grep "^CLEANUP\|^ECO_ROUTE" $(LOG_DIR)/5_8_cleanup3.log
 
+# The fourth pass moves cells whose pins stand under a supply strap beside a supply short.
+$(BUILD_DIR)/5_clean4.odb: $(BUILD_DIR)/cleanup4.stamp
+	$(call run_logged,$(STAGE_ENV) ECO_ROUTE_MODE=kept CLEANUP_IN=5_clean3 CLEANUP_OUT=5_clean4 CLEANUP_SLEW=swap CLEANUP_SUPPLY=move $(OPENROAD_TCL) flow/eco_cleanup.tcl,5_9_cleanup4)
+	@grep "^CLEANUP\|^ECO_ROUTE" $(LOG_DIR)/5_9_cleanup4.log
+
 # FINAL DATABASE AND GDS
 # The platform's layer file names its LEFs relative to the DEF, so the stream step reads a copy
 # that names them by full path. Without them the GDS loses its vias with only a warning.
@@ -181,7 +191,7 @@ STREAM_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS)
 STREAM_GDS = $(SC_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp
-	$(call run_logged,$(STAGE_ENV) ECO_DB=5_clean3 $(OPENROAD_TCL) flow/final.tcl,6_1_final)
+	$(call run_logged,$(STAGE_ENV) ECO_DB=5_clean4 $(OPENROAD_TCL) flow/final.tcl,6_1_final)
 	@grep "^FINAL" $(LOG_DIR)/6_1_final.log
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
