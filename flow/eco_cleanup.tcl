@@ -39,7 +39,7 @@ set input [expr {[info exists ::env(CLEANUP_IN)] ? $::env(CLEANUP_IN) : "5_eco3"
 set output [expr {[info exists ::env(CLEANUP_OUT)] ? $::env(CLEANUP_OUT) : "5_clean"}]
 
 # The passes after the fourth round (CLEANUP_IN 5_eco4 or 5_clean2) load the timing as well.
-set second_pass [expr {$input in {5_eco4 5_clean2 5_clean3}}]
+set second_pass [expr {$input in {5_eco4 5_clean2 5_clean3 5_clean4}}]
 # How a signal wire shorted to a supply net's via stack is mended: mirror (the cells beside it) or
 # move (the cells whose pins of that net stand under the strap; fourth pass).
 set supply_mend [expr {[info exists ::env(CLEANUP_SUPPLY)] ? $::env(CLEANUP_SUPPLY) : "mirror"}]

@@ -45,9 +45,10 @@ ECO4_INPUTS = $(BUILD_DIR)/5_clean.odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco_incre
 CLEANUP2_INPUTS = $(BUILD_DIR)/5_eco4.odb $(FLOW_COMMON) flow/eco_cleanup.tcl flow/eco_route.tcl flow/extract.tcl
 CLEANUP3_INPUTS = $(BUILD_DIR)/5_clean2.odb $(FLOW_COMMON) flow/eco_cleanup.tcl flow/eco_route.tcl flow/extract.tcl
 CLEANUP4_INPUTS = $(BUILD_DIR)/5_clean3.odb $(FLOW_COMMON) flow/eco_cleanup.tcl flow/eco_route.tcl flow/extract.tcl
-FINAL_INPUTS = $(BUILD_DIR)/5_clean4.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
+CLEANUP5_INPUTS = $(BUILD_DIR)/5_clean4.odb $(FLOW_COMMON) flow/eco_cleanup.tcl flow/eco_route.tcl flow/extract.tcl
+FINAL_INPUTS = $(BUILD_DIR)/5_clean5.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
 
-.PHONY: floorplan gpl place cts route eco eco2 eco3 cleanup eco4 cleanup2 cleanup3 cleanup4 final abstract check_floorplan check_floorplan_cases stage_force
+.PHONY: floorplan gpl place cts route eco eco2 eco3 cleanup eco4 cleanup2 cleanup3 cleanup4 cleanup5 final abstract check_floorplan check_floorplan_cases stage_force
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 gpl: $(BUILD_DIR)/3_1_gpl.odb
@@ -62,6 +63,7 @@ eco4: $(BUILD_DIR)/5_eco4.odb
 cleanup2: $(BUILD_DIR)/5_clean2.odb
 cleanup3: $(BUILD_DIR)/5_clean3.odb
 cleanup4: $(BUILD_DIR)/5_clean4.odb
+cleanup5: $(BUILD_DIR)/5_clean5.odb
 final: $(BUILD_DIR)/6_final.gds
 
 stage_force:
@@ -108,7 +110,10 @@ $(BUILD_DIR)/cleanup3.stamp: $(BUILD_DIR)/5_clean2.odb stage_force
 $(BUILD_DIR)/cleanup4.stamp: $(BUILD_DIR)/5_clean3.odb stage_force
 	@$(PYTHON) scripts/stamp.py $@ $(CLEANUP4_INPUTS)
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_clean4.odb stage_force
+$(BUILD_DIR)/cleanup5.stamp: $(BUILD_DIR)/5_clean4.odb stage_force
+	@$(PYTHON) scripts/stamp.py $@ $(CLEANUP5_INPUTS)
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_clean5.odb stage_force
 	@$(PYTHON) scripts/stamp.py $@ $(FINAL_INPUTS)
 
 # FLOORPLAN
@@ -183,6 +188,11 @@ $(BUILD_DIR)/5_clean4.odb: $(BUILD_DIR)/cleanup4.stamp
 	$(call run_logged,$(STAGE_ENV) ECO_ROUTE_MODE=kept CLEANUP_IN=5_clean3 CLEANUP_OUT=5_clean4 CLEANUP_SLEW=swap CLEANUP_SUPPLY=move $(OPENROAD_TCL) flow/eco_cleanup.tcl,5_9_cleanup4)
 	@grep "^CLEANUP\|^ECO_ROUTE" $(LOG_DIR)/5_9_cleanup4.log
 
+# A fifth pass, as the fourth, mends what the fourth pass's router leaves.
+$(BUILD_DIR)/5_clean5.odb: $(BUILD_DIR)/cleanup5.stamp
+	$(call run_logged,$(STAGE_ENV) ECO_ROUTE_MODE=kept CLEANUP_IN=5_clean4 CLEANUP_OUT=5_clean5 CLEANUP_SLEW=swap CLEANUP_SUPPLY=move $(OPENROAD_TCL) flow/eco_cleanup.tcl,5_10_cleanup5)
+	@grep "^CLEANUP\|^ECO_ROUTE" $(LOG_DIR)/5_10_cleanup5.log
+
 # FINAL DATABASE AND GDS
 # The platform's layer file names its LEFs relative to the DEF, so the stream step reads a copy
 # that names them by full path. Without them the GDS loses its vias with only a warning.
@@ -191,7 +201,7 @@ STREAM_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS)
 STREAM_GDS = $(SC_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp
-	$(call run_logged,$(STAGE_ENV) ECO_DB=5_clean4 $(OPENROAD_TCL) flow/final.tcl,6_1_final)
+	$(call run_logged,$(STAGE_ENV) ECO_DB=5_clean5 $(OPENROAD_TCL) flow/final.tcl,6_1_final)
 	@grep "^FINAL" $(LOG_DIR)/6_1_final.log
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
