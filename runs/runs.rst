@@ -483,3 +483,21 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - not read
      - 6 router violations; drc 2 M4.S.1
      - not measured
+   * - eleventh pass, fourth cleanup (cells moved from under the VSS strap), final stage
+     - ``cbt_lrn``
+     - final
+     - +3.5
+     - 0.0
+     - +5.4 (FF)
+     - not read
+     - 1 router violation (M3 spacing)
+     - not measured
+   * - eleventh pass, fifth cleanup, final stage and ``signoff run`` (SIGNOFF PASS)
+     - ``cbt_lrn``
+     - final, ``signoff run``
+     - +3.5
+     - 0.0
+     - +5.4 (FF)
+     - not read
+     - 0 router violations; drc passes
+     - not measured

@@ -2,7 +2,7 @@
 
 Aplite-CBT is the wireless client binding table of the campus switch ASIC, in ASAP7 at 1.2 GHz. For every packet it looks up the source and the destination key (a 12-bit VLAN and an IPv4 address) and returns a hit bit, a 16-bit group tag and a 10-bit access point eight cycles later. The bindings sit in a four-way cuckoo table of 2,048 entries with an eight-entry stash, and new bindings are learned from snooped DHCP, ARP and roam frames. The block also carries the parser's 576-bit pass-through bus across the die. It is built as a top (`cbt`) with two hardened partitions: `cbt_way`, placed four times, and `cbt_lrn`, the learner.
 
-The design is not signed off. Every level has been routed and streamed and has had a whole `signoff` run. In the fourth pass (`runs/fourth_pass.rst`) both partitions were built again with their own scan port gates, to GDS, with a whole `signoff` run each. In the fifth pass (`runs/fifth_pass.rst`) the top's ECO round on the partitions' routed views was run to its end, and the top reached its final database and GDS on the fourth-pass partitions and had a whole `signoff run`; a second ECO round for the partitions was written and tried, and did not converge in the time. In the sixth pass (`runs/sixth_pass.rst`) the top was built again from its floorplan on the fourth-pass partitions, with the grid's M5-to-M8 stacks cut to six rows, port buffers after the scan port gates, partition views with the shift arcs and abstracts that no longer follow the cells, and had a whole `signoff run`; the partitions' second ECO round now keeps the wires it does not change, after the ECO's extraction was found to rewrite them, and stopped on a pin without an access point (DRT-1231). In the seventh pass (`runs/seventh_pass.rst`) both partitions were built again from synthesis on a new machine; their ECO round now repairs the routed database itself and routes the repaired block afresh, after kept wires left the routers at thousands of violations, and the top was taken to its clock tree as a trial on the partitions' clock-tree views, with the notification pins moved over the LRN. In the eighth pass (`runs/eighth_pass.rst`) the partitions' clock nets moved to M4 and M5, for which their trees are built; the LRN routed clean, and its whole `signoff run` left only slack (-3.4 ps setup, -5.4 ps hold), 2 slew pins and its IR drop open. The ECO now has a third round that keeps every unchanged wire and a router cleanup stage, and the top's grid and bumps were changed on its own IR check. In the ninth pass (`runs/ninth_pass.rst`) the LRN's register files got M5 straps over their centres, which took its IR drop to 0.75% in a whole `signoff run`; that run left 1 router short, -0.5 ps setup, -2.8 ps hold on 2 scan links and 2 slew pins, for which a fourth ECO round with small margins was added. The top's hub region now spans the spine south of the LRN, with the pass-through stages in strips along the WAY columns at their ports' heights (judged on trial global routes), and the WAY's route stage was started again with clock nets on M4. The top's grid has an IR check of its own (`scripts/ir_grid.sh`), since `signoff`'s ir check takes a partition's whole power at one node. In the tenth pass (`runs/tenth_pass.rst`) the LRN's fourth ECO round ran with a 6 ps hold margin (53 cells) and its final database met timing at both corners (+3.5 ps setup, +5.5 ps hold at FF); the router cleanup now mirrors a cell whose pins the router cannot reach cleanly and swaps a driver over the slew limit to a faster flavour, in a second and a third pass, and the last violations are shorts of one select net to a VSS via stack among the read-back registers. The WAY's second ECO round ran to its end (-407.1 ps repaired to +0.6 ps, then -273.1 ps after its fresh route). `signoff/pending` lists every open check with its figure and cause.
+The design is not signed off; of its levels, `cbt_lrn` says SIGNOFF PASS (eleventh pass). Every level has been routed and streamed and has had a whole `signoff` run. In the fourth pass (`runs/fourth_pass.rst`) both partitions were built again with their own scan port gates, to GDS, with a whole `signoff` run each. In the fifth pass (`runs/fifth_pass.rst`) the top's ECO round on the partitions' routed views was run to its end, and the top reached its final database and GDS on the fourth-pass partitions and had a whole `signoff run`; a second ECO round for the partitions was written and tried, and did not converge in the time. In the sixth pass (`runs/sixth_pass.rst`) the top was built again from its floorplan on the fourth-pass partitions, with the grid's M5-to-M8 stacks cut to six rows, port buffers after the scan port gates, partition views with the shift arcs and abstracts that no longer follow the cells, and had a whole `signoff run`; the partitions' second ECO round now keeps the wires it does not change, after the ECO's extraction was found to rewrite them, and stopped on a pin without an access point (DRT-1231). In the seventh pass (`runs/seventh_pass.rst`) both partitions were built again from synthesis on a new machine; their ECO round now repairs the routed database itself and routes the repaired block afresh, after kept wires left the routers at thousands of violations, and the top was taken to its clock tree as a trial on the partitions' clock-tree views, with the notification pins moved over the LRN. In the eighth pass (`runs/eighth_pass.rst`) the partitions' clock nets moved to M4 and M5, for which their trees are built; the LRN routed clean, and its whole `signoff run` left only slack (-3.4 ps setup, -5.4 ps hold), 2 slew pins and its IR drop open. The ECO now has a third round that keeps every unchanged wire and a router cleanup stage, and the top's grid and bumps were changed on its own IR check. In the ninth pass (`runs/ninth_pass.rst`) the LRN's register files got M5 straps over their centres, which took its IR drop to 0.75% in a whole `signoff run`; that run left 1 router short, -0.5 ps setup, -2.8 ps hold on 2 scan links and 2 slew pins, for which a fourth ECO round with small margins was added. The top's hub region now spans the spine south of the LRN, with the pass-through stages in strips along the WAY columns at their ports' heights (judged on trial global routes), and the WAY's route stage was started again with clock nets on M4. The top's grid has an IR check of its own (`scripts/ir_grid.sh`), since `signoff`'s ir check takes a partition's whole power at one node. In the tenth pass (`runs/tenth_pass.rst`) the LRN's fourth ECO round ran with a 6 ps hold margin (53 cells) and its final database met timing at both corners (+3.5 ps setup, +5.5 ps hold at FF); the router cleanup now mirrors a cell whose pins the router cannot reach cleanly and swaps a driver over the slew limit to a faster flavour, in a second and a third pass, and the last violations are shorts of one select net to a VSS via stack among the read-back registers. The WAY's second ECO round ran to its end (-407.1 ps repaired to +0.6 ps, then -273.1 ps after its fresh route). In the eleventh pass (`runs/eleventh_pass.rst`) a fourth cleanup pass moved the AO222x2 whose pins stood under that strap by one to four sites along their rows, a fifth took one scan enable wire off and routed it again, and the LRN's whole `signoff run` on the fifth pass's database says SIGNOFF PASS (+3.5 ps setup, +5.4 ps hold at FF); the WAY's third ECO round was run again from its start. `signoff/pending` lists every open check with its figure and cause.
 
 <img src="runs/cbt_final.png" width="480" alt="Top level, final database">
 
@@ -14,7 +14,7 @@ Timing is at SS (0.63 V, 100 C) unless a corner is named. Figures from the first
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, routed | 833 ps, slack at least 0 | `cbt_way` setup -200 ps, hold -48 ps at FF; `cbt_lrn` setup +3.5 ps, hold +5.5 ps at FF, met (tenth pass, fourth ECO round and third cleanup; ninth pass -0.5 and -2.8 ps); `cbt` setup -252 ps at SS on the snoop header bits into `u_lrn` (262 endpoints), output setup -138 ps on the pass-through outputs (107 of 731), hold -7 ps at SS and -17 ps at FF on pass-through inputs (24 endpoints), on the partitions' views (fifth pass); sixth pass: setup -197 ps at SS on `scan_in[9]` into `u_way3`'s scan input in the functional mode (now held at 0, not yet run), output setup -252 ps on `nt_data[58]` (36 of 731), hold -16 ps at SS and -17 ps at FF on pass-through inputs | `signoff run` of each level, fourth pass at 9a76650, fifth at ff20b71, sixth at 458a49a; LRN tenth pass (b0dbda6) |
+| Core clock, routed | 833 ps, slack at least 0 | `cbt_way` setup -200 ps, hold -48 ps at FF; `cbt_lrn` setup +3.5 ps, hold +5.4 ps at FF, met (eleventh pass, fifth cleanup; tenth pass +3.5 and +5.5 ps; ninth pass -0.5 and -2.8 ps); `cbt` setup -252 ps at SS on the snoop header bits into `u_lrn` (262 endpoints), output setup -138 ps on the pass-through outputs (107 of 731), hold -7 ps at SS and -17 ps at FF on pass-through inputs (24 endpoints), on the partitions' views (fifth pass); sixth pass: setup -197 ps at SS on `scan_in[9]` into `u_way3`'s scan input in the functional mode (now held at 0, not yet run), output setup -252 ps on `nt_data[58]` (36 of 731), hold -16 ps at SS and -17 ps at FF on pass-through inputs | `signoff run` of each level, fourth pass at 9a76650, fifth at ff20b71, sixth at 458a49a; LRN tenth pass (b0dbda6), eleventh pass (fa196e9) |
 | Flat timing, all levels | slack at least 0 | sixth pass: setup -261.8 ps at SS on `u_lrn/nt_data[58]` to its port; inside each WAY -199.5 ps, inside the LRN -101.9 ps, the top's own -163.8 ps; hold -42.8 ps at SS on the pass-through inputs, -47.7 ps at FF inside each WAY. Fifth pass: setup -256.3 ps at SS on the snoop header bits to `u_lrn/frame_q` (the worst path of the top's own run, through the LRN's netlist); inside each WAY -199.5 ps, inside the LRN -101.9 ps; hold -42.2 ps at SS on the pass-through inputs (-7.0 ps in the top's own `signoff` run; the difference has not been traced), and -47.7 ps at FF inside each WAY (copy A's macro enables), the WAY's own figure | `scripts/flat_timing.sh --corner slow` and `--corner fast`, fifth and sixth pass (top) on the fourth-pass partitions |
 | Lookup latency | at most 10 cycles, 8 planned | 8 cycles, checked on every response | `signoff run signoff/cbt_way.toml` (bench) |
 | Learn rate at 70% occupancy | one per 64 cycles | 61 cycles per new key | same run |
@@ -27,7 +27,7 @@ Timing is at SS (0.63 V, 100 C) unless a corner is named. Figures from the first
 | Channels | at most 12 um | 8.7 to 10.8 um between the WAYs and at the die edges; the spine channels beside the LRN are about 75 um wide (open). On the fifth pass's database `scripts/measure.py channels` passed because it counted the spine regions as placement areas; the ninth pass's regions (20 um stage strips and the hub south of the LRN) leave the LRN's sides facing about 55 um of open spine, and the script has not been run on a top with them | fifth pass, top final database; ninth pass trial |
 | Clock skew and insertion, all registers | 100 ps, 595 ps | sixth pass: `clk` 26,001 registers, insertion 462.9 to 684.4 ps (mean 520.8), skew 221.5 ps; `apb_pclk` 209.8 to 212.5 ps. The top's own `signoff` clocks check fails on port skew (43 ps against 41.65 on the pass-through output registers). Fifth pass: `clk`: 26,001 registers of all levels, insertion 421.1 to 647.9 ps (mean 486.9), skew 226.8 ps, the latest in the WAYs' flag bank (`u_way0/u_flags.bank[24]`) and the earliest in the LRN's sequencer; `apb_pclk`: 87 registers, 194.6 to 196.7 ps. The top's own `signoff` clocks check passes | `scripts/flat_timing.sh --clock`, fifth and sixth pass (top) on the fourth-pass partitions |
 | Static IR drop | 3% per rail | WAY passes `signoff` ir; LRN passes, VDD 0.75% and VSS 0.37% against its block limit of 1% (ninth pass, with M5 straps over the register files' centres; 1.04% before); top VDD 24.0% and VSS 22.9% at the LRN's supply pins (sixth pass; 22.4% and 21.3% in the fifth), where the command takes the block's whole current at one point of its M5 straps (a 'tool:' row). With each partition's power spread over its pins, the top's grid drops VDD 4.41% and VSS 3.23% against 2%, at the die's east edge and south strip, which the bump array leaves without a bump of the rail | partitions' fourth-pass runs, LRN ninth pass; top `signoff run`, sixth pass; `scripts/ir_grid.sh` on the seventh pass's trial placement of the top |
-| DRC and LVS | no class of error beyond a stock block's | WAY: drc 4 errors and lvs 5 shorts at one SRAM pin edge, where the ECO's router left 17 violations; LRN: routing and lvs fail on the router's 6 violations at one M5 VSS strap's via stacks (5 M3 shorts of one select net to VSS, 1 M4 spacing) (tenth pass, third cleanup; 1 short in the ninth; all three passed in the eighth), drc on 2 M4.S.1 at that spacing; top: lvs passes (traced to the cells' pins), drc only the WAY's 2 M4.S.1 on 331 of 1,653 windows (sixth pass; the fifth pass also had 545 M6.W.2 and 51 V7.M7.EN.1 at the grid's M5-to-M8 stacks) | `signoff run` of each level |
+| DRC and LVS | no class of error beyond a stock block's | WAY: drc 4 errors and lvs 5 shorts at one SRAM pin edge, where the ECO's router left 17 violations; LRN: routing, lvs and drc pass (eleventh pass, fifth cleanup; the deck ran on 36 of its 160 windows); in the tenth pass the router's 6 violations at one M5 VSS strap's via stacks failed routing and lvs, and drc on 2 M4.S.1; top: lvs passes (traced to the cells' pins), drc only the WAY's 2 M4.S.1 on 331 of 1,653 windows (sixth pass; the fifth pass also had 545 M6.W.2 and 51 V7.M7.EN.1 at the grid's M5-to-M8 stacks) | `signoff run` of each level |
 | Scan shift | every chain | all 16 top chains (12 through the WAYs of 1,431 and 1,432 flops, 2 through the LRN of 2,760, the top's 3,301 on `clk` and 87 on `apb_pclk`) shift through the final netlists of all levels and every scan port gate (`scripts/scan_shift.sh --level cbt`) | fifth and sixth pass (top) on the fourth-pass partitions (all 16 chains pass in both) |
 | SLVT share | at most 25% | `cbt_way` 4.7%, `cbt_lrn` 3.5%, `cbt` 8.0%, all levels 4.9% (7,854 of 158,962 cells, the WAY counted four times) (`scripts/measure.py slvt`) | sixth pass (top) on the fourth-pass partitions |
 | Mutants | 85% of 30, 70% of 20 in control | `cbt_way` 30 of 30 and 18 of 20; `cbt_lrn` 26 of 30 and 18 of 20 (294f380); `cbt` 27 of 30 and 18 of 20 (232e397) | `signoff run ... --only mutants` |
@@ -46,14 +46,14 @@ Closed:
 - the top to GDS on the partitions' routed views (fifth pass), with a whole `signoff` run in which size, structure, design, equivalence, RTL match, coverage, placement, bench, gate-level simulation, grid, LVS, power, parasitics, corners, clocks, routing, constraints (sdc, exceptions) and mutants pass
 - the top again from floorplan (sixth pass), with a whole `signoff` run in which, beside the checks above, constraints and macros now pass (the partitions' views carry the shift arcs, and their abstracts no longer follow the cells)
 - placed timing within -42 ps at every level
+- `cbt_lrn` signed off: SIGNOFF PASS on its fifth cleanup's database, 27 checks passed (eleventh pass, `signoff run signoff/cbt_lrn.toml -j 4 --record`, 2,140 s)
 - the WAY's floorplan: copy B's first pin channel at 18 um, with which its global route has no overflow
 - scan shift through every chain of both partitions and of the assembled design, on the final netlists of all levels; SLVT share at every level and overall (6.3%); pins on their edges at every level
 
 Open (`signoff/pending` has each with its figure):
 
-- LRN (tenth pass, third cleanup's database): routing, lvs and drc on the router's 6 violations at one M5 VSS strap's via stacks; every other check passes, slack (+3.5 ps setup, +5.5 ps hold at FF) and electrical included, in its `signoff run`. The router puts one of the read-back mux's select nets on the M3 track over an M5 VSS strap's via stacks at x = 68.4 um in every cleanup (three passes, three nets), where the AO222x2 column and the ECO rounds' hold buffers crowd the strap; the next step is room for them there, at placement or in the cleanup
 - WAY: its second ECO round (tenth pass) repaired -407.1 ps to +0.6 ps on the routed wires, and its fresh route gave back -273.1 ps (81 router violations); the third round's kept-wire route was running at the end of the pass, and final, views and `signoff run` follow. The repaired timing does not survive a route that moves every wire; its worst path at global route is a select register whose AO21x1 loads take 333 ps on the routed wires; its SRAMs' clock arrives 37 to 45 ps after the registers' mean (copy A), and the hold chains at their data inputs follow that arrival (`runs/ninth_pass.rst`). The eighth pass's third ECO round was still routing (162 violations) when its session ended. Before that, the ECO round. Kept wires (`eco_route_mode kept`) left the seventh pass's routers at 4,101 (WAY) and 4,739 (LRN) violations after seven rounds, with DRT-1231 on unchanged scan flops beside new cells, which the round now frees and routes again. The partitions now route the repaired block afresh, so the repair's wires move and its timing is judged again only at the final stage. The seventh pass's fresh routes are recorded in `runs/seventh_pass.rst`; the LRN's converges far slower than its route stage did (4,324 after five rounds against 5). The fourth-pass databases, on which the top's sixth pass stands, have WAY -200 ps setup and -48 ps hold at FF, LRN -165 ps and -29 ps, and 13 to 17 router violations at one SRAM pin edge each (the WAY's drc errors, both levels' LVS shorts)
-- WAY and LRN: their scan outputs come straight from the scan port gates, with no port buffer (electrical; the second round adds it); port skew 60 ps (WAY, one register; the LRN's passes in the eighth pass)
+- WAY (fourth pass): its scan outputs come straight from the scan port gates, with no port buffer (electrical; the second round adds it); port skew 60 ps on one register (the LRN's electrical and clocks checks pass)
 - top (ninth pass, trials to global route): with the hub across the spine and the stage registers at their ports' heights, and tree buffers moved to the middle of their loads, -171.3 ps setup (tns -4.6 ns), 67 overflows and hold -42.7 ps; the tree's register spread is 149 ps
 - top (sixth pass): setup -197 ps on a partition scan input in the functional mode (the constraints now hold those pins, not yet run); output setup -252 ps on the LRN's notification outputs (`nt_data`; the pins now stand over the LRN, one 52.9 ps buffer from its pins on the seventh pass's trial placement, not yet routed), and slew up to 0.97 ns at the pass-through and notification output buffers, whose 237 um wires cross a WAY from a buffer at the spine; hold -16 to -17 ps on pass-through inputs; port skew 43 ps on the pass-through output registers; the 14 partition scan outputs without a port buffer at the top (`flow/scan.py` now adds it, not yet built); VDD and VSS drop 24.0% and 22.9% at the LRN's supply pins, where the command takes the block's whole current at one point, and 4.41% and 3.23% with the current spread (`scripts/ir_grid.sh`, trial placement), 1.47% and 1.27% with the new grid pitch and bumps on the same placement; drc only the WAY's own 2 M4.S.1 (the grid's stacks now pass)
 - clock skew over all levels 221.5 ps and insertion up to 684.4 ps against 100 and 595 (sixth pass)
@@ -73,4 +73,4 @@ Open (`signoff/pending` has each with its figure):
 
 ## Running
 
-`make ci` runs the checks of continuous integration (CI runs `.ci/run`, which calls it). `make LEVEL=cbt_way final` builds one level to GDS under `build/`, and `make signoff` builds every level, writes the partitions' views and runs the sign-off and the project's own scripts (`scripts/signoff.sh`). The last runs outside CI and has not been timed as one run. In the fourth pass the WAY took about 4.5 hours from floorplan to GDS at 4 threads (detailed routing 1.8 hours in the route stage and 1.6 in the ECO, at 6 threads), the LRN about 2.5 hours, the top's route stage 1.5 hours, and each partition's `signoff run` about 40 minutes at 3 threads. In the fifth pass the top's ECO round took 54 minutes at 6 threads (detailed route 47), its final stage and GDS about 10 minutes, and its `signoff run` 2.5 hours at 3 threads, drc most of it. The second ECO round, now part of `make final` for the partitions, has not been seen to end. In the sixth pass the top took about 2 hours 20 minutes from floorplan to GDS at 6 threads (route stage 61 minutes, detailed route 53 of them; ECO round 63 minutes, detailed route 55), and its `signoff run` 2.5 hours (9,172 s) at 3 threads. In the seventh pass, on an empty build folder, synthesis of all three levels took under a minute, each partition's floorplan to clock tree about 15 minutes, and the route stage 2 hours 2 minutes for the WAY at 8 threads (detailed route 7,143 s) and 25 minutes for the LRN at 6 threads; the ECO round's fresh route of the WAY had run 1 hour 40 minutes (124 violations after 16 rounds) when this was written, and the LRN's was stopped after 6 rounds at 3,798. In the eighth pass the LRN's route stage took 29 minutes at 6 threads, its second ECO round 57 minutes, the third round 1 hour 50 minutes (two router attempts) and the cleanup 40 minutes; its `signoff run` took 35 minutes at 3 threads. The WAY's fresh ECO route took 2 hours 26 minutes at 8 threads. In the ninth pass the LRN's first cleanup, with the register-file straps, took 68 minutes at 6 threads (detailed route 4,048 s, 30 rounds), and its `signoff run` 50 minutes at 3 threads; each top trial from floorplan to global route took about 30 minutes at 4 threads. In the tenth pass, at 8 threads, the LRN's fourth ECO round took 65 minutes (detailed route 3,806 s), its second cleanup 44 to 80 minutes and its third 53 minutes (detailed route 3,140 s), its final stage and views about 10 minutes, and its `signoff run` 45 minutes at 4 threads; the WAY's second ECO round took 3 hours 21 minutes at 4 threads (fresh detailed route 11,982 s).
+`make ci` runs the checks of continuous integration (CI runs `.ci/run`, which calls it). `make LEVEL=cbt_way final` builds one level to GDS under `build/`, and `make signoff` builds every level, writes the partitions' views and runs the sign-off and the project's own scripts (`scripts/signoff.sh`). The last runs outside CI and has not been timed as one run. In the fourth pass the WAY took about 4.5 hours from floorplan to GDS at 4 threads (detailed routing 1.8 hours in the route stage and 1.6 in the ECO, at 6 threads), the LRN about 2.5 hours, the top's route stage 1.5 hours, and each partition's `signoff run` about 40 minutes at 3 threads. In the fifth pass the top's ECO round took 54 minutes at 6 threads (detailed route 47), its final stage and GDS about 10 minutes, and its `signoff run` 2.5 hours at 3 threads, drc most of it. The second ECO round, now part of `make final` for the partitions, has not been seen to end. In the sixth pass the top took about 2 hours 20 minutes from floorplan to GDS at 6 threads (route stage 61 minutes, detailed route 53 of them; ECO round 63 minutes, detailed route 55), and its `signoff run` 2.5 hours (9,172 s) at 3 threads. In the seventh pass, on an empty build folder, synthesis of all three levels took under a minute, each partition's floorplan to clock tree about 15 minutes, and the route stage 2 hours 2 minutes for the WAY at 8 threads (detailed route 7,143 s) and 25 minutes for the LRN at 6 threads; the ECO round's fresh route of the WAY had run 1 hour 40 minutes (124 violations after 16 rounds) when this was written, and the LRN's was stopped after 6 rounds at 3,798. In the eighth pass the LRN's route stage took 29 minutes at 6 threads, its second ECO round 57 minutes, the third round 1 hour 50 minutes (two router attempts) and the cleanup 40 minutes; its `signoff run` took 35 minutes at 3 threads. The WAY's fresh ECO route took 2 hours 26 minutes at 8 threads. In the ninth pass the LRN's first cleanup, with the register-file straps, took 68 minutes at 6 threads (detailed route 4,048 s, 30 rounds), and its `signoff run` 50 minutes at 3 threads; each top trial from floorplan to global route took about 30 minutes at 4 threads. In the tenth pass, at 8 threads, the LRN's fourth ECO round took 65 minutes (detailed route 3,806 s), its second cleanup 44 to 80 minutes and its third 53 minutes (detailed route 3,140 s), its final stage and views about 10 minutes, and its `signoff run` 45 minutes at 4 threads; the WAY's second ECO round took 3 hours 21 minutes at 4 threads (fresh detailed route 11,982 s). In the eleventh pass, at 6 threads, the LRN's fourth cleanup took 67 minutes (detailed route 3,968 s) and its fifth 25 minutes (1,440 s), its final stage and GDS about 1 minute and its views 90 s, and each of its two `signoff run`s about 35 minutes at 4 threads (2,068 and 2,140 s); the WAY's third ECO round lost about 50 minutes at 8 threads to two router attempts stopped by DRT-1231 before its third attempt, at 6 to 9 minutes a round.
