@@ -84,13 +84,20 @@ WAY: third ECO round
 The third round's kept-wire route had been stopped by the end of the last session, so the round
 ran again from its start: the repair gave the same 1,890 cells and 1,780 nets as before. Its
 router stopped twice with DRT-1231 (``u_flags.bank[5].valid_group[5]``'s and
-``u_command.decrement_entry[71]``'s SI pins, about 25 minutes each at 8 threads), as in the
+``u_command.decrement_entry[71]``'s SI pins, 14 and 19 minutes at 8 threads), as in the
 first run of the round, and its third attempt started at 17,671 violations and read 5,227, 4,355,
 3,340, 2,966, 2,759, 2,519, 2,456, 2,404, 2,371, 2,135, 1,997 and 1,923 after its first 13 rounds,
-when this was written (8 to 11 minutes a round while the LRN's runs shared the machine). The
+when this was written (about 12 minutes a round while the LRN's runs shared the machine). The
 kept wires converge far slower than the LRN's did: the round moved 1,890 cells, and 1,748 of the
 1,780 nets it routes again had lost their wire to the global route. The WAY's cleanups, final
 stage, views and ``signoff run`` follow.
+
+LRN: own measurements on the final database
+-------------------------------------------
+
+``scripts/measure.py`` on the fifth cleanup's final database: utilization 54.6% (cells 4,009.5,
+taps 57.1 and macros 3,511.2 um2 over the 73.01 x 190.08 um core; target 54%, window 52 to 56%),
+PASS; SLVT 3.7% (998 of 27,199 cells), PASS; pins on their edges (596 north, 568 south), PASS.
 
 Not run
 -------

@@ -22,15 +22,15 @@ Timing is at SS (0.63 V, 100 C) unless a corner is named. Figures from the first
 | LRN cells | about 20,000 | 19,134 synthesized | `signoff run signoff/cbt_lrn.toml` (`synth_cells`), third pass |
 | Placed slack | -42 ps at every level | `cbt_way` +6.5 ps, `cbt_lrn` +3.6 ps, `cbt` -34.5 ps | fourth pass, placement stage logs |
 | Top cells of its own | about 11,000 | 8,870 | trial synthesis (511d66a) |
-| Utilization | 52% WAY, 54% LRN at the routed database | WAY 51.1%, LRN 55.5% at the final database (`scripts/measure.py utilization`) | fourth pass |
+| Utilization | 52% WAY, 54% LRN at the routed database | WAY 51.1%, LRN 55.5% at the final database (`scripts/measure.py utilization`); LRN 54.6% on its eleventh-pass final database (cells 4,009.5, taps 57.1 and macros 3,511.2 um2 over a 73.01 x 190.08 um core) | fourth pass; LRN eleventh pass |
 | Outline | 2:1 | 561.2 x 280.8 um (2.0:1) | first pass |
 | Channels | at most 12 um | 8.7 to 10.8 um between the WAYs and at the die edges; the spine channels beside the LRN are about 75 um wide (open). On the fifth pass's database `scripts/measure.py channels` passed because it counted the spine regions as placement areas; the ninth pass's regions (20 um stage strips and the hub south of the LRN) leave the LRN's sides facing about 55 um of open spine, and the script has not been run on a top with them | fifth pass, top final database; ninth pass trial |
 | Clock skew and insertion, all registers | 100 ps, 595 ps | sixth pass: `clk` 26,001 registers, insertion 462.9 to 684.4 ps (mean 520.8), skew 221.5 ps; `apb_pclk` 209.8 to 212.5 ps. The top's own `signoff` clocks check fails on port skew (43 ps against 41.65 on the pass-through output registers). Fifth pass: `clk`: 26,001 registers of all levels, insertion 421.1 to 647.9 ps (mean 486.9), skew 226.8 ps, the latest in the WAYs' flag bank (`u_way0/u_flags.bank[24]`) and the earliest in the LRN's sequencer; `apb_pclk`: 87 registers, 194.6 to 196.7 ps. The top's own `signoff` clocks check passes | `scripts/flat_timing.sh --clock`, fifth and sixth pass (top) on the fourth-pass partitions |
 | Static IR drop | 3% per rail | WAY passes `signoff` ir; LRN passes, VDD 0.75% and VSS 0.37% against its block limit of 1% (ninth pass, with M5 straps over the register files' centres; 1.04% before); top VDD 24.0% and VSS 22.9% at the LRN's supply pins (sixth pass; 22.4% and 21.3% in the fifth), where the command takes the block's whole current at one point of its M5 straps (a 'tool:' row). With each partition's power spread over its pins, the top's grid drops VDD 4.41% and VSS 3.23% against 2%, at the die's east edge and south strip, which the bump array leaves without a bump of the rail | partitions' fourth-pass runs, LRN ninth pass; top `signoff run`, sixth pass; `scripts/ir_grid.sh` on the seventh pass's trial placement of the top |
 | DRC and LVS | no class of error beyond a stock block's | WAY: drc 4 errors and lvs 5 shorts at one SRAM pin edge, where the ECO's router left 17 violations; LRN: routing, lvs and drc pass (eleventh pass, fifth cleanup; the deck ran on 36 of its 160 windows); in the tenth pass the router's 6 violations at one M5 VSS strap's via stacks failed routing and lvs, and drc on 2 M4.S.1; top: lvs passes (traced to the cells' pins), drc only the WAY's 2 M4.S.1 on 331 of 1,653 windows (sixth pass; the fifth pass also had 545 M6.W.2 and 51 V7.M7.EN.1 at the grid's M5-to-M8 stacks) | `signoff run` of each level |
 | Scan shift | every chain | all 16 top chains (12 through the WAYs of 1,431 and 1,432 flops, 2 through the LRN of 2,760, the top's 3,301 on `clk` and 87 on `apb_pclk`) shift through the final netlists of all levels and every scan port gate (`scripts/scan_shift.sh --level cbt`) | fifth and sixth pass (top) on the fourth-pass partitions (all 16 chains pass in both) |
-| SLVT share | at most 25% | `cbt_way` 4.7%, `cbt_lrn` 3.5%, `cbt` 8.0%, all levels 4.9% (7,854 of 158,962 cells, the WAY counted four times) (`scripts/measure.py slvt`) | sixth pass (top) on the fourth-pass partitions |
-| Mutants | 85% of 30, 70% of 20 in control | `cbt_way` 30 of 30 and 18 of 20; `cbt_lrn` 26 of 30 and 18 of 20 (294f380); `cbt` 27 of 30 and 18 of 20 (232e397) | `signoff run ... --only mutants` |
+| SLVT share | at most 25% | `cbt_way` 4.7%, `cbt_lrn` 3.5%, `cbt` 8.0%, all levels 4.9% (7,854 of 158,962 cells, the WAY counted four times) (`scripts/measure.py slvt`); `cbt_lrn` 3.7% (998 of 27,199 cells) on its eleventh-pass final database | sixth pass (top) on the fourth-pass partitions; LRN eleventh pass |
+| Mutants | 85% of 30, 70% of 20 in control | `cbt_way` 30 of 30 and 18 of 20; `cbt_lrn` 26 of 30 and 18 of 20 (294f380, and again in the eleventh pass's `signoff run`); `cbt` 27 of 30 and 18 of 20 (232e397) | `signoff run ... --only mutants` |
 | Bench run time | under 40 s for all runs | 30 to 35 s on an idle machine, up to 44 s beside the physical flow | same runs |
 
 ## Status
@@ -73,4 +73,4 @@ Open (`signoff/pending` has each with its figure):
 
 ## Running
 
-`make ci` runs the checks of continuous integration (CI runs `.ci/run`, which calls it). `make LEVEL=cbt_way final` builds one level to GDS under `build/`, and `make signoff` builds every level, writes the partitions' views and runs the sign-off and the project's own scripts (`scripts/signoff.sh`). The last runs outside CI and has not been timed as one run. In the fourth pass the WAY took about 4.5 hours from floorplan to GDS at 4 threads (detailed routing 1.8 hours in the route stage and 1.6 in the ECO, at 6 threads), the LRN about 2.5 hours, the top's route stage 1.5 hours, and each partition's `signoff run` about 40 minutes at 3 threads. In the fifth pass the top's ECO round took 54 minutes at 6 threads (detailed route 47), its final stage and GDS about 10 minutes, and its `signoff run` 2.5 hours at 3 threads, drc most of it. The second ECO round, now part of `make final` for the partitions, has not been seen to end. In the sixth pass the top took about 2 hours 20 minutes from floorplan to GDS at 6 threads (route stage 61 minutes, detailed route 53 of them; ECO round 63 minutes, detailed route 55), and its `signoff run` 2.5 hours (9,172 s) at 3 threads. In the seventh pass, on an empty build folder, synthesis of all three levels took under a minute, each partition's floorplan to clock tree about 15 minutes, and the route stage 2 hours 2 minutes for the WAY at 8 threads (detailed route 7,143 s) and 25 minutes for the LRN at 6 threads; the ECO round's fresh route of the WAY had run 1 hour 40 minutes (124 violations after 16 rounds) when this was written, and the LRN's was stopped after 6 rounds at 3,798. In the eighth pass the LRN's route stage took 29 minutes at 6 threads, its second ECO round 57 minutes, the third round 1 hour 50 minutes (two router attempts) and the cleanup 40 minutes; its `signoff run` took 35 minutes at 3 threads. The WAY's fresh ECO route took 2 hours 26 minutes at 8 threads. In the ninth pass the LRN's first cleanup, with the register-file straps, took 68 minutes at 6 threads (detailed route 4,048 s, 30 rounds), and its `signoff run` 50 minutes at 3 threads; each top trial from floorplan to global route took about 30 minutes at 4 threads. In the tenth pass, at 8 threads, the LRN's fourth ECO round took 65 minutes (detailed route 3,806 s), its second cleanup 44 to 80 minutes and its third 53 minutes (detailed route 3,140 s), its final stage and views about 10 minutes, and its `signoff run` 45 minutes at 4 threads; the WAY's second ECO round took 3 hours 21 minutes at 4 threads (fresh detailed route 11,982 s). In the eleventh pass, at 6 threads, the LRN's fourth cleanup took 67 minutes (detailed route 3,968 s) and its fifth 25 minutes (1,440 s), its final stage and GDS about 1 minute and its views 90 s, and each of its two `signoff run`s about 35 minutes at 4 threads (2,068 and 2,140 s); the WAY's third ECO round lost about 50 minutes at 8 threads to two router attempts stopped by DRT-1231 before its third attempt, at 6 to 9 minutes a round.
+`make ci` runs the checks of continuous integration (CI runs `.ci/run`, which calls it). `make LEVEL=cbt_way final` builds one level to GDS under `build/`, and `make signoff` builds every level, writes the partitions' views and runs the sign-off and the project's own scripts (`scripts/signoff.sh`). The last runs outside CI and has not been timed as one run. In the fourth pass the WAY took about 4.5 hours from floorplan to GDS at 4 threads (detailed routing 1.8 hours in the route stage and 1.6 in the ECO, at 6 threads), the LRN about 2.5 hours, the top's route stage 1.5 hours, and each partition's `signoff run` about 40 minutes at 3 threads. In the fifth pass the top's ECO round took 54 minutes at 6 threads (detailed route 47), its final stage and GDS about 10 minutes, and its `signoff run` 2.5 hours at 3 threads, drc most of it. The second ECO round, now part of `make final` for the partitions, has not been seen to end. In the sixth pass the top took about 2 hours 20 minutes from floorplan to GDS at 6 threads (route stage 61 minutes, detailed route 53 of them; ECO round 63 minutes, detailed route 55), and its `signoff run` 2.5 hours (9,172 s) at 3 threads. In the seventh pass, on an empty build folder, synthesis of all three levels took under a minute, each partition's floorplan to clock tree about 15 minutes, and the route stage 2 hours 2 minutes for the WAY at 8 threads (detailed route 7,143 s) and 25 minutes for the LRN at 6 threads; the ECO round's fresh route of the WAY had run 1 hour 40 minutes (124 violations after 16 rounds) when this was written, and the LRN's was stopped after 6 rounds at 3,798. In the eighth pass the LRN's route stage took 29 minutes at 6 threads, its second ECO round 57 minutes, the third round 1 hour 50 minutes (two router attempts) and the cleanup 40 minutes; its `signoff run` took 35 minutes at 3 threads. The WAY's fresh ECO route took 2 hours 26 minutes at 8 threads. In the ninth pass the LRN's first cleanup, with the register-file straps, took 68 minutes at 6 threads (detailed route 4,048 s, 30 rounds), and its `signoff run` 50 minutes at 3 threads; each top trial from floorplan to global route took about 30 minutes at 4 threads. In the tenth pass, at 8 threads, the LRN's fourth ECO round took 65 minutes (detailed route 3,806 s), its second cleanup 44 to 80 minutes and its third 53 minutes (detailed route 3,140 s), its final stage and views about 10 minutes, and its `signoff run` 45 minutes at 4 threads; the WAY's second ECO round took 3 hours 21 minutes at 4 threads (fresh detailed route 11,982 s). In the eleventh pass, at 6 threads, the LRN's fourth cleanup took 67 minutes (detailed route 3,968 s) and its fifth 25 minutes (1,440 s), its final stage and GDS about 1 minute and its views 90 s, and each of its two `signoff run`s about 35 minutes at 4 threads (2,068 and 2,140 s); the WAY's third ECO round lost 33 minutes at 8 threads to two router attempts stopped by DRT-1231 before its third attempt, which took about 12 minutes a round while the LRN's runs shared the machine.
