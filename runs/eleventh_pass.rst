@@ -86,11 +86,13 @@ ran again from its start: the repair gave the same 1,890 cells and 1,780 nets as
 router stopped twice with DRT-1231 (``u_flags.bank[5].valid_group[5]``'s and
 ``u_command.decrement_entry[71]``'s SI pins, 14 and 19 minutes at 8 threads), as in the
 first run of the round, and its third attempt started at 17,671 violations and read 5,227, 4,355,
-3,340, 2,966, 2,759, 2,519, 2,456, 2,404, 2,371, 2,135, 1,997 and 1,923 after its first 13 rounds,
-when this was written (about 12 minutes a round while the LRN's runs shared the machine). The
-kept wires converge far slower than the LRN's did: the round moved 1,890 cells, and 1,748 of the
-1,780 nets it routes again had lost their wire to the global route. The WAY's cleanups, final
-stage, views and ``signoff run`` follow.
+3,340, 2,966, 2,759, 2,519, 2,456, 2,404, 2,371, 2,135, 1,997, 1,923 and 1,528 in its first 14
+rounds (about 12 minutes a round while the LRN's runs shared the machine). Its fifteenth round
+stood at 1,527 with 90% of its windows done after 20 minutes, with one or two threads busy, and
+the run was stopped there (stage started 02:30, stopped 06:28 UTC): at that pace its 30 rounds
+would have taken about 8 hours. The kept wires converge far slower than the LRN's did: the round
+moved 1,890 cells, and 1,748 of the 1,780 nets it routes again had lost their wire to the global
+route. No WAY database of this pass was saved after the second round's.
 
 LRN: own measurements on the final database
 -------------------------------------------
@@ -98,6 +100,33 @@ LRN: own measurements on the final database
 ``scripts/measure.py`` on the fifth cleanup's final database: utilization 54.6% (cells 4,009.5,
 taps 57.1 and macros 3,511.2 um2 over the 73.01 x 190.08 um core; target 54%, window 52 to 56%),
 PASS; SLVT 3.7% (998 of 27,199 cells), PASS; pins on their edges (596 north, 568 south), PASS.
+
+Channels: a shorter WAY, judged at placement
+--------------------------------------------
+
+The plain channels must be at most 12 um, and the 2:1 outline leaves the spine wide. With the
+present shapes (WAY 159.408 x 125.28 um, LRN 77.328 x 194.4 um, 10 um margins and channels) the
+die is 561.168 x 280.8 um, the spine between the WAY columns 222.35 um, and each side of the LRN
+faces about 72.5 um of it. The arithmetic, with the WAY's area (19,970 um2) and the LRN's
+(15,032 um2) held at their utilization:
+
+- The die's height is twice the WAY's plus 30 um, and its width twice that. For 10 um channels
+  beside a 77.3 um LRN the WAY must be about 186 x 107 um, which leaves 18.8 um of logic band
+  under its 84.24 um macro row and 20 um of hub height under the LRN.
+- A wider LRN does not close it with the present WAY: 10 um channels give it 202.35 um of width
+  and 74.3 um of height, less than one map macro (84 um) with its margins.
+
+A trial of the shorter WAY, in a copy of the flow with the logic band at 21.6 um in place of
+36.72 (``min_logic_band``), on the same netlist, at 4 threads: die 181.872 x 110.160 um, core
+177.552 x 105.840 um, utilization 49.6% after placement; slack at the tree -2.9 ps, hold +3.5 ps.
+The placement stage's global route overflowed by 12,140 (M2 8,405, M3 542, M4 3,174, M5 19; 6,054
+gcells) against 5 on the present shape, with the logic heaped in the corner by the pins and
+read data nets crossing copy B's second macro, and the route stage's global route was still in its
+second set of 30 overflow rounds when it was stopped. The band under the row carries the pin
+channels' wires, as the plan says, so the WAY cannot be made shorter, and the wide spine follows
+from the 2:1 outline, the WAY's utilization and its macro row on the outer edge. The channel
+limit stays open; closing it needs the spine beside the LRN filled with the top's own logic or a
+change to one of those targets.
 
 Not run
 -------

@@ -24,7 +24,7 @@ Timing is at SS (0.63 V, 100 C) unless a corner is named. Figures from the first
 | Top cells of its own | about 11,000 | 8,870 | trial synthesis (511d66a) |
 | Utilization | 52% WAY, 54% LRN at the routed database | WAY 51.1%, LRN 55.5% at the final database (`scripts/measure.py utilization`); LRN 54.6% on its eleventh-pass final database (cells 4,009.5, taps 57.1 and macros 3,511.2 um2 over a 73.01 x 190.08 um core) | fourth pass; LRN eleventh pass |
 | Outline | 2:1 | 561.2 x 280.8 um (2.0:1) | first pass |
-| Channels | at most 12 um | 8.7 to 10.8 um between the WAYs and at the die edges; the spine channels beside the LRN are about 75 um wide (open). On the fifth pass's database `scripts/measure.py channels` passed because it counted the spine regions as placement areas; the ninth pass's regions (20 um stage strips and the hub south of the LRN) leave the LRN's sides facing about 55 um of open spine, and the script has not been run on a top with them | fifth pass, top final database; ninth pass trial |
+| Channels | at most 12 um | 8.7 to 10.8 um between the WAYs and at the die edges; the spine channels beside the LRN are about 75 um wide (open). On the fifth pass's database `scripts/measure.py channels` passed because it counted the spine regions as placement areas; the ninth pass's regions (20 um stage strips and the hub south of the LRN) leave the LRN's sides facing about 55 um of open spine, and the script has not been run on a top with them. A WAY made shorter for a narrow spine (181.9 x 110.2 um, logic band 21.6 um) overflowed by 12,140 at placement against 5 (`runs/eleventh_pass.rst`), so the spine's width follows from the 2:1 outline, the WAY's utilization and its macro row | fifth pass, top final database; ninth pass trial; eleventh pass WAY trial |
 | Clock skew and insertion, all registers | 100 ps, 595 ps | sixth pass: `clk` 26,001 registers, insertion 462.9 to 684.4 ps (mean 520.8), skew 221.5 ps; `apb_pclk` 209.8 to 212.5 ps. The top's own `signoff` clocks check fails on port skew (43 ps against 41.65 on the pass-through output registers). Fifth pass: `clk`: 26,001 registers of all levels, insertion 421.1 to 647.9 ps (mean 486.9), skew 226.8 ps, the latest in the WAYs' flag bank (`u_way0/u_flags.bank[24]`) and the earliest in the LRN's sequencer; `apb_pclk`: 87 registers, 194.6 to 196.7 ps. The top's own `signoff` clocks check passes | `scripts/flat_timing.sh --clock`, fifth and sixth pass (top) on the fourth-pass partitions |
 | Static IR drop | 3% per rail | WAY passes `signoff` ir; LRN passes, VDD 0.75% and VSS 0.37% against its block limit of 1% (ninth pass, with M5 straps over the register files' centres; 1.04% before); top VDD 24.0% and VSS 22.9% at the LRN's supply pins (sixth pass; 22.4% and 21.3% in the fifth), where the command takes the block's whole current at one point of its M5 straps (a 'tool:' row). With each partition's power spread over its pins, the top's grid drops VDD 4.41% and VSS 3.23% against 2%, at the die's east edge and south strip, which the bump array leaves without a bump of the rail | partitions' fourth-pass runs, LRN ninth pass; top `signoff run`, sixth pass; `scripts/ir_grid.sh` on the seventh pass's trial placement of the top |
 | DRC and LVS | no class of error beyond a stock block's | WAY: drc 4 errors and lvs 5 shorts at one SRAM pin edge, where the ECO's router left 17 violations; LRN: routing, lvs and drc pass (eleventh pass, fifth cleanup; the deck ran on 36 of its 160 windows); in the tenth pass the router's 6 violations at one M5 VSS strap's via stacks failed routing and lvs, and drc on 2 M4.S.1; top: lvs passes (traced to the cells' pins), drc only the WAY's 2 M4.S.1 on 331 of 1,653 windows (sixth pass; the fifth pass also had 545 M6.W.2 and 51 V7.M7.EN.1 at the grid's M5-to-M8 stacks) | `signoff run` of each level |
@@ -52,12 +52,12 @@ Closed:
 
 Open (`signoff/pending` has each with its figure):
 
-- WAY: its second ECO round (tenth pass) repaired -407.1 ps to +0.6 ps on the routed wires, and its fresh route gave back -273.1 ps (81 router violations); the third round's kept-wire route was running at the end of the pass, and final, views and `signoff run` follow. The repaired timing does not survive a route that moves every wire; its worst path at global route is a select register whose AO21x1 loads take 333 ps on the routed wires; its SRAMs' clock arrives 37 to 45 ps after the registers' mean (copy A), and the hold chains at their data inputs follow that arrival (`runs/ninth_pass.rst`). The eighth pass's third ECO round was still routing (162 violations) when its session ended. Before that, the ECO round. Kept wires (`eco_route_mode kept`) left the seventh pass's routers at 4,101 (WAY) and 4,739 (LRN) violations after seven rounds, with DRT-1231 on unchanged scan flops beside new cells, which the round now frees and routes again. The partitions now route the repaired block afresh, so the repair's wires move and its timing is judged again only at the final stage. The seventh pass's fresh routes are recorded in `runs/seventh_pass.rst`; the LRN's converges far slower than its route stage did (4,324 after five rounds against 5). The fourth-pass databases, on which the top's sixth pass stands, have WAY -200 ps setup and -48 ps hold at FF, LRN -165 ps and -29 ps, and 13 to 17 router violations at one SRAM pin edge each (the WAY's drc errors, both levels' LVS shorts)
+- WAY: its second ECO round (tenth pass) repaired -407.1 ps to +0.6 ps on the routed wires, and its fresh route gave back -273.1 ps (81 router violations); the third round's kept-wire route was stopped in the eleventh pass after 14 rounds at 1,528 violations, its rounds taking 12 to over 20 minutes at 8 threads; final, views and `signoff run` follow a route that converges. The repaired timing does not survive a route that moves every wire; its worst path at global route is a select register whose AO21x1 loads take 333 ps on the routed wires; its SRAMs' clock arrives 37 to 45 ps after the registers' mean (copy A), and the hold chains at their data inputs follow that arrival (`runs/ninth_pass.rst`). The eighth pass's third ECO round was still routing (162 violations) when its session ended. Before that, the ECO round. Kept wires (`eco_route_mode kept`) left the seventh pass's routers at 4,101 (WAY) and 4,739 (LRN) violations after seven rounds, with DRT-1231 on unchanged scan flops beside new cells, which the round now frees and routes again. The partitions now route the repaired block afresh, so the repair's wires move and its timing is judged again only at the final stage. The seventh pass's fresh routes are recorded in `runs/seventh_pass.rst`; the LRN's converges far slower than its route stage did (4,324 after five rounds against 5). The fourth-pass databases, on which the top's sixth pass stands, have WAY -200 ps setup and -48 ps hold at FF, LRN -165 ps and -29 ps, and 13 to 17 router violations at one SRAM pin edge each (the WAY's drc errors, both levels' LVS shorts)
 - WAY (fourth pass): its scan outputs come straight from the scan port gates, with no port buffer (electrical; the second round adds it); port skew 60 ps on one register (the LRN's electrical and clocks checks pass)
 - top (ninth pass, trials to global route): with the hub across the spine and the stage registers at their ports' heights, and tree buffers moved to the middle of their loads, -171.3 ps setup (tns -4.6 ns), 67 overflows and hold -42.7 ps; the tree's register spread is 149 ps
 - top (sixth pass): setup -197 ps on a partition scan input in the functional mode (the constraints now hold those pins, not yet run); output setup -252 ps on the LRN's notification outputs (`nt_data`; the pins now stand over the LRN, one 52.9 ps buffer from its pins on the seventh pass's trial placement, not yet routed), and slew up to 0.97 ns at the pass-through and notification output buffers, whose 237 um wires cross a WAY from a buffer at the spine; hold -16 to -17 ps on pass-through inputs; port skew 43 ps on the pass-through output registers; the 14 partition scan outputs without a port buffer at the top (`flow/scan.py` now adds it, not yet built); VDD and VSS drop 24.0% and 22.9% at the LRN's supply pins, where the command takes the block's whole current at one point, and 4.41% and 3.23% with the current spread (`scripts/ir_grid.sh`, trial placement), 1.47% and 1.27% with the new grid pitch and bumps on the same placement; drc only the WAY's own 2 M4.S.1 (the grid's stacks now pass)
 - clock skew over all levels 221.5 ps and insertion up to 684.4 ps against 100 and 595 (sixth pass)
-- the wide spine channels against the 12 um limit, which the 2:1 outline forces with the present partition shapes
+- the wide spine channels against the 12 um limit, which the 2:1 outline forces with the present partition shapes; a WAY short enough for a narrow spine overflowed at placement (eleventh pass), so closing it needs the spine beside the LRN filled with the top's own logic or a change to the outline, utilization or macro row targets
 - the ECO revision
 
 ## Tools
