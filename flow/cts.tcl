@@ -383,6 +383,9 @@ if {[llength $partition_clocks] > 0} {
 
 # SETUP REPAIR
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_utilization 70
+if {[info exists sweep_channels] && $sweep_channels} {
+  channel_sweep [ord::get_db_block]
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement $legalize_displacement
 set_placement_padding -global -left 0 -right 0
@@ -405,6 +408,9 @@ puts "CTS $released hold buffer strips released"
 # Port registers behind clock gates in the LRN arrive late, and their inputs need thousands of
 # hold buffers, more than the default share of a fifth of the instances.
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 40
+if {[info exists sweep_channels] && $sweep_channels} {
+  channel_sweep $block
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement $legalize_displacement
 set_placement_padding -global -left 0 -right 0

@@ -47,9 +47,12 @@ puts "ECO_ROUTE wires taken off $freed nets on the cells named after DRT-1231"
 # ECO's own guides left the LRN's at 11,892 after two, where a fresh global route converges. The
 # repair's wires move with it, so its timing is judged again at the final stage.
 # The third and fourth rounds and the router cleanup change a few cells, so they keep the
-# unchanged wires at every level.
+# unchanged wires, unless a level sets eco3_route_mode for the third round.
 if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) >= 3} {
   set eco_route_mode kept
+  if {$::env(ECO_ROUND) == 3 && [info exists eco3_route_mode]} {
+    set eco_route_mode $eco3_route_mode
+  }
 }
 if {[info exists ::env(ECO_ROUTE_MODE)]} {
   set eco_route_mode $::env(ECO_ROUTE_MODE)

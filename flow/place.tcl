@@ -3,6 +3,7 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set stage $::env(STAGE)
 source [file dirname [info script]]/levels/$level.tcl
+source [file dirname [info script]]/procs.tcl
 
 if {$stage eq "gpl"} {
   read_db $build/2_floorplan.odb
@@ -101,6 +102,9 @@ if {$stage eq "gpl"} {
   # Timing-driven placement keeps its buffers wherever it put them, pin channels included, so the
   # result is legalized before scan stitching and the floorplan check read it. A buffer between
   # two macros may have to move the height of a macro to reach a row.
+  if {[info exists sweep_channels] && $sweep_channels} {
+    channel_sweep [ord::get_db_block]
+  }
   set_placement_padding -global -left 1 -right 1
   detailed_placement -max_displacement $legalize_displacement
   set_placement_padding -global -left 0 -right 0
@@ -126,6 +130,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+if {[info exists sweep_channels] && $sweep_channels} {
+  channel_sweep [ord::get_db_block]
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement $legalize_displacement
 set_placement_padding -global -left 0 -right 0
@@ -135,6 +142,9 @@ set_placement_padding -global -left 0 -right 0
 # repaired here, against ideal clocks, before it is judged.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_utilization 70
+if {[info exists sweep_channels] && $sweep_channels} {
+  channel_sweep [ord::get_db_block]
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement $legalize_displacement
 set_placement_padding -global -left 0 -right 0

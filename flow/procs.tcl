@@ -213,3 +213,157 @@ proc eco_route_retry {unrouted routed report attempts {names {}}} {
   puts "ECO_ROUTE no attempt of $attempts routed (see ${base}_route_*.log)"
   exit 1
 }
+
+# CHANNEL SWEEP
+# No wire crosses a row of macros between two of its pin channels: the macros take M4, which runs
+# along the row, and M5 runs across it. A net from one channel to another goes round through the
+# band south of the row, while the placer's and the repairs' estimates run straight across. On
+# the WAY's second ECO round's database such nets (409 of 25,343) had three times the wire of
+# their half-perimeter, and two-pin nets between copy A's and copy B's channels 214 to 261 um for
+# 36 to 38 um. A level with sweep_channels moves each cell that stands above the row and is wired
+# to a pin above the row in another channel (or in the corner east of the row) to the band's top
+# rows below it, where every estimate follows a path the router can take. A net keeps its cells
+# in the channel its macro pins face, or else in its driver's; a cell wired to a macro pin facing
+# its own channel, and to none facing another, stays; registers move only in the last passes,
+# once the other cells have. With locked_stay 1, locked cells stay too. Returns the number of
+# moves. Tried in the twelfth pass and left off (runs/twelfth_pass.rst).
+proc channel_sweep {block {locked_stay 0}} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  if {![llength $macros]} {
+    return 0
+  }
+  set core [$block getCoreArea]
+  set row_y [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+  set edges [list [$core xMin]]
+  foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros] {
+    lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+  lappend edges [$core xMax]
+  # column: -1 below the row, -2 over a macro, else the gap's index, 0 west of the first macro.
+  set column [list apply {{edges row_y x y} {
+    if {$y < $row_y} {
+      return -1
+    }
+    foreach {low high} $edges {
+      if {$x >= $low && $x <= $high} {
+        return [expr {[lsearch -exact $edges $low] / 2}]
+      }
+    }
+    return -2
+  }} $edges $row_y]
+  set moved_total 0
+  set crossing_first -1
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set registers_too [expr {$pass >= 3}]
+    # Each cell's column, and the cells anchored to a macro pin facing their own column.
+    set place {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict set place $inst [{*}$column [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    set anchored {}
+    set crossing 0
+    set move {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set macro_columns {}
+      set driver_column -1
+      set members {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          set box [$iterm getBBox]
+          set macro_box [$inst getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set side [expr {$x - [$macro_box xMin] < [$macro_box xMax] - $x ? [$macro_box xMin] - 1 : [$macro_box xMax] + 1}]
+          set c [{*}$column $side [expr {([$box yMin] + [$box yMax]) / 2}]]
+          if {$c >= 0 && $c ni $macro_columns} {
+            lappend macro_columns $c
+          }
+          continue
+        }
+        set c [dict get $place $inst]
+        if {$c < 0} {
+          continue
+        }
+        lappend members $inst $c
+        if {[$iterm isOutputSignal]} {
+          set driver_column $c
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          set box [$bpin getBBox]
+          set c [{*}$column [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          if {$c >= 0 && $driver_column < 0} {
+            set driver_column $c
+          }
+          if {$c >= 0} {
+            lappend members "" $c
+          }
+        }
+      }
+      set columns $macro_columns
+      foreach {inst c} $members {
+        if {$c ni $columns} {
+          lappend columns $c
+        }
+      }
+      foreach {inst c} $members {
+        if {$inst ne "" && [llength $macro_columns] > 0} {
+          set own [expr {[llength $macro_columns] == 1 && [lindex $macro_columns 0] == $c}]
+          dict set anchored $inst [expr {([dict exists $anchored $inst] ? [dict get $anchored $inst] : 1) && $own}]
+        }
+      }
+      if {[llength $columns] < 2} {
+        continue
+      }
+      incr crossing
+      if {[llength $macro_columns] == 1} {
+        set keep [lindex $macro_columns 0]
+      } elseif {[llength $macro_columns] > 1} {
+        set keep -3
+      } else {
+        set keep $driver_column
+      }
+      foreach {inst c} $members {
+        if {$inst ne "" && $c != $keep} {
+          dict set move $inst 1
+        }
+      }
+    }
+    if {$crossing_first < 0} {
+      set crossing_first $crossing
+    }
+    set moved 0
+    dict for {inst -} $move {
+      if {([dict exists $anchored $inst] && [dict get $anchored $inst]) || ([[$inst getMaster] isSequential] && !$registers_too)
+          || [$inst isFixed] || ($locked_stay && [$inst getPlacementStatus] eq "LOCKED")} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      $inst setLocation $x [expr {$row_y - [[$inst getMaster] getHeight]}]
+      incr moved
+    }
+    incr moved_total $moved
+    if {$moved == 0 && $registers_too} {
+      break
+    }
+    # Legalized after each pass: a cell the legalizer puts back above the row moves again in the
+    # next pass, and the band's cells it displaces are free to stand above the row.
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement -max_displacement $::legalize_displacement
+    set_placement_padding -global -left 0 -right 0
+  }
+  puts "CHANNEL_SWEEP $moved_total cells moved below the macro row; nets across the row's channels $crossing_first before, $crossing at the last pass"
+  return $moved_total
+}

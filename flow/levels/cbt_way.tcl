@@ -52,6 +52,11 @@ set place_density 0.62
 set max_fanout 24
 set legalize_displacement {60 100}
 set place_congestion_check 1
+# Cells above the macro row wired to a pin in another of its channels can move to the band below
+# it (channel_sweep in flow/procs.tcl), where the wire estimates follow the router's path. Tried
+# at placement (twelfth pass) and left off: the band had no room for the 2,774 cells on such
+# nets, the legalizer put half of them back, and placed slack fell from +6.5 to -196.8 ps.
+set sweep_channels 0
 
 # CLOCK TREE
 set cts_cluster_size 16
@@ -87,3 +92,6 @@ set eco_congestion_iterations 30
 set eco_neighbour_reach 0.0
 # The round's detailed route: kept (every unchanged wire stays) or fresh (a new global route).
 set eco_route_mode fresh
+# The third round's kept-wire route of 1,890 changed cells stood at 1,528 violations after 14
+# rounds of 12 to over 20 minutes (eleventh pass), so the WAY routes that round afresh as well.
+set eco3_route_mode fresh
