@@ -501,3 +501,30 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - not read
      - 0 router violations; drc passes
      - not measured
+   * - twelfth pass, channel sweep at placement (trial, cells across the macro row moved below it)
+     - ``cbt_way``
+     - placement
+     - -196.8
+     - -17.4
+     - +24.7 (ideal clocks)
+     - stopped in its overflow rounds
+     - not run
+     - not measured (utilization 50.1%)
+   * - twelfth pass, channel sweep at the tree only (trial), route stage's global route
+     - ``cbt_way``
+     - global route
+     - -250.8
+     - -19.8
+     - -61.0
+     - not read
+     - not run
+     - not measured
+   * - twelfth pass, third ECO round routed afresh (repair estimate +0.1 ps, +6.0 ps)
+     - ``cbt_way``
+     - eco3
+     - -273.1 before repair
+     - -11.0 before repair
+     - -41.9 (FF) before repair
+     - not read
+     - 145 router violations after 16 of 30 rounds, when the pass ended
+     - not measured
