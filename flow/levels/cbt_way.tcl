@@ -69,9 +69,12 @@ set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.1}
 set congestion_iterations 30
 set droute_end_iter 30
 set follow_registers {}
-# Repair on global routes had not finished its first round over 205 endpoints after 47 minutes
-# (-174 ps); the ECO stage repairs on extracted parasitics instead.
-set repair_on_global_routes 0
+# Repair on global routes, one round before detailed routing. In the ninth pass it had not
+# finished its first round over 205 endpoints after 47 minutes (-174 ps). In a twelfth-pass trial
+# on the present tree database it took the global route from -341.9 ps (tns -16.2 ns) to -136.0 ps
+# (tns -2.85 ns, hold -31.6 ps) in 220 s at 8 threads, its incremental global route included; a
+# second round had not passed its first iteration over 69 endpoints after 25 minutes.
+set repair_on_global_routes 1
 
 # ECO
 set eco_repair 1
