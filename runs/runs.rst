@@ -526,5 +526,14 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - -11.0 before repair
      - -41.9 (FF) before repair
      - not read
-     - 145 router violations after 16 of 30 rounds, when the pass ended
+     - 113 router violations after 25 of 30 rounds, stopped
+     - not measured
+   * - twelfth pass, one round of setup repair on the route stage's global routes (trial)
+     - ``cbt_way``
+     - global route
+     - -136.0
+     - -2.85
+     - -31.6
+     - not read
+     - not run
      - not measured

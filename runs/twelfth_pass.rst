@@ -3,8 +3,9 @@ Twelfth pass: why the WAY's timing falls apart at routing, and its third ECO rou
 
 The WAY's routed timing has fallen short of its placed timing by 300 ps or more in every pass
 (tree +1.7 ps, global route -341.9 ps in the tenth pass's route stage). This pass traced that to
-the nets between the macro row's pin channels, tried two ways of placing their cells, and routed
-the third ECO round afresh. The LRN and the top were not run. Figures come from the stage logs of
+the nets between the macro row's pin channels, tried two ways of placing their cells, routed the
+third ECO round afresh, and tried the route stage's repair on its global routes again, which the
+WAY now runs. The LRN and the top were not run. Figures come from the stage logs of
 ``make LEVEL=cbt_way`` (8 threads), from trials in copies of the flow (4 and 8 threads) and from
 OpenDB and OpenSTA scripts run on the databases named.
 
@@ -130,12 +131,38 @@ round does, since its kept-wire route did not converge. The round ran again from
 round's database at 8 threads and repaired as before: extracted -273.1 ps (tns -11.0 ns), hold
 -41.9 ps at FF; after repair (estimate) +0.1 ps and +6.0 ps, with 1,890 cells new, resized or
 moved. Its fresh global route of 25,783 nets took 206 s, with no DRT-1231 stop. The detailed
-router read 17,350, 7,319, 6,280, 2,067, 1,259, 1,007, 784, 627, 499, 430, 326, 295, 203, 169, 156
-and 145 violations in its first 16 rounds (2 hours 10 minutes, from 09:28 to 11:38 UTC), against
-15,833 to 90 in the second round's first 16. From the twelfth round on, each round ran for 10 to
-20 minutes with one thread busy for most of it, so the route would need about three more hours
-for its 30 rounds, past the end of this pass. No new WAY database was saved; the WAY's final,
-views and ``signoff run`` still wait.
+router read 17,350, 7,319, 6,280, 2,067, 1,259, 1,007, 784, 627, 499, 430, 326, 295, 203, 169, 156,
+145, 138, 1,213, 114, 51, 47, 40, 40, 40, 40 and 113 violations (from 09:28 to 12:44 UTC),
+against 15,833 to 81 in the second round's. From the twelfth round to the sixteenth each round
+ran for 10 to 20 minutes with one thread busy for most of it; the later rounds went faster. The
+route was stopped at 12:44, a few rounds before its end, since the route stage it stands on had
+become stale (below) and the pass had no time left for the WAY's final stage and ``signoff
+run``. No new WAY database was saved.
+
+Repair on the route stage's global routes (trial)
+-------------------------------------------------
+
+The route stage can repair setup on its global routes' wires before detailed routing
+(``repair_on_global_routes``); the WAY had it off since the ninth pass, when its first round had
+not finished over 205 endpoints after 47 minutes. Tried again in a copy of the flow on the present
+tree database, at 4 and then 8 threads, stopped before detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - global route (396 s at 8 threads)
+     - setup -341.9 ps (tns -16.2 ns), hold -38.9 ps, as in the route stage
+   * - first round: repair on the global routes' parasitics, legalization, incremental global
+       route (220 s)
+     - 254 endpoints repaired (226 cells resized, 171 of them to a faster flavour, 2 buffers
+       added, 6 removed); then setup -136.0 ps (tns -2.85 ns), hold -31.6 ps
+   * - second round
+     - 69 endpoints; it had not passed its first iteration after 25 minutes and was stopped
+
+The WAY's route stage now runs one round (``repair_on_global_routes 1``), so its route stage and
+every later stage build again from the tree database.
 
 Not run
 -------

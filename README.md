@@ -2,7 +2,7 @@
 
 Aplite-CBT is the wireless client binding table of the campus switch ASIC, in ASAP7 at 1.2 GHz. For every packet it looks up the source and the destination key (a 12-bit VLAN and an IPv4 address) and returns a hit bit, a 16-bit group tag and a 10-bit access point eight cycles later. The bindings sit in a four-way cuckoo table of 2,048 entries with an eight-entry stash, and new bindings are learned from snooped DHCP, ARP and roam frames. The block also carries the parser's 576-bit pass-through bus across the die. It is built as a top (`cbt`) with two hardened partitions: `cbt_way`, placed four times, and `cbt_lrn`, the learner.
 
-The design is not signed off; of its levels, `cbt_lrn` says SIGNOFF PASS (eleventh pass). Every level has been routed and streamed and has had a whole `signoff` run. In the fourth pass (`runs/fourth_pass.rst`) both partitions were built again with their own scan port gates, to GDS, with a whole `signoff` run each. In the fifth pass (`runs/fifth_pass.rst`) the top's ECO round on the partitions' routed views was run to its end, and the top reached its final database and GDS on the fourth-pass partitions and had a whole `signoff run`; a second ECO round for the partitions was written and tried, and did not converge in the time. In the sixth pass (`runs/sixth_pass.rst`) the top was built again from its floorplan on the fourth-pass partitions, with the grid's M5-to-M8 stacks cut to six rows, port buffers after the scan port gates, partition views with the shift arcs and abstracts that no longer follow the cells, and had a whole `signoff run`; the partitions' second ECO round now keeps the wires it does not change, after the ECO's extraction was found to rewrite them, and stopped on a pin without an access point (DRT-1231). In the seventh pass (`runs/seventh_pass.rst`) both partitions were built again from synthesis on a new machine; their ECO round now repairs the routed database itself and routes the repaired block afresh, after kept wires left the routers at thousands of violations, and the top was taken to its clock tree as a trial on the partitions' clock-tree views, with the notification pins moved over the LRN. In the eighth pass (`runs/eighth_pass.rst`) the partitions' clock nets moved to M4 and M5, for which their trees are built; the LRN routed clean, and its whole `signoff run` left only slack (-3.4 ps setup, -5.4 ps hold), 2 slew pins and its IR drop open. The ECO now has a third round that keeps every unchanged wire and a router cleanup stage, and the top's grid and bumps were changed on its own IR check. In the ninth pass (`runs/ninth_pass.rst`) the LRN's register files got M5 straps over their centres, which took its IR drop to 0.75% in a whole `signoff run`; that run left 1 router short, -0.5 ps setup, -2.8 ps hold on 2 scan links and 2 slew pins, for which a fourth ECO round with small margins was added. The top's hub region now spans the spine south of the LRN, with the pass-through stages in strips along the WAY columns at their ports' heights (judged on trial global routes), and the WAY's route stage was started again with clock nets on M4. The top's grid has an IR check of its own (`scripts/ir_grid.sh`), since `signoff`'s ir check takes a partition's whole power at one node. In the tenth pass (`runs/tenth_pass.rst`) the LRN's fourth ECO round ran with a 6 ps hold margin (53 cells) and its final database met timing at both corners (+3.5 ps setup, +5.5 ps hold at FF); the router cleanup now mirrors a cell whose pins the router cannot reach cleanly and swaps a driver over the slew limit to a faster flavour, in a second and a third pass, and the last violations are shorts of one select net to a VSS via stack among the read-back registers. The WAY's second ECO round ran to its end (-407.1 ps repaired to +0.6 ps, then -273.1 ps after its fresh route). In the eleventh pass (`runs/eleventh_pass.rst`) a fourth cleanup pass moved the AO222x2 whose pins stood under that strap by one to four sites along their rows, a fifth took one scan enable wire off and routed it again, and the LRN's whole `signoff run` on the fifth pass's database says SIGNOFF PASS (+3.5 ps setup, +5.4 ps hold at FF); the WAY's third ECO round was run again from its start. In the twelfth pass (`runs/twelfth_pass.rst`) the WAY's loss of 300 ps and more between its placed and routed timing was traced to nets between the macro row's pin channels, which route round through the band south of the row with about three times their half-perimeter in wire; moving the cells on them below the row (`channel_sweep`, left off) took placed slack to -196.8 ps, or, done at the tree alone, left -250.8 ps at global route, and the third ECO round, now routed afresh, stood at 145 router violations after 16 rounds when the pass ended. `signoff/pending` lists every open check with its figure and cause.
+The design is not signed off; of its levels, `cbt_lrn` says SIGNOFF PASS (eleventh pass). Every level has been routed and streamed and has had a whole `signoff` run. In the fourth pass (`runs/fourth_pass.rst`) both partitions were built again with their own scan port gates, to GDS, with a whole `signoff` run each. In the fifth pass (`runs/fifth_pass.rst`) the top's ECO round on the partitions' routed views was run to its end, and the top reached its final database and GDS on the fourth-pass partitions and had a whole `signoff run`; a second ECO round for the partitions was written and tried, and did not converge in the time. In the sixth pass (`runs/sixth_pass.rst`) the top was built again from its floorplan on the fourth-pass partitions, with the grid's M5-to-M8 stacks cut to six rows, port buffers after the scan port gates, partition views with the shift arcs and abstracts that no longer follow the cells, and had a whole `signoff run`; the partitions' second ECO round now keeps the wires it does not change, after the ECO's extraction was found to rewrite them, and stopped on a pin without an access point (DRT-1231). In the seventh pass (`runs/seventh_pass.rst`) both partitions were built again from synthesis on a new machine; their ECO round now repairs the routed database itself and routes the repaired block afresh, after kept wires left the routers at thousands of violations, and the top was taken to its clock tree as a trial on the partitions' clock-tree views, with the notification pins moved over the LRN. In the eighth pass (`runs/eighth_pass.rst`) the partitions' clock nets moved to M4 and M5, for which their trees are built; the LRN routed clean, and its whole `signoff run` left only slack (-3.4 ps setup, -5.4 ps hold), 2 slew pins and its IR drop open. The ECO now has a third round that keeps every unchanged wire and a router cleanup stage, and the top's grid and bumps were changed on its own IR check. In the ninth pass (`runs/ninth_pass.rst`) the LRN's register files got M5 straps over their centres, which took its IR drop to 0.75% in a whole `signoff run`; that run left 1 router short, -0.5 ps setup, -2.8 ps hold on 2 scan links and 2 slew pins, for which a fourth ECO round with small margins was added. The top's hub region now spans the spine south of the LRN, with the pass-through stages in strips along the WAY columns at their ports' heights (judged on trial global routes), and the WAY's route stage was started again with clock nets on M4. The top's grid has an IR check of its own (`scripts/ir_grid.sh`), since `signoff`'s ir check takes a partition's whole power at one node. In the tenth pass (`runs/tenth_pass.rst`) the LRN's fourth ECO round ran with a 6 ps hold margin (53 cells) and its final database met timing at both corners (+3.5 ps setup, +5.5 ps hold at FF); the router cleanup now mirrors a cell whose pins the router cannot reach cleanly and swaps a driver over the slew limit to a faster flavour, in a second and a third pass, and the last violations are shorts of one select net to a VSS via stack among the read-back registers. The WAY's second ECO round ran to its end (-407.1 ps repaired to +0.6 ps, then -273.1 ps after its fresh route). In the eleventh pass (`runs/eleventh_pass.rst`) a fourth cleanup pass moved the AO222x2 whose pins stood under that strap by one to four sites along their rows, a fifth took one scan enable wire off and routed it again, and the LRN's whole `signoff run` on the fifth pass's database says SIGNOFF PASS (+3.5 ps setup, +5.4 ps hold at FF); the WAY's third ECO round was run again from its start. In the twelfth pass (`runs/twelfth_pass.rst`) the WAY's loss of 300 ps and more between its placed and routed timing was traced to nets between the macro row's pin channels, which route round through the band south of the row with about three times their half-perimeter in wire; moving the cells on them below the row (`channel_sweep`, left off) took placed slack to -196.8 ps, or, done at the tree alone, left -250.8 ps at global route, the third ECO round, now routed afresh, was stopped at 113 router violations after 25 rounds, and one round of setup repair on the route stage's global routes, tried on the present tree, took the WAY's global route from -341.9 to -136.0 ps, so the WAY's route stage now runs it and builds again. `signoff/pending` lists every open check with its figure and cause.
 
 <img src="runs/cbt_final.png" width="480" alt="Top level, final database">
 
@@ -52,7 +52,7 @@ Closed:
 
 Open (`signoff/pending` has each with its figure):
 
-- WAY: its second ECO round (tenth pass) repaired -407.1 ps to +0.6 ps on the routed wires, and its fresh route gave back -273.1 ps (81 router violations); the third round's kept-wire route was stopped in the eleventh pass after 14 rounds at 1,528 violations, and its fresh route in the twelfth stood at 145 after 16 rounds (2 hours 10 minutes at 8 threads, the later rounds on one thread for most of their 10 to 20 minutes); final, views and `signoff run` follow a route that converges. The gap between placed and routed timing comes from nets between the macro row's pin channels (534 on the second round's database, with 3.1 times their half-perimeter in wire), from cells in the logic corner and hold buffers in copy B's channel; moving those cells below the row took placed slack to -196.8 ps, or at the tree alone narrowed the gap to the global route from 344 to 118 ps but left -250.8 ps there (`runs/twelfth_pass.rst`). A WAY that closes at routing needs a floorplan whose logic reaches its macro pins without crossing the row, or a repair that reads the global route's wires. The repaired timing does not survive a route that moves every wire; its worst path at global route is a select register whose AO21x1 loads take 333 ps on the routed wires; its SRAMs' clock arrives 37 to 45 ps after the registers' mean (copy A), and the hold chains at their data inputs follow that arrival (`runs/ninth_pass.rst`). The eighth pass's third ECO round was still routing (162 violations) when its session ended. Before that, the ECO round. Kept wires (`eco_route_mode kept`) left the seventh pass's routers at 4,101 (WAY) and 4,739 (LRN) violations after seven rounds, with DRT-1231 on unchanged scan flops beside new cells, which the round now frees and routes again. The partitions now route the repaired block afresh, so the repair's wires move and its timing is judged again only at the final stage. The seventh pass's fresh routes are recorded in `runs/seventh_pass.rst`; the LRN's converges far slower than its route stage did (4,324 after five rounds against 5). The fourth-pass databases, on which the top's sixth pass stands, have WAY -200 ps setup and -48 ps hold at FF, LRN -165 ps and -29 ps, and 13 to 17 router violations at one SRAM pin edge each (the WAY's drc errors, both levels' LVS shorts)
+- WAY: its second ECO round (tenth pass) repaired -407.1 ps to +0.6 ps on the routed wires, and its fresh route gave back -273.1 ps (81 router violations); the third round's kept-wire route was stopped in the eleventh pass after 14 rounds at 1,528 violations, and its fresh route in the twelfth was stopped at 113 after 25 rounds (3 hours 16 minutes at 8 threads, rounds 12 to 16 on one thread for most of their 10 to 20 minutes); final, views and `signoff run` follow a route that converges. The route stage now repairs setup on its global routes (-341.9 to -136.0 ps in a trial), so the WAY builds again from its route stage. The gap between placed and routed timing comes from nets between the macro row's pin channels (534 on the second round's database, with 3.1 times their half-perimeter in wire), from cells in the logic corner and hold buffers in copy B's channel; moving those cells below the row took placed slack to -196.8 ps, or at the tree alone narrowed the gap to the global route from 344 to 118 ps but left -250.8 ps there (`runs/twelfth_pass.rst`). A WAY that closes at routing needs a floorplan whose logic reaches its macro pins without crossing the row, or a repair that reads the global route's wires. The repaired timing does not survive a route that moves every wire; its worst path at global route is a select register whose AO21x1 loads take 333 ps on the routed wires; its SRAMs' clock arrives 37 to 45 ps after the registers' mean (copy A), and the hold chains at their data inputs follow that arrival (`runs/ninth_pass.rst`). The eighth pass's third ECO round was still routing (162 violations) when its session ended. Before that, the ECO round. Kept wires (`eco_route_mode kept`) left the seventh pass's routers at 4,101 (WAY) and 4,739 (LRN) violations after seven rounds, with DRT-1231 on unchanged scan flops beside new cells, which the round now frees and routes again. The partitions now route the repaired block afresh, so the repair's wires move and its timing is judged again only at the final stage. The seventh pass's fresh routes are recorded in `runs/seventh_pass.rst`; the LRN's converges far slower than its route stage did (4,324 after five rounds against 5). The fourth-pass databases, on which the top's sixth pass stands, have WAY -200 ps setup and -48 ps hold at FF, LRN -165 ps and -29 ps, and 13 to 17 router violations at one SRAM pin edge each (the WAY's drc errors, both levels' LVS shorts)
 - WAY (fourth pass): its scan outputs come straight from the scan port gates, with no port buffer (electrical; the second round adds it); port skew 60 ps on one register (the LRN's electrical and clocks checks pass)
 - top (ninth pass, trials to global route): with the hub across the spine and the stage registers at their ports' heights, and tree buffers moved to the middle of their loads, -171.3 ps setup (tns -4.6 ns), 67 overflows and hold -42.7 ps; the tree's register spread is 149 ps
 - top (sixth pass): setup -197 ps on a partition scan input in the functional mode (the constraints now hold those pins, not yet run); output setup -252 ps on the LRN's notification outputs (`nt_data`; the pins now stand over the LRN, one 52.9 ps buffer from its pins on the seventh pass's trial placement, not yet routed), and slew up to 0.97 ns at the pass-through and notification output buffers, whose 237 um wires cross a WAY from a buffer at the spine; hold -16 to -17 ps on pass-through inputs; port skew 43 ps on the pass-through output registers; the 14 partition scan outputs without a port buffer at the top (`flow/scan.py` now adds it, not yet built); VDD and VSS drop 24.0% and 22.9% at the LRN's supply pins, where the command takes the block's whole current at one point, and 4.41% and 3.23% with the current spread (`scripts/ir_grid.sh`, trial placement), 1.47% and 1.27% with the new grid pitch and bumps on the same placement; drc only the WAY's own 2 M4.S.1 (the grid's stacks now pass)
@@ -73,4 +73,4 @@ Open (`signoff/pending` has each with its figure):
 
 ## Running
 
-`make ci` runs the checks of continuous integration (CI runs `.ci/run`, which calls it). `make LEVEL=cbt_way final` builds one level to GDS under `build/`, and `make signoff` builds every level, writes the partitions' views and runs the sign-off and the project's own scripts (`scripts/signoff.sh`). The last runs outside CI and has not been timed as one run. In the fourth pass the WAY took about 4.5 hours from floorplan to GDS at 4 threads (detailed routing 1.8 hours in the route stage and 1.6 in the ECO, at 6 threads), the LRN about 2.5 hours, the top's route stage 1.5 hours, and each partition's `signoff run` about 40 minutes at 3 threads. In the fifth pass the top's ECO round took 54 minutes at 6 threads (detailed route 47), its final stage and GDS about 10 minutes, and its `signoff run` 2.5 hours at 3 threads, drc most of it. The second ECO round, now part of `make final` for the partitions, has not been seen to end. In the sixth pass the top took about 2 hours 20 minutes from floorplan to GDS at 6 threads (route stage 61 minutes, detailed route 53 of them; ECO round 63 minutes, detailed route 55), and its `signoff run` 2.5 hours (9,172 s) at 3 threads. In the seventh pass, on an empty build folder, synthesis of all three levels took under a minute, each partition's floorplan to clock tree about 15 minutes, and the route stage 2 hours 2 minutes for the WAY at 8 threads (detailed route 7,143 s) and 25 minutes for the LRN at 6 threads; the ECO round's fresh route of the WAY had run 1 hour 40 minutes (124 violations after 16 rounds) when this was written, and the LRN's was stopped after 6 rounds at 3,798. In the eighth pass the LRN's route stage took 29 minutes at 6 threads, its second ECO round 57 minutes, the third round 1 hour 50 minutes (two router attempts) and the cleanup 40 minutes; its `signoff run` took 35 minutes at 3 threads. The WAY's fresh ECO route took 2 hours 26 minutes at 8 threads. In the ninth pass the LRN's first cleanup, with the register-file straps, took 68 minutes at 6 threads (detailed route 4,048 s, 30 rounds), and its `signoff run` 50 minutes at 3 threads; each top trial from floorplan to global route took about 30 minutes at 4 threads. In the tenth pass, at 8 threads, the LRN's fourth ECO round took 65 minutes (detailed route 3,806 s), its second cleanup 44 to 80 minutes and its third 53 minutes (detailed route 3,140 s), its final stage and views about 10 minutes, and its `signoff run` 45 minutes at 4 threads; the WAY's second ECO round took 3 hours 21 minutes at 4 threads (fresh detailed route 11,982 s). In the eleventh pass, at 6 threads, the LRN's fourth cleanup took 67 minutes (detailed route 3,968 s) and its fifth 25 minutes (1,440 s), its final stage and GDS about 1 minute and its views 90 s, and each of its two `signoff run`s about 35 minutes at 4 threads (2,068 and 2,140 s); the WAY's third ECO round lost 33 minutes at 8 threads to two router attempts stopped by DRT-1231 before its third attempt, which took about 12 minutes a round while the LRN's runs shared the machine. In the twelfth pass, at 8 threads, the WAY's floorplan and global placement took about 5 minutes in the channel sweep trial, whose placement stage was stopped after 29 minutes in its congestion check; the tree and global route of the second trial took about 8 minutes at 4 threads; the third ECO round's repair and fresh global route took about 4 minutes, after which its detailed route ran 16 rounds in 2 hours 10 minutes. A CI dry run of `.ci/run` took about 24 minutes beside that route.
+`make ci` runs the checks of continuous integration (CI runs `.ci/run`, which calls it). `make LEVEL=cbt_way final` builds one level to GDS under `build/`, and `make signoff` builds every level, writes the partitions' views and runs the sign-off and the project's own scripts (`scripts/signoff.sh`). The last runs outside CI and has not been timed as one run. In the fourth pass the WAY took about 4.5 hours from floorplan to GDS at 4 threads (detailed routing 1.8 hours in the route stage and 1.6 in the ECO, at 6 threads), the LRN about 2.5 hours, the top's route stage 1.5 hours, and each partition's `signoff run` about 40 minutes at 3 threads. In the fifth pass the top's ECO round took 54 minutes at 6 threads (detailed route 47), its final stage and GDS about 10 minutes, and its `signoff run` 2.5 hours at 3 threads, drc most of it. The second ECO round, now part of `make final` for the partitions, has not been seen to end. In the sixth pass the top took about 2 hours 20 minutes from floorplan to GDS at 6 threads (route stage 61 minutes, detailed route 53 of them; ECO round 63 minutes, detailed route 55), and its `signoff run` 2.5 hours (9,172 s) at 3 threads. In the seventh pass, on an empty build folder, synthesis of all three levels took under a minute, each partition's floorplan to clock tree about 15 minutes, and the route stage 2 hours 2 minutes for the WAY at 8 threads (detailed route 7,143 s) and 25 minutes for the LRN at 6 threads; the ECO round's fresh route of the WAY had run 1 hour 40 minutes (124 violations after 16 rounds) when this was written, and the LRN's was stopped after 6 rounds at 3,798. In the eighth pass the LRN's route stage took 29 minutes at 6 threads, its second ECO round 57 minutes, the third round 1 hour 50 minutes (two router attempts) and the cleanup 40 minutes; its `signoff run` took 35 minutes at 3 threads. The WAY's fresh ECO route took 2 hours 26 minutes at 8 threads. In the ninth pass the LRN's first cleanup, with the register-file straps, took 68 minutes at 6 threads (detailed route 4,048 s, 30 rounds), and its `signoff run` 50 minutes at 3 threads; each top trial from floorplan to global route took about 30 minutes at 4 threads. In the tenth pass, at 8 threads, the LRN's fourth ECO round took 65 minutes (detailed route 3,806 s), its second cleanup 44 to 80 minutes and its third 53 minutes (detailed route 3,140 s), its final stage and views about 10 minutes, and its `signoff run` 45 minutes at 4 threads; the WAY's second ECO round took 3 hours 21 minutes at 4 threads (fresh detailed route 11,982 s). In the eleventh pass, at 6 threads, the LRN's fourth cleanup took 67 minutes (detailed route 3,968 s) and its fifth 25 minutes (1,440 s), its final stage and GDS about 1 minute and its views 90 s, and each of its two `signoff run`s about 35 minutes at 4 threads (2,068 and 2,140 s); the WAY's third ECO round lost 33 minutes at 8 threads to two router attempts stopped by DRT-1231 before its third attempt, which took about 12 minutes a round while the LRN's runs shared the machine. In the twelfth pass, at 8 threads, the WAY's floorplan and global placement took about 5 minutes in the channel sweep trial, whose placement stage was stopped after 29 minutes in its congestion check; the tree and global route of the second trial took about 8 minutes at 4 threads; the third ECO round's repair and fresh global route took about 4 minutes, after which its detailed route ran 25 rounds in 3 hours 16 minutes; one round of repair on the global routes took 220 s after a 396 s global route at 8 threads. A CI dry run of `.ci/run` took about 24 minutes beside that route.
