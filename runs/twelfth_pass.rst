@@ -1,8 +1,8 @@
 Twelfth pass: why the WAY's timing falls apart at routing, and its third ECO round routed afresh
 ================================================================================================
 
-The WAY's routed timing has fallen short of its placed timing by 300 ps or more in every pass
-(tree +1.7 ps, global route -341.9 ps in the tenth pass's route stage). This pass traced that to
+The WAY's routed timing has stayed far below its placed timing (tree +1.7 ps, global route
+-341.9 ps in the route stage that the tenth pass's ECO rounds stand on). This pass traced that to
 the nets between the macro row's pin channels, tried two ways of placing their cells, routed the
 third ECO round afresh, and tried the route stage's repair on its global routes again, which the
 WAY now runs. The LRN and the top were not run. Figures come from the stage logs of
