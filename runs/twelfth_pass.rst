@@ -169,8 +169,9 @@ Not run
 
 - The top, which needs the WAY's final views; the 'tool:' row ``cbt:ir`` needs a top final
   database, so it could not be tried again.
-- The LRN. This pass's flow changes act only where a level sets ``sweep_channels`` or
-  ``eco3_route_mode``, so the build stamps of the LRN (every stage) and of the WAY (floorplan to
-  the second ECO round) were rewritten for the new digests of ``flow/procs.tcl``,
-  ``flow/place.tcl``, ``flow/cts.tcl``, ``flow/eco_route.tcl`` and the WAY's settings, and no
-  stage ran again for them.
+- The LRN. This pass's flow changes act only where a level sets ``sweep_channels``,
+  ``eco3_route_mode`` or ``repair_on_global_routes``, so the build stamps of the LRN (every stage)
+  were rewritten for the new digests of ``flow/procs.tcl``, ``flow/place.tcl``, ``flow/cts.tcl``
+  and ``flow/eco_route.tcl``, and no stage ran again for them. The WAY's stamps from floorplan to
+  tree were rewritten the same way for those files and its settings; its route stage and every
+  later stage are stale and build again.
