@@ -46,7 +46,12 @@ CLEANUP2_INPUTS = $(BUILD_DIR)/5_eco4.odb $(FLOW_COMMON) flow/eco_cleanup.tcl fl
 CLEANUP3_INPUTS = $(BUILD_DIR)/5_clean2.odb $(FLOW_COMMON) flow/eco_cleanup.tcl flow/eco_route.tcl flow/extract.tcl
 CLEANUP4_INPUTS = $(BUILD_DIR)/5_clean3.odb $(FLOW_COMMON) flow/eco_cleanup.tcl flow/eco_route.tcl flow/extract.tcl
 CLEANUP5_INPUTS = $(BUILD_DIR)/5_clean4.odb $(FLOW_COMMON) flow/eco_cleanup.tcl flow/eco_route.tcl flow/extract.tcl
-FINAL_INPUTS = $(BUILD_DIR)/5_clean5.odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
+# The final stage's database: the last cleanup's, or the one a level names. The WAY's ECO rounds
+# route for hours each and have not converged (twelfth pass), so its final database is its
+# route stage's, which repairs setup on the global routes before the detailed route.
+FINAL_FROM_cbt_way = 5_route
+FINAL_FROM = $(or $(FINAL_FROM_$(LEVEL)),5_clean5)
+FINAL_INPUTS = $(BUILD_DIR)/$(FINAL_FROM).odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
 
 .PHONY: floorplan gpl place cts route eco eco2 eco3 cleanup eco4 cleanup2 cleanup3 cleanup4 cleanup5 final abstract check_floorplan check_floorplan_cases stage_force
 
@@ -113,7 +118,7 @@ $(BUILD_DIR)/cleanup4.stamp: $(BUILD_DIR)/5_clean3.odb stage_force
 $(BUILD_DIR)/cleanup5.stamp: $(BUILD_DIR)/5_clean4.odb stage_force
 	@$(PYTHON) scripts/stamp.py $@ $(CLEANUP5_INPUTS)
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_clean5.odb stage_force
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/$(FINAL_FROM).odb stage_force
 	@$(PYTHON) scripts/stamp.py $@ $(FINAL_INPUTS)
 
 # FLOORPLAN
@@ -201,7 +206,7 @@ STREAM_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS)
 STREAM_GDS = $(SC_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp
-	$(call run_logged,$(STAGE_ENV) ECO_DB=5_clean5 $(OPENROAD_TCL) flow/final.tcl,6_1_final)
+	$(call run_logged,$(STAGE_ENV) ECO_DB=$(FINAL_FROM) $(OPENROAD_TCL) flow/final.tcl,6_1_final)
 	@grep "^FINAL" $(LOG_DIR)/6_1_final.log
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
