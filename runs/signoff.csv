@@ -30,15 +30,15 @@ cbt_lrn,timed_endpoints,24468
 cbt_lrn,wire_length_um,279128
 cbt_way,bench_learn_interval_cycles,61
 cbt_way,bench_lookup_latency_cycles,8
-cbt_way,cell_area_um2,3878.82
+cbt_way,cell_area_um2,3780.14
 cbt_way,core_area_um2,18759.4
 cbt_way,die_area_um2,19970.6
 cbt_way,excepted_endpoints,0
 cbt_way,exceptions,4
-cbt_way,hold_slack_ns,-0.070175
+cbt_way,hold_slack_ns,-0.03615
 cbt_way,period_ns,0.833
-cbt_way,power_mw,39.6137
-cbt_way,setup_slack_ns,-0.199565
+cbt_way,power_mw,39.5567
+cbt_way,setup_slack_ns,-0.169608
 cbt_way,synth_cells,22781
 cbt_way,timed_endpoints,18924
-cbt_way,wire_length_um,311110
+cbt_way,wire_length_um,316105
