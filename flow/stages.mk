@@ -48,8 +48,12 @@ CLEANUP4_INPUTS = $(BUILD_DIR)/5_clean3.odb $(FLOW_COMMON) flow/eco_cleanup.tcl 
 CLEANUP5_INPUTS = $(BUILD_DIR)/5_clean4.odb $(FLOW_COMMON) flow/eco_cleanup.tcl flow/eco_route.tcl flow/extract.tcl
 # The final stage's database: the last cleanup's, or the one a level names. The WAY's ECO rounds
 # route for hours each and have not converged (twelfth pass), so its final database is its
-# route stage's, which repairs setup on the global routes before the detailed route.
+# route stage's, which repairs setup on the global routes before the detailed route. The top's
+# first router cleanup, which routes again the nets of 189 drivers over the slew limit, had not
+# finished its second router round after 45 minutes (thirteenth pass), so the top's final
+# database is its ECO round's, as in the sixth pass.
 FINAL_FROM_cbt_way = 5_route
+FINAL_FROM_cbt = 5_eco
 FINAL_FROM = $(or $(FINAL_FROM_$(LEVEL)),5_clean5)
 FINAL_INPUTS = $(BUILD_DIR)/$(FINAL_FROM).odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
 
