@@ -537,3 +537,57 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - not read
      - not run
      - not measured
+   * - thirteenth pass, route stage: repair on global routes
+     - ``cbt_way``
+     - global route
+     - -136.0 (-341.9 before repair)
+     - -2.85
+     - -31.6
+     - 0
+     - not run
+     - not measured
+   * - thirteenth pass, final database from the route stage
+     - ``cbt_way``
+     - final
+     - -169.6
+     - -4.77
+     - -36.1 (FF)
+     - 0
+     - 18 router violations; signoff drc passes
+     - 3,780.1 (utilization 50.5%)
+   * - thirteenth pass, top trial on the WAY's tree views, route stage's global route
+     - ``cbt``
+     - global route
+     - -541.2
+     - -12.04
+     - -50.9
+     - 72
+     - not run
+     - not measured
+   * - thirteenth pass, top trial, ECO round routed (before repair)
+     - ``cbt``
+     - eco
+     - -399.4
+     - -12.57
+     - -33.5
+     - not read
+     - 0 router violations after the route stage and after the ECO
+     - not measured
+   * - thirteenth pass, top trial, final database from the ECO round
+     - ``cbt``
+     - final
+     - -101.6
+     - -2.69
+     - -15.4 (worst of SS and FF)
+     - not read
+     - 0 router violations
+     - not measured
+   * - thirteenth pass, top on the WAY's routed views, route stage's global route
+     - ``cbt``
+     - global route
+     - -483.1
+     - -7.40
+     - -16.8
+     - 73
+     - not run
+     - not measured
