@@ -591,3 +591,12 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - 73
      - not run
      - not measured
+   * - thirteenth pass, top on the WAY's routed views, final database from the ECO round (signoff run)
+     - ``cbt``
+     - final
+     - -152.2 (signoff -125.8)
+     - -3.84
+     - -69.0 (signoff, SS)
+     - not read
+     - 0 router violations; signoff routing, lvs and drc's deck pass
+     - 3,464.2 (signoff cell area)

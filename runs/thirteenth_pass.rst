@@ -200,6 +200,28 @@ Not finished
   at SS (tns -3.84 ns) on ``pt_in_data[370]`` into ``u_passthrough.stage1_data`` (a BUFx2 hold
   buffer takes 210.3 ps on the wire after the input buffer) and hold -69.0 ps on the scan links
   between ``pt_out_data`` registers; its ``clk`` registers arrive at 439.9 to 585.4 ps at SS.
-  Its `signoff run` with ``--record`` was started at 14 threads after the final stage.
+
+Top in the build folder: sign-off
+---------------------------------
+
+``signoff run signoff/cbt.toml -j 14 --record`` on that final database (3,018 s): 23 checks pass,
+among them lvs, routing (6 of 6), grid, power, parasitics, corners, sdc, exceptions, constrained
+and macros. Open or failed:
+
+- slack: setup -125.8 ps at SS on ``pt_in_data[370]`` into ``u_passthrough.stage1_data`` (81 of
+  9,361 endpoints, 2.33 ns in all); output setup -109.7 ps on ``pt_out_data[1]`` (16 of 731); hold
+  -69.0 ps at SS, -66.9 ps at TT and -65.6 ps at FF on the scan links between ``pt_out_data``
+  registers (``pt_out_data[264]`` into ``pt_out_data[263]``'s scan input), in both modes.
+- clocks: port register skew 94.5 ps at SS against 41.65 on 313 of 1,296 port registers
+  (``pt_out_data[233]`` at 585.5 ps, mean 491.0 ps), 82.8 ps at TT and 75.9 ps at FF.
+- electrical: 255 pins over the slew limit at SS, the worst ``scan_out_buffer_9/A`` (1.625 ns).
+- ir: VSS 11.9% (75.1 mV) at ``wire14699`` (78.5, 135.0) um, a top cell in the channel between
+  ``u_way0`` and ``u_way1``, the place where ``scripts/ir_grid.sh`` found the worst VSS drop on the
+  trial; VDD 5.70% at ``u_way0``'s supply pin node (89.4, 207.4) um, where the command takes the
+  partition's whole current at one node. The VSS figure is a drop in the top's own grid, so the
+  row no longer starts with 'tool:'.
+- drc: its deck passed on 331 of the die's 1,653 windows; the check failed only because its
+  pending row had nothing left under it, and the row was removed.
+- levels: the WAY's own run says FAIL.
 - The WAY's ECO rounds were not run; the WAY's remaining setup, hold and slew misses stand as
   its route stage left them.
