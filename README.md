@@ -6,7 +6,7 @@ The design is not signed off; of its levels, `cbt_lrn` says SIGNOFF PASS (eleven
 
 <img src="runs/cbt_final.png" width="480" alt="Top level, final database">
 
-The top's final database (561.2 x 280.8 um, thirteenth pass). The four WAYs stand in two columns and the LRN at the north end of the spine, with the hub's cells south of it. The pass-through stage-1 registers line the WAYs' spine edges in their strips. The spine channels beside the LRN are wide and nearly empty.
+The top's final database (561.2 x 280.8 um, thirteenth pass). The four WAYs stand in two columns and the LRN at the north end of the spine, with the hub's cells south of it. The pass-through stage-1 registers line the west WAYs' spine edge and the output registers the east WAYs'. The spine channels beside the LRN are wide and nearly empty.
 
 ## Targets and results
 
