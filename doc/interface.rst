@@ -242,7 +242,7 @@ APB registers
 
 The registers are in the core domain. Every access crosses from the bridge by a four-phase handshake. An access alone takes 5 ``apb_pclk`` cycles from its setup phase to the cycle with ``apb_pready`` high, back-to-back accesses take about 6 each, and the synchronizers occasionally add one more. There are no further wait states.
 
-Unmapped and unaligned addresses answer with ``apb_pslverr`` and read as zero. Writes to RO registers are ignored without an error.
+Unmapped and unaligned addresses answer with ``apb_pslverr`` and read as zero. Writes to RO registers are ignored without an error. Bits outside the listed fields read as zero and are not stored. AGE_INTERVAL reads back the value written, also below 4,096.
 
 .. list-table::
    :header-rows: 1
@@ -384,11 +384,11 @@ The CPU reaches the table through the sequencer. It fills TBL_DATA0 to TBL_DATA3
    * - 3
      - INSERT
      - key, MAC, tag and access point from the data registers in the entry layout (the age field is not used)
-     - a learn without notification. Status OK or FAILED
+     - a learn without notification. Status OK or FAILED; a candidate lost to a double error counts as free and is not reported
    * - 4
      - DELETE
      - key in data [43:0]
-     - status OK or NOT_FOUND
+     - status OK, NOT_FOUND, or UNCORRECTABLE when the key was not found and a candidate was lost to a double error
    * - 5
      - MAP_WRITE
      - VLAN in data [27:16], tag in data [15:0]
@@ -439,7 +439,7 @@ Behaviour in reset
      - no effect (no reset)
      - no effect
    * - snoop
-     - ``sn_ready`` low during reset and for one cycle after
+     - ``sn_ready`` low during reset, and high from the edge that ends it
      - no effect
    * - notification
      - ``nt_valid`` low, FIFO emptied
@@ -453,7 +453,9 @@ Behaviour in reset
 
 The table gives the state once the reset has arrived. Both resets are synchronized for assertion as well as for release, because no ASAP7 scan flop has an asynchronous reset. The clock of a domain must therefore run while its reset is asserted, and the reset arrives a few edges after its pin falls:
 
+- Each reset pin must stay low for at least two rising edges of its own clock; a shorter pulse may not be seen.
 - A core reset reaches the outputs on the fourth ``clk`` edge after ``rst_n`` falls. Until then the block goes on as before.
+- A core reset ends on the fourth ``clk`` edge after ``rst_n`` rises. A lookup sampled at that edge is the first one answered, and ``sn_ready`` is high from that edge.
 - An APB reset reaches the bridge's outputs on the third ``apb_pclk`` edge after ``apb_presetn`` falls. The bridge completes an access (``apb_pready``, ``apb_pslverr`` and ``apb_prdata``) only while ``apb_psel`` is still high. An access that the master drops before then, as it does in its own reset, is not completed, and its request to the core is withdrawn. A write that the core had already accepted still takes effect.
 
 The core reset as seen by the bridge passes through a further two-flop synchronizer, so the bridge may still pass an access to the core for up to about three ``apb_pclk`` cycles after ``rst_n`` falls. Such an access completes with ``apb_pslverr``. An access that starts within about three ``apb_pclk`` cycles after ``rst_n`` rises also completes with ``apb_pslverr``, and later accesses are served normally. After the core reset the sequencer starts no operation for seven ``clk`` cycles.
@@ -476,7 +478,7 @@ Lookup hit against a rewrite of the same entry
   A lookup that read an entry before a command rewrote or removed it does not set the hit bit of the new contents. A WRITE or RAW_WRITE leaves the hit bit clear, and only lookups that read the new contents can set it.
 
 Learn against an age-out of the same key
-  Either order is correct and leaves one consistent binding. If the learn renews the binding before the AGE_DELETE is done, the age is 3 and the delete is not done, and no AGED_OUT is sent. If the AGE_DELETE comes first the key is removed and AGED_OUT sent, and the learn then inserts it as new (LEARNED). A lookup hit between the report and the AGE_DELETE also keeps the entry.
+  Either order is correct and leaves one consistent binding. If the learn renews the binding before the AGE_DELETE is done, the age is 3 and the delete is not done, and no AGED_OUT is sent. If the AGE_DELETE comes first the key is removed and AGED_OUT sent, and the learn then inserts it as new (LEARNED). A lookup hit keeps the entry if it has set the hit bit before the AGE_DELETE reads the entry in its WAY. A lookup sampled after that still hits until the valid bit is cleared, and the entry is removed.
 
 Sweep step against a command on the same index
   The command wins, and the order is otherwise free. The step is done wholly before the command or wholly after it, on what the command left. A command waits for a pending sweep write to its own index, so it never reads a half-aged entry and is never overwritten by an older sweep write. A READ therefore returns the entry either before the step or after it, and an entry written by a command is aged by the same sweep at most once.

@@ -87,7 +87,7 @@ A core reset alone does the following:
 - empties the table (valid and hit bits are flops), the stash, the event FIFO and the notification FIFO, and clears the sequencer and the WAYs' sweeps and reports
 - returns every register in the core domain to its default, counters included
 - holds ``lk_rsp_valid`` and every ``lk_rsp_*`` low until the pipeline refills with requests taken after the reset
-- holds ``sn_ready`` and ``nt_valid`` low, and ``sn_ready`` stays low for one more cycle after the reset ends
+- holds ``sn_ready`` and ``nt_valid`` low. A core reset ends on the fourth ``clk`` edge after ``rst_n`` rises; a lookup sampled at that edge is the first one answered, and ``sn_ready`` is high from that edge
 - makes the APB bridge complete every access at once with ``apb_pslverr``, without passing it to the core
 
 The macro contents and the VLAN-to-group map survive a core reset, but no entry is valid afterwards, and the map must be programmed by the CPU after power-up in any case. The sequencer starts no operation in the first seven cycles after the reset ends.
@@ -296,14 +296,14 @@ Learn
 
 A learn event carries a key, MAC, tag and access point. The sequencer compares the key with the stash and probes it.
 
-- If the key is in the stash or in a way, the binding is updated in place (a WRITE to the same way and index, or a stash write) with the new fields and age 3. MOVED is notified if the access point or the tag changed, otherwise nothing.
+- If the key is in the stash or in a way, the binding is updated in place (a WRITE to the same way and index, or a stash write) with the new fields and age 3. A stash write keeps the slot's hit bit. MOVED is notified if the access point or the tag changed, otherwise nothing.
 - Otherwise, if a candidate is free, the lowest free way is written and LEARNED is notified.
 - Otherwise a walk starts, but only if two stash slots are free and fewer than six residents are held. If not, the key is refused, INSERT_FAILED is notified with the key, and the table is left untouched. A failed learn never drops a binding already held.
 
 Walk
 ~~~~
 
-The first victim is in way v0, a two-bit counter that advances with every walk. The victim entry (taken from the probe) is copied into a free stash slot, the new entry is written over it, and the sequencer waits for the answer. Then it probes the victim's key. If a candidate in a way other than the one the victim came from is free, the victim is written there, and its stash slot is freed when that write is answered. Otherwise the next victim is taken from way (from + 1) mod 4, where from is the way the current victim was displaced from. The next victim is copied into a second slot and the current one is written over it, and the first slot is freed when that write is answered. A walk therefore holds at most two slots. The stash slot is written no later than the edge at which the WRITE that overwrites its entry leaves the LRN, and it is freed only after the answer to the WRITE of its new place has reached the LRN's port register. The three edges on each bus are margin on top of this rule, not part of it.
+The first victim is in way v0, a two-bit counter that advances with every walk. The victim entry (taken from the probe) is copied into the lowest free stash slot, the new entry is written over it, and the sequencer waits for the answer. Then it probes the victim's key. If a candidate in a way other than the one the victim came from is free, the victim is written into the lowest such way, and its stash slot is freed when that write is answered. Otherwise the next victim is taken from way (from + 1) mod 4, where from is the way the current victim was displaced from. The next victim is copied into a second slot and the current one is written over it, and the first slot is freed when that write is answered. A walk therefore holds at most two slots. The stash slot is written no later than the edge at which the WRITE that overwrites its entry leaves the LRN, and it is freed only after the answer to the WRITE of its new place has reached the LRN's port register. The three edges on each bus are margin on top of this rule, not part of it.
 
 A move is one eviction, a WRITE over an occupied entry, and a walk makes at most eight. The victim of the eighth move is probed once more and written to a free candidate if it finds one. Otherwise it stays in its slot as a resident. There is always room, because walks start with two free slots and fewer than six residents. LEARNED is notified for the new key once its write is answered. Moved victims and a victim left as a resident are not notified.
 
@@ -312,7 +312,7 @@ A moved victim is written with the age that its probe returned, raised to 3 if t
 Residents
 ~~~~~~~~~
 
-When a victim settles as a resident, the sequencer keeps the four candidate indices of its last probe beside the slot. A resident is walked again from its own slot, using one more free slot, under the same rules as a walk. The sequencer does this only when a retry is owed and the event FIFO is empty, and it takes the oldest resident first. Each retry uses up one owed retry. Retries are owed in two cases:
+When a victim settles as a resident, the sequencer keeps the four candidate indices of its last probe beside the slot. A resident is walked again from its own slot, using one more free slot, under the same rules as a walk. A retry writes the resident into its lowest free candidate in any way; otherwise it walks with its first victim in way v0, as for a new key. A resident that a retry leaves in the stash again counts as the newest. The sequencer does this only when a retry is owed and the event FIFO is empty, and it takes the oldest resident first. Each retry uses up one owed retry. Retries are owed in two cases:
 
 - A removal frees a candidate of a resident. The removals are a DELETE or AGE_DELETE that removes its entry, an INVALIDATE, and a double error in both copies that clears a valid bit. One retry is then owed for each resident held.
 - A retry ends by writing its last entry into a free candidate. One retry is then owed for each resident still held.
@@ -366,7 +366,7 @@ Error handling
 
 - A single error is corrected on every read. Lookups count it, and the WAY's sweep writes the corrected entry back.
 - A double error on a lookup is a miss and is counted in ``CNT_LOOKUP_DBE``.
-- A probe, a victim read, a READ or a sweep step that finds a double error reads the other copy. If both copies are bad the entry is never rewritten. The WAY clears its valid bit, and it is reported as UNCORRECTABLE with its way and index. For a CPU command the status is UNCORRECTABLE instead.
+- A probe, a victim read, a READ or a sweep step that finds a double error reads the other copy. If both copies are bad the entry is never rewritten. The WAY clears its valid bit, and it is reported as UNCORRECTABLE with its way and index. For a CPU READ, and a DELETE that finds no key, the status is UNCORRECTABLE instead.
 - A probe candidate whose valid bit was cleared this way counts as free.
 - RAW_WRITE lets the CPU plant single and double errors in either copy for test.
 
