@@ -102,12 +102,12 @@ Bench runs are named by their ``+test=`` argument. ``make model`` in ``model/mur
    * - R18
      - medium
      - A probe can find double errors in both copies of all four candidates, so one learn owes up to five notification words against the two it reserved. Stalling on the full FIFO brings back the deadlock of R13, and pushing anyway overflows the FIFO.
-     - The reserve stays at two words. UNCORRECTABLE words beyond the room are counted in ``CNT_UNCORRECTABLE`` but not queued, and the operation completes.
-     - ``+test=ecc`` (one bad candidate in a probe). Four bad candidates in one probe are not planted yet
+     - The reserve stays at two words. UNCORRECTABLE words beyond the room are counted in ``CNT_UNCORRECTABLE`` but not queued, and the operation completes. The room counts the words that the port takes while the operation runs.
+     - ``+test=ecc`` (one bad candidate in a probe), ``+test=notify_room`` (four bad candidates in one probe, started with room for two words, the port draining from 0 to 3 cycles after the frame is taken)
    * - R19
      - high
      - R2's first retry rule walked the oldest resident whenever the event FIFO was empty, so the resident of a fully colliding set was walked back to back. The set's entries kept moving, so they missed or doubled sweep steps and their age-out reports went stale, and the resident, always held by a walk, was never aged. Keys aged out late, and the resident never did.
      - The sequencer keeps each resident's four candidate indices and retries it only when a DELETE, AGE_DELETE, INVALIDATE or double error frees one of them (one retry per resident held), or after a retry that placed its entry. A resident whose only way out is a longer walk through a freed place that is not its own candidate is not retried for it. It stays visible and ages out if unused.
      - ``+test=aging``, ``+test=walks`` (deletes drain the residents), ``make model`` (fault run of ``cbt_update`` without the retry owed on a removal)
 
-The relocation visibility rule (a victim enters the stash before its place is overwritten and leaves only on the answer to the write of its new place) is covered by ``+test=relocate`` and by the fault runs of both Murphi models in ``make model``.
+The relocation visibility rule (a victim enters the stash before its place is overwritten and leaves only on the answer to the write of its new place) is covered by ``+test=relocate`` and by the fault runs of both Murphi models in ``make model``. The age of a moved victim that a lookup hits between its probe and its stash copy is covered by ``+test=victim_hit``; the Murphi models hold no hit bits.

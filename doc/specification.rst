@@ -260,7 +260,7 @@ The command carries ``up_way`` (all but PROBE), ``up_index`` (WRITE, READ, RAW_W
      - PROBE, DELETE, AGE_DELETE: entry valid and its key equals ``up_key``
    * - ``rb_hit``
      - 1
-     - the entry's hit bit (PROBE, READ, DELETE, AGE_DELETE)
+     - the entry's hit bit (PROBE, READ, DELETE, AGE_DELETE). For a WRITE, set if a lookup set the hit bit of the entry it overwrote after the WAY's last PROBE or READ of that index was answered
    * - ``rb_sbe``
      - 1
      - a single error was corrected in the copy read
@@ -307,7 +307,7 @@ The first victim is in way v0, a two-bit counter that advances with every walk. 
 
 A move is one eviction, a WRITE over an occupied entry, and a walk makes at most eight. The victim of the eighth move is probed once more and written to a free candidate if it finds one. Otherwise it stays in its slot as a resident. There is always room, because walks start with two free slots and fewer than six residents. LEARNED is notified for the new key once its write is answered. Moved victims and a victim left as a resident are not notified.
 
-A moved victim is written with the age that its probe returned, raised to 3 if the probe returned its hit bit set or a lookup hit its stash slot during the move. This keeps a victim that was in use from being aged out by the next sweep step.
+A moved victim is written with the age that its probe returned, raised to 3 if the probe returned its hit bit set or a lookup hit it during the move. A hit on its old place after the probe is returned in ``rb_hit`` by the WRITE that overwrites that place, and a hit on its stash copy sets the slot's hit bit. A hit on the stash copy after the victim's own WRITE has left the LRN, before lookups can see its new place, is found when that WRITE is answered, and the same WRITE is then sent again with age 3 before the slot is freed. A victim that stays as a resident keeps these hits in its slot's hit bit. This keeps a victim that was in use from being aged out by the next sweep step.
 
 Residents
 ~~~~~~~~~
@@ -335,7 +335,7 @@ Sequencer priority and notification room
 
 The sequencer runs one operation at a time to its end, and picks the next one in this order: a pending age-out or error report, a CPU command, an event, an owed resident retry. A learn, a retry or a report starts only when the notification FIFO has room for two words (its own final word and one UNCORRECTABLE word).
 
-A probe can meet a double error in both copies of all four candidates, so one operation can produce up to five words, more than the two it reserves. The extra UNCORRECTABLE words are pushed while there is room and are otherwise counted but not queued. ``CNT_UNCORRECTABLE`` counts every one.
+A probe can meet a double error in both copies of all four candidates, so one operation can produce up to five words, more than the two it reserves. The extra UNCORRECTABLE words are pushed while there is room and are otherwise counted but not queued. The room is the FIFO's free places at the operation's start, less the words the operation pushes, plus the words that the port takes meanwhile, counted one cycle after each transfer so that ``nt_ready`` drives only the output register. ``CNT_UNCORRECTABLE`` counts every one.
 
 Notifications come only from work that the CPU did not start. CPU commands produce none, so they are served even when the FIFO is full. They are started by a register write and polled, so APB never waits on the sequencer, and a CPU that stops draining notifications while it waits for a table command cannot hang the block. A CPU READ, WRITE or RAW_WRITE with an index of ``WAY_ENTRIES`` or more ends with status FAILED and sends nothing on the update bus.
 

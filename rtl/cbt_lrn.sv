@@ -276,6 +276,7 @@ module cbt_lrn
   logic [63:0] nt_word;
   logic        nt_writing;
   logic [6:0]  nt_room;
+  logic        nt_freed;
 
   cbt_lrn_notify_fifo u_notify_fifo (
     .clk       (clk),
@@ -285,6 +286,7 @@ module cbt_lrn
     .push_word (nt_word),
     .writing   (nt_writing),
     .room      (nt_room),
+    .freed     (nt_freed),
     .nt_valid  (nt_valid),
     .nt_ready  (nt_ready),
     .nt_data   (nt_data)
@@ -332,6 +334,7 @@ module cbt_lrn
     .nt_word         (nt_word),
     .nt_writing      (nt_writing),
     .nt_room         (nt_room),
+    .nt_freed        (nt_freed),
     .map_write       (map_write),
     .map_vlan        (map_vlan),
     .map_tag         (map_tag),

@@ -9,6 +9,7 @@ module cbt_lrn_notify_fifo (
   input  logic [63:0] push_word,
   output logic        writing,     // push of the last cycle, written to the register file now
   output logic [6:0]  room,
+  output logic        freed,       // a word left at the port last cycle
 
   // NOTIFICATION PORT
   output logic        nt_valid,
@@ -179,6 +180,8 @@ module cbt_lrn_notify_fifo (
       taken <= nt_valid && nt_ready;
     end
   end
+
+  assign freed = taken;
 
   // POINTERS, COUNT AND ROOM
   logic [2:0] control_clk;

@@ -20,6 +20,7 @@ module cbt_lrn_seq
   output logic [63:0]                    nt_word,
   input  logic                           nt_writing,
   input  logic [6:0]                     nt_room,
+  input  logic                           nt_freed,       // a word left the FIFO last cycle
 
   // VLAN MAP WRITE
   output logic                           map_write,
@@ -150,6 +151,9 @@ module cbt_lrn_seq
   logic                   placing;             // the pending write ends the walk
   logic                   roaming;
   logic [6:0]             credit;              // notifications this operation may still push
+  logic                   late_hit;            // current was hit in its old place after its probe
+  logic                   rewrite;             // the pending write repeats the last one with age 3
+  logic                   overwrite_hit;       // late hit of the victim, kept over a repeated write
   logic                   dbe_seen;
   logic                   stash_changed;       // a stash match differs in tag or access point
   logic [1:0]             report_next;
@@ -406,7 +410,10 @@ module cbt_lrn_seq
   end
 
   // A learn keeps one notification in hand for its own result. Error reports
-  // beyond the credit are counted but not queued.
+  // beyond the credit are counted but not queued. The credit starts from the room
+  // at the start of the operation, loses a place for each push and gains one for
+  // each word that leaves the FIFO at the port meanwhile. The FIFO reports a word
+  // taken one cycle late, so nt_ready stays off this path.
   assign credit_left = credit - {6'd0, nt_push};
   assign notify_error = !from_cpu && credit_left > {6'd0, current_new};
 
@@ -449,18 +456,25 @@ module cbt_lrn_seq
 
   // UPDATE BUS PAYLOAD
   // A victim that was hit while it moved is written with age 3. Its stash hit bit
-  // holds the hit returned by its probe and every lookup hit since.
+  // holds the hit returned by its probe and every lookup hit on the stash copy since,
+  // and late_hit the hits on its old place between its probe and the WRITE that
+  // overwrote it, which that WRITE's answer returns. A hit on the stash copy after
+  // the victim's own WRITE was issued is found when that WRITE is answered, and the
+  // entry is then written again with age 3.
   logic   issue;
   entry_t issue_entry;
+  logic   hit_after_issue;
 
   assign issue = state == S_ISSUE;
 
   always_comb begin
     issue_entry = current;
-    if (current_in_stash && slot_hit[current_slot]) begin
+    if (current_in_stash && (slot_hit[current_slot] || late_hit)) begin
       issue_entry.age = 2'd3;
     end
   end
+
+  assign hit_after_issue = current_in_stash && !rewrite && slot_hit[current_slot] && up_data[AGE_LSB +: 2] != 2'd3;
 
   cbt_lrn_seq_bank #(
     .WIDTH(3 + 2 + INDEX_BITS + DATA_BITS + CHECK_BITS + 2)
@@ -494,6 +508,9 @@ module cbt_lrn_seq
       placing <= 1'b0;
       roaming <= 1'b0;
       credit <= '0;
+      late_hit <= 1'b0;
+      rewrite <= 1'b0;
+      overwrite_hit <= 1'b0;
       dbe_seen <= 1'b0;
       stash_changed <= 1'b0;
       report_next <= '0;
@@ -585,9 +602,7 @@ module cbt_lrn_seq
         startup <= startup - 3'd1;
       end
 
-      if (nt_push) begin
-        credit <= credit - 7'd1;
-      end
+      credit <= credit - 7'(nt_push) + 7'(nt_freed);
 
       case (state)
         // CHOOSE WORK
@@ -598,6 +613,8 @@ module cbt_lrn_seq
           dbe_seen <= 1'b0;
           current_in_stash <= 1'b0;
           current_new <= 1'b0;
+          late_hit <= 1'b0;
+          rewrite <= 1'b0;
           credit <= room_left;
           choice <= {take_report, take_expired, take_cpu, take_event, take_retry};
           target_way <= report_way;
@@ -821,6 +838,7 @@ module cbt_lrn_seq
           end else if (current_in_stash && (moves == 4'(WALK_MOVES_MAX) || !free_found)) begin
             stash_settle <= 1'b1;
             stash_slot <= current_slot;
+            stash_hit <= late_hit;
             if (from_cpu) begin
               cpu_done <= 1'b1;
               cpu_status <= CPU_OK;
@@ -868,38 +886,49 @@ module cbt_lrn_seq
           state <= S_IDLE;
           case (operation)
             OP_LEARN, OP_INSERT, OP_RETRY: begin
-              // The previous entry leaves the stash only now that its new place is written.
-              if (current_in_stash) begin
-                stash_release <= 1'b1;
-                stash_slot <= current_slot;
-              end
-              if (current_new && !(placing && roaming)) begin
-                ev_learned <= !from_cpu;
-                nt_push <= !from_cpu;
-                nt_word <= note(NT_LEARNED, 1'b0, target_way, 11'(target_index), current.key);
-              end
-              if (current_new && placing && roaming && probe_changed[target_way]) begin
-                ev_moved <= !from_cpu;
-                nt_push <= !from_cpu;
-                nt_word <= note(NT_MOVED, 1'b0, target_way, 11'(target_index), current.key);
-              end
-              if (placing && from_cpu) begin
-                cpu_done <= 1'b1;
-                cpu_status <= CPU_OK;
-              end
-              if (placing && operation == OP_RETRY) begin
-                retries_left <= resident_total;
-              end
-              if (!placing) begin
-                current <= victim_data;
-                current_slot <= victim_slot;
-                view_select <= slot_onehot(victim_slot);
-                current_in_stash <= 1'b1;
-                current_new <= 1'b0;
-                moves <= moves + 4'd1;
-                command <= UP_PROBE;
-                target_way <= target_way + 2'd1;
+              if (hit_after_issue) begin
+                // A lookup hit the stash copy after the WRITE was issued and before
+                // lookups could see its new place. The same WRITE goes again with
+                // age 3, and the stash copy stays until it is answered.
+                rewrite <= 1'b1;
+                overwrite_hit <= resp_hit;
                 state <= S_ISSUE;
+              end else begin
+                rewrite <= 1'b0;
+                // The previous entry leaves the stash only now that its new place is written.
+                if (current_in_stash) begin
+                  stash_release <= 1'b1;
+                  stash_slot <= current_slot;
+                end
+                if (current_new && !(placing && roaming)) begin
+                  ev_learned <= !from_cpu;
+                  nt_push <= !from_cpu;
+                  nt_word <= note(NT_LEARNED, 1'b0, target_way, 11'(target_index), current.key);
+                end
+                if (current_new && placing && roaming && probe_changed[target_way]) begin
+                  ev_moved <= !from_cpu;
+                  nt_push <= !from_cpu;
+                  nt_word <= note(NT_MOVED, 1'b0, target_way, 11'(target_index), current.key);
+                end
+                if (placing && from_cpu) begin
+                  cpu_done <= 1'b1;
+                  cpu_status <= CPU_OK;
+                end
+                if (placing && operation == OP_RETRY) begin
+                  retries_left <= resident_total;
+                end
+                if (!placing) begin
+                  current <= victim_data;
+                  current_slot <= victim_slot;
+                  view_select <= slot_onehot(victim_slot);
+                  current_in_stash <= 1'b1;
+                  current_new <= 1'b0;
+                  late_hit <= rewrite ? overwrite_hit : resp_hit;
+                  moves <= moves + 4'd1;
+                  command <= UP_PROBE;
+                  target_way <= target_way + 2'd1;
+                  state <= S_ISSUE;
+                end
               end
             end
             OP_AGE_OUT: begin

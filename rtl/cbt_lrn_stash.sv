@@ -30,7 +30,7 @@ module cbt_lrn_stash
   input  logic                             cmd_keep,      // clear the expired flag
   input  logic [SLOT_BITS-1:0]             cmd_slot,
   input  logic [DATA_BITS-1:0]             cmd_data,
-  input  logic                             cmd_hit,
+  input  logic                             cmd_hit,       // fill and settle: the entry was hit
 
   // SEQUENCER SEARCH
   input  logic [KEY_BITS-1:0]              search_key,
@@ -150,7 +150,7 @@ module cbt_lrn_stash
         expired_q <= 1'b0;
       end else if (cmd_settle && selected) begin
         resident_q <= 1'b1;
-        hit_q <= hit_q || lookup_hit[slot];
+        hit_q <= hit_q || lookup_hit[slot] || cmd_hit;
         expired_q <= 1'b0;
         rank_q <= resident_count[SLOT_BITS-1:0];
       end else if (cmd_unsettle && selected) begin

@@ -860,6 +860,35 @@ module cbt_way_command
   assign readback_entry = {s4_check, s4_data};
   assign readback_clear = command_state == COMMAND_FINISH && (command_op == UP_WRITE || command_op == UP_RAW_WRITE || command_op == UP_INVALIDATE);
 
+  // HITS AFTER A READ
+  // A lookup may hit the entry that a read command returned after the read took its
+  // hit bit. The WRITE that overwrites that entry returns those hits in rb_hit, so the
+  // LRN can keep them with the entry it moves. Hits that a write kills are on entries
+  // that the LRN's stash already holds.
+  logic                  read_hits_valid;
+  logic [INDEX_BITS-1:0] read_hits_index;
+  logic                  read_hits;
+  logic                  write_answer_hit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_hits_valid <= 1'b0;
+      read_hits_index <= '0;
+      read_hits <= 1'b0;
+    end else if (command_result && !command_retry) begin
+      read_hits_valid <= 1'b1;
+      read_hits_index <= command_index;
+      read_hits <= 1'b0;
+    end else if (readback_clear) begin
+      read_hits_valid <= 1'b0;
+      read_hits <= 1'b0;
+    end else if (src_hit_set && src_hit_index == read_hits_index || dst_hit_set && dst_hit_index == read_hits_index) begin
+      read_hits <= 1'b1;
+    end
+  end
+
+  assign write_answer_hit = command_op == UP_WRITE && read_hits_valid && read_hits && read_hits_index == command_index;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       rb_valid <= 1'b0;
@@ -883,7 +912,7 @@ module cbt_way_command
         rb_valid <= 1'b1;
         rb_done <= 1'b1;
         rb_match <= 1'b0;
-        rb_hit <= 1'b0;
+        rb_hit <= write_answer_hit;
         rb_sbe <= 1'b0;
         rb_dbe <= 1'b0;
         rb_index <= command_index;
