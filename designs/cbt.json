@@ -78,7 +78,9 @@
       "+test=snoop",
       "+test=relocate",
       "+test=passthrough",
-      "+test=cpu"
+      "+test=cpu",
+      "+test=notify_room",
+      "+test=victim_hit"
     ],
     "timescale": "1ns/1ps"
   },

@@ -66,7 +66,9 @@
       "+test=snoop",
       "+test=relocate",
       "+test=passthrough",
-      "+test=cpu"
+      "+test=cpu",
+      "+test=notify_room",
+      "+test=victim_hit"
     ],
     "instance": "dut.u_way0",
     "timescale": "1ns/1ps"

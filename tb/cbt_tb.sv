@@ -3479,6 +3479,259 @@ module cbt_tb;
     bindings[key] = b;
   endfunction
 
+  // NOTIFICATION ROOM DURING AN OPERATION
+  // A learn starts with room for two words in the notification FIFO, and its probe meets a double
+  // error in both copies of all four candidates. Words that the port takes while the probe is in
+  // flight free places, so all four UNCORRECTABLE words must be queued before the LEARNED word
+  // (specification, "Sequencer priority and notification room"). nt_ready is raised d cycles after
+  // the frame is taken, for d = 0 to 3.
+  bit room_used[WAYS][WAY_ENTRIES];
+
+  function automatic void room_claim(logic [43:0] key);
+    for (int way = 0; way < WAYS; way++) begin
+      room_used[way][cbt_index(2'(way), key)] = 1'b1;
+    end
+  endfunction
+
+  // A key of VLAN 9E1 whose candidates no earlier key of this test used, or, with avoid set, whose
+  // candidates avoid only those of avoid.
+  function automatic logic [43:0] room_key(int salt, bit fresh, logic [43:0] avoid);
+    logic [43:0] key;
+    bit clear;
+    for (int attempt = 0; attempt < 100_000; attempt++) begin
+      key = {12'h9E1, (32'(salt) * 32'h0001_0000 + 32'(attempt)) * 32'h9E37_79B1 ^ 32'h3C6E_F372};
+      clear = !bindings.exists(key);
+      for (int way = 0; way < WAYS; way++) begin
+        if (fresh) begin
+          clear &= !room_used[way][cbt_index(2'(way), key)];
+        end else begin
+          clear &= cbt_index(2'(way), key) != cbt_index(2'(way), avoid);
+        end
+      end
+      if (clear) begin
+        return key;
+      end
+    end
+    fail($sformatf("bench error: no key of VLAN 9E1 for salt %0d", salt));
+    return '0;
+  endfunction
+
+  task automatic test_notify_room();
+    logic [43:0] key;
+    logic [43:0] other;
+    logic [119:0] data;
+    logic [31:0] learned;
+    logic [31:0] base_learned;
+    int base_uncorrectable;
+    int first_note;
+    int fill_seen;
+    int error_seen;
+    longint start;
+    note_t expected;
+
+    watchdog_cycles = 150_000;
+    map_write(12'h9E1, tag_of(12'h9E1));
+    absent_every = 0;
+    for (int d = 0; d < 4; d++) begin
+      wait_quiet();
+      key = room_key(100 * d, 1'b1, '0);
+      room_claim(key);
+
+      // both copies of every candidate of key hold another key's entry with a double error
+      for (int way = 0; way < WAYS; way++) begin
+        other = {12'h9E1, 32'(32'hD0B1_E000 + 32'(16 * d + way))};
+        data = entry(other, mac_of(other), tag_of(12'h9E1), 10'(way), 2'd3);
+        raw_write(2'(way), 11'(cbt_index(2'(way), key)), data ^ (120'd3 << 60), secded_check(data), 2'b11);
+        expected = '{default: 0};
+        expected.way = 2'(way);
+        expected.index = 11'(cbt_index(2'(way), key));
+        expected.key = other;
+        uncorrectable_expected.push_back(expected);
+      end
+      reg_read(REG_CNT_UNCORRECTABLE, learned);
+      base_uncorrectable = int'(learned);
+
+      // 62 learned keys fill the FIFO to two free places while the port takes nothing
+      nt_ready_percent = 0;
+      wait_cycles(4);
+      reg_read(REG_CNT_LEARNED, base_learned);
+      for (int i = 0; i < 62; i++) begin
+        other = room_key(100 * d + 1 + i, 1'b0, key);
+        room_claim(other);
+        send_event(other, 10'(i), 1, mac_of(other));
+      end
+      start = cycle;
+      do begin
+        wait_cycles(64);
+        reg_read(REG_CNT_LEARNED, learned);
+      end while (learned != base_learned + 62 && cycle < start + 40_000);
+      if (learned != base_learned + 62) begin
+        fail($sformatf("only %0d of 62 keys learned with the notification port held", learned - base_learned));
+      end
+      wait_cycles(32);
+
+      // the frame of key is taken in cycle 0 and the port takes words from cycle d on
+      first_note = notes.size();
+      start = frames_sent;
+      send_event(key, 10'h3A0 + 10'(d), 1, mac_of(key));
+      wait (frames_sent != start);
+      repeat (d) @(negedge clk);
+      nt_ready_percent = 100;
+      wait_settled(key);
+      wait_cycles(16);
+
+      // the four UNCORRECTABLE words come after the 62 LEARNED words and before key's LEARNED
+      fill_seen = 0;
+      error_seen = 0;
+      for (int i = first_note; i < notes.size(); i++) begin
+        if (notes[i].kind == NT_UNCORRECTABLE) begin
+          if (fill_seen < 62) begin
+            fail($sformatf("d = %0d: UNCORRECTABLE word after only %0d of the 62 LEARNED words", d, fill_seen));
+          end
+          error_seen++;
+        end else if (notes[i].kind == NT_LEARNED && notes[i].key == key) begin
+          if (error_seen != 4) begin
+            fail($sformatf("d = %0d: %0d UNCORRECTABLE words before the LEARNED word of the new key, expected 4",
+                           d, error_seen));
+          end
+        end else if (notes[i].kind == NT_LEARNED) begin
+          fill_seen++;
+        end
+      end
+      if (uncorrectable_expected.size() != 0) begin
+        fail($sformatf("d = %0d: %0d UNCORRECTABLE words not queued although the FIFO had room", d,
+                       uncorrectable_expected.size()));
+        uncorrectable_expected.delete();
+      end
+      expect_counter(REG_CNT_UNCORRECTABLE, base_uncorrectable + 4, "CNT_UNCORRECTABLE");
+      lookup_once(key, key);
+    end
+  endtask
+
+  // LOOKUP HIT ON A MOVING VICTIM
+  // Part 1: four keys of a fully colliding set fill their candidates with age 0 and the hit bit
+  // clear, and a fifth key walks the set. One lookup of the first victim is sampled 54 cycles after
+  // the fifth key's frame is taken, while the victim moves.
+  // Part 2: the first victim has a free candidate in another way, so its own WRITE ends the walk.
+  // A lookup sampled 18 cycles after the frame falls after the probe has read the victim's hit bit
+  // and before its stash copy exists (14 to 23 cycles). One sampled 56 cycles after it hits only
+  // the stash copy, after the victim's WRITE has left the LRN and before lookups can see its new
+  // place (52 to 59 cycles).
+  // Either way the victim must be left with age 3 or its hit bit set wherever the walk puts it
+  // (specification, "Walk").
+  bit victim_used[WAYS][WAY_ENTRIES];
+  localparam int VICTIM_LATE[2] = '{18, 56};
+
+  // A key of VLAN 9E2 whose candidate in way is index and whose other candidates, all or those of
+  // the ways from free_from on, no key of this part has used
+  function automatic logic [43:0] victim_key(int salt, int way, int index, int free_from);
+    logic [43:0] key;
+    bit clear;
+    for (int attempt = 0; attempt < 2_000_000; attempt++) begin
+      key = {12'h9E2, (32'(salt) * 32'h0010_0000 + 32'(attempt)) * 32'h9E37_79B1 ^ 32'h7F4A_7C15};
+      clear = way < 0 || int'(cbt_index(2'(way), key)) == index;
+      for (int w = 0; w < WAYS && clear; w++) begin
+        if (w != way && w >= free_from) begin
+          clear &= !victim_used[w][cbt_index(2'(w), key)];
+        end
+      end
+      if (clear) begin
+        for (int w = 0; w < WAYS; w++) begin
+          victim_used[w][cbt_index(2'(w), key)] = 1'b1;
+        end
+        return key;
+      end
+    end
+    fail($sformatf("bench error: no key of VLAN 9E2 for salt %0d", salt));
+    return '0;
+  endfunction
+
+  task automatic victim_lookup(input logic [43:0] learned, input logic [43:0] victim, input int n);
+    longint start;
+    start = frames_sent;
+    send_event(learned, 10'h3C0 + 10'(n), 1, mac_of(learned));
+    wait (frames_sent != start);
+    // a request set up at this falling edge is driven at the next rising edge and sampled at the one after
+    repeat (n - 1) @(negedge clk);
+    single_src = victim;
+    single_dst = absent_key();
+    single_shot = 1'b1;
+    wait_settled(learned);
+    wait_cycles(64);
+  endtask
+
+  task automatic victim_check(input logic [43:0] victim, input int n);
+    result_t result;
+    result_t stash[STASH_SLOTS];
+    int slots;
+    int found;
+    found = 0;
+    for (int way = 0; way < WAYS; way++) begin
+      cpu_read(2'(way), 11'(cbt_index(2'(way), victim)), result);
+      if (result.valid && result.data[43:0] == victim) begin
+        found++;
+        if (result.data[119:118] != 2'd3 && !result.hit) begin
+          victim_fail(n, $sformatf("way %0d", way), result);
+        end
+      end
+    end
+    read_stash(stash, slots);
+    foreach (stash[slot]) begin
+      if (stash[slot].valid && stash[slot].data[43:0] == victim) begin
+        found++;
+        if (stash[slot].data[119:118] != 2'd3 && !stash[slot].hit) begin
+          victim_fail(n, $sformatf("stash slot %0d", slot), stash[slot]);
+        end
+      end
+    end
+    if (found != 1) begin
+      fail($sformatf("lookup in cycle %0d: the victim %h is held %0d times", n, victim, found));
+    end
+  endtask
+
+  task automatic test_victim_hit();
+    logic [43:0] keys[5];
+    logic [43:0] learned;
+    logic [43:0] victim;
+    int n;
+
+    watchdog_cycles = 150_000;
+    n = 54;
+    program_collide_vlans(0, 5);
+    for (int i = 0; i < 5; i++) begin
+      keys[i] = collide_key(0, i);
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      cpu_write(2'(way), keys[way], tag_of(keys[way][43:32]), 10'(way), 2'd0);
+      victim_used[way][cbt_index(2'(way), keys[0])] = 1'b1;
+    end
+    // the first victim of a walk is in way v0, 0 after the reset, which advances with every walk
+    victim_lookup(keys[4], keys[0], n);
+    victim_check(keys[0], n);
+
+    map_write(12'h9E2, tag_of(12'h9E2));
+    for (int v0 = 1; v0 <= 2; v0++) begin
+      n = VICTIM_LATE[v0 - 1];
+      learned = victim_key(n, -1, 0, 0);
+      for (int way = 0; way < WAYS; way++) begin
+        if (way == v0) begin
+          victim = victim_key(n, way, int'(cbt_index(2'(way), learned)), 0);
+          cpu_write(2'(way), victim, tag_of(12'h9E2), 10'h2A0, 2'd0);
+        end else begin
+          cpu_write(2'(way), victim_key(1000 * (way + 1) + n, way, int'(cbt_index(2'(way), learned)), WAYS),
+                    tag_of(12'h9E2), 10'(way), 2'd3);
+        end
+      end
+      victim_lookup(learned, victim, n);
+      victim_check(victim, n);
+    end
+  endtask
+
+  function automatic void victim_fail(int n, string place, result_t result);
+    fail($sformatf("lookup hit in cycle %0d: the victim in %s has age %0d and its hit bit clear", n, place,
+                   result.data[119:118]));
+  endfunction
+
   // RUN CONTROL
   // Every test has its own initial block, so the simulator builds one small process per test
   // instead of one process holding every test's inlined tasks.
@@ -3491,7 +3744,8 @@ module cbt_tb;
     end
     load_cases();
     start_up();
-    if (!(test_name inside {"workload", "roam", "walks", "ecc", "aging", "resets", "snoop", "relocate", "passthrough", "cpu"})) begin
+    if (!(test_name inside {"workload", "roam", "walks", "ecc", "aging", "resets", "snoop", "relocate", "passthrough", "cpu",
+                            "notify_room", "victim_hit"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1'b1;
     end
@@ -3584,6 +3838,22 @@ module cbt_tb;
     wait (test_started);
     if (test_name == "cpu") begin
       test_cpu();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "notify_room") begin
+      test_notify_room();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "victim_hit") begin
+      test_victim_hit();
       test_finished = 1'b1;
     end
   end
