@@ -16,18 +16,18 @@ cbt,timed_endpoints,20210
 cbt,wire_length_um,971549
 cbt_lrn,bench_learn_interval_cycles,61
 cbt_lrn,bench_lookup_latency_cycles,8
-cbt_lrn,cell_area_um2,4009.53
+cbt_lrn,cell_area_um2,4148.26
 cbt_lrn,core_area_um2,13877.4
 cbt_lrn,die_area_um2,15032.6
 cbt_lrn,excepted_endpoints,0
 cbt_lrn,exceptions,4
-cbt_lrn,hold_slack_ns,0.005439
+cbt_lrn,hold_slack_ns,-0.023579
 cbt_lrn,period_ns,0.833
-cbt_lrn,power_mw,41.9109
-cbt_lrn,setup_slack_ns,0.003479
-cbt_lrn,synth_cells,19134
-cbt_lrn,timed_endpoints,24468
-cbt_lrn,wire_length_um,279128
+cbt_lrn,power_mw,41.8758
+cbt_lrn,setup_slack_ns,-0.035043
+cbt_lrn,synth_cells,19228
+cbt_lrn,timed_endpoints,24480
+cbt_lrn,wire_length_um,280302
 cbt_way,bench_learn_interval_cycles,61
 cbt_way,bench_lookup_latency_cycles,8
 cbt_way,cell_area_um2,3780.14
