@@ -80,7 +80,7 @@ No better test was written for these survivors in this pass.
 LRN
 ---
 
-Built from synthesis at 6 threads: 19,228 cells synthesized; floorplan to clock tree about 25
+Built from synthesis at 6 threads: 19,228 cells synthesized; floorplan to clock tree about 12
 minutes (tree 472 s: 5,523 registers, 117.1 to 220.8 ps at FF); placement 51.2% and the tree
 55.6% utilization of the 13,877 um2 core. Its route stage took 4,846 s (global route 134 s,
 detailed route 4,704 s, 1 violation left), much of it beside the CI dry run and two bench builds.
