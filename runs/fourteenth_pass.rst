@@ -114,3 +114,102 @@ and both scan chains shift (2,761 and 2,762 flops).
 
 A second ``signoff run ... --only routing,ir`` after the pending rows were written says OPEN for
 both.
+
+WAY
+---
+
+Built from synthesis at 8 threads: 23,019 cells synthesized (21,103 logic); global placement
+130 s; placement 49.6% utilization with +2.9 ps setup; the tree (170 s) put 4,306 registers at
+205.6 to 280.5 ps at SS, +1.3 ps setup, 50.7% utilization. The route stage's global route took
+391 s and its repair on the global routes 290 s, after which they read -188.6 ps setup, -37.4 ps
+hold and tns -2.06 ns (-136.0 ps in the thirteenth pass on the earlier RTL).
+
+The detailed route had not ended when this was written: router rounds 0 to 22 left 18,213,
+6,626, 5,915, 1,865, 1,181, 979, 901, 670, 593, 490, 365, 274, 215, 160, 141, 118, 114, 1,088,
+274, 200, 170, 170 and 146 violations, rounds 13 to 22 taking 6 to 35 minutes each, about four
+hours and forty minutes in all beside the LRN, the CI dry run and the top. So the WAY has no final
+database, views from its routed database or ``signoff run`` on the present RTL, and no flat timing
+or all-level clock figures could be taken. The WAY rows of ``signoff/pending`` still give its
+thirteenth-pass figures on the earlier RTL.
+
+Top
+---
+
+The top needs the WAY's views before its floorplan. Since the WAY's detailed route ran past the
+time the top needed, the top was built on the WAY's clock-tree views
+(``make LEVEL=cbt_way ABSTRACT_SOURCE=4_cts abstract``, whose LEF abstract matched the routed one byte
+for byte in the thirteenth pass) and the LRN's final views, with ``make LEVEL=cbt THREADS=8 final``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Time at 8 threads
+   * - placement (63.7% of the 153,957 um2 core; 1,152 pass-through registers at their ports' height)
+     - -14.6
+     - -0.11
+     - +27.5
+     - global placement 312 s
+   * - clock tree (3,301 registers on ``clk``, 483.6 to 578.0 ps at SS; 87 on ``apb_pclk``)
+     - -26.0
+     - -0.48
+     - +5.6
+     - 289 s
+   * - route stage, global routes (3,609 cells moved beside their register)
+     - -147.7
+     - -7.49
+     - -44.7
+     - 3,366 s (global route 313 s, detailed route 3,048 s, 0 violations)
+   * - ECO round, extracted routed database before repair
+     - -208.4
+     - -6.54
+     - -26.8
+     - 
+   * - ECO round (2,298 long-wire drivers sized up, 5,585 cells new, resized or moved, 19,075 nets routed again)
+     -
+     -
+     -
+     - 2,871 s (detailed route 2,502 s, 0 violations)
+   * - final stage
+     - -80.8
+     - -2.36
+     - -8.0
+     - about 2 minutes
+
+The GDS step then stopped: it merges the partitions' GDS, and the WAY has none yet
+(``build/cbt_way/6_final.gds``). The picture ``runs/cbt_final.png`` was drawn from the final DEF
+by ``flow/picture.py`` by hand.
+
+The project's scripts on the top's final database: ``scripts/measure.py channels`` passes between
+the WAYs and at the die edges (8.66 to 10.80 um) and fails at the LRN's sides (52.04 um east,
+52.09 um west, against 12); ``pins`` passes for the top's ports and every partition's pins;
+``slvt`` gives the top 7.8% (1,551 of 19,973 cells) and the LRN 3.2% (922 of 29,109), and fails
+overall because the WAY has no final database.
+
+``signoff run signoff/cbt.toml -j 12 --record`` on the top's final database (2,478 s), with the
+WAY's clock-tree views and the LRN's final views in place: SIGNOFF FAIL, 21 checks passed (among
+them routing, grid, crossings, equiv, rtl, bench, gatesim, mutants, placement, macros, sdc,
+constrained and exceptions). power, drc and lvs could not run, since the WAY has no GDS; they are
+now listed in ``signoff/pending`` with that cause. Open:
+
+- slack: setup -80.8 ps at SS, ``u_way1/lk_dst_hit`` into ``u_hub.merge_dst_ap[9]`` (71 of 9,361
+  endpoints, 1.86 ns in all); output setup -34.8 ps on ``pt_out_data[10]`` (3 of 731); hold
+  -14.0 ps at FF and -7.9 ps at SS on pass-through inputs (``pt_in_data[313]``)
+- clocks: port register skew 66.5 ps against 41.65 at SS (``lk_rsp_valid`` at 582.3 ps, mean
+  515.8 ps)
+- electrical: 282 pins over the slew limit at SS, worst 0.759 ns at ``scan_out_buffer_11/A``
+- ir and levels could not run (the WAY's GDS and own run are missing)
+
+``scripts/ir_grid.sh`` on the top's final database, with each partition's current spread over
+its pins (8 minutes 41 seconds): VDD 1.18% at an output buffer by the east edge, VSS 2.60% against
+2% at ``clkbuf_partition_0`` (281.39, 74.52) um in the hub; it says FAIL.
+
+Not run in this pass
+--------------------
+
+The WAY's final stage, views, GDS and ``signoff run``; the top's GDS, drc and lvs; the flat timing
+and clock tree over all levels; the top's and the WAY's scan shift; the overall SLVT share; the
+four-state reset run (``scripts/reset_x.sh``, which CI runs on the RTL); ``make signoff`` as one run.

@@ -600,3 +600,48 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - not read
      - 0 router violations; signoff routing, lvs and drc's deck pass
      - 3,464.2 (signoff cell area)
+   * - fourteenth pass (6ca1dff RTL), route stage, global routes after one round of repair
+     - ``cbt_way``
+     - global route
+     - -188.6
+     - -2.06
+     - -37.4
+     - not read
+     - detailed route not finished (146 after 23 rounds)
+     - not measured
+   * - fourteenth pass (6ca1dff RTL), route stage, global routes
+     - ``cbt_lrn``
+     - global route
+     - -48.2
+     - -1.95
+     - -24.9
+     - not read
+     - 1 router violation after the detailed route
+     - not measured
+   * - fourteenth pass (6ca1dff RTL), final database from the route stage (signoff run)
+     - ``cbt_lrn``
+     - final
+     - -35.0
+     - -1.33 (signoff)
+     - -23.6 (FF)
+     - not read
+     - 1 router violation; drc and lvs pass
+     - 4,148.3
+   * - fourteenth pass (6ca1dff RTL), top on the WAY's clock-tree views, route stage's global route
+     - ``cbt``
+     - global route
+     - -147.7
+     - -7.49
+     - -44.7
+     - not read
+     - 0 router violations after the detailed route
+     - not measured
+   * - fourteenth pass (6ca1dff RTL), top on the WAY's clock-tree views, final database from the ECO round
+     - ``cbt``
+     - final
+     - -80.8
+     - -2.36
+     - -8.0
+     - not read
+     - 0 router violations after the ECO
+     - not measured

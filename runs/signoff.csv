@@ -1,19 +1,18 @@
 name,figure,value
 cbt,bench_learn_interval_cycles,61
 cbt,bench_lookup_latency_cycles,8
-cbt,cell_area_um2,3464.16
+cbt,cell_area_um2,3497.03
 cbt,core_area_um2,153957
 cbt,die_area_um2,157576
 cbt,excepted_endpoints,332
 cbt,exceptions,22
-cbt,hold_slack_ns,-0.068952
+cbt,hold_slack_ns,-0.013954
 cbt,max_delays_ns,0.833
 cbt,period_ns,0.833
-cbt,power_mw,224.379
-cbt,setup_slack_ns,-0.12579
+cbt,setup_slack_ns,-0.080808
 cbt,synth_cells,9359
 cbt,timed_endpoints,20210
-cbt,wire_length_um,971549
+cbt,wire_length_um,966152
 cbt_lrn,bench_learn_interval_cycles,61
 cbt_lrn,bench_lookup_latency_cycles,8
 cbt_lrn,cell_area_um2,4148.26
