@@ -213,3 +213,11 @@ Not run in this pass
 The WAY's final stage, views, GDS and ``signoff run``; the top's GDS, drc and lvs; the flat timing
 and clock tree over all levels; the top's and the WAY's scan shift; the overall SLVT share; the
 four-state reset run (``scripts/reset_x.sh``, which CI runs on the RTL); ``make signoff`` as one run.
+
+Build stamps
+------------
+
+Both edits of ``flow/stages.mk`` in this pass change only ``FINAL_FROM_cbt_lrn``. The stamps of
+the WAY's floorplan to route stages and of the LRN's floorplan to first ECO stages were rewritten
+for the new file with their dates kept, since neither stage reads that variable. The WAY's
+route stage was stopped at the end of the session, in its 26th router round.
