@@ -2550,6 +2550,39 @@ module cbt_tb;
         fail($sformatf("key %h whose candidates were all uncorrectable was not learned in way 0", crowded));
       end
     end
+
+    // A single error in any bit that a lookup compares or returns (key, tag and AP), planted in one
+    // copy of a way 0 entry at a time, is corrected by the lookup that reads that copy: copy A
+    // answers source lookups and copy B destination lookups. Each lookup counts one single error.
+    begin
+      logic [43:0] swept;
+      logic [119:0] clean;
+      logic [10:0] at;
+      logic [31:0] sbe_base;
+      int flips;
+      swept = quiet_key(10, -1, 1'b1);
+      clean = entry(swept, mac_of(swept), 16'hA5C3, 10'h2B4, 2'd3);
+      at = 11'(cbt_index(2'd0, swept));
+      set_data(clean);
+      tbl_command(CPU_WRITE, 2'd0, at, 2'd0, result);
+      make_present(swept, 16'hA5C3, 10'h2B4, 3);
+      wait_quiet();
+      reg_read(REG_CNT_LOOKUP_SBE, sbe_base);
+      flips = 0;
+      for (int copy = 0; copy < 2; copy++) begin
+        for (int position = 0; position < 118; position++) begin
+          if (position >= 44 && position < 92) begin
+            continue;
+          end
+          raw_write(2'd0, at, clean ^ (120'd1 << position), secded_check(clean), copy == 0 ? 2'b01 : 2'b10);
+          lookup_once(swept, swept);
+          flips++;
+        end
+        raw_write(2'd0, at, clean, secded_check(clean), copy == 0 ? 2'b01 : 2'b10);
+      end
+      lookup_once(swept, swept);
+      expect_counter(REG_CNT_LOOKUP_SBE, int'(sbe_base) + flips, "CNT_LOOKUP_SBE after a single error in each looked-up bit");
+    end
   endtask
 
   // AGING
@@ -3231,10 +3264,70 @@ module cbt_tb;
     end
   endtask
 
+  // ROAMS OF STASH RESIDENTS
+  // Every resident roams twice, with MACs that are each other's complement. The learn must find
+  // the key in the stash, whatever its slot, and update it in place (one MOVED naming the same
+  // slot), and the slot must then hold the new MAC, tag and AP in every payload bit. Walks move
+  // keys into the stash without a notification, so the residents are read from the stash.
+  task automatic roam_residents(input int least, output logic [STASH_SLOTS-1:0] roamed_slot);
+    result_t result;
+    result_t held[STASH_SLOTS];
+    note_t n;
+    int residents;
+    int roams;
+    begin
+      roams = 0;
+      roamed_slot = '0;
+      wait_quiet();
+      read_stash(held, residents);
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int slot = 0; slot < STASH_SLOTS; slot++) begin
+          logic [43:0] key;
+          logic [47:0] mac;
+          logic [119:0] expected;
+          key = held[slot].data[43:0];
+          if (!held[slot].valid) begin
+            continue;
+          end
+          if (!is_present(key)) begin
+            fail($sformatf("stash slot %0d holds key %h, which the bench does not hold present", slot, key));
+            continue;
+          end
+          mac = {4'h5, key} ^ 48'hC3A5_96F0_0F69;
+          if (pass == 1) begin
+            mac = ~mac;
+          end
+          send_event(key, 10'(bindings[key].ap + 10'd1), 1, mac);
+          wait_settled(key);
+          n = last_note();
+          if (n.kind != NT_MOVED || n.key != key || !n.in_stash || int'(n.index) != slot) begin
+            fail($sformatf("roam of stash resident %h in slot %0d gives notification type %0d key %h stash %0d index %0d",
+                           key, slot, n.kind, n.key, n.in_stash, n.index));
+            continue;
+          end
+          stash_read(slot, result);
+          expected = entry(key, mac, bindings[key].tag, bindings[key].ap, 2'd0);
+          if (!result.valid || result.data[117:0] != expected[117:0]) begin
+            fail($sformatf("stash slot %0d holds valid %0d data %h after the roam, expected %h", slot, result.valid,
+                           result.data[117:0], expected[117:0]));
+          end
+          roamed_slot[slot] = 1'b1;
+          roams++;
+        end
+      end
+      $display("roams of stash residents: %0d, in slots %b", roams, roamed_slot);
+      if (residents < least || roams != 2 * residents) begin
+        fail($sformatf("%0d roams of %0d stash residents, expected two each of at least %0d", roams, residents,
+                       least));
+      end
+    end
+  endtask
+
   // RELOCATION UNDER LOOKUP LOAD
   task automatic test_relocate();
     int slots;
     longint start;
+    logic [STASH_SLOTS-1:0] roamed;
 
     watchdog_cycles = 150_000;
     program_collide_vlans(0, 7);
@@ -3282,6 +3375,39 @@ module cbt_tb;
     expect_counter(REG_CNT_LOOKUP_DBE, 0, "CNT_LOOKUP_DBE");
     expect_counter(REG_CNT_UNCORRECTABLE, 0, "CNT_UNCORRECTABLE");
     expect_counter(REG_CNT_AGED, note_count[NT_AGED_OUT], "CNT_AGED");
+
+    roam_residents(STASH_RESIDENTS_MAX, roamed);
+
+    // A removal that frees a candidate of a resident owes a retry, whichever way it is in: the
+    // entries of the first colliding set in ways 3, 2 and 1 are deleted in turn, and each time a
+    // resident of that set must take the freed place. Retries do not notify, so the place is read.
+    for (int w = WAYS - 1; w >= 1; w--) begin
+      logic [43:0] gone;
+      logic [1:0] status;
+      result_t result;
+      int index;
+      bit refilled;
+      index = int'(cbt_index(2'(w), collide_key(0, 0)));
+      cpu_read(2'(w), 11'(index), result);
+      gone = result.data[43:0];
+      if (!result.valid || !is_present(gone)) begin
+        fail($sformatf("way %0d of the first colliding set holds valid %0d key %h before the delete", w,
+                       result.valid, gone));
+        continue;
+      end
+      cpu_delete(gone, status);
+      refilled = 1'b0;
+      for (int poll = 0; poll < 20 && !refilled; poll++) begin
+        wait_cycles(100);
+        cpu_read(2'(w), 11'(index), result);
+        for (int i = 0; i < 7; i++) begin
+          refilled |= result.valid && result.data[43:0] == collide_key(0, i) && collide_key(0, i) != gone;
+        end
+      end
+      if (!refilled) begin
+        fail($sformatf("no resident took the place in way %0d freed by the delete of %h", w, gone));
+      end
+    end
   endtask
 
   // PASS-THROUGH
