@@ -50,6 +50,20 @@ if {$followers > 0} {
 }
 puts "ROUTE $followers cells moved beside their register"
 
+# CLOCK NETS WITHOUT THE TREE'S SPACING RULE
+# The tree builder gives its root nets a non-default rule (double spacing on ASAP7). A level can
+# name nets that route without it, where they cross crowded pin channels.
+if {[info exists plain_clock_nets]} {
+  foreach name $plain_clock_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ROUTE no net $name to route without its non-default rule"
+    }
+    $net setNonDefaultRule NULL
+    puts "ROUTE $name routes without the tree's non-default rule"
+  }
+}
+
 # GLOBAL ROUTE
 # The macro row leaves M5 nearly unused in a partition, so it keeps more of its tracks.
 routing_layers $block

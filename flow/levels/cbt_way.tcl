@@ -46,6 +46,12 @@ set max_routing_layer M5
 # (seventh pass, clkbuf_gate_2), 73 ps after the registers' mean, and 2,081 endpoints missed hold.
 set min_clock_routing_layer M4
 set routing_adjustment 0.25
+# The tree's root net runs from the root buffer east of copy B's second macro down that macro's
+# pin channel and west along the row's south edge, to the SRAM clock buffers at the channel
+# mouths. Those corners held 14 of the thirteenth pass's 18 router violations, where the root
+# net and the SRAM read data meet, and in the fourteenth pass the detailed route stood at 146
+# violations in rounds 23 to 25. The root net routes there without the tree's double spacing.
+set plain_clock_nets {clknet_0_clk}
 
 # PLACEMENT
 set place_density 0.62
