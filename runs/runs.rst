@@ -645,3 +645,30 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - not read
      - 0 router violations after the ECO
      - not measured
+   * - fifteenth pass (6ca1dff RTL), WAY route stage with the root net off the tree's rule, global routes after one round of repair
+     - ``cbt_way``
+     - global route
+     - -250.0
+     - -3.90
+     - -18.7
+     - 0
+     - 7 router violations after the detailed route
+     - not measured
+   * - fifteenth pass (6ca1dff RTL), WAY final database from the route stage (signoff run)
+     - ``cbt_way``
+     - final
+     - -245.9
+     - -7.98 (signoff)
+     - -25.2 (FF)
+     - not read
+     - 7 router violations; 1 LVS short; 2 drc markers
+     - 3,840.5
+   * - fifteenth pass, flat timing over all levels (WAY fifteenth, LRN and top fourteenth pass databases)
+     - all
+     - final
+     - -246.0
+     - -37.05
+     - -39.8 (SS), -31.2 (FF)
+     - not read
+     - not applicable
+     - not measured

@@ -9,6 +9,7 @@ cbt,exceptions,22
 cbt,hold_slack_ns,-0.013954
 cbt,max_delays_ns,0.833
 cbt,period_ns,0.833
+cbt,power_mw,225.975
 cbt,setup_slack_ns,-0.080808
 cbt,synth_cells,9359
 cbt,timed_endpoints,20210
@@ -29,15 +30,15 @@ cbt_lrn,timed_endpoints,24480
 cbt_lrn,wire_length_um,280302
 cbt_way,bench_learn_interval_cycles,61
 cbt_way,bench_lookup_latency_cycles,8
-cbt_way,cell_area_um2,3780.14
-cbt_way,core_area_um2,18759.4
-cbt_way,die_area_um2,19970.6
+cbt_way,cell_area_um2,3840.53
+cbt_way,core_area_um2,18811.7
+cbt_way,die_area_um2,20024.8
 cbt_way,excepted_endpoints,0
 cbt_way,exceptions,4
-cbt_way,hold_slack_ns,-0.03615
+cbt_way,hold_slack_ns,-0.025225
 cbt_way,period_ns,0.833
-cbt_way,power_mw,39.5567
-cbt_way,setup_slack_ns,-0.169608
-cbt_way,synth_cells,22781
-cbt_way,timed_endpoints,18924
-cbt_way,wire_length_um,316105
+cbt_way,power_mw,39.9885
+cbt_way,setup_slack_ns,-0.245917
+cbt_way,synth_cells,23019
+cbt_way,timed_endpoints,18968
+cbt_way,wire_length_um,328824
