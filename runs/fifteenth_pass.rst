@@ -159,7 +159,8 @@ macro's ``wd_in[61]``, across copy A's shared pin channel.
 The views were not written again from the final database, since the top keeps its layout on the
 tree-stage views (below). The slow corner's abstract, written from the final database into a
 folder of its own with ``flow/abstract.tcl``, equals the tree-stage LEF byte for byte, so the top's
-layout stands on the routed WAY's outline, pins and obstructions.
+layout stands on the routed WAY's outline, pins and obstructions. Its latency file gives the clock
+pin 200.2 ps at SS, against the tree-stage views' 214.7 ps, which the top's tree was balanced to.
 
 Router cleanup trial
 ~~~~~~~~~~~~~~~~~~~~
@@ -230,7 +231,12 @@ and the views are the same:
 Run now that the WAY's GDS exists, lvs (with the partitions traced to their pins, not checked
 inside) and power (225.97 mW, each WAY counted with the 39.99 mW of its own run, the LRN with
 41.88 mW) found nothing under their ``signoff/pending`` rows, which the run then failed on, and
-the rows were removed. The drc, ir and levels rows were rewritten with this run's figures.
+the rows were removed. ``signoff run signoff/cbt.toml --only power,lvs -j 6`` then passed both
+(power 1,000 s, lvs 1,451 s). The drc, ir and levels rows were rewritten with this run's figures.
+
+CI dry runs of ``.ci/run`` in a clean clone with an empty HOME at 4 threads passed 12 of 12 steps at
+f9055b6 (21 minutes, beside the WAY's detailed route) and at 540b9d6 (about 25 minutes, beside the
+top's ``--only power,lvs`` run).
 
 ``scripts/ir_grid.sh`` on the top's final database, with the WAY's fifteenth-pass power (564 s):
 VDD 1.183%, VSS 2.604% against 2% at ``clkbuf_partition_0`` in the hub, as in the fourteenth pass;

@@ -2,7 +2,7 @@
 
 Aplite-CBT is the wireless client binding table of the campus switch ASIC, in ASAP7 at 1.2 GHz. For every packet it looks up the source and the destination key (a 12-bit VLAN and an IPv4 address) and returns a hit bit, a 16-bit group tag and a 10-bit access point eight cycles later. The bindings sit in a four-way cuckoo table of 2,048 entries with an eight-entry stash, and new bindings are learned from snooped DHCP, ARP and roam frames. The block also carries the parser's 576-bit pass-through bus across the die. It is built as a top (`cbt`) with two hardened partitions: `cbt_way`, placed four times, and `cbt_lrn`, the learner.
 
-The design is not signed off: no level says SIGNOFF PASS on the present RTL. In the fourteenth pass (`runs/fourteenth_pass.rst`) two faults of the LRN's sequencer were mended (6ca1dff) and every level was built again from synthesis; the LRN and the top were routed and run through a whole `signoff run`, the top on the WAY's clock-tree views. In the fifteenth pass (`runs/fifteenth_pass.rst`) the WAY was routed on the present RTL, with its tree's root net off the tree's spacing rule (decdf3f), and run through a whole `signoff run`; the top kept its layout, streamed its GDS with the WAY's, and was run through a whole `signoff run` again, and the flat timing and clock figures over all levels were taken. The figures below are from those two passes, each row naming its pass; the passes before them are recorded in `runs/`, one file each, with `runs/runs.rst` as their index, and `signoff/pending` lists every open check with its figure and cause.
+The design is not signed off: every level is routed, streamed and run through a whole `signoff run` on the present RTL, and none says SIGNOFF PASS. The LRN's and the top's layouts come from the fourteenth pass (`runs/fourteenth_pass.rst`), the top built on the WAY's clock-tree views; the WAY's layout, the WAY's and the top's `signoff run` and the figures over all levels come from the fifteenth pass (`runs/fifteenth_pass.rst`). Each row below names its pass; `runs/runs.rst` indexes the records of every pass, and `signoff/pending` lists every open check with its figure and cause.
 
 <img src="runs/cbt_final.png" width="480" alt="Top level, final database">
 
@@ -46,14 +46,14 @@ Closed:
 - RTL of every level and the top-level testbench: twelve runs pass on the RTL, the mutant bars are met at every level, and line and branch coverage is at least 90% at every level (fifteenth pass). The RTL was frozen at 232e397 and changed at 6ca1dff for the two faults that `+test=notify_room` and `+test=victim_hit` show (`runs/fourteenth_pass.rst`); a later change needs its reason from a report, a review or a failing test, recorded in `runs/`
 - floorplan, power grid, scan and placement of every level, checked by `scripts/check_floorplan.py`, which fails on a closed scan port gate (`tests/cases/check_floorplan_closed_gate.sh`)
 - placed timing within -42 ps at every level
-- every level routed and streamed on the present RTL and run through a whole `signoff run` (the LRN in the fourteenth pass, the WAY and the top in the fifteenth). Gate-level simulation, equivalence, RTL match, bench, coverage, mutants, constraints, grid, placement and parasitics pass at every level; power passes at every level; lvs and drc pass at the LRN, lvs and routing at the top
+- every level routed and streamed on the present RTL and run through a whole `signoff run` (the LRN in the fourteenth pass, the WAY and the top in the fifteenth). Gate-level simulation, equivalence, RTL match, bench, coverage, mutants, constraints, grid, placement and parasitics pass at every level; power passes at every level; lvs and drc pass at the LRN, and lvs and routing at the top (lvs and power again with `--only power,lvs` after their stale pending rows were removed)
 - scan shift of every chain at every level, and the SLVT share (5.9% over all levels)
 
 Open (`signoff/pending` has each with its figure):
 
-- WAY (its route stage's database, fifteenth pass): setup -245.9 ps at SS and hold -25.2 ps at FF; 7 router violations at copy B's second macro's south-east corner, where copy B's read data pass the macro, with 1 LVS short and 2 drc markers (M4.AUX.3) among them; 707 pins over the slew limit (hold and placement buffers on long wires between the macro row's channels) and clock slew 106.2 ps at TT on 158 pins behind the flag banks' clock gates. No ECO round or router cleanup was run after the route stage: a cleanup that routed again the nets of the 18 cells on those violations stood at 42 violations after its fifth router round and was stopped. The WAY loses its timing at routing on the wires between the macro row's pin channels; a floorplan whose logic reaches its macro pins without crossing the row is the next step
-- LRN (its route stage's database, fourteenth pass): setup -35.0 ps, hold -23.6 ps at FF, port register skew 71.2 ps on the notification output registers, clock slew 88.2 ps at TT on 39 pins, 13 slew pins, 1 router violation and VDD drop 1.039% against its 1%. The second ECO round, which repairs setup and hold, routes the whole block afresh and had 17,130 router violations after 43 minutes; the register-file straps that held the drop at 0.75% come with the first router cleanup
-- top (its fourteenth-pass layout on the WAY's clock-tree views, fifteenth-pass run): setup -80.8 ps at SS from `u_way1/lk_dst_hit` into the hub's merge registers, output setup -34.8 ps on `pt_out_data[10]`, hold -14.0 ps at FF on pass-through inputs, port register skew 66.5 ps, 282 pins over the slew limit (the scan output port buffers' inputs up to 0.759 ns), drc markers inside `u_way1` at the WAY's router violations, and the levels check, since both partitions' own runs say FAIL. The top has not been rebuilt on the WAY's routed timing views: its LEF abstract equals the routed one byte for byte, but the tree-stage views put the WAY's clock pin latency higher than the routed WAY's
+- WAY (its route stage's database, fifteenth pass): setup -245.9 ps at SS and hold -25.2 ps at FF; 7 router violations at copy B's second macro's south-east corner, where copy B's read data pass the macro, with 1 LVS short and 2 drc markers (M4.AUX.3) among them; 707 pins over the slew limit (hold and placement buffers on long wires between the macro row's channels) and clock slew 106.2 ps at TT on 158 pins behind the flag banks' clock gates. No ECO round or router cleanup has run on this route stage (a stopped cleanup trial is recorded in `runs/fifteenth_pass.rst`). The WAY loses its timing at routing on the wires between the macro row's pin channels; a floorplan whose logic reaches its macro pins without crossing the row is the next step
+- LRN (its route stage's database, fourteenth pass): setup -35.0 ps, hold -23.6 ps at FF, port register skew 71.2 ps on the notification output registers, clock slew 88.2 ps at TT on 39 pins, 13 slew pins, 1 router violation and VDD drop 1.039% against its 1%. Its ECO rounds, which repair setup and hold, and its router cleanups, which lay the register-file straps, have not run on the present RTL
+- top (its fourteenth-pass layout on the WAY's clock-tree views, fifteenth-pass run): setup -80.8 ps at SS from `u_way1/lk_dst_hit` into the hub's merge registers, output setup -34.8 ps on `pt_out_data[10]`, hold -14.0 ps at FF on pass-through inputs, port register skew 66.5 ps, 282 pins over the slew limit (the scan output port buffers' inputs up to 0.759 ns), drc markers inside `u_way1` at the WAY's router violations, and the levels check, since both partitions' own runs say FAIL. The top has not been rebuilt on the WAY's routed timing views: its LEF abstract equals the routed one byte for byte, but the tree-stage views give the WAY's clock pin a latency of 214.7 ps at SS, against the routed WAY's 200.2 ps
 - ir at the top: `signoff`'s ir takes each partition's whole power at one node of its supply pin (VDD 5.85%, VSS 10.43% at the LRN's node), so `scripts/ir_grid.sh` stands in; it reads VSS 2.60% against 2% at `clkbuf_partition_0` in the hub, which fails
 - flat timing and the clock tree over all levels fail (rows above): the WAYs' own paths and the crossings into the hub miss setup, and the tree over all levels spreads 180.2 ps with a latest register at 608.1 ps
 - bench run time: 56 to 58 s for all runs of a level, against 40 s
@@ -84,4 +84,4 @@ Kept in the tree, outside the build:
 
 The present databases come from `make LEVEL=cbt_lrn final abstract` (fourteenth pass), `make LEVEL=cbt_way ABSTRACT_SOURCE=4_cts abstract` and `make LEVEL=cbt final` (fourteenth pass), and `make LEVEL=cbt_way final` (fifteenth pass), which the top's GDS step then merged. `make signoff` writes the WAY's views from its final database instead, and so would build the top again on the routed WAY's views; that has not been run.
 
-In the fifteenth pass: the WAY's route stage 8,106 s at 6 threads (global route 262 s, repair 179 s, detailed route 7,652 s), its final stage with the GDS about 2 minutes, and its `signoff run` 1,844 s at 6 threads; the top's GDS about a minute and its `signoff run` 5,069 s at 8 threads beside the WAY's; the flat timing about 3 minutes a corner (loading 135 s), `scripts/scan_shift.sh` 74 s to build for the WAY, `scripts/ir_grid.sh` 564 s. A CI dry run of `.ci/run` at f9055b6 took 21 minutes at 4 threads beside the WAY's detailed route. In the fourteenth pass, on an empty build folder: synthesis of each level under a minute; the WAY's floorplan to clock tree about 15 minutes at 8 threads; the LRN's floorplan to tree about 12 minutes at 6 threads, its route stage 4,846 s, and its `signoff run` 2,694 s at 4 threads; the top's floorplan to tree about 24 minutes at 8 threads, its route stage 3,366 s, its ECO round 2,871 s and its final stage about 2 minutes. Earlier passes' run times are in their records under `runs/`.
+In the fifteenth pass: the WAY's route stage 8,106 s at 6 threads (global route 262 s, repair 179 s, detailed route 7,652 s), its final stage with the GDS about 2 minutes, and its `signoff run` 1,844 s at 6 threads; the top's GDS about a minute and its `signoff run` 5,069 s at 8 threads beside the WAY's; the flat timing about 3 minutes a corner (loading 135 s), `scripts/scan_shift.sh` 74 s to build for the WAY, `scripts/ir_grid.sh` 564 s. A CI dry run of `.ci/run` in a clean clone with an empty HOME took 21 minutes at f9055b6 (beside the WAY's detailed route) and about 25 minutes at 540b9d6 (beside a `signoff run`), both at 4 threads, and passed 12 of 12 steps. In the fourteenth pass, on an empty build folder: synthesis of each level under a minute; the WAY's floorplan to clock tree about 15 minutes at 8 threads; the LRN's floorplan to tree about 12 minutes at 6 threads, its route stage 4,846 s, and its `signoff run` 2,694 s at 4 threads; the top's floorplan to tree about 24 minutes at 8 threads, its route stage 3,366 s, its ECO round 2,871 s and its final stage about 2 minutes. Earlier passes' run times are in their records under `runs/`.
