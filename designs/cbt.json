@@ -80,7 +80,9 @@
       "+test=passthrough",
       "+test=cpu",
       "+test=notify_room",
-      "+test=victim_hit"
+      "+test=victim_hit",
+      "+test=room_taken",
+      "+test=room_pushed"
     ],
     "timescale": "1ns/1ps"
   },

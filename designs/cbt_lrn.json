@@ -68,7 +68,9 @@
       "+test=passthrough",
       "+test=cpu",
       "+test=notify_room",
-      "+test=victim_hit"
+      "+test=victim_hit",
+      "+test=room_taken",
+      "+test=room_pushed"
     ],
     "instance": "dut.u_lrn",
     "timescale": "1ns/1ps"

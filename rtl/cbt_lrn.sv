@@ -274,7 +274,6 @@ module cbt_lrn
   // NOTIFICATION FIFO
   logic        nt_push;
   logic [63:0] nt_word;
-  logic        nt_writing;
   logic [6:0]  nt_room;
   logic        nt_freed;
 
@@ -284,7 +283,6 @@ module cbt_lrn
     .scan_en   (scan_en),
     .push      (nt_push),
     .push_word (nt_word),
-    .writing   (nt_writing),
     .room      (nt_room),
     .freed     (nt_freed),
     .nt_valid  (nt_valid),
@@ -332,7 +330,6 @@ module cbt_lrn
     .ev_fifo_empty   (ev_fifo_empty),
     .nt_push         (nt_push),
     .nt_word         (nt_word),
-    .nt_writing      (nt_writing),
     .nt_room         (nt_room),
     .nt_freed        (nt_freed),
     .map_write       (map_write),

@@ -18,7 +18,6 @@ module cbt_lrn_seq
   // NOTIFICATION FIFO
   output logic                           nt_push,
   output logic [63:0]                    nt_word,
-  input  logic                           nt_writing,
   input  logic [6:0]                     nt_room,
   input  logic                           nt_freed,       // a word left the FIFO last cycle
 
@@ -209,7 +208,7 @@ module cbt_lrn_seq
   logic                   stash_busy;
 
   // Notification pacing
-  logic                   push_older;          // nt_push two cycles ago
+  logic                   freed_older;         // nt_freed of the last cycle
   logic [1:0]             ev_pop_history;
 
   // STASH
@@ -274,7 +273,6 @@ module cbt_lrn_seq
 
   // WORK SELECTION
   logic                 settled;
-  logic [6:0]           recent_pushes;
   logic [6:0]           room_next;
   logic [6:0]           room_left;
   logic                 room_two_q;
@@ -291,13 +289,13 @@ module cbt_lrn_seq
 
   assign settled = startup == '0 && !stash_busy;
 
-  // Pushes of the last three cycles may not yet be counted in nt_room, so they are
-  // taken off it. The room is registered for timing, and a push in the current
-  // cycle holds off every start for one more cycle.
-  // The FIFO's write strobe serves as the push of the last cycle. A copy of it here
-  // would be merged with it in synthesis, and the RTL check then loses the copy.
-  assign recent_pushes = 7'(nt_push) + 7'(nt_writing) + 7'(push_older);
-  assign room_next = (nt_room > recent_pushes) ? nt_room - recent_pushes : 7'd0;
+  // nt_room counts each push from the edge that takes it, so only the push of the
+  // current cycle is taken off it. The room is registered for timing, and a push in
+  // the current cycle holds off every start for one more cycle. A word taken at the
+  // port reaches nt_room only on the edge after its nt_freed cycle, so room_left
+  // misses the words freed in the start cycle and the cycle before it; the credit
+  // adds them when it is loaded.
+  assign room_next = (nt_room > 7'(nt_push)) ? nt_room - 7'(nt_push) : 7'd0;
   assign room_two = room_two_q && !nt_push;
 
   always_ff @(posedge clk) begin
@@ -552,7 +550,7 @@ module cbt_lrn_seq
       stash_keep <= 1'b0;
       stash_slot <= '0;
       stash_hit <= 1'b0;
-      push_older <= 1'b0;
+      freed_older <= 1'b0;
       ev_pop_history <= '0;
       up_valid <= 1'b0;
       ev_ready <= 1'b0;
@@ -590,7 +588,7 @@ module cbt_lrn_seq
       stash_settle <= 1'b0;
       stash_unsettle <= 1'b0;
       stash_keep <= 1'b0;
-      push_older <= nt_writing;
+      freed_older <= nt_freed;
       ev_pop_history <= {ev_pop_history[0], ev_ready};
       removed <= 1'b0;
 
@@ -615,7 +613,7 @@ module cbt_lrn_seq
           current_new <= 1'b0;
           late_hit <= 1'b0;
           rewrite <= 1'b0;
-          credit <= room_left;
+          credit <= room_left + 7'(nt_freed) + 7'(freed_older);
           choice <= {take_report, take_expired, take_cpu, take_event, take_retry};
           target_way <= report_way;
           if (take_retry) begin

@@ -578,6 +578,11 @@ module cbt_tb;
 
   // notifications
   int nt_ready_percent = 100;
+  // nt_ready is also driven high from the edge that reads cycle nt_pulse_from up to the one
+  // before nt_pulse_to, so the port takes words at exactly the next edges
+  longint nt_pulse_from = 0;
+  longint nt_pulse_to = 0;
+  longint last_take_cycle = -1;   // the edge (its cycle number) at which the last frame was taken
 
   // pass-through
   logic [575:0] pt_history[4];
@@ -616,6 +621,7 @@ module cbt_tb;
     if (sn_valid && sn_ready_seen && !in_core_reset) begin
       void'(frame_queue.pop_front());
       frames_sent++;
+      last_take_cycle = cycle;
     end
     // frames are built here, when they reach the head, so make_frame is expanded once
     if (frame_queue.size() > 0 && frame_queue[0].build) begin
@@ -632,7 +638,7 @@ module cbt_tb;
       sn_valid <= 1'b0;
     end
 
-    nt_ready <= $urandom_range(99) < nt_ready_percent;
+    nt_ready <= $urandom_range(99) < nt_ready_percent || (cycle >= nt_pulse_from && cycle < nt_pulse_to);
 
     // pass-through
     begin
@@ -3645,7 +3651,6 @@ module cbt_tb;
   task automatic test_notify_room();
     logic [43:0] key;
     logic [43:0] other;
-    logic [119:0] data;
     logic [31:0] learned;
     logic [31:0] base_learned;
     int base_uncorrectable;
@@ -3653,7 +3658,6 @@ module cbt_tb;
     int fill_seen;
     int error_seen;
     longint start;
-    note_t expected;
 
     watchdog_cycles = 150_000;
     map_write(12'h9E1, tag_of(12'h9E1));
@@ -3664,16 +3668,7 @@ module cbt_tb;
       room_claim(key);
 
       // both copies of every candidate of key hold another key's entry with a double error
-      for (int way = 0; way < WAYS; way++) begin
-        other = {12'h9E1, 32'(32'hD0B1_E000 + 32'(16 * d + way))};
-        data = entry(other, mac_of(other), tag_of(12'h9E1), 10'(way), 2'd3);
-        raw_write(2'(way), 11'(cbt_index(2'(way), key)), data ^ (120'd3 << 60), secded_check(data), 2'b11);
-        expected = '{default: 0};
-        expected.way = 2'(way);
-        expected.index = 11'(cbt_index(2'(way), key));
-        expected.key = other;
-        uncorrectable_expected.push_back(expected);
-      end
+      room_plant(d, key, 32'hD0B1_E000);
       reg_read(REG_CNT_UNCORRECTABLE, learned);
       base_uncorrectable = int'(learned);
 
@@ -3732,6 +3727,262 @@ module cbt_tb;
       expect_counter(REG_CNT_UNCORRECTABLE, base_uncorrectable + 4, "CNT_UNCORRECTABLE");
       lookup_once(key, key);
     end
+  endtask
+
+  // NOTIFICATION ROOM AT THE START OF A LEARN
+  // The credit of a learn starts from the FIFO's free places at its start: every word that the port
+  // took before the start counts as free, and every word pushed before it counts once
+  // (specification, "Sequencer priority and notification room"). Every step goes through the top's
+  // ports. In each step a new key K of VLAN 9E1 is learned whose four candidates hold another key's
+  // entry with a double error in both copies, so its probe finds four UNCORRECTABLE words, and one
+  // place is kept for K's LEARNED word.
+  // +test=room_taken: 62 LEARNED words are held. K's frame is taken at edge 0, and the port takes
+  //   words at edges n and n + 1 only, for n = 2 to 12. 60 words are then held when the probe's
+  //   answers come back, so 3 UNCORRECTABLE words must be queued.
+  // +test=room_pushed: 58 words are held. The frame of a new key A with free candidates is taken at
+  //   edge 0 and K's at edge t, for t = 28 to 39, with the port held. A's LEARNED word is queued when
+  //   K's learn starts, so all 4 UNCORRECTABLE words must be queued.
+  // After each step the port takes 2 or 6 words, which brings the FIFO back to 62 or 58 words when
+  // the step queued what it must, so that one fill serves every step. A step after one that queued
+  // other than it must starts from another count, so the run judges the first such step exactly as
+  // described, and the later ones only as steps of the same kind. The words are drained and judged
+  // at the end.
+  int room_step_of[logic [12:0]];   // way and index of a bad candidate -> its step
+
+  // The four candidates of key get another key's entry (other_base + 16 step + way) with two data
+  // bits flipped and the clean check bits, written to both copies. Their UNCORRECTABLE words are
+  // expected, and each candidate is known as the step's.
+  task automatic room_plant(input int step, input logic [43:0] key, input logic [31:0] other_base);
+    logic [43:0] other;
+    logic [119:0] data;
+    note_t expected;
+    for (int way = 0; way < WAYS; way++) begin
+      other = {12'h9E1, other_base + 32'(16 * step + way)};
+      data = entry(other, mac_of(other), tag_of(12'h9E1), 10'(way), 2'd3);
+      raw_write(2'(way), 11'(cbt_index(2'(way), key)), data ^ (120'd3 << 60), secded_check(data), 2'b11);
+      expected = '{default: 0};
+      expected.way = 2'(way);
+      expected.index = 11'(cbt_index(2'(way), key));
+      expected.key = other;
+      uncorrectable_expected.push_back(expected);
+      room_step_of[{2'(way), 11'(cbt_index(2'(way), key))}] = step;
+    end
+  endtask
+
+  // count new keys, whose candidates avoid every claimed candidate, are learned with the port held
+  task automatic room_fill(input int count, input int salt);
+    logic [43:0] other;
+    logic [31:0] base;
+    logic [31:0] learned;
+    longint start;
+    nt_ready_percent = 0;
+    wait_cycles(4);
+    reg_read(REG_CNT_LEARNED, base);
+    for (int i = 0; i < count; i++) begin
+      other = room_key(salt + i, 1'b1, '0);
+      send_event(other, 10'(i), 1, mac_of(other));
+    end
+    start = cycle;
+    do begin
+      wait_cycles(64);
+      reg_read(REG_CNT_LEARNED, learned);
+    end while (learned != base + 32'(count) && cycle < start + 40_000);
+    if (learned != base + 32'(count)) begin
+      fail($sformatf("only %0d of %0d keys learned with the notification port held", learned - base, count));
+    end
+    wait_cycles(32);
+  endtask
+
+  // wait until both counters reach their targets, which must not be passed
+  task automatic room_wait_counts(input string what, input logic [31:0] learned_target,
+                                  input logic [31:0] errors_target);
+    logic [31:0] learned;
+    logic [31:0] errors;
+    longint start;
+    start = cycle;
+    do begin
+      wait_cycles(32);
+      reg_read(REG_CNT_LEARNED, learned);
+      reg_read(REG_CNT_UNCORRECTABLE, errors);
+    end while ((learned != learned_target || errors != errors_target) && cycle < start + 5_000);
+    if (learned != learned_target || errors != errors_target) begin
+      fail($sformatf("%s: CNT_LEARNED %0d and CNT_UNCORRECTABLE %0d, expected %0d and %0d", what, learned,
+                     errors, learned_target, errors_target));
+    end
+    wait_cycles(16);
+  endtask
+
+  // the port takes count words at the next edges and none after them
+  task automatic room_take(input int count);
+    int notes_before;
+    notes_before = notes.size();
+    @(negedge clk);
+    nt_pulse_from = cycle;
+    nt_pulse_to = cycle + count;
+    wait_cycles(count + 8);
+    if (notes.size() != notes_before + count) begin
+      fail($sformatf("bench error: the port took %0d words, expected %0d", notes.size() - notes_before, count));
+    end
+  endtask
+
+  // drain the FIFO and judge each step: its UNCORRECTABLE words come after the last step's LEARNED
+  // word of K and before its own, and there are as many as expected
+  task automatic room_judge(input string name, input int first_value, input logic [43:0] keys[$],
+                            input int first_note, input int expected_errors);
+    int errors[$];
+    int learned_at[$];
+    int last_error[$];
+    int first_error[$];
+    int step;
+    string seen;
+    nt_pulse_from = 0;
+    nt_pulse_to = 0;
+    nt_ready_percent = 100;
+    wait_quiet();
+    wait_cycles(64);
+    foreach (keys[i]) begin
+      errors.push_back(0);
+      learned_at.push_back(-1);
+      first_error.push_back(-1);
+      last_error.push_back(-1);
+    end
+    for (int i = first_note; i < notes.size(); i++) begin
+      if (notes[i].kind == NT_UNCORRECTABLE && room_step_of.exists({notes[i].way, notes[i].index})) begin
+        step = room_step_of[{notes[i].way, notes[i].index}];
+        errors[step]++;
+        if (first_error[step] < 0) begin
+          first_error[step] = i;
+        end
+        last_error[step] = i;
+      end else if (notes[i].kind == NT_LEARNED) begin
+        foreach (keys[k]) begin
+          if (notes[i].key == keys[k]) begin
+            learned_at[k] = i;
+          end
+        end
+      end
+    end
+    seen = "";
+    foreach (keys[k]) begin
+      seen = {seen, $sformatf(" %0d", errors[k])};
+      if (errors[k] != expected_errors) begin
+        fail($sformatf("%s = %0d: %0d UNCORRECTABLE words queued, expected %0d", name, first_value + k, errors[k],
+                       expected_errors));
+      end
+      if (learned_at[k] < 0) begin
+        fail($sformatf("%s = %0d: no LEARNED word for key %h", name, first_value + k, keys[k]));
+      end else if (last_error[k] > learned_at[k] || (k > 0 && first_error[k] >= 0 && first_error[k] < learned_at[k - 1])) begin
+        fail($sformatf("%s = %0d: UNCORRECTABLE words out of order with the LEARNED words", name, first_value + k));
+      end
+    end
+    $display("%s = %0d to %0d: UNCORRECTABLE words queued:%s", name, first_value, first_value + keys.size() - 1, seen);
+    // candidates whose words were counted but not queued are still expected
+    foreach (uncorrectable_expected[i]) begin
+      if (!room_step_of.exists({uncorrectable_expected[i].way, uncorrectable_expected[i].index})) begin
+        fail($sformatf("bench error: UNCORRECTABLE word of way %0d index %0d expected outside this test",
+                       uncorrectable_expected[i].way, uncorrectable_expected[i].index));
+      end
+    end
+    uncorrectable_expected.delete();
+    foreach (keys[k]) begin
+      lookup_once(keys[k], keys[k]);
+    end
+  endtask
+
+  task automatic room_start();
+    watchdog_cycles = 150_000;
+    map_write(12'h9E1, tag_of(12'h9E1));
+    absent_every = 0;
+    wait_quiet();
+  endtask
+
+  // count new keys whose candidates no other key of the test uses
+  task automatic room_new_keys(input int count, input int salt, output logic [43:0] keys[$]);
+    logic [43:0] key;
+    keys.delete();
+    for (int i = 0; i < count; i++) begin
+      key = room_key(salt + i, 1'b1, '0);
+      room_claim(key);
+      keys.push_back(key);
+    end
+  endtask
+
+  // K's candidates are planted and the counters read before its step
+  task automatic room_step_start(input int step, input logic [43:0] key, output logic [31:0] learned,
+                                 output logic [31:0] errors);
+    room_plant(step, key, 32'hD0C2_0000);
+    reg_read(REG_CNT_LEARNED, learned);
+    reg_read(REG_CNT_UNCORRECTABLE, errors);
+  endtask
+
+  // the frame of key is offered now and the edge that takes it returned
+  task automatic room_send(input logic [43:0] key, input logic [9:0] ap, output longint taken_at);
+    longint start;
+    start = frames_sent;
+    send_event(key, ap, 1, mac_of(key));
+    wait (frames_sent != start);
+    taken_at = last_take_cycle;
+  endtask
+
+  task automatic test_room_taken();
+    logic [43:0] keys[$];
+    logic [31:0] learned;
+    logic [31:0] errors;
+    longint taken_at;
+    int first_note;
+    int notes_before;
+
+    room_start();
+    room_new_keys(11, 1002, keys);
+    first_note = notes.size();
+    room_fill(62, 2000);
+    foreach (keys[step]) begin
+      room_step_start(step, keys[step], learned, errors);
+      notes_before = notes.size();
+      room_send(keys[step], 10'h200 + 10'(step), taken_at);
+      // the port takes words at edges n and n + 1 after the frame's edge
+      nt_pulse_from = taken_at + 2 + step - 1;
+      nt_pulse_to = taken_at + 2 + step + 1;
+      room_wait_counts($sformatf("n = %0d", 2 + step), learned + 1, errors + 4);
+      if (notes.size() != notes_before + 2) begin
+        fail($sformatf("bench error: n = %0d: the port took %0d words, expected 2", 2 + step, notes.size() - notes_before));
+      end
+      room_take(2);
+    end
+    room_judge("n", 2, keys, first_note, 3);
+  endtask
+
+  task automatic test_room_pushed();
+    logic [43:0] keys[$];
+    logic [43:0] firsts[$];
+    logic [31:0] learned;
+    logic [31:0] errors;
+    longint taken_at;
+    int first_note;
+    int t;
+
+    room_start();
+    room_new_keys(12, 3000, keys);
+    room_new_keys(12, 4000, firsts);
+    first_note = notes.size();
+    room_fill(58, 5000);
+    foreach (keys[step]) begin
+      t = 28 + step;
+      room_step_start(step, keys[step], learned, errors);
+      room_send(firsts[step], 10'h280 + 10'(step), taken_at);
+      // K's frame is offered at the edge before edge t
+      do begin
+        @(negedge clk);
+      end while (cycle < taken_at + t - 1);
+      send_event(keys[step], 10'h2C0 + 10'(step), 1, mac_of(keys[step]));
+      wait (last_take_cycle != taken_at);
+      if (last_take_cycle != taken_at + t) begin
+        fail($sformatf("bench error: K's frame taken at edge %0d, planned %0d", last_take_cycle - taken_at, t));
+      end
+      room_wait_counts($sformatf("t = %0d", t), learned + 2, errors + 4);
+      room_take(6);
+    end
+    room_judge("t", 28, keys, first_note, 4);
   endtask
 
   // LOOKUP HIT ON A MOVING VICTIM
@@ -3871,7 +4122,7 @@ module cbt_tb;
     load_cases();
     start_up();
     if (!(test_name inside {"workload", "roam", "walks", "ecc", "aging", "resets", "snoop", "relocate", "passthrough", "cpu",
-                            "notify_room", "victim_hit"})) begin
+                            "notify_room", "victim_hit", "room_taken", "room_pushed"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1'b1;
     end
@@ -3980,6 +4231,22 @@ module cbt_tb;
     wait (test_started);
     if (test_name == "victim_hit") begin
       test_victim_hit();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "room_taken") begin
+      test_room_taken();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "room_pushed") begin
+      test_room_pushed();
       test_finished = 1'b1;
     end
   end

@@ -7,7 +7,6 @@ module cbt_lrn_notify_fifo (
   // SEQUENCER SIDE
   input  logic        push,
   input  logic [63:0] push_word,
-  output logic        writing,     // push of the last cycle, written to the register file now
   output logic [6:0]  room,
 
   // NOTIFICATION PORT
@@ -34,8 +33,6 @@ module cbt_lrn_notify_fifo (
       write_enable <= push;
     end
   end
-
-  assign writing = write_enable;
 
   for (genvar g = 0; g < 4; g++) begin : g_write
     cbt_clock_gate u_gate (
