@@ -68,9 +68,7 @@
       "+test=passthrough",
       "+test=cpu",
       "+test=notify_room",
-      "+test=victim_hit",
-      "+test=room_taken",
-      "+test=room_pushed"
+      "+test=victim_hit"
     ],
     "instance": "dut.u_lrn",
     "timescale": "1ns/1ps"

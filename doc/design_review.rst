@@ -103,7 +103,7 @@ Bench runs are named by their ``+test=`` argument. ``make model`` in ``model/mur
      - medium
      - A probe can find double errors in both copies of all four candidates, so one learn owes up to five notification words against the two it reserved. Stalling on the full FIFO brings back the deadlock of R13, and pushing anyway overflows the FIFO.
      - The reserve stays at two words. UNCORRECTABLE words beyond the room are counted in ``CNT_UNCORRECTABLE`` but not queued, and the operation completes. The room starts from the FIFO's free places at the operation's start, with words taken at the port just before the start and words pushed just before it each counted once, and counts the words that the port takes while the operation runs.
-     - ``+test=ecc`` (one bad candidate in a probe), ``+test=notify_room`` (four bad candidates in one probe, started with room for two words, the port draining from 0 to 3 cycles after the frame is taken), ``+test=room_taken`` (62 words held, two taken 2 to 13 cycles after the frame), ``+test=room_pushed`` (58 words held, another new key's frame taken 28 to 39 cycles before, so that its LEARNED word is pushed just before the learn starts)
+     - ``+test=ecc`` (one bad candidate in a probe), ``+test=notify_room`` (four bad candidates in one probe, started with room for two words, the port draining from 0 to 3 cycles after the frame is taken; then with 62 words held and two taken 2 to 13 cycles after the frame; then with 58 words held and another new key's frame taken 28 to 39 cycles before, so that its LEARNED word is pushed just before the learn starts)
    * - R19
      - high
      - R2's first retry rule walked the oldest resident whenever the event FIFO was empty, so the resident of a fully colliding set was walked back to back. The set's entries kept moving, so they missed or doubled sweep steps and their age-out reports went stale, and the resident, always held by a walk, was never aged. Keys aged out late, and the resident never did.

@@ -3736,12 +3736,13 @@ module cbt_tb;
   // ports. In each step a new key K of VLAN 9E1 is learned whose four candidates hold another key's
   // entry with a double error in both copies, so its probe finds four UNCORRECTABLE words, and one
   // place is kept for K's LEARNED word.
-  // +test=room_taken: 62 LEARNED words are held. K's frame is taken at edge 0, and the port takes
+  // Two tests run in +test=notify_room, after its own part:
+  // test_room_taken: 62 LEARNED words are held. K's frame is taken at edge 0, and the port takes
   //   words at edges n and n + 1 only, for n = 2 to 12. 60 words are then held when the probe's
   //   answers come back, so 3 UNCORRECTABLE words must be queued.
-  // +test=room_pushed: 58 words are held. The frame of a new key A with free candidates is taken at
-  //   edge 0 and K's at edge t, for t = 28 to 39, with the port held. A's LEARNED word is queued when
-  //   K's learn starts, so all 4 UNCORRECTABLE words must be queued.
+  // test_room_pushed: 58 words are held. The frame of a new key A with free candidates is taken at
+  //   edge 0 and K's at edge t, for t = 28 to 39, with the port held. A's LEARNED word is queued
+  //   when K's learn starts, so all 4 UNCORRECTABLE words must be queued.
   // After each step the port takes 2 or 6 words, which brings the FIFO back to 62 or 58 words when
   // the step queued what it must, so that one fill serves every step. A step after one that queued
   // other than it must starts from another count, so the run judges the first such step exactly as
@@ -3890,7 +3891,8 @@ module cbt_tb;
   endtask
 
   task automatic room_start();
-    watchdog_cycles = 150_000;
+    watchdog_cycles = cycle + 150_000;
+    room_step_of.delete();
     map_write(12'h9E1, tag_of(12'h9E1));
     absent_every = 0;
     wait_quiet();
@@ -4122,7 +4124,7 @@ module cbt_tb;
     load_cases();
     start_up();
     if (!(test_name inside {"workload", "roam", "walks", "ecc", "aging", "resets", "snoop", "relocate", "passthrough", "cpu",
-                            "notify_room", "victim_hit", "room_taken", "room_pushed"})) begin
+                            "notify_room", "victim_hit"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1'b1;
     end
@@ -4223,6 +4225,8 @@ module cbt_tb;
     wait (test_started);
     if (test_name == "notify_room") begin
       test_notify_room();
+      test_room_taken();
+      test_room_pushed();
       test_finished = 1'b1;
     end
   end
@@ -4231,22 +4235,6 @@ module cbt_tb;
     wait (test_started);
     if (test_name == "victim_hit") begin
       test_victim_hit();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_name == "room_taken") begin
-      test_room_taken();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_name == "room_pushed") begin
-      test_room_pushed();
       test_finished = 1'b1;
     end
   end
