@@ -672,3 +672,57 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - not read
      - not applicable
      - not measured
+   * - sixteenth pass (3e1b782 RTL), LRN route stage's global route
+     - ``cbt_lrn``
+     - global route
+     - -58.8
+     - -1.13
+     - -47.6
+     - 441
+     - 327 router violations after the detailed route
+     - not measured
+   * - sixteenth pass (3e1b782 RTL), LRN final database from the route stage (signoff run)
+     - ``cbt_lrn``
+     - final
+     - -107.1
+     - -1.47 (signoff)
+     - -24.5 (FF)
+     - not read
+     - 327 router violations; 16 LVS shorts; 6 drc markers
+     - 3,955.4
+   * - sixteenth pass (3e1b782 RTL), top on the routed WAY's and the LRN's clock-tree views, route stage's global route
+     - ``cbt``
+     - global route
+     - -194.9
+     - -7.92
+     - -30.2
+     - not read
+     - 0 router violations after the detailed route
+     - not measured
+   * - sixteenth pass (3e1b782 RTL), top final database from the ECO round (final stage on the LRN's clock-tree views)
+     - ``cbt``
+     - final
+     - -184.3
+     - -4.41
+     - -3.1
+     - not read
+     - 0 router violations after the ECO
+     - not measured
+   * - sixteenth pass (3e1b782 RTL), top signoff run on the LRN's routed views
+     - ``cbt``
+     - final
+     - -212.6
+     - -43.57 (signoff)
+     - -7.9 (SS), -7.3 (FF)
+     - not read
+     - 0 router violations; 1 LVS short (VDD to VSS); drc markers inside the partitions
+     - not measured
+   * - sixteenth pass, flat timing over all levels (WAY fifteenth, LRN and top sixteenth pass databases)
+     - all
+     - final
+     - -246.0
+     - -75.08
+     - -52.2 (SS), -31.6 (FF)
+     - not read
+     - not applicable
+     - not measured

@@ -1,33 +1,33 @@
 name,figure,value
 cbt,bench_learn_interval_cycles,61
 cbt,bench_lookup_latency_cycles,8
-cbt,cell_area_um2,3497.03
+cbt,cell_area_um2,3672.83
 cbt,core_area_um2,153957
 cbt,die_area_um2,157576
 cbt,excepted_endpoints,332
 cbt,exceptions,22
-cbt,hold_slack_ns,-0.013954
+cbt,hold_slack_ns,-0.007918
 cbt,max_delays_ns,0.833
 cbt,period_ns,0.833
-cbt,power_mw,225.975
-cbt,setup_slack_ns,-0.080808
+cbt,power_mw,226.484
+cbt,setup_slack_ns,-0.212592
 cbt,synth_cells,9359
 cbt,timed_endpoints,20210
-cbt,wire_length_um,966152
+cbt,wire_length_um,974469
 cbt_lrn,bench_learn_interval_cycles,61
 cbt_lrn,bench_lookup_latency_cycles,8
-cbt_lrn,cell_area_um2,4148.26
-cbt_lrn,core_area_um2,13877.4
-cbt_lrn,die_area_um2,15032.6
+cbt_lrn,cell_area_um2,3955.38
+cbt_lrn,core_area_um2,13959.5
+cbt_lrn,die_area_um2,15116.5
 cbt_lrn,excepted_endpoints,0
 cbt_lrn,exceptions,4
-cbt_lrn,hold_slack_ns,-0.023579
+cbt_lrn,hold_slack_ns,-0.024539
 cbt_lrn,period_ns,0.833
-cbt_lrn,power_mw,41.8758
-cbt_lrn,setup_slack_ns,-0.035043
-cbt_lrn,synth_cells,19228
+cbt_lrn,power_mw,41.8232
+cbt_lrn,setup_slack_ns,-0.107138
+cbt_lrn,synth_cells,19281
 cbt_lrn,timed_endpoints,24480
-cbt_lrn,wire_length_um,280302
+cbt_lrn,wire_length_um,266820
 cbt_way,bench_learn_interval_cycles,61
 cbt_way,bench_lookup_latency_cycles,8
 cbt_way,cell_area_um2,3840.53

@@ -2,11 +2,11 @@
 
 Aplite-CBT is the wireless client binding table of the campus switch ASIC, in ASAP7 at 1.2 GHz. For every packet it looks up the source and the destination key (a 12-bit VLAN and an IPv4 address) and returns a hit bit, a 16-bit group tag and a 10-bit access point eight cycles later. The bindings sit in a four-way cuckoo table of 2,048 entries with an eight-entry stash, and new bindings are learned from snooped DHCP, ARP and roam frames. The block also carries the parser's 576-bit pass-through bus across the die. It is built as a top (`cbt`) with two hardened partitions: `cbt_way`, placed four times, and `cbt_lrn`, the learner.
 
-The design is not signed off: every level is routed, streamed and run through a whole `signoff run` on the present RTL, and none says SIGNOFF PASS. The LRN's and the top's layouts come from the fourteenth pass (`runs/fourteenth_pass.rst`), the top built on the WAY's clock-tree views; the WAY's layout, the WAY's and the top's `signoff run` and the figures over all levels come from the fifteenth pass (`runs/fifteenth_pass.rst`). Each row below names its pass; `runs/runs.rst` indexes the records of every pass, and `signoff/pending` lists every open check with its figure and cause.
+The design is not signed off: every level is routed, streamed and run through a whole `signoff run` on the present RTL, and none says SIGNOFF PASS. The WAY's layout comes from the fifteenth pass (`runs/fifteenth_pass.rst`); the LRN's and the top's layouts, every level's `signoff run` and the figures over all levels come from the sixteenth pass (`runs/sixteenth_pass.rst`), the top built on the routed WAY's views and the LRN's clock-tree views and judged on the LRN's routed ones. Each row below names its pass; `runs/runs.rst` indexes the records of every pass, and `signoff/pending` lists every open check with its figure and cause.
 
 <img src="runs/cbt_final.png" width="480" alt="Top level, final database">
 
-The top's final database (561.2 x 280.8 um, fourteenth pass, on the WAY's clock-tree views), drawn from its DEF: the partitions are outlines, the top's own cells green. The four WAYs stand in two columns and the LRN at the north end of the spine, with the hub's cells south of it. The pass-through stage-1 registers line the west WAYs' spine edge and the output registers the east WAYs'. The spine channels beside the LRN are wide and nearly empty.
+The top's final database (561.2 x 280.8 um, sixteenth pass), drawn from its DEF: the partitions are outlines, the top's own cells green. The four WAYs stand in two columns and the LRN at the north end of the spine, with the hub's cells south of it. The pass-through stage-1 registers line the west WAYs' spine edge and the output registers the east WAYs'. The spine channels beside the LRN are wide and nearly empty.
 
 <img src="runs/cbt_way_final.png" width="360" alt="WAY, final database">
 
@@ -18,46 +18,46 @@ Timing is at SS (0.63 V, 100 C) unless a corner is named.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, routed | 833 ps, slack at least 0 | `cbt_way` (fifteenth pass, route stage's database): setup -245.9 ps at SS on 175 of 9,225 endpoints, from a write-data register of copy A's first macro into the second's `wd_in[61]`, hold -25.2 ps at FF on 199; `cbt_lrn` (fourteenth pass, route stage's database): setup -35.0 ps at SS on 77 endpoints, hold -23.6 ps at FF on 315; `cbt` (fifteenth-pass run on the fourteenth-pass layout, built on the WAY's clock-tree views): setup -80.8 ps at SS, `u_way1/lk_dst_hit` into `u_hub.merge_dst_ap[9]` (71 of 9,361 endpoints), output setup -34.8 ps on `pt_out_data[10]` (3 of 731), hold -14.0 ps at FF on pass-through inputs (32 endpoints) | `signoff run` of each level |
-| Flat timing, all levels | slack at least 0 | fifteenth pass: setup at SS -246.0 ps inside each WAY, -176.6 ps between levels, -68.3 ps in the top's own paths, -35.0 ps in the LRN; hold at SS -39.8 ps on the top's pass-through inputs; hold at FF -31.2 ps between levels (`u_way3` read-back data into the hub), -29.5 ps in the top, -25.3 ps in each WAY, -23.6 ps in the LRN; setup at FF passes (+35.1 ps); fails | `scripts/flat_timing.sh --corner slow` and `--corner fast` |
+| Core clock, routed | 833 ps, slack at least 0 | `cbt_way` (fifteenth-pass layout, route stage's database; the same figures in its sixteenth-pass run): setup -245.9 ps at SS on 175 of 9,225 endpoints, from a write-data register of copy A's first macro into the second's `wd_in[61]`, hold -25.2 ps at FF on 199; `cbt_lrn` (sixteenth pass, route stage's database): setup -107.1 ps at SS on 68 of 11,789 endpoints, from the snoop input `sn_header[222]` through hold buffers on detoured wires into `frame_q[238]`, hold -24.5 ps at FF on 430; `cbt` (sixteenth pass, judged on the LRN's routed views): setup -212.6 ps at SS into the LRN's snoop pins (`sn_header[131]`, 452 of 9,361 endpoints), output setup -5.6 ps on `pt_out_data[19]` (1 of 731), hold -7.9 ps at SS and -7.3 ps at FF on the top's input registers (15 and 29 endpoints) | `signoff run` of each level |
+| Flat timing, all levels | slack at least 0 | sixteenth pass: setup at SS -246.0 ps inside each WAY, -216.6 ps between levels (the top's snoop port into the LRN's `frame_q[256]`), -119.8 ps in the top's own paths, -54.4 ps in the LRN; hold at SS -52.2 ps in the top (`lk_req_src_key[36]`), -5.5 ps in the LRN; hold at FF -31.6 ps in the top (pass-through inputs), -25.3 ps in each WAY, -24.5 ps in the LRN, -22.1 ps between levels; setup at FF passes (+48.4 ps); fails | `scripts/flat_timing.sh --corner slow` and `--corner fast` |
 | Lookup latency | at most 10 cycles, 8 planned | 8 cycles, checked on every response | bench, `signoff run` (`bench_lookup_latency_cycles`) |
 | Learn rate at 70% occupancy | one per 64 cycles | 61 cycles per new key | bench, `+test=workload` (`bench_learn_interval_cycles`) |
 | WAY cells | about 20,000 | 23,019 synthesized (21,103 logic) | synthesis (`build/cbt_way/synth_cells.txt`) |
-| LRN cells | about 20,000 | 19,228 synthesized (17,478 logic) | synthesis, `signoff run` (`synth_cells`) |
+| LRN cells | about 20,000 | 19,281 synthesized (17,488 logic) | synthesis, `signoff run` (`synth_cells`) |
 | Top cells of its own | about 11,000 | 9,359 synthesized (8,822 logic) | synthesis |
-| Placed slack | -42 ps at every level | fourteenth pass: `cbt_way` +2.9 ps, `cbt_lrn` +5.8 ps, `cbt` -14.6 ps | placement stage logs |
-| Utilization | 52% WAY, 54% LRN at the routed database | `cbt_way` 50.7% (fifteenth pass; cells 3,840.5, taps 84.0 and macros 5,617.9 um2 over a 155.52 x 120.96 um core); `cbt_lrn` 55.6% (fourteenth pass; cells 4,148.3, taps 57.1 and macros 3,511.2 um2 over a 73.01 x 190.08 um core) | `scripts/measure.py utilization` on each final database |
+| Placed slack | -42 ps at every level | `cbt_way` +2.9 ps (fourteenth pass), `cbt_lrn` +2.2 ps and `cbt` -22.1 ps (sixteenth pass) | placement stage logs |
+| Utilization | 52% WAY, 54% LRN at the routed database | `cbt_way` 50.7% (fifteenth pass; cells 3,840.5, taps 84.0 and macros 5,617.9 um2 over a 155.52 x 120.96 um core); `cbt_lrn` 53.9% (sixteenth pass; cells 3,955.4, taps 57.1 and macros 3,511.2 um2 over a 73.44 x 190.08 um core) | `scripts/measure.py utilization` on each final database |
 | Outline | 2:1 | 561.2 x 280.8 um (2.0:1) | top floorplan log |
-| Channels | at most 12 um | fourteenth pass: 8.66 to 10.80 um between the WAYs and at the die edges; 52.04 um (east) and 52.09 um (west) between the LRN's sides and the stage strips, which fail | `scripts/measure.py channels` on the top's final database |
-| Clock skew and insertion, all registers | 100 ps, 595 ps | fifteenth pass: the 26,048 registers on `clk` over all levels at 427.9 to 608.1 ps at SS from the clock port (mean 483.0 ps), a skew of 180.2 ps; both fail. The 87 registers on `apb_pclk` at 193.8 to 198.3 ps pass. SRAM clock pins (425.5 to 570.2 ps) and clock gates are listed apart | `scripts/flat_timing.sh --clock` |
-| Static IR drop | 3% per rail, shared between the levels: 2% at the top, 1% in each partition | `cbt_way` passes (fifteenth pass); `cbt_lrn` VDD 1.039% at its notification FIFO's register file (fourteenth pass; the first router cleanup's straps are not in its route-stage database); top: `signoff`'s ir reads VDD 5.85% and VSS 10.43% at the LRN's supply node, with each partition's whole power taken at one node (fifteenth pass); `scripts/ir_grid.sh`, which spreads it over the partitions' pins, reads VDD 1.18% and VSS 2.60% at `clkbuf_partition_0` in the hub, which fails (fifteenth pass, with the WAY's fifteenth-pass power) | `signoff run` ir; `scripts/ir_grid.sh` at the top |
-| DRC and LVS | no class of error beyond a stock block's | `cbt_way` (fifteenth pass): 7 router violations and 1 LVS short (VSS to a signal net) at copy B's second macro's south-east corner, and 2 drc markers (M4.AUX.3) on that short; `cbt_lrn` (fourteenth pass): drc and lvs pass, 1 router violation; top (fifteenth pass): routing passes with 0 router violations, lvs passes with the partitions traced to their pins; drc finds only the WAY's 4 markers inside `u_way1` (M4.AUX.3 and M4.W.5, at the WAY's router violations) | `signoff run` of each level |
-| Scan shift | every chain | every chain shifts (fifteenth pass on the final netlists): the WAY's three (1,435 to 1,436 flops), the LRN's two (2,761 and 2,762) and the top's sixteen over all levels | `scripts/scan_shift.sh` |
-| SLVT share | at most 25% | 5.9% over all levels (9,201 of 154,718 cells, the WAY counted four times); `cbt_way` 6.4%, `cbt_lrn` 3.2%, the top's own 7.8% (fifteenth pass, on each final database) | `scripts/measure.py slvt` |
-| Mutants | 85% of 30, 70% of 20 in control | fifteenth pass, with the bench of f9055b6: `cbt_way` 30 of 30 and 19 of 20; `cbt_lrn` 26 of 30 and 18 of 20; `cbt` 27 of 30 and 18 of 20; the survivors are listed in `runs/fifteenth_pass.rst` | `signoff run ... --only lock,design,bench,coverage,mutants` |
-| Bench run time | under 40 s for all runs | 56 to 58 s for all runs of a level in `signoff run` (fifteenth pass), which notes that over 40 s makes gate-level simulation and mutants slow (open) | `signoff run` bench |
+| Channels | at most 12 um | sixteenth pass: 8.66 to 10.80 um between the WAYs, the LRN and the hub and at the die edges; 51.80 um (east) and 51.90 um (west) between the LRN's sides and the stage strips, which fail | `scripts/measure.py channels` on the top's final database |
+| Clock skew and insertion, all registers | 100 ps, 595 ps | sixteenth pass: the 26,048 registers on `clk` over all levels at 372.8 to 559.2 ps at SS from the clock port (mean 461.6 ps), so the insertion passes and the skew of 186.3 ps fails: the LRN's tree reaches its earliest registers at 171.4 ps. The 87 registers on `apb_pclk` at 192.9 to 196.6 ps pass. SRAM clock pins (402.0 to 548.2 ps) and clock gates are listed apart | `scripts/flat_timing.sh --clock` |
+| Static IR drop | 3% per rail, shared between the levels: 2% at the top, 1% in each partition | `cbt_way` passes (fifteenth-pass layout); `cbt_lrn` VDD 1.039% at its notification FIFO's register file (sixteenth pass; the first router cleanup's straps are not in its route-stage database); top: `signoff`'s ir reads VDD 5.83% and VSS 10.42% at the LRN's supply node, with each partition's whole power taken at one node (sixteenth pass); `scripts/ir_grid.sh`, which spreads it over the partitions' pins, reads VDD 1.00% and VSS 2.95% at `clkbuf_partition_0` in the hub, which fails (sixteenth pass) | `signoff run` ir; `scripts/ir_grid.sh` at the top |
+| DRC and LVS | no class of error beyond a stock block's | `cbt_way` (fifteenth pass): 7 router violations and 1 LVS short (VSS to a signal net) at copy B's second macro's south-east corner, and 2 drc markers (M4.AUX.3) on that short; `cbt_lrn` (sixteenth pass): 327 router violations, 16 LVS shorts (VDD to VSS among them) and 6 drc markers (M4.AUX.3 and M4.S.2) in the north band over its west map macro's north-east corner; top (sixteenth pass): routing passes with 0 router violations; lvs finds 1 short, VDD to VSS, with the partitions traced to their pins; drc finds only markers inside the partitions at their router violations, 6 of M4.AUX.3 and 6 of M4.S.1 in `u_lrn` and 2 of M4.W.5 in `u_way1` | `signoff run` of each level |
+| Scan shift | every chain | every chain shifts on the final netlists: the WAY's three (1,435 to 1,436 flops; fifteenth pass), the LRN's two (2,761 and 2,762) and the top's sixteen over all levels (sixteenth pass) | `scripts/scan_shift.sh` |
+| SLVT share | at most 25% | 6.0% over all levels (9,331 of 154,435 cells, the WAY counted four times); `cbt_way` 6.4%, `cbt_lrn` 3.7%, the top's own 7.3% (sixteenth pass, on each final database) | `scripts/measure.py slvt` |
+| Mutants | 85% of 30, 70% of 20 in control | sixteenth pass, in each level's `signoff run`: `cbt_way` 30 of 30 and 19 of 20; `cbt_lrn` 26 of 30 and 18 of 20; `cbt` 27 of 30 and 18 of 20; the survivors are listed in `runs/sixteenth_pass.rst` | `signoff run` mutants |
+| Bench run time | under 40 s for all runs | 64 to 66 s for all runs of a level in `signoff run` (sixteenth pass; the notification-room run is the longest, 15.6 s alone), which notes that over 40 s makes gate-level simulation and mutants slow (open) | `signoff run` bench |
 
 ## Status
 
 Closed:
 
 - specification, interface and design review (`doc/`)
-- the update protocol, model-checked in Murphi (`make model`); the models hold no hit bits and count no notification room, so the two faults mended in the fourteenth pass lie outside them
-- RTL of every level and the top-level testbench: twelve runs pass on the RTL, the mutant bars are met at every level, and line and branch coverage is at least 90% at every level (fifteenth pass). The RTL was frozen at 232e397 and changed at 6ca1dff for the two faults that `+test=notify_room` and `+test=victim_hit` show (`runs/fourteenth_pass.rst`); a later change needs its reason from a report, a review or a failing test, recorded in `runs/`
+- the update protocol, model-checked in Murphi (`make model`); the models hold no hit bits and count no notification room, so the faults mended in the fourteenth and sixteenth passes lie outside them
+- RTL of every level and the top-level testbench: twelve runs pass on the RTL, the mutant bars are met at every level, and line and branch coverage is at least 90% at every level (sixteenth pass). The RTL was frozen at 232e397, changed at 6ca1dff for the two faults that `+test=notify_room` and `+test=victim_hit` show (`runs/fourteenth_pass.rst`), and at 3e1b782 for the notification room at an operation's start, which the two later parts of `+test=notify_room` show (`runs/sixteenth_pass.rst`); a later change needs its reason from a report, a review or a failing test, recorded in `runs/`
 - floorplan, power grid, scan and placement of every level, checked by `scripts/check_floorplan.py`, which fails on a closed scan port gate (`tests/cases/check_floorplan_closed_gate.sh`)
 - placed timing within -42 ps at every level
-- every level routed and streamed on the present RTL and run through a whole `signoff run` (the LRN in the fourteenth pass, the WAY and the top in the fifteenth). Gate-level simulation, equivalence, RTL match, bench, coverage, mutants, constraints, grid, placement and parasitics pass at every level; power passes at every level; lvs and drc pass at the LRN, and lvs and routing at the top (lvs and power again with `--only power,lvs` after their stale pending rows were removed)
-- scan shift of every chain at every level, and the SLVT share (5.9% over all levels)
+- every level routed and streamed on the present RTL and run through a whole `signoff run` (the WAY's layout in the fifteenth pass, the LRN's and the top's in the sixteenth, every run in the sixteenth). Gate-level simulation, equivalence, RTL match, bench, coverage, mutants, constraints, grid, placement, power and parasitics pass at every level, and electrical at the LRN
+- scan shift of every chain at every level, the SLVT share (6.0% over all levels) and the insertion delay over all levels (559.2 ps)
 
 Open (`signoff/pending` has each with its figure):
 
 - WAY (its route stage's database, fifteenth pass): setup -245.9 ps at SS and hold -25.2 ps at FF; 7 router violations at copy B's second macro's south-east corner, where copy B's read data pass the macro, with 1 LVS short and 2 drc markers (M4.AUX.3) among them; 707 pins over the slew limit (hold and placement buffers on long wires between the macro row's channels) and clock slew 106.2 ps at TT on 158 pins behind the flag banks' clock gates. No ECO round or router cleanup has run on this route stage (a stopped cleanup trial is recorded in `runs/fifteenth_pass.rst`). The WAY loses its timing at routing on the wires between the macro row's pin channels; a floorplan whose logic reaches its macro pins without crossing the row is the next step
-- LRN (its route stage's database, fourteenth pass): setup -35.0 ps, hold -23.6 ps at FF, port register skew 71.2 ps on the notification output registers, clock slew 88.2 ps at TT on 39 pins, 13 slew pins, 1 router violation and VDD drop 1.039% against its 1%. Its ECO rounds, which repair setup and hold, and its router cleanups, which lay the register-file straps, have not run on the present RTL
-- top (its fourteenth-pass layout on the WAY's clock-tree views, fifteenth-pass run): setup -80.8 ps at SS from `u_way1/lk_dst_hit` into the hub's merge registers, output setup -34.8 ps on `pt_out_data[10]`, hold -14.0 ps at FF on pass-through inputs, port register skew 66.5 ps, 282 pins over the slew limit (the scan output port buffers' inputs up to 0.759 ns), drc markers inside `u_way1` at the WAY's router violations, and the levels check, since both partitions' own runs say FAIL. The top has not been rebuilt on the WAY's routed timing views: its LEF abstract equals the routed one byte for byte, but the tree-stage views give the WAY's clock pin a latency of 214.7 ps at SS, against the routed WAY's 200.2 ps
-- ir at the top: `signoff`'s ir takes each partition's whole power at one node of its supply pin (VDD 5.85%, VSS 10.43% at the LRN's node), so `scripts/ir_grid.sh` stands in; it reads VSS 2.60% against 2% at `clkbuf_partition_0` in the hub, which fails
-- flat timing and the clock tree over all levels fail (rows above): the WAYs' own paths and the crossings into the hub miss setup, and the tree over all levels spreads 180.2 ps with a latest register at 608.1 ps
-- bench run time: 56 to 58 s for all runs of a level, against 40 s
-- the mutant survivors listed in `runs/fifteenth_pass.rst`, with the bench's reach for each: the bench's residents all come from fully colliding sets, and the roams of `+test=relocate` reached stash slots 1 to 6 only
+- LRN (its route stage's database, sixteenth pass): 327 router violations, 16 LVS shorts (VDD to VSS among them) and 6 drc markers, nearly all in the north band over its west map macro's north-east corner, where the snoop registers, the map macro's pins and the extractor's skid registers meet and the global route had left an overflow of 441; setup -107.1 ps at SS from the snoop inputs through hold buffers on the band's detoured wires; hold -24.5 ps at FF; port register skew 50.7 ps on the snoop registers; clock slew 109.0 ps at TT on 20 pins; VDD drop 1.039% against its 1%. The fourteenth pass's route stage, on the earlier netlist and a 0.43 um narrower core, had 1 router violation. Its ECO rounds, which repair setup and hold, and its router cleanups, which lay the register-file straps, have not run on the present RTL
+- top (sixteenth pass, built on the routed WAY's views and the LRN's clock-tree views and judged on the LRN's routed views): setup -212.6 ps at SS into the LRN's snoop pins (452 endpoints), for which the routed LRN's views ask more than its tree-stage views did; the top's own worst are pass-through inputs (-184.3 ps at its final stage) behind a hold buffer on a long wire; output setup -5.6 ps on `pt_out_data[19]`; hold -7.9 ps at SS and -7.3 ps at FF on input registers; port register skew 50.9 ps; 250 pins over the slew limit (the scan output port buffers' inputs up to 1.01 ns); drc markers inside `u_lrn` and `u_way1` at their router violations; lvs finds 1 short, VDD to VSS; and the levels check, since both partitions' own runs say FAIL. Its stamps name the LRN's tree-stage views, so `make LEVEL=cbt final` would now build it again
+- ir at the top: `signoff`'s ir takes each partition's whole power at one node of its supply pin (VDD 5.83%, VSS 10.42% at the LRN's node), so `scripts/ir_grid.sh` stands in; it reads VSS 2.95% against 2% at `clkbuf_partition_0` in the hub, which fails
+- flat timing and the clock skew over all levels fail (rows above): the WAYs' own paths, the snoop paths into the LRN and the pass-through inputs miss setup, and the tree over all levels spreads 186.3 ps, from the LRN's earliest registers to the WAYs' flag banks
+- bench run time: 64 to 66 s for all runs of a level, against 40 s
+- the mutant survivors listed in `runs/sixteenth_pass.rst`, with the bench's reach for each in `runs/fifteenth_pass.rst`: the bench's residents all come from fully colliding sets, and the roams of `+test=relocate` reached stash slots 1 to 6 only
 - the wide spine channels against the 12 um limit, which the 2:1 outline forces with the present partition shapes; a WAY short enough for a narrow spine overflowed at placement (eleventh pass), so closing it needs the spine beside the LRN filled with the top's own logic or a change to the outline, utilization or macro row targets
 - the ECO revision
 
@@ -82,6 +82,6 @@ Kept in the tree, outside the build:
 
 `make ci` runs the checks of continuous integration (CI runs `.ci/run`, which calls it). `make LEVEL=cbt_way final` builds one level to GDS under `build/`, `make LEVEL=cbt_way abstract` writes a partition's views for the top (`ABSTRACT_SOURCE=4_cts` takes them from the clock-tree database), and `make signoff` builds every level, writes the partitions' views and runs the sign-off and the project's own scripts (`scripts/signoff.sh`). `make signoff` has not been timed as one run.
 
-The present databases come from `make LEVEL=cbt_lrn final abstract` (fourteenth pass), `make LEVEL=cbt_way ABSTRACT_SOURCE=4_cts abstract` and `make LEVEL=cbt final` (fourteenth pass), and `make LEVEL=cbt_way final` (fifteenth pass), which the top's GDS step then merged. `make signoff` writes the WAY's views from its final database instead, and so would build the top again on the routed WAY's views; that has not been run.
+The present databases come from `make LEVEL=cbt_way final` (fifteenth pass) and, in the sixteenth pass, `make LEVEL=cbt_way abstract`, `make LEVEL=cbt_lrn final`, `make LEVEL=cbt_lrn ABSTRACT_SOURCE=4_cts abstract`, `make LEVEL=cbt route eco final` and then `make LEVEL=cbt_lrn abstract`, whose routed views the sign-off and flat timing read. `make signoff` writes the LRN's views from its final database before the top, and so would build the top again on them; that has not been run.
 
-In the fifteenth pass: the WAY's route stage 8,106 s at 6 threads (global route 262 s, repair 179 s, detailed route 7,652 s), its final stage with the GDS about 2 minutes, and its `signoff run` 1,844 s at 6 threads; the top's GDS about a minute and its `signoff run` 5,069 s at 8 threads beside the WAY's; the flat timing about 3 minutes a corner (loading 135 s), `scripts/scan_shift.sh` 74 s to build for the WAY, `scripts/ir_grid.sh` 564 s. A CI dry run of `.ci/run` in a clean clone with an empty HOME took 21 minutes at f9055b6 (beside the WAY's detailed route) and about 25 minutes at 540b9d6 (beside a `signoff run`), both at 4 threads, and passed 12 of 12 steps. In the fourteenth pass, on an empty build folder: synthesis of each level under a minute; the WAY's floorplan to clock tree about 15 minutes at 8 threads; the LRN's floorplan to tree about 12 minutes at 6 threads, its route stage 4,846 s, and its `signoff run` 2,694 s at 4 threads; the top's floorplan to tree about 24 minutes at 8 threads, its route stage 3,366 s, its ECO round 2,871 s and its final stage about 2 minutes. Earlier passes' run times are in their records under `runs/`.
+In the sixteenth pass: the LRN's synthesis 22 s, its floorplan to clock tree about 15 minutes and its route stage 12,021 s at 10 threads (detailed route 11,816 s, stopped at its 30-round limit), and its `signoff run` about 52 minutes at 3 threads; the top's floorplan to tree about 20 minutes, its route stage 3,559 s, its ECO round 3,926 s and its final stage with the GDS about 5 minutes at 8 threads, and its `signoff run` about 84 minutes at 8 threads; the WAY's `signoff run` about 44 minutes at 3 threads; the flat timing about 2.5 minutes a corner, `scripts/ir_grid.sh` 702 s. A CI dry run of `.ci/run` in a clean clone with an empty HOME at 4 threads passed 12 of 12 steps at 3582ed2 in 1,844 s, beside the top's `signoff run`, against the 20 minutes that CI aims at. In the fifteenth pass, the WAY's route stage took 8,106 s at 6 threads and its final stage with the GDS about 2 minutes. Earlier passes' run times are in their records under `runs/`.
