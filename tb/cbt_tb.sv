@@ -3750,16 +3750,17 @@ module cbt_tb;
   // at the end.
   int room_step_of[logic [12:0]];   // way and index of a bad candidate -> its step
 
-  // The four candidates of key get another key's entry (other_base + 16 step + way) with two data
-  // bits flipped and the clean check bits, written to both copies. Their UNCORRECTABLE words are
-  // expected, and each candidate is known as the step's.
+  // The four candidates of key get the entry of one other key (other_base) with two data bits
+  // flipped and the clean check bits, written to both copies. Every candidate of a test holds the
+  // same words, so the data registers are written once and each step takes four commands. Their
+  // UNCORRECTABLE words are expected, and each candidate is known as the step's.
   task automatic room_plant(input int step, input logic [43:0] key, input logic [31:0] other_base);
     logic [43:0] other;
     logic [119:0] data;
     note_t expected;
+    other = {12'h9E1, other_base};
+    data = entry(other, mac_of(other), tag_of(12'h9E1), 10'h3A5, 2'd3);
     for (int way = 0; way < WAYS; way++) begin
-      other = {12'h9E1, other_base + 32'(16 * step + way)};
-      data = entry(other, mac_of(other), tag_of(12'h9E1), 10'(way), 2'd3);
       raw_write(2'(way), 11'(cbt_index(2'(way), key)), data ^ (120'd3 << 60), secded_check(data), 2'b11);
       expected = '{default: 0};
       expected.way = 2'(way);
@@ -3794,18 +3795,25 @@ module cbt_tb;
     wait_cycles(32);
   endtask
 
-  // wait until both counters reach their targets, which must not be passed
+  // wait until both counters reach their targets, which must not be passed; learned and errors
+  // return the values read last, from which the next step counts
   task automatic room_wait_counts(input string what, input logic [31:0] learned_target,
-                                  input logic [31:0] errors_target);
-    logic [31:0] learned;
-    logic [31:0] errors;
+                                  input logic [31:0] errors_target, output logic [31:0] learned,
+                                  output logic [31:0] errors);
     longint start;
     start = cycle;
+    // K's probe counts its UNCORRECTABLE words before its learn counts, so the learn counter is
+    // read only once the error counter has moved
     do begin
+      wait_cycles(32);
+      reg_read(REG_CNT_UNCORRECTABLE, errors);
+    end while (errors != errors_target && cycle < start + 5_000);
+    reg_read(REG_CNT_LEARNED, learned);
+    while ((learned != learned_target || errors != errors_target) && cycle < start + 5_000) begin
       wait_cycles(32);
       reg_read(REG_CNT_LEARNED, learned);
       reg_read(REG_CNT_UNCORRECTABLE, errors);
-    end while ((learned != learned_target || errors != errors_target) && cycle < start + 5_000);
+    end
     if (learned != learned_target || errors != errors_target) begin
       fail($sformatf("%s: CNT_LEARNED %0d and CNT_UNCORRECTABLE %0d, expected %0d and %0d", what, learned,
                      errors, learned_target, errors_target));
@@ -3909,10 +3917,9 @@ module cbt_tb;
     end
   endtask
 
-  // K's candidates are planted and the counters read before its step
-  task automatic room_step_start(input int step, input logic [43:0] key, output logic [31:0] learned,
-                                 output logic [31:0] errors);
-    room_plant(step, key, 32'hD0C2_0000);
+  // the counters before the first step; each step then counts from the values that its
+  // predecessor's room_wait_counts read, since neither counter moves between the steps
+  task automatic room_counts(output logic [31:0] learned, output logic [31:0] errors);
     reg_read(REG_CNT_LEARNED, learned);
     reg_read(REG_CNT_UNCORRECTABLE, errors);
   endtask
@@ -3938,14 +3945,15 @@ module cbt_tb;
     room_new_keys(11, 1002, keys);
     first_note = notes.size();
     room_fill(62, 2000);
+    room_counts(learned, errors);
     foreach (keys[step]) begin
-      room_step_start(step, keys[step], learned, errors);
+      room_plant(step, keys[step], 32'hD0C2_0000);
       notes_before = notes.size();
       room_send(keys[step], 10'h200 + 10'(step), taken_at);
       // the port takes words at edges n and n + 1 after the frame's edge
       nt_pulse_from = taken_at + 2 + step - 1;
       nt_pulse_to = taken_at + 2 + step + 1;
-      room_wait_counts($sformatf("n = %0d", 2 + step), learned + 1, errors + 4);
+      room_wait_counts($sformatf("n = %0d", 2 + step), learned + 1, errors + 4, learned, errors);
       if (notes.size() != notes_before + 2) begin
         fail($sformatf("bench error: n = %0d: the port took %0d words, expected 2", 2 + step, notes.size() - notes_before));
       end
@@ -3968,9 +3976,10 @@ module cbt_tb;
     room_new_keys(12, 4000, firsts);
     first_note = notes.size();
     room_fill(58, 5000);
+    room_counts(learned, errors);
     foreach (keys[step]) begin
       t = 28 + step;
-      room_step_start(step, keys[step], learned, errors);
+      room_plant(step, keys[step], 32'hD0C2_0000);
       room_send(firsts[step], 10'h280 + 10'(step), taken_at);
       // K's frame is offered at the edge before edge t
       do begin
@@ -3981,7 +3990,7 @@ module cbt_tb;
       if (last_take_cycle != taken_at + t) begin
         fail($sformatf("bench error: K's frame taken at edge %0d, planned %0d", last_take_cycle - taken_at, t));
       end
-      room_wait_counts($sformatf("t = %0d", t), learned + 2, errors + 4);
+      room_wait_counts($sformatf("t = %0d", t), learned + 2, errors + 4, learned, errors);
       room_take(6);
     end
     room_judge("t", 28, keys, first_note, 4);
