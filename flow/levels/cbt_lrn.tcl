@@ -16,7 +16,13 @@ set macro_columns {
   {u_event_fifo.g_file\\\[1\\\]}  west
   {u_notify_fifo}               west
 }
-set macro_north_offset 10.8      ;# rows for the snoop port registers above the macros
+# The band above the map macros holds the snoop port registers, their hold buffers and the wires
+# from the 600 ports of the north edge. With an offset of 10.8 um the stack left an 11.0 um band,
+# filled to about 75%: global routing overflowed by 441 over the west map macro, and the detailed
+# router stopped there with 327 violations and shorts. 12.96 (a 13.2 um band) overflowed by 794;
+# 14.04 snaps the stack down to a 15.4 um band, which routed globally with no overflow, and ends
+# the west column on the core's south edge.
+set macro_north_offset 14.04
 set macro_spacing 1.08
 set macro_halo 1.0
 set hold_buffer_room 3.0         ;# keep-out strip beside each macro pin edge, sized for the register files
@@ -44,7 +50,10 @@ set scan_port_gates 1          ;# scan ports held constant in the functional mod
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M5
-# Clock nets route on M4 and M5, where the tree was built for (set_wire_rc -clock -layer M5).
+# Clock nets are given M4 and M5 (set_routing_layers -clock), for which the tree was built
+# (set_wire_rc -clock -layer M5). The global router still guides most of their length on M2
+# and M3: 70% of the LRN's 11.6 mm of routed clock wire lay there in the seventeenth pass, and
+# its west map macro's clock wire ran 85 um on M3 alone (88.8 ps at FF).
 # Routed from M2, the LRN's root net reached the snoop register's gate buffer in 139.9 ps at FF
 # (seventh pass, clkbuf_gate_2), 73 ps after the registers' mean, and 2,081 endpoints missed hold.
 set min_clock_routing_layer M4

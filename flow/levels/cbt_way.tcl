@@ -41,7 +41,10 @@ set scan_port_gates 1          ;# scan ports held constant in the functional mod
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M5
-# Clock nets route on M4 and M5, where the tree was built for (set_wire_rc -clock -layer M5).
+# Clock nets are given M4 and M5 (set_routing_layers -clock), for which the tree was built
+# (set_wire_rc -clock -layer M5). The global router still guides most of their length on M2
+# and M3: 70% of the LRN's 11.6 mm of routed clock wire lay there in the seventeenth pass, and
+# its west map macro's clock wire ran 85 um on M3 alone (88.8 ps at FF).
 # Routed from M2, the LRN's root net reached the snoop register's gate buffer in 139.9 ps at FF
 # (seventh pass, clkbuf_gate_2), 73 ps after the registers' mean, and 2,081 endpoints missed hold.
 set min_clock_routing_layer M4
