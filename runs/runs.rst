@@ -726,3 +726,75 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - not read
      - not applicable
      - not measured
+   * - seventeenth pass (3e1b782 RTL), LRN trial with a 13.2 um snoop band (macro_north_offset 12.96), global route
+     - ``cbt_lrn``
+     - global route
+     - -145.3
+     - -2.91
+     - -58.8
+     - 794
+     - not run
+     - not measured
+   * - seventeenth pass (3e1b782 RTL), LRN with a 15.4 um snoop band (macro_north_offset 14.04), route stage's global route
+     - ``cbt_lrn``
+     - global route
+     - -35.1
+     - -1.15
+     - -24.1
+     - 0
+     - 0 router violations after the detailed route
+     - not measured
+   * - seventeenth pass (3e1b782 RTL), LRN final database from the route stage (signoff run)
+     - ``cbt_lrn``
+     - final
+     - -28.2
+     - -0.62 (signoff)
+     - -45.2 (FF)
+     - not read
+     - 0 router violations; lvs and drc pass
+     - 3,923.9
+   * - seventeenth pass (3e1b782 RTL), LRN second ECO round on the route stage (stopped)
+     - ``cbt_lrn``
+     - ECO
+     - +2.3 (estimate)
+     - 0.0
+     - +6.0 (estimate)
+     - 57
+     - 125 router violations after 11 rounds, stopped
+     - not measured
+   * - seventeenth pass (3e1b782 RTL), top on the routed WAY's and LRN's views, route stage's global route
+     - ``cbt``
+     - global route
+     - -348.5
+     - -18.58
+     - -53.4
+     - 66
+     - 0 router violations after the detailed route
+     - not measured
+   * - seventeenth pass (3e1b782 RTL), top final database from the ECO round
+     - ``cbt``
+     - final
+     - -218.2
+     - -21.31
+     - -34.9
+     - not read
+     - 0 router violations after the ECO
+     - not measured
+   * - seventeenth pass, top signoff run
+     - ``cbt``
+     - final
+     - -234.8
+     - -26.18 (signoff)
+     - -21.0 (SS), -34.9 (FF)
+     - not read
+     - 0 router violations after the ECO; no LVS short
+     - not measured
+   * - seventeenth pass, flat timing over all levels (WAY fifteenth, LRN and top seventeenth pass databases)
+     - all
+     - final
+     - -246.0
+     - -53.44
+     - -28.4 (SS), -46.2 (FF)
+     - not read
+     - not applicable
+     - not measured
