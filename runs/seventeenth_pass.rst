@@ -225,8 +225,8 @@ Open, each on the pending list:
 Mutants 26 of 30 and 18 of 20, with the six survivors of the fifteenth and sixteenth passes.
 Its bench runs took 74 s in the first run and 63 s in the second (``notify_room`` 6.0 s).
 
-Top (``signoff run signoff/cbt.toml -j 11 --record``): its clocks, ir, routing and drc checks
-had not ended when this record was written; the checks that had ended:
+Top (``signoff run signoff/cbt.toml -j 11 --record``): its routing and drc checks had not ended
+when this record was written, 98 minutes into the run; the checks that had ended:
 
 - lvs: no short, with the partitions traced to their pins; the check failed only because the
   pending list still held the sixteenth pass's row for the VDD to VSS short ("nothing fails under
@@ -238,6 +238,16 @@ had not ended when this record was written; the checks that had ended:
   ``u_hub.u_regs.read_value_q[19]``).
 - electrical: 264 pins over the slew limit at SS (159 at TT, 140 at FF), the worst at the scan
   output port buffers' inputs (``scan_out_buffer_10/A`` 1.062 ns).
+- clocks: port register skew 91.4 ps against 41.65 at SS on 184 of 1,296 port registers
+  (``lk_rsp_src_tag[11]`` at 591.7 ps, mean 500.3 ps; 50.9 ps in the sixteenth pass), 83.4 ps at
+  TT and 76.8 ps at FF on 103; clock slew 61.0 ps at TT on 3 clock pins.
+- ir: VDD 5.83% at the LRN's supply node, as in the sixteenth pass (the 'tool:' row, tried again),
+  and VSS 16.09% at ``hold16763`` (86.21, 135.0) um, a hold buffer in the channel between
+  ``u_way0`` and ``u_way1``, the place where ``scripts/ir_grid.sh`` also finds its worst VSS drop
+  (below). The VSS figure is no longer the partition node's; the channel's rail was not looked
+  into in this pass.
+- passed: design, structure, equiv, rtl, bench, crossings, coverage, gatesim, mutants, placement,
+  parasitics, corners, grid, power, macros, exceptions, constrained and sdc.
 - Mutants 27 of 30 and 18 of 20. Survivors: one bit of the removed way's select in the resident
   candidate compare stuck at 1; a term of ``u_way0``'s aging count in flight stuck at 0; the
   ``S_RESP_EVAL`` match stuck at 1 for ``cpu_rdata``; an inverted valid-bit select in a WAY's flag
