@@ -225,8 +225,8 @@ Open, each on the pending list:
 Mutants 26 of 30 and 18 of 20, with the six survivors of the fifteenth and sixteenth passes.
 Its bench runs took 74 s in the first run and 63 s in the second (``notify_room`` 6.0 s).
 
-Top (``signoff run signoff/cbt.toml -j 11 --record``): its routing and drc checks had not ended
-when this record was written, 98 minutes into the run; the checks that had ended:
+Top (``signoff run signoff/cbt.toml -j 11 --record``): its routing check had not ended when this
+record was written, 100 minutes into the run; the checks that had ended:
 
 - lvs: no short, with the partitions traced to their pins; the check failed only because the
   pending list still held the sixteenth pass's row for the VDD to VSS short ("nothing fails under
@@ -246,6 +246,9 @@ when this record was written, 98 minutes into the run; the checks that had ended
   ``u_way0`` and ``u_way1``, the place where ``scripts/ir_grid.sh`` also finds its worst VSS drop
   (below). The VSS figure is no longer the partition node's; the channel's rail was not looked
   into in this pass.
+- drc: 2 markers of M4.AUX.3 and 2 of M4.W.5 inside ``u_way1`` at the WAY's router violations
+  (116.0, 95.0 um), none in ``u_lrn`` (6 of M4.AUX.3 and 6 of M4.S.1 there in the sixteenth pass);
+  the deck ran on 331 of the die's 1,653 windows.
 - passed: design, structure, equiv, rtl, bench, crossings, coverage, gatesim, mutants, placement,
   parasitics, corners, grid, power, macros, exceptions, constrained and sdc.
 - Mutants 27 of 30 and 18 of 20. Survivors: one bit of the removed way's select in the resident
