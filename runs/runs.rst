@@ -787,7 +787,7 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - -26.18 (signoff)
      - -21.0 (SS), -34.9 (FF)
      - not read
-     - 0 router violations after the ECO; no LVS short
+     - 0 router violations; no LVS short; 4 drc markers inside u_way1
      - not measured
    * - seventeenth pass, flat timing over all levels (WAY fifteenth, LRN and top seventeenth pass databases)
      - all

@@ -225,8 +225,9 @@ Open, each on the pending list:
 Mutants 26 of 30 and 18 of 20, with the six survivors of the fifteenth and sixteenth passes.
 Its bench runs took 74 s in the first run and 63 s in the second (``notify_room`` 6.0 s).
 
-Top (``signoff run signoff/cbt.toml -j 11 --record``): its routing check had not ended when this
-record was written, 100 minutes into the run; the checks that had ended:
+Top (``signoff run signoff/cbt.toml -j 11 --record``, 6,174 s): SIGNOFF FAIL, 22 checks passed,
+among them routing (0 violations); failed lvs, only for its stale pending row; open ir, drc, slack,
+clocks, electrical and levels (the partitions' runs say OPEN):
 
 - lvs: no short, with the partitions traced to their pins; the check failed only because the
   pending list still held the sixteenth pass's row for the VDD to VSS short ("nothing fails under

@@ -1,19 +1,19 @@
 name,figure,value
 cbt,bench_learn_interval_cycles,61
 cbt,bench_lookup_latency_cycles,8
-cbt,cell_area_um2,3672.83
+cbt,cell_area_um2,3677.05
 cbt,core_area_um2,153957
 cbt,die_area_um2,157576
 cbt,excepted_endpoints,332
 cbt,exceptions,22
-cbt,hold_slack_ns,-0.007918
+cbt,hold_slack_ns,-0.034915
 cbt,max_delays_ns,0.833
 cbt,period_ns,0.833
-cbt,power_mw,226.484
-cbt,setup_slack_ns,-0.212592
+cbt,power_mw,227.874
+cbt,setup_slack_ns,-0.234772
 cbt,synth_cells,9359
 cbt,timed_endpoints,20210
-cbt,wire_length_um,974469
+cbt,wire_length_um,997902
 cbt_lrn,bench_learn_interval_cycles,61
 cbt_lrn,bench_lookup_latency_cycles,8
 cbt_lrn,cell_area_um2,3923.87

@@ -31,7 +31,7 @@ Timing is at SS (0.63 V, 100 C) unless a corner is named.
 | Channels | at most 12 um | seventeenth pass: 8.66 to 10.80 um between the WAYs, the LRN and the hub and at the die edges; 51.80 um (east) and 51.90 um (west) between the LRN's sides and the stage strips, which fail | `scripts/measure.py channels` on the top's final database |
 | Clock skew and insertion, all registers | 100 ps, 595 ps | seventeenth pass: the 26,048 registers on `clk` over all levels at 411.2 to 591.9 ps at SS from the clock port (mean 480.2 ps), so the insertion passes and the skew of 180.8 ps fails, from the LRN's earliest registers to the top's register read-back. The 87 registers on `apb_pclk` at 196.4 to 198.7 ps pass. SRAM clock pins (430.2 to 570.4 ps) and clock gates are listed apart | `scripts/flat_timing.sh --clock` |
 | Static IR drop | 3% per rail, shared between the levels: 2% at the top, 1% in each partition | `cbt_way` passes (fifteenth-pass layout); `cbt_lrn` VDD 1.039% at its notification FIFO's register file (seventeenth pass; the first router cleanup's straps are not in its route-stage database); top: `signoff`'s ir reads VDD 5.83% at the LRN's supply node, with each partition's whole power taken at one node, and VSS 16.09% at a hold buffer in the channel between `u_way0` and `u_way1` (seventeenth pass); `scripts/ir_grid.sh`, which spreads it over the partitions' pins, reads VDD 0.999% and VSS 3.235% at `hold13996`, a hold buffer in the channel between `u_way0` and `u_way1`, which fails (seventeenth pass) | `signoff run` ir; `scripts/ir_grid.sh` at the top |
-| DRC and LVS | no class of error beyond a stock block's | `cbt_way` (fifteenth pass): 7 router violations and 1 LVS short (VSS to a signal net) at copy B's second macro's south-east corner, and 2 drc markers (M4.AUX.3) on that short; `cbt_lrn` (seventeenth pass): routing, lvs and drc pass, with 0 router violations; top (seventeenth pass): 0 router violations after the ECO round's detailed route; lvs finds no short, with the partitions traced to their pins; drc finds only 2 markers of M4.AUX.3 and 2 of M4.W.5 inside `u_way1` at the WAY's router violations; its routing check had not ended when this was written | `signoff run` of each level |
+| DRC and LVS | no class of error beyond a stock block's | `cbt_way` (fifteenth pass): 7 router violations and 1 LVS short (VSS to a signal net) at copy B's second macro's south-east corner, and 2 drc markers (M4.AUX.3) on that short; `cbt_lrn` (seventeenth pass): routing, lvs and drc pass, with 0 router violations; top (seventeenth pass): 0 router violations after the ECO round's detailed route; lvs finds no short, with the partitions traced to their pins; routing passes; drc finds only 2 markers of M4.AUX.3 and 2 of M4.W.5 inside `u_way1` at the WAY's router violations | `signoff run` of each level |
 | Scan shift | every chain | every chain shifts on the final netlists: the WAY's three (1,435 to 1,436 flops; fifteenth pass), the LRN's two (2,761 and 2,762; seventeenth pass) and the top's sixteen over all levels (seventeenth pass) | `scripts/scan_shift.sh` |
 | SLVT share | at most 25% | 6.2% over all levels (9,493 of 153,651 cells, the WAY counted four times); `cbt_way` 6.4%, `cbt_lrn` 3.8%, the top's own 8.1% (seventeenth pass, on each final database) | `scripts/measure.py slvt` |
 | Mutants | 85% of 30, 70% of 20 in control | seventeenth pass, in each level's `signoff run`: `cbt_way` 30 of 30 and 19 of 20; `cbt_lrn` 26 of 30 and 18 of 20; `cbt` 27 of 30 and 18 of 20; the survivors are listed in `runs/seventeenth_pass.rst` | `signoff run` mutants |
@@ -53,7 +53,7 @@ Open (`signoff/pending` has each with its figure):
 
 - WAY (its route stage's database, fifteenth pass): setup -245.9 ps at SS and hold -25.2 ps at FF; 7 router violations at copy B's second macro's south-east corner, where copy B's read data pass the macro, with 1 LVS short and 2 drc markers (M4.AUX.3) among them; 707 pins over the slew limit (hold and placement buffers on long wires between the macro row's channels) and clock slew 106.2 ps at TT on 158 pins behind the flag banks' clock gates. No ECO round or router cleanup has run on this route stage (a stopped cleanup trial is recorded in `runs/fifteenth_pass.rst`). The WAY loses its timing at routing on the wires between the macro row's pin channels; a floorplan whose logic reaches its macro pins without crossing the row is the next step
 - LRN (its route stage's database, seventeenth pass): hold -45.2 ps at FF on 1,155 endpoints (-23.6 ps on 315 in the fourteenth pass), -32.5 ps at TT and -28.6 ps at SS, where the routed clock wires reach the west map macro, the extractor's scan links and the hub's port registers later than the tree stage's estimate: the level gives clock nets M4 and M5, but the global router guides most of their length on M2 and M3, and the map macro's clock wire runs 85 um on M3 from the buffer that the tree stage puts at the macro's south edge. Setup -28.2 ps at SS and output setup -7.6 ps on `nt_data[60]`; port register skew 45.0 ps; clock slew 62.7 ps at TT on 7 pins; VDD drop 1.039% against its 1%. The second ECO round, which repairs hold, routed afresh to 125 violations after eleven router rounds and was stopped (`runs/seventeenth_pass.rst`); the register-file straps come with the router cleanups, which have not run on the present RTL
-- top (seventeenth pass, built on the routed views of both partitions): setup -234.8 ps at SS on the pass-through inputs, whose hold buffers from the tree stage and the ECO round are BUFx2 cells driving long wires (the ECO sizes long-wire drivers before its hold repair); output setup -58.5 ps on `pt_out_data[202]`; hold -21.0 ps at SS, -25.8 ps at TT and -34.9 ps at FF; 264 pins over the slew limit (the scan output port buffers' inputs up to 1.06 ns); port register skew 91.4 ps at SS; clock slew 61.0 ps at TT on 3 pins; drc markers inside `u_way1` at the WAY's router violations; the routing check of its seventeenth-pass `signoff run` had not ended when this was written (`runs/seventeenth_pass.rst`); and the levels check, since both partitions' own runs say OPEN
+- top (seventeenth pass, built on the routed views of both partitions): setup -234.8 ps at SS on the pass-through inputs, whose hold buffers from the tree stage and the ECO round are BUFx2 cells driving long wires (the ECO sizes long-wire drivers before its hold repair); output setup -58.5 ps on `pt_out_data[202]`; hold -21.0 ps at SS, -25.8 ps at TT and -34.9 ps at FF; 264 pins over the slew limit (the scan output port buffers' inputs up to 1.06 ns); port register skew 91.4 ps at SS; clock slew 61.0 ps at TT on 3 pins; drc markers inside `u_way1` at the WAY's router violations; its `signoff run` says FAIL only for lvs, whose stale pending row (the sixteenth pass's short) it read at its start and which is now removed; and the levels check, since both partitions' own runs say OPEN
 - ir at the top: `signoff`'s ir takes each partition's whole power at one node of its supply pin, so `scripts/ir_grid.sh` stands in; it reads VSS 3.235% against 2% at a hold buffer in the channel between `u_way0` and `u_way1`, where `signoff`'s ir also reads its worst VSS drop (16.09%), which fails; that channel's rail was not looked into
 - flat timing and the clock skew over all levels fail (rows above): the WAYs' own paths and the pass-through inputs miss setup, the LRN's and the top's registers and the crossings between them miss hold, and the tree over all levels spreads 180.8 ps, from the LRN's earliest registers to the top's register read-back
 - bench run time: 63 to 81 s for all runs of a level in this pass's `signoff run`s beside the layout runs, against 40 s; the two notification-room cases add about 3 s to the fifteenth pass's 56 to 58 s in equal conditions
@@ -84,4 +84,4 @@ Kept in the tree, outside the build:
 
 The present databases come from `make LEVEL=cbt_way final` (fifteenth pass) and `make LEVEL=cbt_way abstract` (sixteenth pass), and in the seventeenth pass `make LEVEL=cbt_lrn route final abstract`, on a floorplan-to-tree database from the same make rules at 4 threads, and `make LEVEL=cbt final` on the views of both, so that the make rules of every level now rebuild nothing.
 
-In the seventeenth pass: the LRN's floorplan to clock tree about 12 minutes at 4 threads, its route stage 1,095 s at 12 threads and its `signoff run` about 57 minutes at 3 threads; the top's floorplan to tree about 20 minutes at 8 threads, its route stage 3,096 s, its ECO round 2,895 s and its final stage with the GDS about 3 minutes at 12 threads, and its `signoff run` over 80 minutes at 11 threads; the WAY's `signoff run` about 58 minutes at 3 threads; the flat timing about 4 minutes a corner, `scripts/ir_grid.sh` 898 s. A CI dry run of `.ci/run` in a clean clone with an empty HOME at 4 threads passed 12 of 12 steps at c4b92f9 in 1,880 s, beside the top's `signoff run`, against the 20 minutes that CI aims at. In the fifteenth pass, the WAY's route stage took 8,106 s at 6 threads and its final stage with the GDS about 2 minutes. Earlier passes' run times are in their records under `runs/`.
+In the seventeenth pass: the LRN's floorplan to clock tree about 12 minutes at 4 threads, its route stage 1,095 s at 12 threads and its `signoff run` about 57 minutes at 3 threads; the top's floorplan to tree about 20 minutes at 8 threads, its route stage 3,096 s, its ECO round 2,895 s and its final stage with the GDS about 3 minutes at 12 threads, and its `signoff run` 6,174 s at 11 threads; the WAY's `signoff run` about 58 minutes at 3 threads; the flat timing about 4 minutes a corner, `scripts/ir_grid.sh` 898 s. A CI dry run of `.ci/run` in a clean clone with an empty HOME at 4 threads passed 12 of 12 steps at c4b92f9 in 1,880 s, beside the top's `signoff run`, against the 20 minutes that CI aims at. In the fifteenth pass, the WAY's route stage took 8,106 s at 6 threads and its final stage with the GDS about 2 minutes. Earlier passes' run times are in their records under `runs/`.
