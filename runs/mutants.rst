@@ -246,3 +246,34 @@ The three survivors over all modules are those listed for the top above (``cbt_l
      - 256,834
 
 The runs simulate 4.3% more core cycles, most of them the 256 learns and the extra sweep of ``+test=aging`` (55,207 cycles instead of 46,145). Beside the physical flow the ten runs took 36.2 s at 562287e, against 31.2 s at e8f40a8 under a similar load, and 53 s in the final run at 232e397, while the machine was busier still. That run caught 27 of 30 and 18 of 20 in 1,744 s.
+
+CPU INSERT age
+--------------
+
+A one-line fault in the sequencer inverts the condition that gives a CPU INSERT its age of 3 (``cbt_lrn_seq.sv`` line 687, ``if (!(cpu_op_q == CPU_INSERT))``), so an INSERT keeps the age field of the data registers and a DELETE gets age 3 instead. Every run of the bench at b80f42b passed with it. The bench's INSERT wrote the age field as 3, the age that an INSERT gives its entry, so the two could not be told apart, and no run read an inserted entry's age.
+
+An INSERT does not use the age field (interface, section "Table commands") and starts its entry at age 3 (specification, section "Aging"). The bench's INSERT now writes the field as 0, and ``+test=cpu`` reads the entry back after three INSERTs: a new key, in all four of its candidate places (exactly one copy); the same key again, in the way that holds it, which the INSERT updates in place; and a stash resident, in its slot. Each must hold age 3 with the tag and access point given. The DELETE half of the fault is not seen at the top's ports: it changes only the age bits that travel with a DELETE on the update bus between the partitions, and a WAY reads ``up_data`` for WRITE and RAW_WRITE only (specification, section "Commands"); this was read in the sequencer and the specification, not run.
+
+Runs of ``+test=cpu`` on a Verilator build of the bench made outside ``signoff`` from the sources that ``designs/cbt.json`` lists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - RTL
+     - Result
+     - Core cycles
+   * - b80f42b
+     - with the fault
+     - passes
+     - 16,476
+   * - present
+     - with the fault
+     - fails with 3 mismatches: the new key's entry and the held key's entry in way 0 and the resident in stash slot 1 hold age 0
+     - 18,997
+   * - present
+     - as committed
+     - passes, and so do the other eleven runs
+     - 18,997
+
+The reads add 2,521 core cycles to ``+test=cpu``, 0.7% of the twelve runs' 359,948.

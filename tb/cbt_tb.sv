@@ -1075,7 +1075,9 @@ module cbt_tb;
     b.alt_tag = tag;
     b.alt_ap = ap;
     bindings[key] = b;
-    set_data(entry(key, 48'($urandom()), tag, ap, 2'd3));
+    // INSERT does not use the data's age field and starts its entry at age 3 (interface,
+    // section "Table commands"; specification, section "Aging"), so the field is given as 0.
+    set_data(entry(key, 48'($urandom()), tag, ap, 2'd0));
     tbl_command(CPU_INSERT, 2'd0, 11'd0, 2'd0, result);
     status = result.status;
     if (status == CPU_OK) begin
@@ -1084,6 +1086,34 @@ module cbt_tb;
       b = bindings[key];
       b.alt_valid = 1'b0;
       bindings[key] = b;
+    end
+  endtask
+
+  // the key's one copy in the ways holds the model's tag and access point and the age 3 of an
+  // INSERT; with only_way at 0 or above, only that way is read
+  task automatic expect_inserted(input logic [43:0] key, input string what, input int only_way, output int held_way);
+    result_t result;
+    int copies;
+    copies = 0;
+    held_way = -1;
+    for (int way = 0; way < WAYS; way++) begin
+      if (only_way >= 0 && way != only_way) begin
+        continue;
+      end
+      cpu_read(2'(way), 11'(cbt_index(2'(way), key)), result);
+      if (result.valid && result.data[43:0] == key) begin
+        copies++;
+        held_way = way;
+        if (result.data[119:118] != 2'd3 || result.data[107:92] != bindings[key].tag
+            || result.data[117:108] != bindings[key].ap) begin
+          fail($sformatf("%s: way %0d holds key %h with age %0d tag %h ap %h, expected age 3 tag %h ap %h", what,
+                         way, key, result.data[119:118], result.data[107:92], result.data[117:108],
+                         bindings[key].tag, bindings[key].ap));
+        end
+      end
+    end
+    if (copies != 1) begin
+      fail($sformatf("%s: key %h found in %0d of the ways read", what, key, copies));
     end
   endtask
 
@@ -3439,6 +3469,7 @@ module cbt_tb;
     int marker;
     int slots;
     int resident_slot;
+    int held_way;
 
     watchdog_cycles = 150_000;
     reg_expect(REG_CTRL, 32'h1);
@@ -3502,11 +3533,13 @@ module cbt_tb;
     if (status != CPU_OK) begin
       fail($sformatf("INSERT of a new key returns status %0d", status));
     end
+    expect_inserted(key, "INSERT of a new key", -1, held_way);
     lookup_once(key, key);
     cpu_insert(key, 16'h1357, 10'h136, status);
     if (status != CPU_OK) begin
       fail($sformatf("INSERT of a held key returns status %0d", status));
     end
+    expect_inserted(key, "INSERT of a held key in place", held_way, held_way);
     lookup_once(key, key);
     cpu_delete(key, status);
     lookup_once(key, key);
@@ -3593,9 +3626,11 @@ module cbt_tb;
         fail($sformatf("INSERT of resident %h returns status %0d", key, status));
       end
       stash_read(resident_slot, result);
-      if (!result.valid || result.data[43:0] != key || result.data[107:92] != 16'h2DD2 || result.data[117:108] != 10'h2D2) begin
-        fail($sformatf("stash slot %0d after INSERT of its key holds valid %0d key %h tag %h ap %h", resident_slot,
-                       result.valid, result.data[43:0], result.data[107:92], result.data[117:108]));
+      if (!result.valid || result.data[43:0] != key || result.data[107:92] != 16'h2DD2 || result.data[117:108] != 10'h2D2
+          || result.data[119:118] != 2'd3) begin
+        fail($sformatf("stash slot %0d after INSERT of its key holds valid %0d key %h tag %h ap %h age %0d",
+                       resident_slot, result.valid, result.data[43:0], result.data[107:92], result.data[117:108],
+                       result.data[119:118]));
       end
       lookup_once(key, key);
     end
