@@ -277,3 +277,5 @@ Runs of ``+test=cpu`` on a Verilator build of the bench made outside ``signoff``
      - 18,997
 
 The reads add 2,521 core cycles to ``+test=cpu``, 0.7% of the twelve runs' 359,948.
+
+The mutant runs of a CI run of this bench (``.ci/run`` in a clean clone at 4 threads) caught 30 of 30 and 18 of 20 at ``cbt_way``, 26 of 30 and 18 of 20 at ``cbt_lrn`` and 27 of 30 and 18 of 20 at ``cbt``. At ``cbt_way`` a second control survivor stands beside ``readback_clear``: ``command_busy`` stuck at 0 in the sweep's flush condition (``cbt_way_command.sv`` line 632), a waiting command that no longer abandons the sweep's reads behind it; its proof reached its conflict limit, undecided. The bench of b80f42b misses it too: all twelve runs pass on the RTL with that change, on a Verilator build made outside ``signoff``. No test has been written for it yet.
