@@ -100,7 +100,7 @@ set_placement_padding -global -left 0 -right 0
 estimate_parasitics -placement
 
 # SRAMS AND GATES ON THE REGISTER TREE
-# Each SRAM gets a strong buffer of its own at the mouth of its pin channel. Clock gates are
+# Each SRAM gets a strong buffer of its own beside its clock pin. Clock gates are
 # grouped by place, a few to a buffer, because hundreds of them on the nets that feed the leaf
 # buffers made those nets so heavy that gated flops came 300 ps late. Every new buffer starts
 # on the net that feeds the nearest leaf buffer and is moved to another tree net below, once
@@ -176,7 +176,34 @@ foreach {iterm old_net} $sram_clocks {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation [$pin xCenter] [expr {[[[$iterm getInst] getBBox] yMin] - 2 * $dbu}]
+  # The buffer stands just outside the macro's pin edge, level with the clock pin, so that the
+  # wire from the tree runs to it as a net that feeds buffers only. The global router gives the
+  # clock layers (min_clock_routing_layer and up) only to such nets: a net that drives a
+  # register's or an SRAM's clock pin routes on the signal layers (GlobalRouter::isNonLeafClock
+  # in OpenROAD). From the macro's south edge, the LRN's west map macro's clock wire ran 85 um
+  # on M3 to its pin at the north end (seventeenth pass, 88.8 ps at FF, hold -45.2 ps at FF at
+  # its data inputs).
+  set macro_box [[$iterm getInst] getBBox]
+  set clearance [expr {round((2.0 + $macro_halo + ([info exists hold_buffer_room] ? $hold_buffer_room : 0)) * $dbu)}]
+  set edges [list \
+    [expr {[$pin xCenter] - [$macro_box xMin]}] [list [expr {[$macro_box xMin] - $clearance}] [$pin yCenter]] \
+    [expr {[$macro_box xMax] - [$pin xCenter]}] [list [expr {[$macro_box xMax] + $clearance}] [$pin yCenter]] \
+    [expr {[$pin yCenter] - [$macro_box yMin]}] [list [$pin xCenter] [expr {[$macro_box yMin] - $clearance}]] \
+    [expr {[$macro_box yMax] - [$pin yCenter]}] [list [$pin xCenter] [expr {[$macro_box yMax] + $clearance}]]]
+  set place [lindex $edges 1]
+  set nearest [lindex $edges 0]
+  foreach {gap point} $edges {
+    if {$gap < $nearest} {
+      set nearest $gap
+      set place $point
+    }
+  }
+  # A point off the core is brought back inside it; the legalizer then finds the nearest row.
+  set core [$block getCoreArea]
+  lassign $place x y
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$sram_buffer getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$sram_buffer getHeight]))}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "CTS [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on its own buffer from [$feed getName], [format %.1f [expr {double($distance) / $dbu}]] um from the leaf buffer"
   incr count
@@ -408,6 +435,13 @@ puts "CTS $released hold buffer strips released"
 # Port registers behind clock gates in the LRN arrive late, and their inputs need thousands of
 # hold buffers, more than the default share of a fifth of the instances.
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 40
+# Hold buffers that drive long wires are sized up, and the hold they lose repaired once more
+# (size_long_wires, flow/procs.tcl; only a level with long_wire_length has such wires).
+set long_wire_drivers [size_long_wires $block]
+if {$long_wire_drivers > 0} {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 40
+}
+puts "CTS $long_wire_drivers drivers of long wires sized up after the hold repair"
 if {[info exists sweep_channels] && $sweep_channels} {
   channel_sweep $block
 }

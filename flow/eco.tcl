@@ -43,56 +43,9 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $eco_max_u
   -skip_buffer_removal
 
 # LONG WIRES
-# No cell can stand over a partition, so a net that crosses one is driven from its end. The
-# repair buffers such a net where its driver stands and may pick a small cell: in the third
-# pass a BUFx2 drove each 240 um pass-through wire to its port buffer (1.0 ns slew, -206 ps).
-# A buffer or inverter driving a net that spans more than long_wire_length takes the strongest
-# cell of its kind, in its own threshold flavour. Clock tree buffers keep their size.
-set long_wire_drivers 0
-if {[info exists long_wire_length]} {
-  set long_wire [expr {round($long_wire_length * $dbu)}]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    set driver ""
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-      }
-      lappend xs $x
-      lappend ys $y
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      lassign [$bterm getFirstPinLocation] found x y
-      if {$found} {
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {$driver eq "" || [llength $xs] < 2} {
-      continue
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set master [[$driver getMaster] getName]
-    if {$span <= $long_wire || [string match clk* [$driver getName]]
-        || ![regexp {^(BUF|INV)x([0-9]+)[a-z]*_ASAP7_75t_([LRS]+)$} $master -> kind drive flavour]} {
-      continue
-    }
-    set strongest [dict get {BUF 16 INV 13} $kind]
-    if {$drive < $strongest} {
-      replace_cell [$driver getName] [dict get {BUF BUFx16f INV INVx13} $kind]_ASAP7_75t_$flavour
-      incr long_wire_drivers
-    }
-  }
-}
+# Drivers of nets longer than long_wire_length are sized up before the hold repair and again
+# after it (size_long_wires, flow/procs.tcl).
+set long_wire_drivers [size_long_wires $block]
 puts "ECO $long_wire_drivers drivers of long wires sized up"
 
 # The full reroute after the repair moves wires that the repair timed. In the third pass the LRN
@@ -100,6 +53,16 @@ puts "ECO $long_wire_drivers drivers of long wires sized up"
 # a level may give the ECO a wider margin than the tree stage.
 set eco_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 repair_timing -hold -hold_margin $eco_hold -max_utilization $eco_max_utilization -max_buffer_percent 40
+# The hold repair's own buffers on long wires, and the halves of the nets it split, are sized up
+# too, and the hold they then lose is repaired once more. In the seventeenth pass two BUFx2 hold
+# buffers, one from the tree stage and one from this repair, drove 216.5 and 153.7 ps at SS into
+# a pass-through register 170 um from the west edge (setup -234.8 ps at sign-off).
+set long_wire_drivers [size_long_wires $block]
+puts "ECO $long_wire_drivers drivers of long wires sized up after the hold repair"
+if {$long_wire_drivers > 0} {
+  repair_timing -hold -hold_margin $eco_hold -max_utilization $eco_max_utilization -max_buffer_percent 40
+  puts "ECO [size_long_wires $block 1] drivers of long wires left small by the second hold repair"
+}
 
 set changed [eco_legalize $block]
 

@@ -44,6 +44,12 @@ if {$pdn_top_layer eq "M9"} {
 
 # MACRO GRID
 # Macros join the grid at their own pins: SRAMs on M4, partitions on their M5 straps.
+# The core grid keeps out of each macro's grid halo, and its M5 straps end a spacing beyond it.
+# With the rows' halo of 1.0 um there, the top's channels between two partitions of one column
+# had a bottom row whose VSS rail no M5 strap reached: the rail was fed only from its ends, 160
+# um apart, and a hold buffer on it read the top's worst VSS drop (seventeenth pass, 3.235% by
+# scripts/ir_grid.sh). A level may give the grid a smaller halo than its rows (pdn_macro_halo).
+set grid_halo [expr {[info exists pdn_macro_halo] ? $pdn_macro_halo : $macro_halo}]
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -52,7 +58,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 foreach master [lsort -unique $macro_masters] {
   define_pdn_grid -name macro_$master -voltage_domains CORE -macro -cells $master \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
   if {[string match cbt_* $master]} {
     add_pdn_connect -grid macro_$master -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
   } else {

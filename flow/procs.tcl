@@ -53,6 +53,69 @@ proc size_clock_gates {block limit} {
   return $resized
 }
 
+# LONG WIRES
+# No cell can stand over a partition, so a net that crosses one is driven from its end. The
+# repair buffers such a net where its driver stands and may pick a small cell: in the third
+# pass a BUFx2 drove each 240 um pass-through wire to its port buffer (1.0 ns slew, -206 ps).
+# A buffer or inverter driving a net that spans more than long_wire_length (um) takes the
+# strongest cell of its kind, in its own threshold flavour. Clock tree buffers keep their size.
+# Hold repair puts buffers on such nets too, and splits them, so a stage sizes again after each
+# hold repair. Returns the number of cells sized up, or with count_only those it would size; a
+# level without long_wire_length has none.
+proc size_long_wires {block {count_only 0}} {
+  global long_wire_length
+  if {![info exists long_wire_length]} {
+    return 0
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set long_wire_drivers 0
+  set long_wire [expr {round($long_wire_length * $dbu)}]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {$driver eq "" || [llength $xs] < 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set master [[$driver getMaster] getName]
+    if {$span <= $long_wire || [string match clk* [$driver getName]]
+        || ![regexp {^(BUF|INV)x([0-9]+)[a-z]*_ASAP7_75t_([LRS]+)$} $master -> kind drive flavour]} {
+      continue
+    }
+    set strongest [dict get {BUF 16 INV 13} $kind]
+    if {$drive < $strongest} {
+      if {!$count_only} {
+        replace_cell [$driver getName] [dict get {BUF BUFx16f INV INVx13} $kind]_ASAP7_75t_$flavour
+      }
+      incr long_wire_drivers
+    }
+  }
+  return $long_wire_drivers
+}
+
 # ECO ROUNDS
 # A round opens a routed database and times it from its own extraction, written to spef.
 set ::flow_dir [file dirname [file normalize [info script]]]

@@ -51,13 +51,12 @@ CLEANUP5_INPUTS = $(BUILD_DIR)/5_clean4.odb $(FLOW_COMMON) flow/eco_cleanup.tcl 
 # route stage's, which repairs setup on the global routes before the detailed route. The top's
 # first router cleanup, which routes again the nets of 189 drivers over the slew limit, had not
 # finished its second router round after 45 minutes (thirteenth pass), so the top's final
-# database is its ECO round's, as in the sixth pass. The LRN's final database is its route
-# stage's: its second ECO round routes the whole block afresh, which stood at 17,130 router
-# violations after its second router round (43 minutes at 6 threads, fourteenth pass), and its
+# database is its ECO round's, as in the sixth pass. The LRN's final database is its second ECO
+# round's, which repairs hold on the extracted routed database and routes the block afresh; its
 # third round and the five router cleanups after it took about eight hours in the eighth to
 # eleventh passes.
 FINAL_FROM_cbt_way = 5_route
-FINAL_FROM_cbt_lrn = 5_route
+FINAL_FROM_cbt_lrn = 5_eco2
 FINAL_FROM_cbt = 5_eco
 FINAL_FROM = $(or $(FINAL_FROM_$(LEVEL)),5_clean5)
 FINAL_INPUTS = $(BUILD_DIR)/$(FINAL_FROM).odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl

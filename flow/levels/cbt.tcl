@@ -18,6 +18,7 @@ set partition_places {
   u_lrn  R0   spine north
 }
 set macro_halo 1.0
+set pdn_macro_halo 0.2           ;# the grid's halo, so that the M5 straps reach every row of a channel
 set stage_strip 20.0             ;# um, the pass-through stages' strips along the WAY columns
 
 # PASS-THROUGH REGISTERS

@@ -42,9 +42,11 @@ set scan_port_gates 1          ;# scan ports held constant in the functional mod
 set min_routing_layer M2
 set max_routing_layer M5
 # Clock nets are given M4 and M5 (set_routing_layers -clock), for which the tree was built
-# (set_wire_rc -clock -layer M5). The global router still guides most of their length on M2
-# and M3: 70% of the LRN's 11.6 mm of routed clock wire lay there in the seventeenth pass, and
-# its west map macro's clock wire ran 85 um on M3 alone (88.8 ps at FF).
+# (set_wire_rc -clock -layer M5). The global router keeps that range only for the tree's nets
+# that feed buffers: a net that drives a register's or an SRAM's clock pin routes on the signal
+# layers (GlobalRouter::isNonLeafClock in OpenROAD), and 70% of the LRN's 11.6 mm of routed
+# clock wire lay on M2 and M3 in the seventeenth pass. So each SRAM's clock buffer stands at
+# its clock pin (flow/cts.tcl), and the wire to it is a net of the upper layers.
 # Routed from M2, the LRN's root net reached the snoop register's gate buffer in 139.9 ps at FF
 # (seventh pass, clkbuf_gate_2), 73 ps after the registers' mean, and 2,081 endpoints missed hold.
 set min_clock_routing_layer M4
