@@ -32,6 +32,24 @@ eco_record $block
 routing_layers $block
 global_route -start_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
 
+# SHIFT PATHS
+# The functional constraints hold scan_en and test_mode at 0, and at the top the partitions'
+# scan pins too, which leaves the scan links and the scan wires between partition pins and
+# ports untimed here. In the seventeenth pass the top's worst hold at FF (-34.9 ps) was a link
+# into the scan input of a hub register, and its worst slew (1.062 ns) the wire from a WAY's
+# scan output to its port buffer. The repair sees both modes, as in the second round: the case
+# analysis is taken off, and the setup of the scan ports and partition scan pins, judged in the
+# shift mode at 10 ns, is not repaired here.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -setup -from [get_ports {scan_en test_mode scan_in*}]
+set_false_path -setup -to [get_ports scan_out*]
+set partition_scan_pins [get_pins -quiet {u_way*/scan_out[*] u_lrn/scan_out[*] u_way*/scan_in[*] u_lrn/scan_in[*]}]
+if {[llength $partition_scan_pins] > 0} {
+  unset_case_analysis $partition_scan_pins
+  set_false_path -setup -through $partition_scan_pins
+}
+timing_summary ECO "with the shift paths"
+
 # REPAIR
 # Hold repair comes last, so that setup repair cannot undo it. Unchanged cells are locked while
 # the new and resized ones are legalized.
