@@ -109,7 +109,42 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 repair_design -max_utilization $eco_max_utilization -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $eco_max_utilization -skip_gate_cloning \
   -skip_buffer_removal
+
+# HOLD AT THE INPUT PORTS
+# A port register whose clock comes late against the registers' mean, to which the port budgets
+# count, misses hold on its input, whose only cell is the port's input buffer. Each such buffer
+# becomes a delay cell of its footprint (HB2xp67, regular Vt), whose pins lie where the buffer's
+# did, so no cell is added or moved. On the LRN's routed database of the eighteenth pass, 984 of
+# the 1,008 hold misses at TT were such inputs (rb_data_q, ao_key_q, cpu_data_q and more), and the
+# hold repair's 1,651 buffers beside the east-edge ports left its fresh route congested (35,832
+# router violations, 28,425 after two rounds, stopped). Read alone at each corner, the swap took
+# that database from -29.9 to -2.6 ps at SS, -36.0 to -16.2 at TT and -25.1 to -14.8 at FF.
+set port_delay_cells 0
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $round_hold_margin] {
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects [get_property $path endpoint]] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  set cell [get_cells -of_objects $drivers]
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || ![string match BUFx2_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [llength [$input getBTerms]] == 0} {
+    continue
+  }
+  replace_cell [$inst getName] HB2xp67_ASAP7_75t_R
+  incr port_delay_cells
+}
+puts "$tag $port_delay_cells input port buffers made delay cells"
+timing_summary $tag "with the port delay cells (estimate)"
+# The rest is repaired with buffers, among which the delay cells, which the platform's bars
+# (*xp*) keep out of every other repair: one delay cell carries the hold delay of several small
+# buffers, so fewer cells stand beside the ports.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $round_hold_margin -max_utilization $eco_max_utilization -max_buffer_percent 20
+set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 timing_summary $tag "repaired (estimate)"
 
 set changed [eco_legalize $block]
