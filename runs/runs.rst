@@ -798,3 +798,39 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - not read
      - not applicable
      - not measured
+   * - eighteenth pass (3e1b782 RTL), LRN with each SRAM's clock buffer at its pin, route stage's global route
+     - ``cbt_lrn``
+     - route
+     - -44.3
+     - -2.87
+     - -39.2
+     - 0
+     - 0 router violations after the detailed route
+     - not measured
+   * - eighteenth pass, LRN second ECO round with the port delay cells, final database
+     - ``cbt_lrn``
+     - final
+     - -27.3
+     - -0.43
+     - -34.7 (FF)
+     - none reported
+     - 0 router violations after the fresh route
+     - 4,045.5 cells, 54.5% utilization
+   * - eighteenth pass, WAY route stage's global route, after its repair on global routes
+     - ``cbt_way``
+     - route
+     - -140.2
+     - -1.78
+     - -11.8
+     - not read
+     - detailed route not ended (141 violations after 21 rounds)
+     - not measured
+   * - eighteenth pass, top trial tree stage on the WAY's tree-stage and the LRN's final views
+     - ``cbt``
+     - tree
+     - -31.2
+     - -0.48
+     - +5.3
+     - not routed
+     - not routed
+     - 64.1% of the core

@@ -16,18 +16,18 @@ cbt,timed_endpoints,20210
 cbt,wire_length_um,997902
 cbt_lrn,bench_learn_interval_cycles,61
 cbt_lrn,bench_lookup_latency_cycles,8
-cbt_lrn,cell_area_um2,3923.87
+cbt_lrn,cell_area_um2,4045.45
 cbt_lrn,core_area_um2,13959.5
 cbt_lrn,die_area_um2,15116.5
 cbt_lrn,excepted_endpoints,0
 cbt_lrn,exceptions,4
-cbt_lrn,hold_slack_ns,-0.045209
+cbt_lrn,hold_slack_ns,-0.034683
 cbt_lrn,period_ns,0.833
-cbt_lrn,power_mw,41.8129
-cbt_lrn,setup_slack_ns,-0.028223
+cbt_lrn,power_mw,41.7763
+cbt_lrn,setup_slack_ns,-0.017209
 cbt_lrn,synth_cells,19281
 cbt_lrn,timed_endpoints,24480
-cbt_lrn,wire_length_um,253331
+cbt_lrn,wire_length_um,263399
 cbt_way,bench_learn_interval_cycles,61
 cbt_way,bench_lookup_latency_cycles,8
 cbt_way,cell_area_um2,3840.53
