@@ -166,7 +166,11 @@ views, each in a build folder of its own, tried the top's mends:
   ``scripts/ir_grid.sh`` on that placed trial (336 s, with the seventeenth pass's partition power
   from the run table): VDD 1.432% and VSS 1.149%, at two repair buffers in the spine's east strip
   near (367, 54) um, passing its 2%; the channels between the WAYs are no longer the worst VSS place.
-  The trial's cells carry placement estimates and its WAY views come from a tree stage, so these
+  Its route stage's global route (435 s at 4 threads) read -256.8 ps setup (tns -5.35 ns) and
+  -67.7 ps hold, the worst the pass-through output ``pt_out_data[8]``, whose output buffer drives
+  the wire across the east WAY column to the east edge (342.6 ps), before the ECO round that sizes
+  such drivers; the seventeenth pass's global routes read -348.5 ps. The trial was stopped before
+  its detailed route. Its cells carry estimates and its WAY views come from a tree stage, so these
   figures do not stand for the top's layout.
 
 Figures against the earlier layouts
