@@ -116,10 +116,16 @@ stopped too. With the port delay cells the round's fresh route converged, as the
 does. Its router moved the clock wires that its repair had timed, so the final database misses
 hold again at the extractor's first stage and ``map_lookup_vlan`` (below). A third round, which
 keeps the unchanged wires (``make LEVEL=cbt_lrn THREADS=4 eco3``, 491 cells new, resized or
-moved), was started on the second round's database outside the final stage's chain; its router
-stood at 1,088 violations at 70% of its first round after about 12 minutes at 4 threads, and
-had reported no more when it was stopped, about 45 minutes in, to free the cores for the sign-off
-runs.
+moved), was run on the second round's database outside the final stage's chain. Its first run
+was stopped, about 45 minutes in, to free the cores for the sign-off run; a second run at 4 threads
+took 4,146 s: its first router attempt stopped with DRT-1231 on ``ao_key_q[78]``'s scan-enable pin
+after about 10 minutes, and the second, with that cell's nets freed, routed to 0 violations.
+Extracted (``flow/extract.tcl``) and read alone at each corner, its database holds hold at +9.7 ps
+at SS, +8.5 ps at TT and -2.5 ps at FF, but setup at -92.7 ps at SS on 11 endpoints, all
+``u_extract.classified``: the round's hold repair put HB4xp67 delay cells, 127 to 159 ps each at
+SS, on paths that had little setup slack, and their routed wires took the rest. It is not the
+final database; a hold repair that keeps a setup margin, or the smaller delay cells only, is the
+next step there.
 
 The port register skew is worse than in the seventeenth pass: the ``nt_data`` output registers
 behind ``u_notify_fifo``'s output clock gates come late already at the tree stage, where the group

@@ -52,7 +52,7 @@ Closed:
 Open (`signoff/pending` has each with its figure):
 
 - WAY (its route stage's database, fifteenth pass): setup -245.9 ps at SS and hold -25.2 ps at FF; 7 router violations at copy B's second macro's south-east corner, where copy B's read data pass the macro, with 1 LVS short and 2 drc markers (M4.AUX.3) among them; 707 pins over the slew limit (hold and placement buffers on long wires between the macro row's channels) and clock slew 106.2 ps at TT on 158 pins behind the flag banks' clock gates. No ECO round or router cleanup has run on this route stage (a stopped cleanup trial is recorded in `runs/fifteenth_pass.rst`). The WAY loses its timing at routing on the wires between the macro row's pin channels; a floorplan whose logic reaches its macro pins without crossing the row is the next step
-- LRN (its second ECO round's database, eighteenth pass): setup -17.2 ps at SS; output setup -15.7 ps on `nt_data[47]`; hold -34.7 ps at FF on 249 endpoints, -23.5 ps at TT on 125 and -15.7 ps at SS on 15, at the extractor's first stage and `map_lookup_vlan`; port register skew 76.7 ps at SS on 48 of 1,843 port registers; VDD drop 1.039% against its 1%. Each SRAM's clock buffer now stands at its clock pin and the second ECO round turns the input port buffers that miss hold into delay cells, so the west map macro's inputs, the seventeenth pass's worst, no longer miss, and the hub's input port registers no longer lead the misses. Against the fourteenth pass's layout (hold -23.6 ps at FF, -3.1 at TT, -2.8 at SS) the hold stays worse; against the seventeenth pass's (-45.2, -32.5 and -28.6 ps) it is better at every corner, and so is setup. Its port register skew is worse than the seventeenth pass's 45.0 ps: the `nt_data` output registers behind the notification FIFO's output clock gates come 76 ps after the registers' mean already at the tree stage, whose balancing found no tree net that brought that gate group nearer. The round's fresh route moved the clock wires that its repair had timed (+6.0 ps on the estimate); a third round that keeps the unchanged wires was stopped in its first router round (`runs/eighteenth_pass.rst`). The register-file straps come with the router cleanups, which have not run on the present RTL
+- LRN (its second ECO round's database, eighteenth pass): setup -17.2 ps at SS; output setup -15.7 ps on `nt_data[47]`; hold -34.7 ps at FF on 249 endpoints, -23.5 ps at TT on 125 and -15.7 ps at SS on 15, at the extractor's first stage and `map_lookup_vlan`; port register skew 76.7 ps at SS on 48 of 1,843 port registers; VDD drop 1.039% against its 1%. Each SRAM's clock buffer now stands at its clock pin and the second ECO round turns the input port buffers that miss hold into delay cells, so the west map macro's inputs, the seventeenth pass's worst, no longer miss, and the hub's input port registers no longer lead the misses. Against the fourteenth pass's layout (hold -23.6 ps at FF, -3.1 at TT, -2.8 at SS) the hold stays worse; against the seventeenth pass's (-45.2, -32.5 and -28.6 ps) it is better at every corner, and so is setup. Its port register skew is worse than the seventeenth pass's 45.0 ps: the `nt_data` output registers behind the notification FIFO's output clock gates come 76 ps after the registers' mean already at the tree stage, whose balancing found no tree net that brought that gate group nearer. The round's fresh route moved the clock wires that its repair had timed (+6.0 ps on the estimate); a third round that keeps the unchanged wires (`make LEVEL=cbt_lrn eco3`, outside the final stage's chain) routed clean and read hold +9.7, +8.5 and -2.5 ps at SS, TT and FF, but setup -92.7 ps on 11 endpoints behind its HB4xp67 hold cells (`runs/eighteenth_pass.rst`). The register-file straps come with the router cleanups, which have not run on the present RTL
 - top (seventeenth pass, built on the routed views of the WAY and of the seventeenth pass's LRN): setup -234.8 ps at SS on the pass-through inputs, whose hold buffers from the tree stage and the ECO round are BUFx2 cells driving long wires (the ECO then sized long-wire drivers before its hold repair only; since the eighteenth pass both stages size them again after it); output setup -58.5 ps on `pt_out_data[202]`; hold -21.0 ps at SS, -25.8 ps at TT and -34.9 ps at FF; 264 pins over the slew limit (the scan output port buffers' inputs up to 1.06 ns), and the worst hold at FF, both on shift paths that the ECO round did not time then (it does since the eighteenth pass); port register skew 91.4 ps at SS; clock slew 61.0 ps at TT on 3 pins; drc markers inside `u_way1` at the WAY's router violations; its `signoff run` says FAIL only for lvs, whose stale pending row (the sixteenth pass's short) it read at its start and which is now removed; and the levels check, since both partitions' own runs say OPEN
 - ir at the top: `signoff`'s ir takes each partition's whole power at one node of its supply pin, so `scripts/ir_grid.sh` stands in; it reads VSS 3.235% against 2% at a hold buffer in the channel between `u_way0` and `u_way1`, where `signoff`'s ir also reads its worst VSS drop (16.09%), which fails: the cell stands on the channel's bottom VSS rail, which no M5 strap reached; the top's grid halo of the eighteenth pass (`pdn_macro_halo`) lets the straps reach every rail of the channels, and a placed trial top read VSS 1.149%, but the top has not been laid out with it
 - flat timing and the clock skew over all levels fail (rows above): the WAYs' own paths and the pass-through inputs miss setup, the LRN's and the top's registers and the crossings between them miss hold, and the tree over all levels spreads 180.8 ps, from the LRN's earliest registers to the top's register read-back
@@ -63,7 +63,7 @@ Open (`signoff/pending` has each with its figure):
 
 Kept in the tree, outside the build:
 
-- the LRN's third and fourth ECO rounds and its five router cleanups (`make LEVEL=cbt_lrn eco3` to `cleanup5`), with which, and the second round, the LRN said SIGNOFF PASS on its earlier RTL at fa196e9 (eleventh pass). The third round last ran at efedc8c on the eighteenth pass's second round and was stopped in its first router round; the LRN's final database is its second round's (`FINAL_FROM_cbt_lrn` in `flow/stages.mk`)
+- the LRN's third and fourth ECO rounds and its five router cleanups (`make LEVEL=cbt_lrn eco3` to `cleanup5`), with which, and the second round, the LRN said SIGNOFF PASS on its earlier RTL at fa196e9 (eleventh pass). The third round last ran at efedc8c on the eighteenth pass's second round (routed clean, setup -92.7 ps; `runs/eighteenth_pass.rst`); the LRN's final database is its second round's (`FINAL_FROM_cbt_lrn` in `flow/stages.mk`)
 - the WAY's ECO rounds (`make LEVEL=cbt_way eco` to `eco3`), last run at 7780ac8 (twelfth pass); its final database has been its route stage's since f6fe5f4, and no ECO round or router cleanup was run on the present route stage
 - the top's router cleanups, stopped in the thirteenth pass; its final database has been its ECO round's since f6fe5f4
 
