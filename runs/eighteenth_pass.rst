@@ -151,7 +151,7 @@ south edge (above); copy B's at 220.2 and 229.7 ps. The route stage's global rou
 its repair on global routes 301 s, and read -140.2 ps setup and -11.8 ps hold (the fifteenth pass
 read -250.0 ps setup there). Its detailed router counted 13,418, 6,066, 5,521, 1,679, 981, 670,
 548, 407, 355, 292, 197, 159, 151, 147, 138, 127 and 107 violations in its first seventeen
-rounds, then 736, 186, 165 and 141, with rounds of 8 to 16 minutes at 7 threads from the tenth on;
+rounds, then 736, 186, 165, 141, 111 and 109, with rounds of 8 to 16 minutes at 7 threads from the tenth on, and its 24th round had run for more than 40 minutes, the last of them on one thread;
 it had not ended when this record was written, so the WAY has no new final database, views or
 ``signoff run`` in this pass.
 

@@ -823,7 +823,7 @@ One row for each run that reached a stage worth recording. WNS and TNS are setup
      - -1.78
      - -11.8
      - not read
-     - detailed route not ended (141 violations after 21 rounds)
+     - detailed route not ended (109 violations after 23 rounds)
      - not measured
    * - eighteenth pass, top trial tree stage on the WAY's tree-stage and the LRN's final views
      - ``cbt``

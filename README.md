@@ -82,6 +82,6 @@ Kept in the tree, outside the build:
 
 `make ci` runs the checks of continuous integration (CI runs `.ci/run`, which calls it). `make LEVEL=cbt_way final` builds one level to GDS under `build/`, `make LEVEL=cbt_way abstract` writes a partition's views for the top (`ABSTRACT_SOURCE=4_cts` takes them from the clock-tree database), and `make signoff` builds every level, writes the partitions' views and runs the sign-off and the project's own scripts (`scripts/signoff.sh`). `make signoff` has not been timed as one run.
 
-The LRN's present databases come from `make LEVEL=cbt_lrn THREADS=4 cts`, `THREADS=8 final` and `THREADS=3 abstract` at efedc8c (eighteenth pass). The WAY's fifteenth-pass and the top's seventeenth-pass databases are not on this machine, and the flow's changes of the eighteenth pass make their rules build both again from their floorplans (the WAY's floorplan database is unchanged); the WAY's route stage of the eighteenth pass had not ended after 21 router rounds (141 violations).
+The LRN's present databases come from `make LEVEL=cbt_lrn THREADS=4 cts`, `THREADS=8 final` and `THREADS=3 abstract` at efedc8c (eighteenth pass). The WAY's fifteenth-pass and the top's seventeenth-pass databases are not on this machine, and the flow's changes of the eighteenth pass make their rules build both again from their floorplans (the WAY's floorplan database is unchanged); the WAY's route stage of the eighteenth pass had not ended after 23 of its 30 router rounds (109 violations).
 
-In the eighteenth pass: the LRN's floorplan to clock tree about 17 minutes at 4 threads, its route stage 2,006 s and its second ECO round 3,185 s at 8 threads, its `signoff run` about 82 minutes at 3 threads; the WAY's floorplan to tree about 20 minutes at 6 threads and its route stage more than four hours at 7 threads, unfinished. In the seventeenth pass: the top's floorplan to tree about 20 minutes at 8 threads, its route stage 3,096 s, its ECO round 2,895 s and its final stage with the GDS about 3 minutes at 12 threads, and its `signoff run` 6,174 s at 11 threads; the WAY's `signoff run` about 58 minutes at 3 threads; the flat timing about 4 minutes a corner, `scripts/ir_grid.sh` 898 s. A CI dry run of `.ci/run` in a clean clone with an empty HOME at 4 threads passed 12 of 12 steps at c4b92f9 in 1,880 s, beside the top's `signoff run`, against the 20 minutes that CI aims at. In the fifteenth pass, the WAY's route stage took 8,106 s at 6 threads and its final stage with the GDS about 2 minutes. Earlier passes' run times are in their records under `runs/`.
+In the eighteenth pass: the LRN's floorplan to clock tree about 17 minutes at 4 threads, its route stage 2,006 s and its second ECO round 3,185 s at 8 threads, its `signoff run` about 82 minutes at 3 threads; the WAY's floorplan to tree about 20 minutes at 6 threads and its route stage more than six hours at 7 threads, unfinished. In the seventeenth pass: the top's floorplan to tree about 20 minutes at 8 threads, its route stage 3,096 s, its ECO round 2,895 s and its final stage with the GDS about 3 minutes at 12 threads, and its `signoff run` 6,174 s at 11 threads; the WAY's `signoff run` about 58 minutes at 3 threads; the flat timing about 4 minutes a corner, `scripts/ir_grid.sh` 898 s. A CI dry run of `.ci/run` in a clean clone with an empty HOME at 4 threads passed 12 of 12 steps at c4b92f9 in 1,880 s, beside the top's `signoff run`, against the 20 minutes that CI aims at. In the fifteenth pass, the WAY's route stage took 8,106 s at 6 threads and its final stage with the GDS about 2 minutes. Earlier passes' run times are in their records under `runs/`.
